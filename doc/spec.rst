@@ -346,3 +346,380 @@ With LANES = 4 and no back-pressure, 32x32 blocks are taken at one block
 per 272 cycles at most, and the first level of a 32x32 block leaves at
 most 560 cycles after its first coefficient beat is accepted. With
 LANES = 2 the figures are 1024/LANES + 16 and twice that plus 16 cycles.
+
+10. Clocks, reset and test
+==========================
+
+10.1 Clock
+----------
+
+The block has one clock, ``clk``, which runs at 960 MHz in functional
+mode and at 100 MHz during scan shift. The frequency comes from 8K60
+4:2:0 video. A 7680x4320 frame holds 60 x 34 = 2,040 CTUs of 128x128,
+which makes 122,400 CTUs/s, and the encoder gives each CTU stage 7,840
+cycles. That is 959.6 MHz, so the clock is set to 960 MHz and timed with
+a period of 1041.6 ps.
+
+10.2 Clock gating
+-----------------
+
+The clock enters at the middle of the north edge. Five root clock gates
+are placed next to the clock entry, and each stops one branch while
+nothing on it needs the clock. The gates are LVT integrated clock gate
+cells of the kit, with their test enable on ``scan_en``. The branches and
+their enables are listed below.
+
+================ ============================== ===========================================
+Gate             Branch                         Enabled while
+================ ============================== ===========================================
+u_gate_decision  decision stage                 a header or beat is offered to it, or it is busy
+u_gate_search    region search                  a word is offered to it, or it is busy
+u_gate_readout   readout                        a buffer waits to be read, or it is busy
+u_gate_ram       the five SRAM macros           a write, search read or readout read is pending
+u_gate_config    configuration store            a configuration packet writes it
+================ ============================== ===========================================
+
+Each enable is also forced on while the internal reset is asserted.
+Without this, the buffer control would clear all stages during reset,
+the gates would close, and no gated flop would see the synchronous
+reset. The SRAM chip enables are low while their macros are idle.
+
+The packet decoder, the buffer control, the output skid buffer, the port
+registers and the reset synchroniser are on the free-running branch.
+Synthesis adds enable gating inside the units. With no valid input and
+no block in flight, only the free-running branch toggles. The standard
+cell power in that state, with the clock running, must be at most 12% of
+the standard cell power under the sustained 32x32 workload.
+
+10.3 Reset
+----------
+
+``rst_n`` is active low and may be asynchronous to ``clk``. Both its
+falling and its rising edge pass a synchroniser of two flops that have no
+asynchronous clear, and the internal reset is registered. Assertion is
+synchronised as well as release, so that the ports change only at clock
+edges and the sender and the block agree on each transfer while reset
+asserts. All flops
+are reset synchronously from the internal reset, so each of them can be
+a mux-D scan flop.
+
+The flops behind ``in_ready``, ``out_valid`` and ``status_error`` are
+also cleared by the first synchroniser stage. They therefore fall at the
+same edge at which the internal reset asserts, and no transfer takes
+place at an edge at which the logic behind a port is in reset.
+
+Reset returns the configuration to the values of section 4.1 and drops
+all packets and blocks in flight. The clock must run while ``rst_n`` is
+low, for at least 4 cycles. The port behaviour, edge by edge, is given
+in the Drogue-RDOQ interface, section 5. In ``test_mode`` the
+synchroniser is bypassed and the internal reset follows ``rst_n``
+directly.
+
+10.4 Test
+---------
+
+The design is full scan. Each flop is a mux-D scan flop on one of 16
+chains, each from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on
+the east edge. The chains are stitched by location after the first
+global placement. With about 11,000 flops (section 14) a chain holds
+about 690 flops. The scan ports stand in the RTL with ``scan_out`` tied
+low and are connected by scan insertion.
+
+The test inputs take the values below in each timing mode.
+
+====== ======= =========== ======= ==============================================
+Mode   scan_en test_mode   clk     Use
+====== ======= =========== ======= ==============================================
+func   0       0           960 MHz normal operation
+shift  1       1           100 MHz scan load and unload, root gates open
+====== ======= =========== ======= ==============================================
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The core is a rectangle of about 1.6:1 with its long side east-west. It
+is sized for 53% utilization with the macros included and is fixed at
+RTL freeze from the trial synthesis. The macro area is
+3 x 16.72 x 42.0 + 2 x 16.72 x 84.0 = 4,915.7 um2. The core area is the
+cell and macro area divided by 0.53, the width is the square root of
+1.6 times that area, and the height is the width divided by 1.6.
+
+The estimate and the figures to be fixed are listed below.
+
+=========================== =============== ===========================
+Item                        Estimate        Fixed value
+=========================== =============== ===========================
+Standard cell area          9,100 um2       from the trial synthesis
+Macro area                  4,915.7 um2     4,915.7 um2
+Core area at 53%            26,445 um2      from the trial synthesis
+Core width x height         206 x 129 um    from the trial synthesis
+=========================== =============== ===========================
+
+11.2 Macros
+-----------
+
+The data flow runs west to east. The packet decoder, the configuration
+store and the lanes fill the west half, where the lambda and scale
+values fan out into the lanes. The cost RAMs stand in the middle of the
+south edge, and the search, the readout and the level RAMs fill the east
+half. The macro placement is given below. Each wrapper holds its macro
+as ``u_macro``.
+
+================ ================ ============= ============ ==============================================
+Wrapper          Macro            Size (um)     Orientation  Place
+================ ================ ============= ============ ==============================================
+u_cost_ram0      fakeram_256x128  16.72 x 84.0  R0           middle of the south edge, pins facing west
+u_cost_ram1      fakeram_256x128  16.72 x 84.0  MY           back to back with u_cost_ram0, pins facing east
+u_level_ram0..2  fakeram_256x64   16.72 x 42.0  R0 or MY     north edge of the east half, above the readout
+================ ================ ============= ============ ==============================================
+
+The macros stand upright and are not turned by 90 degrees. Their pins
+are on M4 on the west edge of the macro in R0, and on the east edge in
+MY. Upright, the pins are reached from the side as the macro was drawn,
+and the horizontal M4 supply stripes of the macro are crossed by the
+vertical M5 straps of the grid.
+
+The two cost buffers swap roles block by block, so each is read by the
+search and written by the lanes in turn. The one whose pins face away
+from a unit is reached over the other macro on M5 to M7.
+
+Each level RAM is oriented so that its pin edge faces a channel of
+standard cell rows at least 15 um wide, which leaves room for about five
+hold buffers per pin. Macros sit flush with the core edge, and no row
+narrower than 14 um is left beside a macro, because such rows get no tap
+cells. The trial placement and its congestion map decide the final
+places.
+
+11.3 Pins
+---------
+
+Signal pins are placed on the edges given in the Drogue-RDOQ interface,
+section 2. The input stream and the scan inputs are on the west edge,
+the output stream and the scan outputs on the east edge, and the clock,
+reset, test inputs and ``status_error`` in the middle of the north edge.
+The supply pins are the M9 straps of the power grid (section 12).
+
+12. Power grid
+==============
+
+The block has one supply, VDD, and ground, VSS. Signals route on M1 to
+M7, and M8 and M9 carry power only. The grid layers are listed below.
+
+========= ========== ===========================================================
+Layer     Direction  Use
+========= ========== ===========================================================
+M1, M2    horizontal rails along the standard cell rows
+M5        vertical   straps, crossing the M4 supply stripes of the macros
+M6        horizontal straps
+M8        horizontal mesh
+M9        vertical   mesh, whose straps are the block's VDD and VSS pins
+========= ========== ===========================================================
+
+Over a macro the M5 straps cross its M4 stripes (0.096 um wide at a
+0.768 um pitch per net) at a pitch that gives each macro many vias on
+both nets. The static IR drop must stay within 3% of the supply on each
+rail, measured from the M9 pins. The analysis takes 4 mW for each
+fakeram_256x64 and 7 mW for each fakeram_256x128, which is 26 mW for the
+five macros, and the standard cell power from the activity of the
+sustained 32x32 workload.
+
+13. Timing
+==========
+
+13.1 Clock constraints
+----------------------
+
+The clock constraints are listed below. Setup is checked at the SS
+corner (0.63 V, 100 C) and hold at the SS and FF (0.77 V, 0 C) corners,
+all with extracted parasitics.
+
+======================= ============ ============
+Constraint              func         shift
+======================= ============ ============
+Period                  1041.6 ps    10.0 ns
+Setup uncertainty       31 ps        31 ps
+Hold uncertainty        8 ps         8 ps
+======================= ============ ============
+
+An on-chip variation derate of 5%, early and late, applies to cells and
+nets. The SRAM macros are derated by 10% because their timing model is
+typical only, and the figures that rest on it are estimates. The port
+budgets are given in the Drogue-RDOQ interface, section 4. No false or
+multicycle path is planned. Any timing exception that is added carries
+its reason in the constraints.
+
+13.2 Long paths
+---------------
+
+The paths expected to limit the clock are listed below with the way each
+is built.
+
+============================= ======== ====== ==================================================
+Path                          Unit     Cycles Construction
+============================= ======== ====== ==================================================
+Row-cost add                  search   1      each word's savings pre-added one stage ahead, so
+                                              the loop adds at most four operands
+Best-cost compare and select  search   1      lane candidates reduced in a pipelined tree ahead
+                                              of the best-cost register
+Nonzero count two groups back decision 2      terms that do not depend on the count are
+                                              formed ahead of the loop
+SRAM read data                wrappers 1      registered at once (218 ps clock to output at
+                                              the typical corner, before derate)
+Lambda and scale broadcast    decision 1      registered locally in each lane
+============================= ======== ====== ==================================================
+
+The first two loops are the ones that set the frequency (the customer's
+statement of work, section 5). Flops, clock buffers and clock gates are
+LVT. SLVT cells are used only on the paths that need them and must be at
+most 35% of the cells.
+
+14. Size
+========
+
+14.1 Cells
+----------
+
+The estimate per unit is listed below for LANES = 4. The figures stay
+estimates until the trial synthesis replaces them.
+
+========================= ===================== =============
+Unit                      Module                Cells
+========================= ===================== =============
+Packet decoder            rdoq_packet_decoder   1,000
+Configuration store       rdoq_config           3,000
+Context tracker           rdoq_context          4,000
+Coefficient lanes (4)     rdoq_lane             30,000
+Scan order (3)            rdoq_scan_order       900
+Buffer control            rdoq_buffer_ctrl      1,000
+Region search             rdoq_region_search    14,000
+Readout                   rdoq_readout          1,000
+Sum of the units                                54,900
+========================= ===================== =============
+
+About 11,000 of these cells are flops. The area estimate of section 11.1
+takes 57,000 cells (9,100 um2), which leaves about 4% over the sum for
+the port registers, the wrappers and the top level. The customer's
+statement of work puts the block at about 50,000 cells plus the macros.
+
+14.2 Lane count and cycle budget
+--------------------------------
+
+LANES = 4 is planned and LANES = 2 is accepted (section 2). Each lane is
+about 7,500 cells, so LANES = 2 saves about 15,000 cells at half the
+coefficient rate. A 32x32 block has 256 coefficient beats at four lanes,
+and each stage may take 16 cycles more, which gives the budgets below.
+
+=========================== ============================= ========== ==========
+Figure for a 32x32 block    Rule                          LANES = 4  LANES = 2
+=========================== ============================= ========== ==========
+Cycles per block            1024 / LANES + 16             272        528
+First coefficient to level  2 x (1024 / LANES + 16) + 16  560        1,072
+=========================== ============================= ========== ==========
+
+At four lanes the input stage takes 257 cycles for the header and 256
+beats and may lose up to 15 cycles while a block's per-block values
+form, which fits 272. The latency from the first coefficient adds 256
+beats, at most 12 cycles of decision pipeline, at most 268 cycles of
+search and at most 4 cycles to the first output beat, which is 540
+cycles against 560.
+
+14.3 Storage and widths
+-----------------------
+
+The buffer sizes and the datapath widths follow from the function. They
+are derived below.
+
+================== ========== ================================================================
+Item               Size       Derivation
+================== ========== ================================================================
+Level buffer       256 x 64   1,024 levels of 16 bits, one 32x32 block, four levels a word
+Cost buffer        256 x 128  1,024 savings of 32 bits, four a word
+Saving s           23 bits    clamped to [-2^22, 2^22 - 1], stored sign-extended to 32 bits
+Rectangle sum S    33 bits    1,024 x 2^22 = 2^32, so S lies in [-2^32, 2^32 - 1,024]
+Region rate        21 bits    lambda < 2^16 and nb(X) + nb(Y) <= 24, so below 2^21
+Region cost K      34 bits    magnitude at most 2^32 + 2^21, signed, never saturating
+================== ========== ================================================================
+
+Three level buffers let the decision stage, the search and the readout
+each hold one. Two cost buffers are enough because the readout does not
+use the savings.
+
+15. Verification
+================
+
+15.1 Reference model
+--------------------
+
+The reference model implements sections 3 to 8 and gives, for each
+block, the levels and the region bounds. The RTL must match it bit for
+bit. The self-checking testbench drives packets into the block, compares
+each output beat and both bounds against the model, and checks the
+handshake rules of the Drogue-RDOQ interface, section 3.
+
+15.2 Testbench runs
+-------------------
+
+The testbench runs are listed below. None of them has been run yet.
+
+============== ============================================================ =============================
+Run            Content                                                      Figure or check
+============== ============================================================ =============================
+test=sustained back-to-back 32x32 blocks without back-pressure              ``FIGURE lanes``,
+                                                                            ``FIGURE block_cycles``,
+                                                                            ``FIGURE latency_cycles``
+test=c420      groups of one 32x32 luma and two 16x16 chroma blocks         ``FIGURE group_cycles_420``
+test=reset     reset in mid-traffic on both ports at several phases, an     no beat lost, duplicated
+               access in the first cycle after reset, a block before any    or taken during reset
+               configuration
+test=config    block, configuration packet that changes its values, block   results against the model
+test=mixed     32x32 luma followed without a gap by 4x4 chroma with another results against the model
+               lambda, and 32x32 blocks mixed with 4x4 blocks
+test=packing   a block header whose coefficients are held back after the    the block ahead leaves
+               block ahead ends
+test=errors    each malformed packet of section 8, followed by a            results and ``status_error``
+               block
+test=extremes  saturated DC in a 4x4 block, a 32x32 block of +-32767 at the results against the model
+               smallest lambda and largest scale, an all-zero block
+test=region    levels separated by runs of zero levels, regions near a tie  results against the model
+test=idle      two blocks 1,000 idle cycles apart                           results against the model,
+                                                                            idle activity
+test=random    random packets, sizes, configuration and ``out_ready``       results against the model
+============== ============================================================ =============================
+
+The sign-off goals hold ``block_cycles`` to 1024 / LANES + 16 and
+``latency_cycles`` to twice that plus 16 (section 14.2). The 8K60 rate
+needs 7,840 / 16 = 490 cycles per 4:2:0 group. With whole-buffer
+rotation and two cost buffers, one cost buffer takes all luma blocks
+and must be written and then read by the search in each group, which is
+at least 2 x 256 = 512 cycles. This figure is an open miss and
+``group_cycles_420`` measures it. A cost ring interleaved by word across
+the macros was considered and is not built.
+
+The activity of ``test=sustained`` gives the load figure for power, and
+the idle stretch of ``test=idle``, after the first block has left, gives
+the idle figure.
+
+15.3 Project scripts
+--------------------
+
+The project's scripts cover the targets below, with the limits of
+the sections named. The sign-off command checks function, equivalence,
+timing, layout, the power grid and static IR drop.
+
+======================== ========================================================== ==============
+Check                    Method                                                     Limit
+======================== ========================================================== ==============
+Scan shift               a pattern shifted through each chain of the netlist        section 10.4
+Four-state reset         simulation from unknown state, reset, then no input        no control
+                                                                                    output unknown
+Utilization              placed standard cell and macro area over the core area     section 11.1
+SLVT share               SLVT cells over all cells                                  section 13.2
+Skew and insertion       clock arrival at the registers after the clock tree        reported
+Idle-to-load power ratio standard cell power, idle over the sustained workload      section 10.2
+======================== ========================================================== ==============
+
+The block is one flat level, so no hierarchy applies and there is no
+flat timing across levels to check.

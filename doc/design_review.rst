@@ -1,0 +1,183 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : Drogue-RDOQ architecture review findings
+.. ----------------------------------------------------------------------------
+
+===========================
+Drogue-RDOQ design review
+===========================
+
+1. Findings
+===========
+
+The architecture of Drogue-RDOQ was reviewed against the customer's
+statement of work before design work began, and each finding was shown
+with a failing case worked through the architecture. Findings R1 to R10
+come from the review of the architecture plan, and S1 to S4 from a second
+review of the revised architecture. Section numbers refer to the
+Drogue-RDOQ specification unless another document is named.
+
+The findings are listed below. A status of "to be run" means that the
+covering test or run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - After reset, one 32x32 block. The macros sat on the readout clock
+       gate, which opens near cycle 536, so the 512 writes and 256 search
+       reads were lost. A context-state packet waited for empty lanes,
+       when their gate was closed. During reset all gates closed, so no
+       gated flop was reset.
+     - critical
+     - Five root gates (decision, search, readout, macros,
+       configuration), each forced on during reset. The decoder, buffer
+       control, output skid buffer and port registers run free
+       (section 10.2).
+     - test=reset, test=idle, test=config, gate-level simulation from
+       random start states, four-state reset check
+     - to be run
+   * - R2
+     - Block A with lambda index 5, a lambda-table packet that makes
+       entry 5 four times larger, then block B. A was searched with the
+       new lambda. A 32x32 luma block followed without a gap by a 4x4
+       chroma block had its last groups decided with the lambda of the
+       4x4 block.
+     - critical
+     - A configuration header waits until no block is in the decision
+       stage. Each block carries its lambda and size in its descriptor,
+       and each lane forms per-block values into one of two sets selected
+       by a block parity bit (section 4.2).
+     - test=config with values within one lambda step of a region tie,
+       test=mixed
+     - to be run
+   * - R3
+     - 4:2:0 traffic at four lanes with one block per buffer. The second
+       chroma block waited 191 cycles for a cost buffer and the next luma
+       block 203 cycles for a level buffer, 780 cycles a group.
+     - major
+     - A buffer holds whole blocks up to 1,024 coefficients
+       (section 9.2). The 4:2:0 rate is still short of 8K60 (S2).
+     - test=c420, test=mixed, an assertion of one access per cycle in
+       each SRAM wrapper
+     - to be run
+   * - R4
+     - A lambda-table packet one beat short or one beat long. Its entries
+       were written as they arrived, so it could not be dropped as the
+       plan said, and the next block differed from the model.
+     - major
+     - The outcome of each malformed packet is defined, and the entries
+       received are kept (section 8).
+     - test=errors
+     - to be run
+   * - R5
+     - ``rst_n`` falls 400 ps after an edge with ``in_valid`` and
+       ``in_ready`` high. The input register was reset while the sender
+       retired the beat. A block sent before any configuration used
+       undefined values.
+     - major
+     - The gate on ``in_ready`` that the plan added was replaced by the
+       synchronised assertion of S4. The configuration resets to the
+       values of section 4.1.
+     - test=reset
+     - to be run
+   * - R6
+     - A 4x4 block with a DC saving near 2^32 - 1 and a saving of 2^29 at
+       (3,3). The sums saturated, lambda times rate alone decided, and a
+       level worth 2^29 was zeroed.
+     - major
+     - Savings are clamped to [-2^22, 2^22 - 1], so the sums of a 32x32
+       block fit 33 bits and the region cost is exact in 34 bits
+       (section 14.3).
+     - test=extremes
+     - to be run
+   * - R7
+     - The last word of a 32x32 block holds (29,31), (30,31), (31,30) and
+       (31,31), so one row lane added seven operands in a cycle, about
+       1,250 ps at SS with derate against 1041.6 ps.
+     - major
+     - Each word's savings are pre-added one stage ahead, so the loop adds
+       at most four operands, and the row and column state is organized
+       for a short read (section 13.2).
+     - synthesis of the region search alone at SS with LVT only,
+       reporting the row-cost loop, and placed timing at SS
+     - to be run
+   * - R8
+     - Macros turned by 90 degrees. Their M4 supply stripes ran parallel
+       to the M5 straps and stayed unconnected, and their pins became M4
+       squares along a horizontal edge that M4 cannot reach.
+     - major
+     - The macros stand upright (R0 or MY), the cost RAMs back to back on
+       the south edge and the level RAMs on the north edge of the east
+       half (section 11.2).
+     - floorplan and power grid run with a grid check on VDD and VSS,
+       vias counted per macro, early sign-off, trial route of the macro
+       pins
+     - to be run
+   * - R9
+     - The region search needs about 14,500 cells against 7,000 planned,
+       which would have started the core at 57%.
+     - minor
+     - The search is budgeted at 14,000 cells, and the outline is set
+       from the trial synthesis (sections 11.1 and 14.1).
+     - trial synthesis of the region search alone
+     - to be run
+   * - R10
+     - LANES = 3. Group 2 starts before the nonzero count after group 0
+       is ready, so one group in three has one cycle for the context loop,
+       443 cycles per 32x32 block against 358.
+     - minor
+     - LANES is 4 or 2, and any other value stops elaboration
+       (section 2).
+     - elaboration with LANES = 3, which must fail
+     - to be run
+   * - S1
+     - A 32x32 block with levels only at (0,0) and (31,0). Inside the
+       region the 30 zero levels between them are coded and cost their
+       rate, which unsigned savings counted as nothing, so the search
+       could keep (31,0) where dropping it is cheaper.
+     - major
+     - Savings are signed, s = clamp(D(0) - J(L*)), so a coded zero
+       counts its rate against the region (sections 5.6 and 6).
+     - test=region, test=extremes
+     - to be run
+   * - S2
+     - 4:2:0 groups of one 32x32 luma and two 16x16 chroma blocks at four
+       lanes. One cost buffer takes all luma blocks and must be written
+       and searched in each group, at least 512 cycles against 490 for
+       8K60.
+     - major
+     - None in this pass. A cost ring interleaved by word across the
+       macros was considered and not built. The figure is measured and
+       stays listed as an open miss (section 15.2).
+     - test=c420, ``FIGURE group_cycles_420``
+     - to be run
+   * - S3
+     - A 16x16 block, then the header of the next block whose
+       coefficients the sender holds back. The open buffer waited for
+       the next block, so the finished block never reached the search,
+       a deadlock where the sender waits for its levels.
+     - critical
+     - A block joins the open buffer only when its first coefficient beat
+       is accepted before the last word of the block ahead is written
+       (section 9.2).
+     - test=packing
+     - to be run
+   * - S4
+     - ``rst_n`` falls just before an edge with ``in_valid`` high. The
+       asynchronous assertion dropped ``in_ready`` through a gate inside
+       the sender's setup window, so the sender and the block could
+       disagree on whether the beat was transferred.
+     - major
+     - Both edges of ``rst_n`` pass two flops. ``in_ready``,
+       ``out_valid`` and ``status_error`` come from flops that clear as
+       the internal reset asserts, and beats accepted before that are
+       discarded (Drogue-RDOQ interface, section 5).
+     - test=reset, four-state reset check
+     - to be run

@@ -1,0 +1,232 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : Drogue-RDOQ ports, handshakes and ordering rules
+.. ----------------------------------------------------------------------------
+
+=========================
+Drogue-RDOQ interface
+=========================
+
+1. Description
+==============
+
+Drogue-RDOQ has one input stream and one output stream, each with a
+valid/ready handshake, together with a clock, an active-low reset and the
+scan ports. Coefficients and configuration share the input stream as
+packets, whose formats are defined in the Drogue-RDOQ specification,
+section 3. Levels leave on the output stream with the scan-region bounds
+of their block, as defined in the specification, section 7.
+
+Each input goes straight into a flop and each output comes straight
+from a flop. No port has a combinational path to another port.
+
+2. Ports
+========
+
+The ports are listed below. The edge is the side of the outline on which
+the pin is placed, and the budgets are explained in section 4.
+
+============== ==== ===== ===== ========== ========== ==========================================
+Port           Dir  Width Edge  func       shift      Function
+============== ==== ===== ===== ========== ========== ==========================================
+clk            in   1     north 960 MHz    100 MHz    clock
+rst_n          in   1     north 520 ps     4.0 ns     reset, active low, synchronised inside
+in_valid       in   1     west  420 ps     4.0 ns     input beat valid
+in_ready       out  1     west  420 ps     4.0 ns     input beat accepted
+in_data        in   64    west  420 ps     4.0 ns     packet beat
+in_last        in   1     west  420 ps     4.0 ns     last beat of a packet
+out_valid      out  1     east  520 ps     4.0 ns     output beat valid
+out_ready      in   1     east  520 ps     4.0 ns     output beat accepted
+out_data       out  64    east  520 ps     4.0 ns     four levels
+out_last       out  1     east  520 ps     4.0 ns     last beat of a block
+out_region_x   out  5     east  520 ps     4.0 ns     region bound X, held for the whole block
+out_region_y   out  5     east  520 ps     4.0 ns     region bound Y, held for the whole block
+status_error   out  1     north 520 ps     4.0 ns     a malformed packet was seen since reset
+scan_en        in   1     north held at 0  4.0 ns     scan shift enable and clock gate test enable
+test_mode      in   1     north held at 0  held at 1  reset synchroniser bypass
+scan_in        in   16    west  520 ps     4.0 ns     scan chain inputs
+scan_out       out  16    east  520 ps     4.0 ns     scan chain outputs
+============== ==== ===== ===== ========== ========== ==========================================
+
+The scan ports are connected by scan insertion. In functional mode the
+scan inputs reach no flop because ``scan_en`` is low.
+
+3. Handshakes
+=============
+
+3.1 Transfer rules
+------------------
+
+The input and the output follow the same rules, with the block as the
+receiver on the input and as the sender on the output.
+
+- A beat is transferred at a rising edge of ``clk`` at which valid and
+  ready are both high.
+- The sender must not make valid depend on ready. The block drives
+  ``out_valid`` from a flop, so it does not depend on ``out_ready`` in
+  the same cycle.
+- Once valid is high, the sender holds valid and the data unchanged until
+  the beat is transferred. The data are ``in_data`` and ``in_last`` on
+  the input, and ``out_data``, ``out_last``, ``out_region_x`` and
+  ``out_region_y`` on the output.
+- Ready may rise and fall in any cycle, with or without valid. The
+  receiver may hold ``out_ready`` low for any number of cycles.
+- Valid may be low between any two beats, inside a packet as well as
+  between packets.
+- ``in_data`` and ``in_last`` are ignored while ``in_valid`` is low. The
+  output data carry no meaning while ``out_valid`` is low.
+
+3.2 Input flow control
+----------------------
+
+Outside reset, ``in_ready`` is high unless one of the conditions below
+holds. While the block is idle it is high, so the first beat after any
+idle period is accepted at the first edge at which ``in_valid`` is high.
+
+==================================================== ==============================================
+Condition                                            in_ready is low until
+==================================================== ==============================================
+A configuration header waits for the decision stage  no block is in the decision stage (section 6)
+No level buffer or cost buffer is free               the search or the readout frees one
+The per-block values of a new block are being formed at most 8 cycles after its header
+LANES = 2 and coefficient beats are arriving         the next cycle (one beat every second cycle)
+==================================================== ==============================================
+
+The sustained rate that results is given in the specification,
+section 9.3.
+
+4. Timing budgets
+=================
+
+A budget is the part of the clock period that is spent outside the
+block. It is counted from the mean arrival of the clock at the block's
+registers, so the clock insertion delay inside the block does not reduce
+the share of the neighbouring block. The port registers sit on the
+free-running clock branch, which keeps their clock arrival close to the
+mean. The budgets for each mode are given below.
+
+========================== ====== ============ =============
+Ports                      Mode   Input delay  Output delay
+========================== ====== ============ =============
+``in_*`` (west edge)       func   0 to 420 ps  0 to 420 ps
+Other ports                func   0 to 520 ps  0 to 520 ps
+All ports                  shift  0 to 4.0 ns  0 to 4.0 ns
+========================== ====== ============ =============
+
+Inside the block, an input has the period less its budget to reach its
+first flop, and an output has the same time from its flop to the pin.
+This is 1041.6 - 420 = 621.6 ps on the west edge and 1041.6 - 520 =
+521.6 ps elsewhere in functional mode, and 10.0 - 4.0 = 6.0 ns in shift,
+each less setup time and uncertainty. The minimum delay of 0 means that
+an input may change right at the clock edge, so hold is met inside the
+block.
+
+Each input, ``clk`` included, is driven by a ``BUFx2_ASAP7_75t_R`` cell,
+and each output drives a load of 5 fF.
+
+5. Reset
+========
+
+``rst_n`` may change at any time relative to ``clk``. Both of its edges
+pass a synchroniser of two flops, so the ports change only at clock edges
+and the handshakes stay valid while reset asserts and releases. The clock
+must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least
+4 cycles.
+
+The table below gives the port behaviour in terms of the rising edges
+that sample ``rst_n``. S1 is the first edge at which the synchroniser
+samples ``rst_n`` low and S2 the edge after it. R1 is the first edge at
+which it samples ``rst_n`` high and R2 the edge after it. When ``rst_n``
+changes inside the setup and hold window of an edge, S1 (or R1) is that
+edge or the next one.
+
+==== ======================== ========================================================
+Edge Internal reset           Ports
+==== ======================== ========================================================
+S1   not yet asserted         A beat can still be transferred on either port.
+S2   asserts                  A beat can still be transferred on either port.
+                              ``in_ready``, ``out_valid`` and ``status_error`` fall.
+R1   still asserted           ``in_ready`` and ``out_valid`` are low.
+R2   released                 ``in_ready`` rises. ``out_valid`` and ``status_error``
+                              stay low until there is a beat to send or an error.
+==== ======================== ========================================================
+
+The first beat can therefore be accepted at the first edge after R2.
+Beats accepted on the input from the fall of ``rst_n`` up to and
+including S2, which is two or three edges, are discarded with the other
+packets in flight, and the configuration returns to its reset values. A block whose output was
+in progress is cut off without ``out_last``, so the receiver must be
+reset together with the block. No beat is transferred on either port at
+an edge at which the internal reset is asserted.
+
+While ``test_mode`` is high the synchroniser is bypassed and the internal
+reset follows ``rst_n`` directly. The handshake rules above do not apply
+in that mode.
+
+6. Ordering rules
+=================
+
+The table below gives the outcome wherever two requests meet on one
+resource. Where it says that the order is free, the results on the output
+do not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - A configuration packet behind blocks still in the decision stage
+     - The configuration header waits, with ``in_ready`` low, until no
+       block is in the decision stage. Blocks whose headers came before
+       it use the old values, and blocks after it use the new values.
+       Blocks already in the search or the readout are not affected,
+       because each block carries its lambda and size in its descriptor.
+   * - Two configuration packets back to back
+     - The second header is accepted as soon as the first packet has
+       ended, since no block can be in the decision stage between them.
+       Entries are written in the order of arrival, and a later write to
+       an entry replaces the earlier one. A block after both uses both.
+   * - The header of the next block against the packing decision
+     - The next block shares the open buffer only when its first
+       coefficient beat is accepted before the last word of the block
+       ahead is written (specification, section 9.2). The order is free.
+       Packing changes only the cycle counts, and blocks leave in the
+       order of their headers.
+   * - ``out_ready`` low against the buffer rotation
+     - The readout holds its beat and its buffer. The buffers behind it
+       cannot move on, the decision stage stops once it has no free
+       buffer, and then ``in_ready`` falls. No beat is lost or reordered.
+       The number of beats accepted after ``out_ready`` falls depends on
+       the block sizes and is not specified.
+   * - Reset against a transfer on the input
+     - A beat accepted at an edge up to S2 is discarded (section 5). No
+       beat is accepted from S2 until the edge after R2.
+   * - Reset against a transfer on the output
+     - A beat transferred at an edge up to S2 is a valid beat of a block
+       that is cut off. No beat is offered from S2 until output exists
+       after R2.
+   * - A malformed packet against ``status_error``
+     - ``status_error`` rises within 4 cycles of the edge at which the
+       beat that shows the error is accepted, and further errors leave it
+       high. Only reset clears it. An error in a packet that reset cuts
+       off does not set it after R2.
+   * - A malformed configuration packet followed by a block
+     - The entries received are written (specification, section 8), and
+       the block uses them.
+
+7. Configuration state
+======================
+
+The block has no software-visible registers. Its only user state is the
+configuration, which is written in-band by the packets of the
+specification, section 3.4, and is seen only through its effect on the
+results. The configuration state is listed below, and its reset values
+are given in the specification, section 4.1.
+
+================= ======= ====== ================ ======================
+Item              Entries Width  Packet type      Selected by
+================= ======= ====== ================ ======================
+Context states    24      6 bit  0x2              component and context
+Scale lists       128     8 bit  0x3              component and position
+Lambda table      64      16 bit 0x4              ``lambda_index``
+================= ======= ====== ================ ======================
