@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------------
+// rdoq_reset_sync.sv : two-flop reset synchroniser
+// ----------------------------------------------------------------------------
+
+module rdoq_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst,
+  output logic rst_early
+);
+
+  // Both edges of rst_n pass the two flops. These flops need no clear of
+  // their own, and every other flop sees a plain synchronous reset.
+  logic [1:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage[0] <= ~rst_n;
+    stage[1] <= stage[0];
+  end
+
+  // rst_early rises and falls one cycle ahead of rst. in_ready and out_valid
+  // clear on it, which keeps them low in every cycle in which rst is high.
+  assign rst       = test_mode ? ~rst_n : stage[1];
+  assign rst_early = test_mode ? ~rst_n : stage[0];
+
+endmodule
