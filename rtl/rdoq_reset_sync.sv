@@ -19,9 +19,16 @@ module rdoq_reset_sync (
     stage[1] <= stage[0];
   end
 
+  // The bypass term is kept apart so that synthesis adds no consensus term
+  // from rst_n to the reset tree, which would bypass the case analysis on
+  // test_mode and leave rst_n timed to every register in functional mode.
+  (* keep *) logic bypass;
+
+  assign bypass = test_mode & ~rst_n;
+
   // rst_early rises and falls one cycle ahead of rst. in_ready and out_valid
   // clear on it, which keeps them low in every cycle in which rst is high.
-  assign rst       = test_mode ? ~rst_n : stage[1];
-  assign rst_early = test_mode ? ~rst_n : stage[0];
+  assign rst       = bypass | (~test_mode & stage[1]);
+  assign rst_early = bypass | (~test_mode & stage[0]);
 
 endmodule

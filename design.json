@@ -1,0 +1,81 @@
+{
+  "top": "drogue_rdoq",
+  "files": [
+    "rtl/rdoq_pkg.sv",
+    "rtl/rdoq_reset_sync.sv",
+    "rtl/rdoq_clock_gate.sv",
+    "rtl/rdoq_level_ram.sv",
+    "rtl/rdoq_cost_ram.sv",
+    "rtl/rdoq_scan_order.sv",
+    "rtl/rdoq_packet_decoder.sv",
+    "rtl/rdoq_config.sv",
+    "rtl/rdoq_context.sv",
+    "rtl/rdoq_lane.sv",
+    "rtl/rdoq_decision.sv",
+    "rtl/rdoq_buffer_ctrl.sv",
+    "rtl/rdoq_region_bank.sv",
+    "rtl/rdoq_region_search.sv",
+    "rtl/rdoq_readout.sv",
+    "rtl/drogue_rdoq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0416,
+      "target_ns": 1.0416
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rdoq_tb",
+    "files": [
+      "tb/models/ICGx2_ASAP7_75t_L.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/rdoq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=c420",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=config",
+      "+test=mixed",
+      "+test=packing",
+      "+test=errors",
+      "+test=extremes",
+      "+test=region",
+      "+test=reset +seed=3"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rdoq_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/drogue_rdoq_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,118 @@
+# ------------------------------------------------------------------
+# settings.tcl : flow settings by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# design and platform
+# ------------------------------------------------------------------
+
+set DESIGN_NAME      drogue_rdoq
+set NUM_CORES        6
+set PLATFORM_DIR     $::env(FLOW_HOME)/platforms/asap7
+set LIB_DIR          $PLATFORM_DIR/lib/NLDM
+set SDC_FILE         constraints/drogue_rdoq_func.sdc
+
+set TECH_LEF         $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEF           [lmap vt {L SL R} { subst $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set MACRO_NAMES      {fakeram_256x64 fakeram_256x128}
+set ADDITIONAL_LEFS  [lmap macro $MACRO_NAMES { subst $PLATFORM_DIR/lef/$macro.lef }]
+
+# Liberty by corner, LVT first: it gives the units and the flip-flops.
+proc corner_libs {corner} {
+    set files {}
+    foreach vt {LVT SLVT RVT} {
+        lappend files \
+            $::LIB_DIR/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+            $::LIB_DIR/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $::LIB_DIR/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $::LIB_DIR/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $::LIB_DIR/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    return $files
+}
+set SS_LIB_FILES     [corner_libs SS]
+set TT_LIB_FILES     [corner_libs TT]
+set FF_LIB_FILES     [corner_libs FF]
+set MACRO_LIB_FILES  [lmap macro $MACRO_NAMES { subst $LIB_DIR/$macro.lib }]
+
+# Flip-flops are DFFHQN until the scan swap. SLVT is kept off flip-flops
+# and clock gates, and RVT serves only the port drivers of the
+# constraints and the clock gates that the RTL instantiates.
+set DONT_USE_CELLS {
+    *x1p*_ASAP7_75t_*  *xp*_ASAP7_75t_*
+    DFFHQx4_*  DFFLQ*  DFFASRHQN*  SDF*  DHL*  DLL*
+    DFFHQN*_SL  ICG*_SL  ICG*_R  ICGx*DC_*
+    *_ASAP7_75t_R
+}
+
+# ------------------------------------------------------------------
+# floorplan
+# ------------------------------------------------------------------
+
+set PLACE_SITE           asap7sc7p5t
+set CORE_UTILIZATION     53
+set CORE_ASPECT_RATIO    1.6
+set CORE_MARGIN          2.16
+set CORE_HEIGHT_STEP     4.32
+set MACRO_ROWS_HALO_X    2.0
+set MACRO_ROWS_HALO_Y    2.0
+set TAP_CELL_NAME        TAPCELL_ASAP7_75t_L
+set TAP_DISTANCE         25
+
+# Macro places, as a share of the core width or in um from its edges.
+set COST_RAMS_CENTER     0.40
+set LEVEL_RAMS_EAST_GAP  20.0
+set LEVEL_RAMS_CHANNEL   20.0
+set MACRO_CHANNEL_MIN    15.0
+set ROW_WIDTH_MIN        14.0
+set PLACED_UTILIZATION_MAX 60
+
+# ------------------------------------------------------------------
+# pins
+# ------------------------------------------------------------------
+
+set IO_PLACER_H          M4
+set IO_PLACER_V          M5
+set PIN_LENGTH           0.192
+set PIN_TRACKS_APART     4
+set PIN_SPAN             0.6
+
+# ------------------------------------------------------------------
+# power grid
+# ------------------------------------------------------------------
+
+set RAIL_WIDTH           0.018
+set RAIL_PITCH           0.54
+set M5_STRAP             {width 0.120 spacing 0.072 pitch 5.40  offset 0.300}
+set M6_STRAP             {width 0.288 spacing 0.096 pitch 5.40  offset 0.513}
+set M7_STRAP             {width 0.544 spacing 0.400 pitch 21.60 offset 2.000}
+set M8_STRAP             {width 1.600 spacing 1.000 pitch 21.60 offset 2.000}
+set M9_STRAP             {width 1.600 spacing 1.000 pitch 21.60 offset 2.000}
+set MACRO_M5_STRAP       {width 0.120 spacing 0.072 pitch 2.16  offset 0.500}
+set MACRO_GRID_HALO      1.0
+set V6_V7_CUT_PITCH      0.078
+set V8_CUT_PITCH         0.114
+
+# ------------------------------------------------------------------
+# scan
+# ------------------------------------------------------------------
+
+set SCAN_CHAINS          16
+set SCAN_EXCLUDED_MAX    2
+set SCAN_FLOP_MAP {
+    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+}
+
+# ------------------------------------------------------------------
+# placement
+# ------------------------------------------------------------------
+
+set PLACE_DENSITY        0.60
+set MIN_ROUTING_LAYER    M2
+set MAX_ROUTING_LAYER    M7
+set MIN_CLK_ROUTING_LAYER M4
+set GRT_LAYER_ADJUSTMENT 0.25
+set GPL_TIMING_DRIVEN    1
+set GPL_ROUTABILITY_DRIVEN 1
