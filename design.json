@@ -46,18 +46,18 @@
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=c420",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=config",
-      "+test=mixed",
-      "+test=packing",
-      "+test=errors",
-      "+test=extremes",
-      "+test=region",
-      "+test=reset +seed=3"
+      "+test=workload +lanes=2",
+      "+test=idle +lanes=2",
+      "+test=c420 +lanes=2",
+      "+test=random +seed=1 +lanes=2",
+      "+test=random +seed=2 +lanes=2",
+      "+test=config +lanes=2",
+      "+test=mixed +lanes=2",
+      "+test=packing +lanes=2",
+      "+test=errors +lanes=2",
+      "+test=extremes +lanes=2",
+      "+test=region +lanes=2",
+      "+test=reset +seed=3 +lanes=2"
     ]
   },
   "spec": "doc/spec.rst",
