@@ -61,7 +61,7 @@ set TAP_DISTANCE         25
 
 # Macro places, as a share of the core width or in um from its edges.
 set COST_RAMS_CENTER     0.40
-set LEVEL_RAMS_EAST_GAP  20.0
+set LEVEL_RAMS_EAST_GAP  15.0
 set LEVEL_RAMS_CHANNEL   20.0
 set MACRO_CHANNEL_MIN    15.0
 set ROW_WIDTH_MIN        14.0
