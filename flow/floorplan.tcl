@@ -105,7 +105,10 @@ set level_top  [expr {$core_uy - $level_height}]
 set level2_x   [expr {$core_ux - $LEVEL_RAMS_EAST_GAP - $level_width}]
 set level1_x   [expr {$level2_x - $level_width}]
 set level0_x   [expr {$level1_x - $LEVEL_RAMS_CHANNEL - $level_width}]
-if {$level0_x < $cost_center + $cost_width + $MACRO_CHANNEL_MIN} {
+# The level RAMs overlap the cost RAMs in height, so the gap between them
+# must hold the pin channel and rows no narrower than the minimum.
+set cost_level_gap [expr {max($MACRO_CHANNEL_MIN, $ROW_WIDTH_MIN + 2 * $MACRO_ROWS_HALO_X)}]
+if {$level0_x < $cost_center + $cost_width + $cost_level_gap} {
     error "floorplan: level RAMs reach over the east cost RAM's pin channel"
 }
 place_macro -macro_name [lindex $level_rams 2] -orientation MY -location [list $level2_x $level_top]

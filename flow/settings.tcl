@@ -60,9 +60,9 @@ set TAP_CELL_NAME        TAPCELL_ASAP7_75t_L
 set TAP_DISTANCE         25
 
 # Macro places, as a share of the core width or in um from its edges.
-set COST_RAMS_CENTER     0.40
-set LEVEL_RAMS_EAST_GAP  15.0
-set LEVEL_RAMS_CHANNEL   20.0
+set COST_RAMS_CENTER     0.38
+set LEVEL_RAMS_EAST_GAP  18.0
+set LEVEL_RAMS_CHANNEL   19.0
 set MACRO_CHANNEL_MIN    15.0
 set ROW_WIDTH_MIN        14.0
 set PLACED_UTILIZATION_MAX 60
