@@ -1,0 +1,22 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of layout runs
+.. ----------------------------------------------------------------------------
+
+======
+ Runs
+======
+
+Each row is one run of the flow that decided something. Slacks are at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's
+uncertainty. Area is the standard-cell area plus the macros.
+
+=== ========== =================== =========== ========== ======== ========= ====== ========== ==========================
+Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Area um2   Record
+=== ========== =================== =========== ========== ======== ========= ====== ========== ==========================
+01  803119a    synthesis, 4 lanes  -325.5 est  -312,817   n/a      n/a       n/a    14,283     01_trial_synthesis.rst
+01  021a0aa    synthesis, 2 lanes  -91.4 est   -5,489     n/a      n/a       n/a    12,311     01_trial_synthesis.rst
+--  62a8c9b    placement, 4 lanes  -31.1       -31.1      n/a      0         n/a    15,597     none (superseded)
+02  021a0aa    floorplan stopped   n/a         n/a        n/a      n/a       n/a    n/a        02_first_placement.rst
+02  abb865b    placement, rows     -28.1       -113.3     n/a      n/a       n/a    13,501     02_first_placement.rst
+02  48d9d48    placement, 2 lanes  -3.2        -3.2       n/a      0 (trial) n/a    13,501     02_first_placement.rst
+=== ========== =================== =========== ========== ======== ========= ====== ========== ==========================
