@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------
+# checks.mk : scan, reset, layout and power checks of the netlist
+# ------------------------------------------------------------------
+
+BUILD          ?= build
+TOP            ?= drogue_rdoq
+FLOW_DIR       ?= $(BUILD)/flow
+FLOW_HOME      ?= /opt/orfs/flow
+
+CHECKS_DIR     := $(BUILD)/checks
+CHECKS_NETLIST ?= $(FLOW_DIR)/4_detail_place.v
+CHECKS_DEF     ?= $(FLOW_DIR)/4_detail_place.def
+CHECKS_SPEF    ?=
+
+BENCH_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+PERIOD_NS      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+MACRO_MODELS   := $(filter tb/models/fakeram%,$(BENCH_SOURCES))
+BENCH_TB       := $(filter-out tb/models/%,$(BENCH_SOURCES))
+
+include tools/checks.mk
+
+.PHONY: own-checks scan-shift reset-x metrics power-ratio
+
+own-checks: scan-shift reset-x metrics power-ratio
+
+# ------------------------------------------------------------------
+# cell models
+# ------------------------------------------------------------------
+
+# The kit ships Verilog for its RVT cells only. Run-time copies are
+# renamed for the LVT and SLVT cells, which have the same function.
+KIT_VERILOG    := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+                  $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
+CELL_MODELS    := $(CHECKS_DIR)/cells
+CELL_LIST      := $(CHECKS_DIR)/cells.f
+
+$(CELL_LIST): $(KIT_VERILOG) | $(TOOL_VERSIONS)
+	@test "$(words $(KIT_VERILOG))" -ge 6 || { echo "cell models: kit Verilog missing in $(FLOW_HOME)"; exit 1; }
+	rm -rf $(CELL_MODELS) && mkdir -p $(CELL_MODELS)
+	for file in $(KIT_VERILOG); do \
+	    for vt in R L SL; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(CELL_MODELS)/$$(basename $$file .v)_$$vt.v || exit 1; \
+	    done; \
+	done
+	ls $(CELL_MODELS)/*.v > $@
+
+# ------------------------------------------------------------------
+# netlist simulations
+# ------------------------------------------------------------------
+
+SCAN_LOG       := $(CHECKS_DIR)/scan/shift.log
+RESET_LOG      := $(CHECKS_DIR)/reset/reset_x.log
+
+scan-shift: $(CELL_LIST) $(CHECKS_NETLIST)
+	@mkdir -p $(dir $(SCAN_LOG))
+	flops=$$(grep -cE '^\s*SDF' $(CHECKS_NETLIST)); \
+	$(call simulate_netlist,$(SCAN_LOG),scan_shift_tb,$(MACRO_MODELS) $(CHECKS_NETLIST) scripts/scan_shift_tb.sv,+scan_flops=$$flops +period_ns=10) \
+	    || { tail -30 $(SCAN_LOG); exit 1; }
+	grep -E '^chain|FAIL' $(SCAN_LOG) || true
+	grep -q '^SCAN SHIFT PASS' $(SCAN_LOG) || { tail -5 $(SCAN_LOG); exit 1; }
+	@echo "scan-shift: passed on $(CHECKS_NETLIST)"
+
+reset-x: $(CELL_LIST) $(CHECKS_NETLIST)
+	@mkdir -p $(dir $(RESET_LOG))
+	$(call simulate_netlist,$(RESET_LOG),reset_x_tb,$(MACRO_MODELS) $(CHECKS_NETLIST) scripts/reset_x_tb.sv,+period_ns=$(PERIOD_NS)) \
+	    || { tail -30 $(RESET_LOG); exit 1; }
+	grep -E 'known from|held closed|FAIL' $(RESET_LOG) || true
+	grep -q '^RESET X PASS' $(RESET_LOG) || { tail -5 $(RESET_LOG); exit 1; }
+	@echo "reset-x: passed on $(CHECKS_NETLIST)"
+
+# ------------------------------------------------------------------
+# layout figures
+# ------------------------------------------------------------------
+
+METRICS_LOG    := $(CHECKS_DIR)/metrics/metrics.log
+
+metrics: $(CHECKS_DEF) | $(TOOL_VERSIONS)
+	@mkdir -p $(dir $(METRICS_LOG))
+	CHECKS_DEF=$(CHECKS_DEF) CHECKS_SPEF=$(CHECKS_SPEF) $(call run_layout_script,scripts/metrics.tcl,$(METRICS_LOG)) \
+	    || { grep -E 'METRIC|FAIL|rror' $(METRICS_LOG) | tail -30; exit 1; }
+	grep -E '^METRIC|^clock' $(METRICS_LOG)
+	grep -q '^METRICS PASS' $(METRICS_LOG)
+
+# ------------------------------------------------------------------
+# idle to workload power
+# ------------------------------------------------------------------
+
+# Each window needs two runs of the testbench on the netlist. The first
+# prints the window's bounds, and the second counts toggles from its
+# start and ends at its end.
+POWER_DIR      := $(CHECKS_DIR)/power
+
+WINDOW_FILES     = $(MACRO_MODELS) $(CHECKS_NETLIST) $(BENCH_TB) scripts/power_window.sv
+WINDOW_ARGUMENTS = +test=$(2) +period_ns=$(PERIOD_NS) +stop_ns=$$end \
+                   $(call count_activity,$(POWER_DIR)/$(1)_nets.saif,power_window.bench.dut,$$((start * 1000)))
+
+# $(call power_window,LABEL,TEST,START_FIGURE,END_FIGURE)
+define power_window
+	$(call simulate_netlist,$(POWER_DIR)/$(1)_run.log,$(BENCH_TOP),$(MACRO_MODELS) $(CHECKS_NETLIST) $(BENCH_TB),+test=$(2) +period_ns=$(PERIOD_NS)) \
+	    || { tail -20 $(POWER_DIR)/$(1)_run.log; exit 1; }
+	grep -q '^BENCH PASS' $(POWER_DIR)/$(1)_run.log && ! grep -q 'BENCH FAIL' $(POWER_DIR)/$(1)_run.log \
+	    || { echo "power-ratio: +test=$(2) fails on the netlist"; tail -20 $(POWER_DIR)/$(1)_run.log; exit 1; }
+	start=$$(sed -n 's/^FIGURE $(3) //p' $(POWER_DIR)/$(1)_run.log); \
+	end=$$(sed -n 's/^FIGURE $(4) //p' $(POWER_DIR)/$(1)_run.log); \
+	test -n "$$start" -a -n "$$end" || { echo "power-ratio: +test=$(2) printed no $(3) and $(4)"; exit 1; }; \
+	echo "+test=$(2) from $(3) to $(4), $$start to $$end ns" > $(POWER_DIR)/$(1)_window.txt; \
+	$(call simulate_netlist,$(POWER_DIR)/$(1)_window.log,power_window,$(WINDOW_FILES),$(WINDOW_ARGUMENTS)) \
+	    || { tail -20 $(POWER_DIR)/$(1)_window.log; exit 1; }; \
+	grep -q '^power window ends' $(POWER_DIR)/$(1)_window.log || { echo "power-ratio: +test=$(2) ended before its window"; exit 1; }; \
+	python3 scripts/pin_activity.py $(CHECKS_NETLIST) $(POWER_DIR)/$(1)_nets.saif $(POWER_DIR)/$(1)_pins.saif \
+	    --top $(TOP) --scope power_window/bench/dut --duration-ns $$((end - start))
+endef
+
+power-ratio: $(CELL_LIST) $(CHECKS_NETLIST) $(CHECKS_DEF)
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	$(call power_window,idle,idle,idle_start_ns,idle_end_ns)
+	$(call power_window,load,workload,load_start_ns,load_end_ns)
+	CHECKS_DEF=$(CHECKS_DEF) CHECKS_SPEF=$(CHECKS_SPEF) \
+	CHECKS_IDLE_SAIF=$(POWER_DIR)/idle_pins.saif CHECKS_LOAD_SAIF=$(POWER_DIR)/load_pins.saif \
+	CHECKS_SCOPE=power_window/bench/dut \
+	CHECKS_SOURCE="gate-level runs of $(BENCH_TB) on $(CHECKS_NETLIST), $$(cat $(POWER_DIR)/idle_window.txt) and $$(cat $(POWER_DIR)/load_window.txt)" \
+	    $(call run_layout_script,scripts/power_ratio.tcl,$(POWER_DIR)/power.log) \
+	    || { grep -E 'METRIC|FAIL|rror' $(POWER_DIR)/power.log | tail -30; exit 1; }
+	grep -E '^METRIC|^activity|^parasitics|window:|^POWER' $(POWER_DIR)/power.log
