@@ -24,7 +24,9 @@ module drogue_rdoq #(
 
   input  logic        scan_en,
   input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] scan_out
 );
 
@@ -55,11 +57,15 @@ module drogue_rdoq #(
   logic readout_clk;
   logic ram_clk;
   logic config_clk;
+  logic control_clk;
 
   logic decision_busy;
   logic search_busy;
   logic readout_busy;
   logic ram_active;
+  logic decoder_busy;
+  logic buffer_busy;
+  logic port_busy;
 
   logic hdr_valid;
   logic beat_valid;
@@ -107,6 +113,22 @@ module drogue_rdoq #(
     .gclk        (config_clk)
   );
 
+  // in_valid reaches this enable through one gate, so that a beat offered
+  // while the block is idle is taken by the port registers in that cycle.
+  // rst_early is in it because in_ready and out_valid clear one cycle
+  // ahead of rst.
+  (* keep *) logic control_busy;
+
+  assign control_busy = rst | rst_early | decoder_busy | buffer_busy | port_busy |
+                        decision_busy | search_busy | readout_busy;
+
+  rdoq_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (in_valid | control_busy),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
   // ==========================================================================
   // Packet decoder and configuration
   // ==========================================================================
@@ -129,7 +151,7 @@ module drogue_rdoq #(
   logic          alloc_grant;
 
   rdoq_packet_decoder u_decoder (
-    .clk               (clk),
+    .clk               (control_clk),
     .rst               (rst),
     .rst_early         (rst_early),
     .in_valid          (in_valid),
@@ -155,7 +177,8 @@ module drogue_rdoq #(
     .beat_ready        (beat_ready),
     .beat_data         (beat_data),
     .alloc_request     (alloc_request),
-    .alloc_grant       (alloc_grant)
+    .alloc_grant       (alloc_grant),
+    .busy              (decoder_busy)
   );
 
   rdoq_config u_config (
@@ -239,7 +262,7 @@ module drogue_rdoq #(
   logic [1:0][127:0]   cost_read_data;
 
   rdoq_buffer_ctrl u_buffer_ctrl (
-    .clk              (clk),
+    .clk              (control_clk),
     .rst              (rst),
     .alloc_request    (alloc_request),
     .alloc_grant      (alloc_grant),
@@ -279,7 +302,8 @@ module drogue_rdoq #(
     .cost_address     (cost_address),
     .cost_write_data  (cost_write_data),
     .cost_read_data   (cost_read_data),
-    .ram_active       (ram_active)
+    .ram_active       (ram_active),
+    .busy             (buffer_busy)
   );
 
   rdoq_level_ram u_level_ram0 (
@@ -357,7 +381,7 @@ module drogue_rdoq #(
 
   rdoq_readout u_readout (
     .clk              (readout_clk),
-    .free_clk         (clk),
+    .port_clk         (control_clk),
     .rst              (rst),
     .rst_early        (rst_early),
     .region_valid     (region_valid),
@@ -376,7 +400,8 @@ module drogue_rdoq #(
     .out_last         (out_last),
     .out_region_x     (out_region_x),
     .out_region_y     (out_region_y),
-    .busy             (readout_busy)
+    .busy             (readout_busy),
+    .port_busy        (port_busy)
   );
 
 endmodule

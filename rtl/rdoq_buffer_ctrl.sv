@@ -56,7 +56,8 @@ module rdoq_buffer_ctrl (
   output logic [127:0]        cost_write_data,
   input  logic [1:0][127:0]   cost_read_data,
 
-  output logic                ram_active
+  output logic                ram_active,
+  output logic                busy
 );
 
   // The queue depths cover every block that the rotation lets in flight.
@@ -470,6 +471,17 @@ module rdoq_buffer_ctrl (
   end
 
   assign ram_active = access | access_1;
+
+  // ==========================================================================
+  // Activity
+  // ==========================================================================
+
+  // The word and read-level copies follow their sources two cycles late.
+  // The search valids and the readout's own busy cover those cycles.
+  assign busy = (write_count != 4'd0) | (desc_count != 6'd0) | (closed_groups != 2'd0) |
+                (search_blocks_left != 5'd0) | search_active | search_valid_1 | word_valid |
+                (flight_count != 4'd0) | (result_count != 6'd0) |
+                (level_used != 2'd0) | (cost_used != 2'd0) | access_1;
 
   // ==========================================================================
   // Queue bounds

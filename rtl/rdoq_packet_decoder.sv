@@ -37,7 +37,9 @@ module rdoq_packet_decoder (
 
   // Buffer space for the next block
   output logic          alloc_request,
-  input  logic          alloc_grant
+  input  logic          alloc_grant,
+
+  output logic          busy
 );
 
   localparam int FIFO_DEPTH = 4;
@@ -349,5 +351,14 @@ module rdoq_packet_decoder (
       cfg_write_data <= head_data;
     end
   end
+
+  // ==========================================================================
+  // Activity
+  // ==========================================================================
+
+  // in_ready is low for one cycle after reset and beat_count clears one
+  // cycle after a packet ends, so both keep the unit busy.
+  assign busy = head_valid | ~ready_q | (state != PARSE_HEADER) | (beat_count != 8'd0) |
+                hdr_valid | beat_valid | config_pending;
 
 endmodule

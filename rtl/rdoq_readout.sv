@@ -4,7 +4,7 @@
 
 module rdoq_readout (
   input  logic        clk,
-  input  logic        free_clk,
+  input  logic        port_clk,
   input  logic        rst,
   input  logic        rst_early,
 
@@ -30,7 +30,8 @@ module rdoq_readout (
   output logic [4:0]  out_region_x,
   output logic [4:0]  out_region_y,
 
-  output logic        busy
+  output logic        busy,
+  output logic        port_busy
 );
 
   localparam int SKID_DEPTH = 4;
@@ -170,8 +171,9 @@ module rdoq_readout (
   // Output skid buffer and port registers
   // ==========================================================================
 
-  // This part runs on the free clock. The gated pipeline above keeps its
-  // clock while stage 2 is valid, which pushes each word once.
+  // This part runs on the control branch's clock. The readout pipeline
+  // above keeps its own clock while stage 2 is valid, which pushes each
+  // word once.
   logic [74:0] skid_entry [SKID_DEPTH];
   logic [1:0]  skid_head;
   logic [1:0]  skid_tail;
@@ -191,7 +193,7 @@ module rdoq_readout (
   assign skid_pop   = out_load & (skid_count != 3'd0);
   assign load_word  = (skid_count != 3'd0) ? skid_entry[skid_head] : push_word;
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       skid_head  <= '0;
       skid_tail  <= '0;
@@ -203,13 +205,13 @@ module rdoq_readout (
     end
   end
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge port_clk) begin
     if (skid_push) begin
       skid_entry[skid_tail] <= push_word;
     end
   end
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge port_clk) begin
     if (port_reset) begin
       out_valid <= 1'b0;
     end else if (out_load) begin
@@ -217,7 +219,7 @@ module rdoq_readout (
     end
   end
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       out_data     <= '0;
       out_last     <= 1'b0;
@@ -230,5 +232,7 @@ module rdoq_readout (
       out_last     <= load_word[74];
     end
   end
+
+  assign port_busy = out_valid | (skid_count != 3'd0);
 
 endmodule
