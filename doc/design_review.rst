@@ -16,12 +16,15 @@ come from the review of the architecture plan, and S1 to S4 from a second
 review of the revised architecture. Section numbers refer to the
 Drogue-RDOQ specification unless another document is named.
 
-The findings are listed below. A status of "to be run" means that the
-covering test or run has not been made yet.
+The findings are listed below. The status names the run or commit that
+covers each finding and its result. The testbench runs are those of the
+specification, section 15.2, and all twelve pass at LANES = 2. A status
+of "to be run" means that the covering test or run has not been made
+yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 16 8
+   :widths: 5 28 8 27 16 16
 
    * - ID
      - Failing case
@@ -36,13 +39,17 @@ covering test or run has not been made yet.
        when their gate was closed. During reset all gates closed, so no
        gated flop was reset.
      - critical
-     - Five root gates (decision, search, readout, macros,
-       configuration), each forced on during reset. The decoder, buffer
-       control, output skid buffer and port registers run free
-       (section 10.2).
+     - Six root gates (decision, search, readout, macros,
+       configuration and control), each forced on during reset. The
+       control gate clocks the decoder, buffer control, output skid
+       buffer and port registers and opens on ``in_valid``. Only the root
+       gates and the reset synchroniser run free (section 10.2).
      - test=reset, test=idle, test=config, gate-level simulation from
-       random start states, four-state reset check
-     - to be run
+       random start states, four-state reset check, power ratio
+     - test=reset, test=idle and test=config pass. The four-state reset
+       check passes on the placed netlist (commit 5665a91). Power ratio
+       2.00% after the first clock tree (commit 1b698d3). Gate-level
+       simulation to be run.
    * - R2
      - Block A with lambda index 5, a lambda-table packet that makes
        entry 5 four times larger, then block B. A was searched with the
@@ -56,17 +63,18 @@ covering test or run has not been made yet.
        by a block parity bit (section 4.2).
      - test=config with values within one lambda step of a region tie,
        test=mixed
-     - to be run
+     - test=config and test=mixed pass.
    * - R3
      - 4:2:0 traffic at four lanes with one block per buffer. The second
        chroma block waited 191 cycles for a cost buffer and the next luma
        block 203 cycles for a level buffer, 780 cycles a group.
      - major
-     - A buffer holds whole blocks up to 1,024 coefficients
-       (section 9.2). The 4:2:0 rate is still short of 8K60 (S2).
+     - A buffer holds whole blocks up to 1,024 coefficients and 16
+       blocks (section 9.2). The 4:2:0 rate is still short of 8K60 (S2).
      - test=c420, test=mixed, an assertion of one access per cycle in
        each SRAM wrapper
-     - to be run
+     - test=c420 and test=mixed pass, and the one-access assertion
+       stands in each wrapper. The group rate stays open under S2.
    * - R4
      - A lambda-table packet one beat short or one beat long. Its entries
        were written as they arrived, so it could not be dropped as the
@@ -75,7 +83,7 @@ covering test or run has not been made yet.
      - The outcome of each malformed packet is defined, and the entries
        received are kept (section 8).
      - test=errors
-     - to be run
+     - test=errors passes.
    * - R5
      - ``rst_n`` falls 400 ps after an edge with ``in_valid`` and
        ``in_ready`` high. The input register was reset while the sender
@@ -86,7 +94,7 @@ covering test or run has not been made yet.
        synchronised assertion of S4. The configuration resets to the
        values of section 4.1.
      - test=reset
-     - to be run
+     - test=reset passes.
    * - R6
      - A 4x4 block with a DC saving near 2^32 - 1 and a saving of 2^29 at
        (3,3). The sums saturated, lambda times rate alone decided, and a
@@ -96,7 +104,7 @@ covering test or run has not been made yet.
        block fit 33 bits and the region cost is exact in 34 bits
        (section 14.3).
      - test=extremes
-     - to be run
+     - test=extremes passes.
    * - R7
      - The last word of a 32x32 block holds (29,31), (30,31), (31,30) and
        (31,31), so one row lane added seven operands in a cycle, about
@@ -107,7 +115,9 @@ covering test or run has not been made yet.
        for a short read (section 13.2).
      - synthesis of the region search alone at SS with LVT only,
        reporting the row-cost loop, and placed timing at SS
-     - to be run
+     - Synthesis of the search alone passes, row-cost loop +71 ps and
+       best-cost loop +53 ps (commit 803119a). Timing with a clock tree
+       to be run.
    * - R8
      - Macros turned by 90 degrees. Their M4 supply stripes ran parallel
        to the M5 straps and stayed unconnected, and their pins became M4
@@ -119,7 +129,10 @@ covering test or run has not been made yet.
      - floorplan and power grid run with a grid check on VDD and VSS,
        vias counted per macro, early sign-off, trial route of the macro
        pins
-     - to be run
+     - Run 02: the floorplan check passes, ``check_power_grid`` is clean
+       on VDD and VSS, and each macro has 385 to 770 vias per net. The
+       trial global route has no overflow. Early sign-off is not
+       recorded, and the routed checks are to be run.
    * - R9
      - The region search needs about 14,500 cells against 7,000 planned,
        which would have started the core at 57%.
@@ -127,16 +140,19 @@ covering test or run has not been made yet.
      - The search is budgeted at 14,000 cells, and the outline is set
        from the trial synthesis (sections 11.1 and 14.1).
      - trial synthesis of the region search alone
-     - to be run
+     - Passes with 14,042 cells (commit 803119a). In the full two-lane
+       synthesis the search and its banks take 12,409 cells (run 01).
    * - R10
      - LANES = 3. Group 2 starts before the nonzero count after group 0
        is ready, so one group in three has one cycle for the context loop,
        443 cycles per 32x32 block against 358.
      - minor
      - LANES is 4 or 2, and any other value stops elaboration
-       (section 2).
+       (section 2). The block is built with LANES = 2.
      - elaboration with LANES = 3, which must fail
-     - to be run
+     - Passes. The decision stage stops elaboration for LANES other
+       than 2 and 4, as seen in Verilator, the slang reader and
+       synthesis.
    * - S1
      - A 32x32 block with levels only at (0,0) and (31,0). Inside the
        region the 30 zero levels between them are coded and cost their
@@ -146,7 +162,7 @@ covering test or run has not been made yet.
      - Savings are signed, s = clamp(D(0) - J(L*)), so a coded zero
        counts its rate against the region (sections 5.6 and 6).
      - test=region, test=extremes
-     - to be run
+     - test=region and test=extremes pass against the model.
    * - S2
      - 4:2:0 groups of one 32x32 luma and two 16x16 chroma blocks at four
        lanes. One cost buffer takes all luma blocks and must be written
@@ -157,7 +173,8 @@ covering test or run has not been made yet.
        macros was considered and not built. The figure is measured and
        stays listed as an open miss (section 15.2).
      - test=c420, ``FIGURE group_cycles_420``
-     - to be run
+     - Open. test=c420 measures 779 cycles per group with two lanes
+       against 490.
    * - S3
      - A 16x16 block, then the header of the next block whose
        coefficients the sender holds back. The open buffer waited for
@@ -168,16 +185,18 @@ covering test or run has not been made yet.
        is accepted before the last word of the block ahead is written
        (section 9.2).
      - test=packing
-     - to be run
+     - test=packing passes. The first block leaves without further
+       input.
    * - S4
      - ``rst_n`` falls just before an edge with ``in_valid`` high. The
        asynchronous assertion dropped ``in_ready`` through a gate inside
        the sender's setup window, so the sender and the block could
        disagree on whether the beat was transferred.
      - major
-     - Both edges of ``rst_n`` pass two flops. ``in_ready``,
-       ``out_valid`` and ``status_error`` come from flops that clear as
-       the internal reset asserts, and beats accepted before that are
-       discarded (Drogue-RDOQ interface, section 5).
+     - Both edges of ``rst_n`` pass two flops. ``in_ready`` and
+       ``out_valid`` come from flops that clear as the internal reset
+       asserts, ``status_error`` one edge later, and beats accepted before
+       that are discarded (Drogue-RDOQ interface, section 5).
      - test=reset, four-state reset check
-     - to be run
+     - test=reset passes. The four-state reset check passes on the
+       placed netlist (commit 5665a91).

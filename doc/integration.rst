@@ -19,8 +19,9 @@ the ports in the Drogue-RDOQ interface.
 2. Views
 ========
 
-The views handed over with the macro are listed below. The Makefile
-builds them from the routed layout. None has been built yet.
+The views handed over with the macro are listed below. They are built
+from the routed layout. None has been released yet, because the recorded
+flow runs end at placement (run 02).
 
 =========== ===============================================================
 View        Content
@@ -43,16 +44,30 @@ views rest on that model.
 ===================
 
 The outline is a rectangle of about 1.6:1 with its long side east-west.
-Its size is fixed at RTL freeze from the trial synthesis (specification,
-section 11.1), and the LEF gives it. Signal pins are on three edges, as
-listed per port in the Drogue-RDOQ interface, section 2. The west edge
-carries the input stream and the scan inputs and faces the transform
-block. The east edge carries the output stream and the scan outputs and
-faces the entropy coder. The clock, the reset, the test inputs and
-``status_error`` are in the middle of the north edge.
+It is computed from the netlist at 53% utilization (Drogue-RDOQ
+specification, section 11.1), and the LEF of the release gives the final
+figure. The sizes of the two-lane design in run 02 are listed below.
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its power
-grid, so the encoder routes its signals around the macro. The macro
+=================== ==========================
+Item                Size
+=================== ==========================
+Core                199.2 x 125.3 um (1.59:1)
+Die                 203.5 x 129.6 um
+Core margin         2.16 um on each side
+=================== ==========================
+
+Signal pins are on three edges, as listed per port in the Drogue-RDOQ
+interface, section 2. They are on M4 on the west and east edges and on
+M5 on the north edge. The west edge carries the input stream over its
+middle 60% and the scan inputs over its full length, and faces the
+transform block. The east edge carries the output stream and the scan
+outputs in the same way and faces the entropy coder. The clock, the
+reset, the test inputs and ``status_error`` are within 5 um of the middle
+of the north edge.
+
+The block routes signals on M2 to M7, has power straps on M7 as well,
+and uses M8 and M9 for its power mesh, so the encoder routes its signals
+around the macro. The macro
 is placed upright, in R0 or mirrored, and is not turned by 90 degrees.
 Mirroring about the vertical axis swaps the west and east pin edges.
 
@@ -61,7 +76,8 @@ Mirroring about the vertical axis swaps the west and east pin edges.
 
 The block has one supply, VDD, and ground, VSS. The supply pins are the
 vertical M9 straps of the block's grid, and the encoder's grid must
-connect to them on M9. Pitch and offset of the straps are in the LEF.
+connect to them on M9. Width, pitch and offset of the straps are in the
+LEF.
 
 The block is signed off with a static IR drop of at most 3% per rail,
 measured from its M9 pins. At the encoder level the drop of the encoder's
@@ -81,7 +97,9 @@ the ``clk`` pin of each instance with that delay.
 
 ``rst_n`` may be driven asynchronously. It must stay low for at least 4
 cycles with the clock running, because the flops reset synchronously.
-Each instance synchronises the reset inside. The receivers of the output
+Each instance synchronises the reset inside, and ``in_ready`` rises at
+the third edge that samples ``rst_n`` high (R3 in the Drogue-RDOQ
+interface, section 5). The receivers of the output
 stream must be reset together with the block, because a block in
 progress on the output is cut off by reset. ``scan_en`` and ``test_mode``
 must be held low in functional operation.
@@ -90,22 +108,27 @@ must be held low in functional operation.
 =======
 
 The block is full scan with 16 chains, ``scan_in[15:0]`` on the west
-edge and ``scan_out[15:0]`` on the east edge. Each chain holds about 690
-flops, an estimate until scan insertion, and the netlist gives the exact
-lengths. During shift ``scan_en`` and ``test_mode`` are high and the
-clock runs at 100 MHz. ``scan_en`` also enables the clock gates, so that
-the gated branches shift. ``test_mode`` bypasses the reset synchroniser,
-so that the reset is controlled directly from ``rst_n``.
+edge and ``scan_out[15:0]`` on the east edge. In the placed design of
+run 02 each chain holds 698 or 699 flops, and the netlist of the release
+gives the final lengths. The two flops of the reset synchroniser are not
+on a chain. During shift ``scan_en`` and ``test_mode`` are high and the
+clock runs at 100 MHz. ``scan_en`` also enables all six root clock gates,
+so that the gated branches shift. ``test_mode`` bypasses the reset
+synchroniser, so that the reset is controlled directly from ``rst_n``.
 
 7. Idle behaviour
 =================
 
-When no valid input arrives and the last block has left, the root clock
-gates of the decision stage, the search, the readout, the SRAM macros and
-the configuration store close, and the SRAM chip enables are low. Only
-the packet decoder, the buffer control, the output skid buffer, the port
-registers and the reset synchroniser keep toggling. ``in_ready`` stays
-high, and the first beat after an idle period is accepted at once. The
-idle power limit is given in the specification, section 10.2, and the
-measured ratio will be reported from the power run, which has not been
-made yet.
+When no valid input arrives and the last block has left, all six root
+clock gates close and the SRAM chip enables are low. Only the six root
+gates and the two flops of the reset synchroniser stay on the
+free-running clock. The packet decoder, the buffer control, the output
+skid buffer and the port registers are on the control branch, whose
+gate opens as soon as ``in_valid`` rises. ``in_ready`` stays high, and
+the first beat after an idle period is accepted at once.
+
+The idle power limit is given in the Drogue-RDOQ specification, section
+10.2. The project's power-ratio check measured an idle standard cell
+power of 2.00% of the load figure after the first clock tree
+(commit 1b698d3), against the limit of 12%. The ratio was 14.78% before
+the control branch had its own gate.

@@ -16,8 +16,12 @@ packets, whose formats are defined in the Drogue-RDOQ specification,
 section 3. Levels leave on the output stream with the scan-region bounds
 of their block, as defined in the specification, section 7.
 
-Each input goes straight into a flop and each output comes straight
-from a flop. No port has a combinational path to another port.
+Each output comes straight from a flop. ``in_data``, ``in_last`` and
+``in_valid`` go straight into the port flops, and ``in_valid`` also
+reaches the enable of the control branch's root clock gate through one
+gate. ``out_ready`` drives the load enables of the output port flops and
+the output skid buffer. No port has a combinational path to another
+port.
 
 2. Ports
 ========
@@ -29,7 +33,7 @@ the pin is placed, and the budgets are explained in section 4.
 Port           Dir  Width Edge  func       shift      Function
 ============== ==== ===== ===== ========== ========== ==========================================
 clk            in   1     north 960 MHz    100 MHz    clock
-rst_n          in   1     north 520 ps     4.0 ns     reset, active low, synchronised inside
+rst_n          in   1     north 1.0 ns max 4.0 ns     reset, active low, synchronised inside
 in_valid       in   1     west  420 ps     4.0 ns     input beat valid
 in_ready       out  1     west  420 ps     4.0 ns     input beat accepted
 in_data        in   64    west  420 ps     4.0 ns     packet beat
@@ -48,7 +52,10 @@ scan_out       out  16    east  520 ps     4.0 ns     scan chain outputs
 ============== ==== ===== ===== ========== ========== ==========================================
 
 The scan ports are connected by scan insertion. In functional mode the
-scan inputs reach no flop because ``scan_en`` is low.
+scan inputs reach no flop because ``scan_en`` is low. In functional mode
+``rst_n`` is asynchronous and is bounded to 1.0 ns into the reset
+synchroniser instead of having a budget (Drogue-RDOQ specification,
+section 13.1).
 
 3. Handshakes
 =============
@@ -78,21 +85,29 @@ receiver on the input and as the sender on the output.
 3.2 Input flow control
 ----------------------
 
-Outside reset, ``in_ready`` is high unless one of the conditions below
-holds. While the block is idle it is high, so the first beat after any
-idle period is accepted at the first edge at which ``in_valid`` is high.
+``in_ready`` comes from a flop in front of an input FIFO of four beats.
+Because the flop cannot see ``in_valid`` of the same cycle, it assumes a
+beat in every cycle in which it is high, and it falls when the next beat
+could overfill the FIFO. Outside reset, ``in_ready`` is therefore high
+unless the packet decoder holds beats for one of the reasons below. While
+the block is idle it is high, so the first beat after any idle period is
+accepted at the first edge at which ``in_valid`` is high.
 
 ==================================================== ==============================================
-Condition                                            in_ready is low until
+Reason the decoder holds beats                       Until
 ==================================================== ==============================================
+Coefficient beats arrive faster than LANES = 2 takes the decision stage takes its next beat, one
+them                                                 every second cycle
 A configuration header waits for the decision stage  no block is in the decision stage (section 6)
-No level buffer or cost buffer is free               the search or the readout frees one
-The per-block values of a new block are being formed at most 8 cycles after its header
-LANES = 2 and coefficient beats are arriving         the next cycle (one beat every second cycle)
+The first beat of a block needs a level buffer and a the search or the readout frees one, unless
+cost buffer                                          the block packs into the open buffer
+The first beat of a block waits for the block's      2 cycles after its header is taken
+weighted rates
 ==================================================== ==============================================
 
-The sustained rate that results is given in the specification,
-section 9.3.
+With a steady stream of coefficient beats, ``in_ready`` is high in every
+other cycle. The sustained rate that results is given in the
+specification, section 9.3.
 
 4. Timing budgets
 =================
@@ -101,8 +116,9 @@ A budget is the part of the clock period that is spent outside the
 block. It is counted from the mean arrival of the clock at the block's
 registers, so the clock insertion delay inside the block does not reduce
 the share of the neighbouring block. The port registers sit on the
-free-running clock branch, which keeps their clock arrival close to the
-mean. The budgets for each mode are given below.
+control branch, one root clock gate from the clock pin, which is meant to
+keep their clock arrival close to the mean. The budgets for each mode
+are given below.
 
 ========================== ====== ============ =============
 Ports                      Mode   Input delay  Output delay
@@ -116,9 +132,10 @@ Inside the block, an input has the period less its budget to reach its
 first flop, and an output has the same time from its flop to the pin.
 This is 1041.6 - 420 = 621.6 ps on the west edge and 1041.6 - 520 =
 521.6 ps elsewhere in functional mode, and 10.0 - 4.0 = 6.0 ns in shift,
-each less setup time and uncertainty. The minimum delay of 0 means that
-an input may change right at the clock edge, so hold is met inside the
-block.
+each less setup time and uncertainty. On the west edge the same time
+covers the path from ``in_valid`` to the enable of the control branch's
+root clock gate. The minimum delay of 0 means that an input may change
+right at the clock edge, so hold is met inside the block.
 
 Each input, ``clk`` included, is driven by a ``BUFx2_ASAP7_75t_R`` cell,
 and each output drives a load of 5 fF.
@@ -134,29 +151,37 @@ must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least
 
 The table below gives the port behaviour in terms of the rising edges
 that sample ``rst_n``. S1 is the first edge at which the synchroniser
-samples ``rst_n`` low and S2 the edge after it. R1 is the first edge at
-which it samples ``rst_n`` high and R2 the edge after it. When ``rst_n``
-changes inside the setup and hold window of an edge, S1 (or R1) is that
-edge or the next one.
+samples ``rst_n`` low, and S2 and S3 are the edges after it. R1 is the
+first edge at which it samples ``rst_n`` high, and R2 and R3 are the
+edges after it. When ``rst_n`` changes inside the setup and hold window
+of an edge, S1 (or R1) is that edge or the next one.
 
 ==== ======================== ========================================================
 Edge Internal reset           Ports
 ==== ======================== ========================================================
 S1   not yet asserted         A beat can still be transferred on either port.
 S2   asserts                  A beat can still be transferred on either port.
-                              ``in_ready``, ``out_valid`` and ``status_error`` fall.
+                              ``in_ready`` and ``out_valid`` fall.
+S3   asserted                 ``status_error`` falls.
 R1   still asserted           ``in_ready`` and ``out_valid`` are low.
-R2   released                 ``in_ready`` rises. ``out_valid`` and ``status_error``
+R2   released                 ``in_ready`` and ``out_valid`` are still low.
+R3   released                 ``in_ready`` rises. ``out_valid`` and ``status_error``
                               stay low until there is a beat to send or an error.
 ==== ======================== ========================================================
 
-The first beat can therefore be accepted at the first edge after R2.
+The first beat can therefore be accepted at the first edge after R3.
 Beats accepted on the input from the fall of ``rst_n`` up to and
 including S2, which is two or three edges, are discarded with the other
-packets in flight, and the configuration returns to its reset values. A block whose output was
-in progress is cut off without ``out_last``, so the receiver must be
-reset together with the block. No beat is transferred on either port at
-an edge at which the internal reset is asserted.
+packets in flight, and the configuration returns to its reset values. A
+block whose output was in progress is cut off without ``out_last``, so
+the receiver must be reset together with the block. No beat is
+transferred on either port at an edge at which the internal reset is
+asserted.
+
+``in_ready`` and ``out_valid`` follow the first stage of the synchroniser
+on the way in, which makes them fall at S2 together with the internal
+reset. ``status_error`` clears with the internal reset and falls one edge
+later, at S3.
 
 While ``test_mode`` is high the synchroniser is bypassed and the internal
 reset follows ``rst_n`` directly. The handshake rules above do not apply
@@ -200,16 +225,18 @@ do not depend on it.
        the block sizes and is not specified.
    * - Reset against a transfer on the input
      - A beat accepted at an edge up to S2 is discarded (section 5). No
-       beat is accepted from S2 until the edge after R2.
+       beat is accepted after S2 up to and including R3.
    * - Reset against a transfer on the output
      - A beat transferred at an edge up to S2 is a valid beat of a block
-       that is cut off. No beat is offered from S2 until output exists
+       that is cut off. No beat is offered after S2 until output exists
        after R2.
    * - A malformed packet against ``status_error``
-     - ``status_error`` rises within 4 cycles of the edge at which the
-       beat that shows the error is accepted, and further errors leave it
-       high. Only reset clears it. An error in a packet that reset cuts
-       off does not set it after R2.
+     - ``status_error`` rises one cycle after the packet decoder takes
+       the beat that shows the error from its input FIFO. While earlier
+       beats wait in the FIFO, that can be any number of cycles after the
+       beat was accepted. Further errors leave it high, and only reset
+       clears it. An error in a packet that reset cuts off does not set it
+       after R2.
    * - A malformed configuration packet followed by a block
      - The entries received are written (specification, section 8), and
        the block uses them.

@@ -18,8 +18,9 @@ returns the levels, with every level outside that region set to zero,
 together with the region bounds.
 
 The block is one flat hard macro on ASAP7, clocked at 960 MHz, and the
-encoder carries four instances of it. A 32x32 block is taken every 272
-cycles in steady state. Configuration (context states, scale lists and
+encoder carries four instances of it. It is built with two coefficient
+lanes and takes a 32x32 block every 514 cycles in steady state
+(section 9.3). Configuration (context states, scale lists and
 lambda table) arrives in-band as packets on the same input as the
 coefficients.
 
@@ -31,17 +32,21 @@ description (Drogue-RDOQ interface, sections 2 to 5).
 2. Parameters and units
 =======================
 
-The block has one elaboration parameter.
+The block has one elaboration parameter, which is listed below.
 
 ========= ======= =============================================================
 Parameter Value   Meaning
 ========= ======= =============================================================
-LANES     4 or 2  Coefficient lanes. Any other value stops elaboration.
+LANES     2       Coefficient lanes. The decision stage elaborates with 2 or 4
+                  and stops elaboration for any other value.
 ========= ======= =============================================================
 
-With LANES = 3 a group of four coefficients would straddle two cycles and
-the context loop of section 5.4 would get one cycle for every third group.
-That value is therefore rejected.
+The block is built and signed off with LANES = 2. Four lanes came out at
+64,769 cells in the trial synthesis against an estimate of about 50,000,
+and two lanes at 49,453 (run 01, section 14). With LANES = 3 a group of
+four coefficients would straddle two cycles and the context loop of
+section 5.4 would get one cycle for every third group, so that value is
+rejected.
 
 All costs are unsigned integers in 1/256-bit units. Distortion is
 expressed in the same units through the lambda value of the block.
@@ -332,20 +337,49 @@ buffers move on to the next stage in turn.
 9.2 Packing
 -----------
 
-A buffer holds whole blocks, up to 1,024 coefficients. A block B that
-follows block A is written into A's buffer when it fits there and B's
-first coefficient beat has been accepted before A's last word is written.
-Otherwise A's buffer is closed and passed to the search. A finished block
-therefore never waits for input that follows it. The search and readout
-take the blocks of a buffer in order.
+A buffer holds whole blocks, up to 1,024 coefficients and at most 16
+blocks. A block B that follows block A is written into A's buffer when
+three conditions hold:
+
+- B fits into the words that are left in the buffer.
+- The buffer holds fewer than 16 blocks.
+- B's first coefficient beat is passed to the decision stage while a
+  block of the buffer still has words to write after that edge.
+
+Otherwise A's buffer is closed when its last word is written and passed
+to the search, and B waits for a free level buffer and a free cost
+buffer. A finished block therefore never waits for input that follows
+it. The search and readout take the blocks of a buffer in order.
+
+The limit of 16 blocks bounds the queues of the buffer control. Block
+descriptors span at most two buffers, so the descriptor queue and the
+result queue each hold 32 entries. Assertions in the buffer control
+flag an allocation into a full write or descriptor queue.
 
 9.3 Throughput and latency
 --------------------------
 
-With LANES = 4 and no back-pressure, 32x32 blocks are taken at one block
-per 272 cycles at most, and the first level of a 32x32 block leaves at
-most 560 cycles after its first coefficient beat is accepted. With
-LANES = 2 the figures are 1024/LANES + 16 and twice that plus 16 cycles.
+Without back-pressure, 32x32 blocks must be taken at one block per
+1024/LANES + 16 cycles at most, and the first level of a 32x32 block must
+leave at most twice that plus 16 cycles after its first coefficient beat
+is accepted. With LANES = 2 the limits are 528 and 1,072 cycles.
+
+The measured figures are listed below. They come from the testbench runs
+of section 15.2 at LANES = 2.
+
+=================================== ========== ========== ================
+Figure                              Limit      Measured   Testbench run
+=================================== ========== ========== ================
+Cycles per 32x32 block              528        514        test=workload
+First coefficient to first level    1,072      793        test=workload
+Cycles per 4:2:0 group              490 target 779        test=c420
+=================================== ========== ========== ================
+
+With two lanes the decision stage takes one coefficient beat every second
+cycle, so ``in_ready`` is high in every other cycle while a block streams
+in. The 4:2:0 group is one 32x32 luma and two 16x16 chroma blocks, and
+its target is the 8K60 rate for one instance. That target is missed and
+stays open (section 15.2).
 
 10. Clocks, reset and test
 ==========================
@@ -363,67 +397,107 @@ a period of 1041.6 ps.
 10.2 Clock gating
 -----------------
 
-The clock enters at the middle of the north edge. Five root clock gates
+The clock enters at the middle of the north edge. Six root clock gates
 are placed next to the clock entry, and each stops one branch while
 nothing on it needs the clock. The gates are LVT integrated clock gate
 cells of the kit, with their test enable on ``scan_en``. The branches and
 their enables are listed below.
 
-================ ============================== ===========================================
+================ ============================== ==============================================
 Gate             Branch                         Enabled while
-================ ============================== ===========================================
-u_gate_decision  decision stage                 a header or beat is offered to it, or it is busy
-u_gate_search    region search                  a word is offered to it, or it is busy
-u_gate_readout   readout                        a buffer waits to be read, or it is busy
-u_gate_ram       the five SRAM macros           a write, search read or readout read is pending
+================ ============================== ==============================================
+u_gate_decision  decision stage, lanes and      a header or beat is offered to it, a word is
+                 context tracker                written, or it is busy
+u_gate_search    region search                  a word or a result is pending, or it is busy
+u_gate_readout   readout pipeline               a buffer waits to be read, or it is busy
+u_gate_ram       the five SRAM wrappers         a write, search read or readout read is pending
 u_gate_config    configuration store            a configuration packet writes it
-================ ============================== ===========================================
+u_gate_control   packet decoder, buffer         ``in_valid`` is high, or the decoder, the
+                 control, output skid buffer    buffer control, the output port or any of the
+                 and port registers             three stages is busy
+================ ============================== ==============================================
 
 Each enable is also forced on while the internal reset is asserted.
 Without this, the buffer control would clear all stages during reset,
 the gates would close, and no gated flop would see the synchronous
-reset. The SRAM chip enables are low while their macros are idle.
+reset. The enable of ``u_gate_control`` also holds the first synchroniser
+stage, because the port flops must be clocked at the edge at which the
+internal reset asserts, while only the first stage is high
+(section 10.3). The SRAM chip enables are low while their macros
+are idle.
 
-The packet decoder, the buffer control, the output skid buffer, the port
-registers and the reset synchroniser are on the free-running branch.
-Synthesis adds enable gating inside the units. With no valid input and
-no block in flight, only the free-running branch toggles. The standard
-cell power in that state, with the clock running, must be at most 12% of
-the standard cell power under the sustained 32x32 workload.
+``in_valid`` reaches the enable of ``u_gate_control`` through one gate, so
+a beat offered while the block is idle is taken by the port registers at
+the next edge. The path from the pin to the gate has the input budget of
+the west edge (Drogue-RDOQ interface, section 4).
+
+Only the six root gates and the two flops of the reset synchroniser are
+on the free-running clock. Synthesis adds enable gating inside the units.
+With no valid input and no block in flight, every root gate is closed.
+The standard cell power in that state, with the clock running, must be
+at most 12% of the standard cell power under the 32x32 workload.
+
+The ratio is measured by the project's power-ratio check at the typical
+corner, with the activity of the idle window of ``test=idle`` and the
+load window of ``test=workload`` (section 15.2). The results are listed
+below.
+
+=============================================== ========== ================
+Design                                          Ratio      Commit
+=============================================== ========== ================
+Five root gates, control branch on the free     10.93%     5665a91
+clock, after the placement
+Five root gates, control branch on the free     14.78%     5665a91
+clock, after the first clock tree
+Six root gates, after the placement             1.43%      1b698d3
+Six root gates, after the first clock tree      2.00%      1b698d3
+=============================================== ========== ================
 
 10.3 Reset
 ----------
 
 ``rst_n`` is active low and may be asynchronous to ``clk``. Both its
-falling and its rising edge pass a synchroniser of two flops that have no
-asynchronous clear, and the internal reset is registered. Assertion is
-synchronised as well as release, so that the ports change only at clock
-edges and the sender and the block agree on each transfer while reset
-asserts. All flops
-are reset synchronously from the internal reset, so each of them can be
-a mux-D scan flop.
+falling and its rising edge pass a synchroniser of two flops
+(``rdoq_reset_sync``) that have no asynchronous clear. The synchroniser
+has two outputs, which are listed below.
 
-The flops behind ``in_ready``, ``out_valid`` and ``status_error`` are
-also cleared by the first synchroniser stage. They therefore fall at the
-same edge at which the internal reset asserts, and no transfer takes
-place at an edge at which the logic behind a port is in reset.
+========== ============== ======================================================
+Output     Stage          Use
+========== ============== ======================================================
+rst        second         internal reset of every flop
+rst_early  first          clears ``in_ready`` and ``out_valid``, holds the enable
+                          of ``u_gate_control``
+========== ============== ======================================================
+
+``rst_early`` rises and falls one cycle ahead of ``rst``. The flops behind
+``in_ready`` and ``out_valid`` clear on either, so they fall at the same
+edge at which ``rst`` asserts and stay low in every cycle in which ``rst``
+is high. No transfer takes place at an edge at which the logic behind a
+port is in reset. ``status_error`` clears on ``rst`` alone and falls one
+edge later. All other flops are reset synchronously from ``rst``, so each
+of them can be a mux-D scan flop. The two synchroniser flops stay out of
+the scan chains.
 
 Reset returns the configuration to the values of section 4.1 and drops
 all packets and blocks in flight. The clock must run while ``rst_n`` is
 low, for at least 4 cycles. The port behaviour, edge by edge, is given
-in the Drogue-RDOQ interface, section 5. In ``test_mode`` the
-synchroniser is bypassed and the internal reset follows ``rst_n``
-directly.
+in the Drogue-RDOQ interface, section 5. In ``test_mode`` both outputs
+bypass the synchroniser and follow ``rst_n`` directly. The bypass term is
+kept as its own net. Otherwise synthesis could add a consensus term from
+``rst_n`` to the reset tree that the case analysis on ``test_mode`` does
+not block, and ``rst_n`` would be timed to every register in functional
+mode.
 
 10.4 Test
 ---------
 
-The design is full scan. Each flop is a mux-D scan flop on one of 16
-chains, each from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on
-the east edge. The chains are stitched by location after the first
-global placement. With about 11,000 flops (section 14) a chain holds
-about 690 flops. The scan ports stand in the RTL with ``scan_out`` tied
-low and are connected by scan insertion.
+The design is full scan. Every flop except the two of the reset
+synchroniser is a mux-D scan flop on one of 16 chains, each from
+``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. The
+chains are stitched by location after the first global placement. The
+two-lane netlist has 11,178 flops (run 01), and the placed design has
+16 chains of 698 or 699 flops (run 02). The scan ports stand in the RTL
+with ``scan_out`` tied low and are connected by scan insertion.
 
 The test inputs take the values below in each timing mode.
 
@@ -441,40 +515,54 @@ shift  1       1           100 MHz scan load and unload, root gates open
 ------------
 
 The core is a rectangle of about 1.6:1 with its long side east-west. It
-is sized for 53% utilization with the macros included and is fixed at
-RTL freeze from the trial synthesis. The macro area is
+is sized for 53% utilization with the macros included. The macro area is
 3 x 16.72 x 42.0 + 2 x 16.72 x 84.0 = 4,915.7 um2. The core area is the
-cell and macro area divided by 0.53, the width is the square root of
-1.6 times that area, and the height is the width divided by 1.6.
+cell and macro area divided by 0.53, and the width is the square root of
+1.6 times that area. The height is then rounded to a multiple of 4.32 um
+and the width takes up the rounding, so that the rows start on the M2
+track pattern and the pins of macros flush with the south and north
+edges land on M4 tracks. The margin between core and die is 2.16 um.
 
-The estimate and the figures to be fixed are listed below.
+The floorplan computes the outline from the synthesized netlist in every
+run and counts each flop as its scan twin, because the scan swap comes
+before placement. The outline therefore follows the netlist. The planned
+estimate and the outline of the two-lane netlist are listed below.
 
-=========================== =============== ===========================
-Item                        Estimate        Fixed value
-=========================== =============== ===========================
-Standard cell area          9,100 um2       from the trial synthesis
-Macro area                  4,915.7 um2     4,915.7 um2
-Core area at 53%            26,445 um2      from the trial synthesis
-Core width x height         206 x 129 um    from the trial synthesis
-=========================== =============== ===========================
+=========================== =============== =================================== ========
+Item                        Estimate        Built                               Run
+=========================== =============== =================================== ========
+Standard cell area          9,100 um2       7,395 um2 after synthesis           01
+Macro area                  4,915.7 um2     4,915.7 um2                         01
+Core width x height         206 x 129 um    199.2 x 125.3 um (1.59:1)           02
+Die width x height                          203.5 x 129.6 um                    02
+Utilization                 53%             53.0% at the floorplan, 54.1%       02
+                                            placed
+=========================== =============== =================================== ========
 
 11.2 Macros
 -----------
 
 The data flow runs west to east. The packet decoder, the configuration
 store and the lanes fill the west half, where the lambda and scale
-values fan out into the lanes. The cost RAMs stand in the middle of the
-south edge, and the search, the readout and the level RAMs fill the east
-half. The macro placement is given below. Each wrapper holds its macro
-as ``u_macro``.
+values fan out into the lanes. The cost RAMs stand back to back on the
+south edge, with their common edge at 38% of the core width, and the
+search, the readout and the level RAMs fill the east half. The macro
+placement is given below. Each wrapper holds its macro as ``u_macro``.
 
-================ ================ ============= ============ ==============================================
-Wrapper          Macro            Size (um)     Orientation  Place
-================ ================ ============= ============ ==============================================
-u_cost_ram0      fakeram_256x128  16.72 x 84.0  R0           middle of the south edge, pins facing west
-u_cost_ram1      fakeram_256x128  16.72 x 84.0  MY           back to back with u_cost_ram0, pins facing east
-u_level_ram0..2  fakeram_256x64   16.72 x 42.0  R0 or MY     north edge of the east half, above the readout
-================ ================ ============= ============ ==============================================
+============= ================ ============= ============ ===================================================
+Wrapper       Macro            Size (um)     Orientation  Place
+============= ================ ============= ============ ===================================================
+u_cost_ram0   fakeram_256x128  16.72 x 84.0  R0           south edge, east side at 38% of the core width,
+                                                          pins facing west to the lanes
+u_cost_ram1   fakeram_256x128  16.72 x 84.0  MY           south edge, back to back with u_cost_ram0, pins
+                                                          facing east to the search
+u_level_ram0  fakeram_256x64   16.72 x 42.0  MY           north edge, west side of a 19 um channel, pins
+                                                          facing east into it
+u_level_ram1  fakeram_256x64   16.72 x 42.0  R0           north edge, east side of the channel, pins facing
+                                                          west into it
+u_level_ram2  fakeram_256x64   16.72 x 42.0  MY           north edge, back to back with u_level_ram1, 18 um
+                                                          from the east core edge, pins facing east
+============= ================ ============= ============ ===================================================
 
 The macros stand upright and are not turned by 90 degrees. Their pins
 are on M4 on the west edge of the macro in R0, and on the east edge in
@@ -486,45 +574,74 @@ The two cost buffers swap roles block by block, so each is read by the
 search and written by the lanes in turn. The one whose pins face away
 from a unit is reached over the other macro on M5 to M7.
 
-Each level RAM is oriented so that its pin edge faces a channel of
-standard cell rows at least 15 um wide, which leaves room for about five
-hold buffers per pin. Macros sit flush with the core edge, and no row
-narrower than 14 um is left beside a macro, because such rows get no tap
-cells. The trial placement and its congestion map decide the final
-places.
+Every macro sits flush with the south or north core edge and has a halo
+of 2.0 um without rows. Each macro pin edge faces a channel of standard
+cell rows at least 15 um wide, which leaves room for about five hold
+buffers per pin. No row narrower than 14 um is left beside a macro,
+because such rows get no tap cells. The cost RAMs (84 um) and the level
+RAMs (42 um) are together 0.7 um taller than the core, so they overlap
+in height. The gap between ``u_cost_ram1`` and ``u_level_ram0`` is
+therefore at least the larger of the 15 um channel and a 14 um row with
+both halos, and the floorplan stops when it is not. In run 02 the gap is
+about 19.6 um, and the floorplan check passes with every row beside a
+macro at least 14 um wide. The trial global route of run 02 has no
+overflow, with 34.7% of M2 and 34.8% of M3 in use.
 
 11.3 Pins
 ---------
 
 Signal pins are placed on the edges given in the Drogue-RDOQ interface,
-section 2. The input stream and the scan inputs are on the west edge,
-the output stream and the scan outputs on the east edge, and the clock,
-reset, test inputs and ``status_error`` in the middle of the north edge.
-The supply pins are the M9 straps of the power grid (section 12).
+section 2, on M4 on the west and east edges and on M5 on the north edge.
+The input stream is on the west edge and the output stream on the east
+edge, each over the middle 60% of the edge. The scan inputs and outputs
+are spread over the full length of the west and east edges, so that each
+chain runs along a band of the core. The clock, reset, test inputs and
+``status_error`` are within 5 um of the middle of the north edge. The
+supply pins are the M9 straps of the power grid (section 12).
 
 12. Power grid
 ==============
 
-The block has one supply, VDD, and ground, VSS. Signals route on M1 to
-M7, and M8 and M9 carry power only. The grid layers are listed below.
+The block has one supply, VDD, and ground, VSS. Signals route on M2 to
+M7, and M8 and M9 carry power only. The grid has a core part over the
+whole block and a macro part over the SRAM macros. Its layers are listed
+below, with the pitch from one VDD strap to the next.
 
-========= ========== ===========================================================
-Layer     Direction  Use
-========= ========== ===========================================================
-M1, M2    horizontal rails along the standard cell rows
-M5        vertical   straps, crossing the M4 supply stripes of the macros
-M6        horizontal straps
-M8        horizontal mesh
-M9        vertical   mesh, whose straps are the block's VDD and VSS pins
-========= ========== ===========================================================
+========= ========== ============= =========== ================================================
+Layer     Direction  Width (um)    Pitch (um)  Use
+========= ========== ============= =========== ================================================
+M1, M2    horizontal 0.018         0.54        rails along the standard cell rows
+M5        vertical   0.120         5.40        straps, joined to the M2 rails
+M5        vertical   0.120         2.16        straps over each macro, crossing its M4 stripes
+M6        horizontal 0.288         5.40        straps
+M7        vertical   0.544         21.60       straps that join M6 to M8
+M8        horizontal 1.600         21.60       mesh
+M9        vertical   1.600         21.60       mesh, whose straps are the VDD and VSS pins
+========= ========== ============= =========== ================================================
 
-Over a macro the M5 straps cross its M4 stripes (0.096 um wide at a
-0.768 um pitch per net) at a pitch that gives each macro many vias on
-both nets. The static IR drop must stay within 3% of the supply on each
+M6 and M8 are both horizontal and never cross, so vertical M7 straps
+are added to join them. These straps take a small share of M7, the top
+signal layer. Vias from M6 up to M9 are cut at a wider pitch than the
+via rules give, to meet the layout rule deck.
+
+Over a macro the M5 straps of the macro grid cross its M4 stripes
+(0.096 um wide at a 0.768 um pitch per net) and are joined to them and to
+M6. Every macro must have vias to both nets, and the floorplan stops
+otherwise. The via counts of run 02 are listed below.
+
+===================== ================ ============= =============
+Macro                 Master           VDD vias      VSS vias
+===================== ================ ============= =============
+u_cost_ram0, 1        fakeram_256x128  763           770
+u_level_ram0 to 2     fakeram_256x64   385 to 440    385 to 440
+===================== ================ ============= =============
+
+The grid check (``check_power_grid``) finds both nets connected in
+run 02. The static IR drop must stay within 3% of the supply on each
 rail, measured from the M9 pins. The analysis takes 4 mW for each
 fakeram_256x64 and 7 mW for each fakeram_256x128, which is 26 mW for the
-five macros, and the standard cell power from the activity of the
-sustained 32x32 workload.
+five macros, and the standard cell power from the activity of the load
+window of ``test=workload``. The drop has not been measured yet.
 
 13. Timing
 ==========
@@ -547,9 +664,14 @@ Hold uncertainty        8 ps         8 ps
 An on-chip variation derate of 5%, early and late, applies to cells and
 nets. The SRAM macros are derated by 10% because their timing model is
 typical only, and the figures that rest on it are estimates. The port
-budgets are given in the Drogue-RDOQ interface, section 4. No false or
-multicycle path is planned. Any timing exception that is added carries
-its reason in the constraints.
+budgets are given in the Drogue-RDOQ interface, section 4.
+
+``rst_n`` is asynchronous to ``clk`` in functional mode and enters only
+the reset synchroniser. Its path is therefore bounded to 1 ns with a
+maximum delay that ignores clock latency, and its hold check is cut. In
+shift mode ``test_mode`` bypasses the synchroniser and ``rst_n`` is timed
+as an ordinary input. No other false or multicycle path is used, and
+every exception carries its reason in the constraints.
 
 13.2 Long paths
 ---------------
@@ -574,7 +696,29 @@ Lambda and scale broadcast    decision 1      registered locally in each lane
 The first two loops are the ones that set the frequency (the customer's
 statement of work, section 5). Flops, clock buffers and clock gates are
 LVT. SLVT cells are used only on the paths that need them and must be at
-most 35% of the cells.
+most 35% of the cells. The SLVT share of the two-lane netlist has not
+been measured yet.
+
+The timing results so far are listed below. All are at the SS corner with
+ideal clocks, and none includes a clock tree.
+
+================================== ================================ ========================
+Result                             Slack                            Run
+================================== ================================ ========================
+Region search alone, LVT only,     row-cost loop +71 ps,            synthesis, commit
+14,042 cells                       best-cost loop +53 ps            803119a
+Decision stage alone, LVT only,    met at 1041.6 ps                 synthesis, commit
+33,278 cells                                                        64cf3d7
+Whole block, two lanes             -91.4 ps estimated, before       run 01
+                                   repair
+Whole block, two lanes, placed     WNS -3.2 ps, TNS -3.2 ps         run 02
+================================== ================================ ========================
+
+The worst placed path is none of those in the table of long paths. It
+runs from a lane's p8 register through the saturating square of D(0),
+a chain of full adders, into the distortion register, and is within 5%
+of the period. The ``rst_n`` bound of 1 ns is met with 421.7 ps to spare
+(run 02).
 
 14. Size
 ========
@@ -582,49 +726,64 @@ most 35% of the cells.
 14.1 Cells
 ----------
 
-The estimate per unit is listed below for LANES = 4. The figures stay
-estimates until the trial synthesis replaces them.
+The cell counts per unit come from the trial synthesis of the full RTL
+(run 01), made at the SS corner with LVT and SLVT cells and the
+functional constraints. They are listed below for both accepted lane
+counts, next to the plan's estimate for four lanes. The counts exclude
+the five macros.
 
-========================= ===================== =============
-Unit                      Module                Cells
-========================= ===================== =============
-Packet decoder            rdoq_packet_decoder   1,000
-Configuration store       rdoq_config           3,000
-Context tracker           rdoq_context          4,000
-Coefficient lanes (4)     rdoq_lane             30,000
-Scan order (3)            rdoq_scan_order       900
-Buffer control            rdoq_buffer_ctrl      1,000
-Region search             rdoq_region_search    14,000
-Readout                   rdoq_readout          1,000
-Sum of the units                                54,900
-========================= ===================== =============
+=========================== ===================== ========== ========== ==========
+Unit                        Module                Estimate   LANES = 4  LANES = 2
+=========================== ===================== ========== ========== ==========
+Coefficient lanes           rdoq_lane             30,000     28,081     14,088
+Context tracker             rdoq_context          4,000      8,216      7,153
+Region search               rdoq_region_search    14,000     9,266      9,334
+Row and column banks (2)    rdoq_region_bank                 3,104      3,075
+Configuration store         rdoq_config           3,000      5,686      5,786
+Buffer control              rdoq_buffer_ctrl      1,000      2,355      2,347
+Packet decoder              rdoq_packet_decoder   1,000      1,617      1,610
+Scan order (3)              rdoq_scan_order       900        1,549      1,372
+Decision stage control      rdoq_decision                    1,581      1,421
+Readout                     rdoq_readout          1,000      1,252      1,204
+Top level and wrappers                            2,100      2,062      2,063
+Total cells                                       57,000     64,769     49,453
+Flops                                             11,000     12,640     11,178
+Area with macros (um2)                            14,016     14,283     12,311
+=========================== ===================== ========== ========== ==========
 
-About 11,000 of these cells are flops. The area estimate of section 11.1
-takes 57,000 cells (9,100 um2), which leaves about 4% over the sum for
-the port registers, the wrappers and the top level. The customer's
-statement of work puts the block at about 50,000 cells plus the macros.
+The estimate of the region search covers its two banks. The context
+tracker holds 2,202 flops for the two sets of weighted rates and the
+per-lane copies, and the configuration store holds its 2,192 bits of
+scale lists, lambda table and context states in flops. Both therefore
+came out at about twice their estimates. The customer's statement of
+work puts the block at about 50,000 cells plus the macros. Two lanes
+meet that figure with 1.1% to spare, and four lanes exceed it by 29.5%.
 
 14.2 Lane count and cycle budget
 --------------------------------
 
-LANES = 4 is planned and LANES = 2 is accepted (section 2). Each lane is
-about 7,500 cells, so LANES = 2 saves about 15,000 cells at half the
-coefficient rate. A 32x32 block has 256 coefficient beats at four lanes,
-and each stage may take 16 cycles more, which gives the budgets below.
+LANES = 4 was planned and LANES = 2 accepted (section 2). Each lane came
+out at about 7,000 cells, and two lanes also shrink the context tracker,
+so LANES = 2 saves 15,316 cells at half the coefficient rate. LANES is 2
+since commit 021a0aa. A 32x32 block has 1024 / LANES cycles of
+coefficients, and each stage may take 16 cycles more, which gives the
+limits below. The measured figures come from the testbench runs of
+section 15.2.
 
-=========================== ============================= ========== ==========
-Figure for a 32x32 block    Rule                          LANES = 4  LANES = 2
-=========================== ============================= ========== ==========
-Cycles per block            1024 / LANES + 16             272        528
-First coefficient to level  2 x (1024 / LANES + 16) + 16  560        1,072
-=========================== ============================= ========== ==========
+=========================== ============================= ========== ========== ===========
+Figure for a 32x32 block    Rule                          LANES = 4  LANES = 2  Measured,
+                                                                                LANES = 2
+=========================== ============================= ========== ========== ===========
+Cycles per block            1024 / LANES + 16             272        528        514
+First coefficient to level  2 x (1024 / LANES + 16) + 16  560        1,072      793
+=========================== ============================= ========== ========== ===========
 
-At four lanes the input stage takes 257 cycles for the header and 256
-beats and may lose up to 15 cycles while a block's per-block values
-form, which fits 272. The latency from the first coefficient adds 256
-beats, at most 12 cycles of decision pipeline, at most 268 cycles of
-search and at most 4 cycles to the first output beat, which is 540
-cycles against 560.
+At two lanes the decision stage takes a coefficient beat every second
+cycle, so the 256 beats of a 32x32 block occupy it for 512 cycles, and
+the testbench measures 514 cycles per block. The latency adds the
+decision pipeline, the search of the block's 256 cost words and the
+readout to the first output beat. With four lanes the same testbench
+measured 263 and 537 cycles (commit 27bba38).
 
 14.3 Storage and widths
 -----------------------
@@ -662,64 +821,82 @@ handshake rules of the Drogue-RDOQ interface, section 3.
 15.2 Testbench runs
 -------------------
 
-The testbench runs are listed below. None of them has been run yet.
+The testbench runs are listed below. Each run is started with
+``+lanes=2`` and the seed shown. All twelve pass in the design and bench
+groups of the sign-off command at LANES = 2.
 
-============== ============================================================ =============================
-Run            Content                                                      Figure or check
-============== ============================================================ =============================
-test=sustained back-to-back 32x32 blocks without back-pressure              ``FIGURE lanes``,
-                                                                            ``FIGURE block_cycles``,
-                                                                            ``FIGURE latency_cycles``
-test=c420      groups of one 32x32 luma and two 16x16 chroma blocks         ``FIGURE group_cycles_420``
-test=reset     reset in mid-traffic on both ports at several phases, an     no beat lost, duplicated
-               access in the first cycle after reset, a block before any    or taken during reset
-               configuration
-test=config    block, configuration packet that changes its values, block   results against the model
-test=mixed     32x32 luma followed without a gap by 4x4 chroma with another results against the model
-               lambda, and 32x32 blocks mixed with 4x4 blocks
-test=packing   a block header whose coefficients are held back after the    the block ahead leaves
-               block ahead ends
-test=errors    each malformed packet of section 8, followed by a            results and ``status_error``
-               block
-test=extremes  saturated DC in a 4x4 block, a 32x32 block of +-32767 at the results against the model
-               smallest lambda and largest scale, an all-zero block
-test=region    levels separated by runs of zero levels, regions near a tie  results against the model
-test=idle      two blocks 1,000 idle cycles apart                           results against the model,
-                                                                            idle activity
-test=random    random packets, sizes, configuration and ``out_ready``       results against the model
-============== ============================================================ =============================
+=========================== ================================================== =============================
+Run                         Content                                            Figure or check
+=========================== ================================================== =============================
+test=workload               back-to-back 32x32 blocks without back-pressure    ``FIGURE block_cycles`` 514,
+                                                                               ``FIGURE latency_cycles`` 793,
+                                                                               load window for power
+test=idle                   a block, 3,000 idle cycles after it has left,      results against the model,
+                            then a second block                                idle window of 2,900 cycles
+test=c420                   groups of one 32x32 luma and two 16x16 chroma      ``FIGURE group_cycles_420``
+                            blocks                                             779
+test=random +seed=1         random packets, sizes, configuration, input gaps   results against the model
+test=random +seed=2         and ``out_ready`` stalls
+test=config                 block, configuration packet that changes its       results against the model
+                            values, block, including lambda changes near a
+                            region tie
+test=mixed                  32x32 luma followed without a gap by 4x4 chroma    results against the model
+                            with another lambda, and 32x32 blocks mixed with
+                            4x4 blocks
+test=packing                a block header whose coefficients are held back    the block ahead leaves
+                            after the block ahead ends
+test=errors                 each malformed packet of section 8, followed by a  results and ``status_error``
+                            block
+test=extremes               saturated DC in a 4x4 block, a 32x32 block of      results against the model
+                            +-32767 at the smallest lambda and largest scale,
+                            all-zero blocks
+test=region                 levels separated by runs of zero levels, regions   results against the model
+                            near a tie
+test=reset +seed=3          reset in mid-traffic on both ports at random       no beat lost, duplicated
+                            phases, a block after reset before any             or taken during reset
+                            configuration
+=========================== ================================================== =============================
 
 The sign-off goals hold ``block_cycles`` to 1024 / LANES + 16 and
-``latency_cycles`` to twice that plus 16 (section 14.2). The 8K60 rate
-needs 7,840 / 16 = 490 cycles per 4:2:0 group. With whole-buffer
-rotation and two cost buffers, one cost buffer takes all luma blocks
-and must be written and then read by the search in each group, which is
-at least 2 x 256 = 512 cycles. This figure is an open miss and
-``group_cycles_420`` measures it. A cost ring interleaved by word across
-the macros was considered and is not built.
+``latency_cycles`` to twice that plus 16 (section 14.2), and both are met.
+The 8K60 rate needs 7,840 / 16 = 490 cycles per 4:2:0 group. With
+whole-buffer rotation and two cost buffers, one cost buffer takes all
+luma blocks and must be written and then read by the search in each
+group. At two lanes the writes take 512 cycles and the search reads
+256 more, which is at least 768 cycles, and ``group_cycles_420`` is 779
+(523 at four lanes, run 01). This figure is
+an open miss. A cost ring interleaved by word across the macros was
+considered and is not built.
 
-The activity of ``test=sustained`` gives the load figure for power, and
-the idle stretch of ``test=idle``, after the first block has left, gives
-the idle figure.
+The load window of ``test=workload`` runs from the end of block 5 to the
+end of block 35 and gives the load figure for power. The idle window of
+``test=idle`` starts 50 cycles after the first block has left, so that
+every root gate has had to close again, and gives the idle figure.
 
 15.3 Project scripts
 --------------------
 
 The project's scripts cover the targets below, with the limits of
 the sections named. The sign-off command checks function, equivalence,
-timing, layout, the power grid and static IR drop.
+timing, layout, the power grid and static IR drop. The results so far
+are listed with the commit at which they were taken.
 
-======================== ========================================================== ==============
-Check                    Method                                                     Limit
-======================== ========================================================== ==============
-Scan shift               a pattern shifted through each chain of the netlist        section 10.4
-Four-state reset         simulation from unknown state, reset, then no input        no control
-                                                                                    output unknown
-Utilization              placed standard cell and macro area over the core area     section 11.1
-SLVT share               SLVT cells over all cells                                  section 13.2
-Skew and insertion       clock arrival at the registers after the clock tree        reported
-Idle-to-load power ratio standard cell power, idle over the sustained workload      section 10.2
-======================== ========================================================== ==============
+======================== ============================================= ============== ===========================
+Check                    Method                                        Limit          Result
+======================== ============================================= ============== ===========================
+Scan shift               a pattern shifted through each chain of the   section 10.4   passes on the placed
+                         netlist                                                      netlist, 5665a91
+Four-state reset         simulation of the netlist from unknown        no control     passes on the placed
+                         state, reset, then no input                   output unknown netlist, 5665a91
+Utilization              placed standard cell and macro area over the  section 11.1   53.0% at the floorplan,
+                         core area                                                    54.1% placed, run 02
+SLVT share               SLVT cells over all cells                     section 13.2   to be run
+Skew and insertion       clock arrival at the registers after the      reported       to be run
+                         clock tree
+Idle-to-load power ratio standard cell power, idle window of           section 10.2   2.00% after the first
+                         ``test=idle`` over the load window of                        clock tree, 1b698d3
+                         ``test=workload``
+======================== ============================================= ============== ===========================
 
 The block is one flat level, so no hierarchy applies and there is no
 flat timing across levels to check.
