@@ -123,6 +123,6 @@ signoff: place
 	signoff run $(CONFIG)
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place equiv early
 	$(MAKE) check-floorplan

@@ -95,10 +95,10 @@ mean clock arrival at the block's registers, and the Liberty models carry
 the block's clock insertion delay. The encoder balances its clock tree to
 the ``clk`` pin of each instance with that delay.
 
-``rst_n`` may be driven asynchronously. It must stay low for at least 4
+``rst_n`` may be driven asynchronously. It must stay low for at least 5
 cycles with the clock running, because the flops reset synchronously.
 Each instance synchronises the reset inside, and ``in_ready`` rises at
-the third edge that samples ``rst_n`` high (R3 in the Drogue-RDOQ
+the fourth edge that samples ``rst_n`` high (R4 in the Drogue-RDOQ
 interface, section 5). The receivers of the output
 stream must be reset together with the block, because a block in
 progress on the output is cut off by reset. ``scan_en`` and ``test_mode``

@@ -144,15 +144,15 @@ and each output drives a load of 5 fF.
 ========
 
 ``rst_n`` may change at any time relative to ``clk``. Both of its edges
-pass a synchroniser of two flops, so the ports change only at clock edges
-and the handshakes stay valid while reset asserts and releases. The clock
-must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least
-4 cycles.
+pass a synchroniser of two flops followed by one delay flop, so the ports
+change only at clock edges and the handshakes stay valid while reset
+asserts and releases. The clock must run while ``rst_n`` is low, and
+``rst_n`` must stay low for at least 5 cycles.
 
 The table below gives the port behaviour in terms of the rising edges
 that sample ``rst_n``. S1 is the first edge at which the synchroniser
-samples ``rst_n`` low, and S2 and S3 are the edges after it. R1 is the
-first edge at which it samples ``rst_n`` high, and R2 and R3 are the
+samples ``rst_n`` low, and S2 to S4 are the edges after it. R1 is the
+first edge at which it samples ``rst_n`` high, and R2 to R4 are the
 edges after it. When ``rst_n`` changes inside the setup and hold window
 of an edge, S1 (or R1) is that edge or the next one.
 
@@ -160,28 +160,30 @@ of an edge, S1 (or R1) is that edge or the next one.
 Edge Internal reset           Ports
 ==== ======================== ========================================================
 S1   not yet asserted         A beat can still be transferred on either port.
-S2   asserts                  A beat can still be transferred on either port.
+S2   not yet asserted         A beat can still be transferred on either port.
+S3   asserts                  A beat can still be transferred on either port.
                               ``in_ready`` and ``out_valid`` fall.
-S3   asserted                 ``status_error`` falls.
+S4   asserted                 ``status_error`` falls.
 R1   still asserted           ``in_ready`` and ``out_valid`` are low.
-R2   released                 ``in_ready`` and ``out_valid`` are still low.
-R3   released                 ``in_ready`` rises. ``out_valid`` and ``status_error``
+R2   still asserted           ``in_ready`` and ``out_valid`` are low.
+R3   released                 ``in_ready`` and ``out_valid`` are still low.
+R4   released                 ``in_ready`` rises. ``out_valid`` and ``status_error``
                               stay low until there is a beat to send or an error.
 ==== ======================== ========================================================
 
-The first beat can therefore be accepted at the first edge after R3.
+The first beat can therefore be accepted at the first edge after R4.
 Beats accepted on the input from the fall of ``rst_n`` up to and
-including S2, which is two or three edges, are discarded with the other
+including S3, which is three or four edges, are discarded with the other
 packets in flight, and the configuration returns to its reset values. A
 block whose output was in progress is cut off without ``out_last``, so
 the receiver must be reset together with the block. No beat is
 transferred on either port at an edge at which the internal reset is
 asserted.
 
-``in_ready`` and ``out_valid`` follow the first stage of the synchroniser
-on the way in, which makes them fall at S2 together with the internal
-reset. ``status_error`` clears with the internal reset and falls one edge
-later, at S3.
+``in_ready`` and ``out_valid`` follow the second synchroniser stage, one
+cycle ahead of the internal reset, which makes them fall at S3 together
+with it. ``status_error`` clears with the internal reset and falls one
+edge later, at S4.
 
 While ``test_mode`` is high the synchroniser is bypassed and the internal
 reset follows ``rst_n`` directly. The handshake rules above do not apply
@@ -224,12 +226,12 @@ do not depend on it.
        The number of beats accepted after ``out_ready`` falls depends on
        the block sizes and is not specified.
    * - Reset against a transfer on the input
-     - A beat accepted at an edge up to S2 is discarded (section 5). No
-       beat is accepted after S2 up to and including R3.
+     - A beat accepted at an edge up to S3 is discarded (section 5). No
+       beat is accepted after S3 up to and including R4.
    * - Reset against a transfer on the output
-     - A beat transferred at an edge up to S2 is a valid beat of a block
-       that is cut off. No beat is offered after S2 until output exists
-       after R2.
+     - A beat transferred at an edge up to S3 is a valid beat of a block
+       that is cut off. No beat is offered after S3 until output exists
+       after R3.
    * - A malformed packet against ``status_error``
      - ``status_error`` rises one cycle after the packet decoder takes
        the beat that shows the error from its input FIFO. While earlier

@@ -458,14 +458,15 @@ Six root gates, after the first clock tree      2.00%      1b698d3
 
 ``rst_n`` is active low and may be asynchronous to ``clk``. Both its
 falling and its rising edge pass a synchroniser of two flops
-(``rdoq_reset_sync``) that have no asynchronous clear. The synchroniser
-has two outputs, which are listed below.
+(``rdoq_reset_sync``) that have no asynchronous clear, followed by one
+delay flop. The first stage feeds the second alone, because it may be
+metastable. The outputs are listed below.
 
 ========== ============== ======================================================
 Output     Stage          Use
 ========== ============== ======================================================
-rst        second         internal reset of every flop
-rst_early  first          clears ``in_ready`` and ``out_valid``, holds the enable
+rst        third          internal reset of every flop
+rst_early  second         clears ``in_ready`` and ``out_valid``, holds the enable
                           of ``u_gate_control``
 ========== ============== ======================================================
 
@@ -475,12 +476,12 @@ edge at which ``rst`` asserts and stay low in every cycle in which ``rst``
 is high. No transfer takes place at an edge at which the logic behind a
 port is in reset. ``status_error`` clears on ``rst`` alone and falls one
 edge later. All other flops are reset synchronously from ``rst``, so each
-of them can be a mux-D scan flop. The two synchroniser flops stay out of
-the scan chains.
+of them can be a mux-D scan flop. The synchroniser flops stay out of the
+scan chains.
 
 Reset returns the configuration to the values of section 4.1 and drops
 all packets and blocks in flight. The clock must run while ``rst_n`` is
-low, for at least 4 cycles. The port behaviour, edge by edge, is given
+low, for at least 5 cycles. The port behaviour, edge by edge, is given
 in the Drogue-RDOQ interface, section 5. In ``test_mode`` both outputs
 bypass the synchroniser and follow ``rst_n`` directly. The bypass term is
 kept as its own net. Otherwise synthesis could add a consensus term from

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -18,6 +19,10 @@ import rdoq_model as model
 SIZE_CODE = {4: 0, 8: 1, 16: 2, 32: 3}
 MASK64 = (1 << 64) - 1
 
+# A beat with this control must be taken before more output beats than its
+# value have left
+CONTROL_BOUND = 2
+
 
 # ----------------------------------------------------------------------------
 # Packets
@@ -29,6 +34,14 @@ def beat(data, last=False, gap=0):
 
 def hold(entry, outputs):
     return (entry[0], entry[1], model.CONTROL_HOLD, outputs)
+
+
+def bound(entry, outputs):
+    return (entry[0], entry[1], CONTROL_BOUND, outputs)
+
+
+def delay(entry, cycles):
+    return (entry[0], entry[1], model.CONTROL_GAP, cycles)
 
 
 def header_word(size, component, qscale, qshift_code, lambda_index, size_code=None):
@@ -579,8 +592,6 @@ def case_region():
     cases.append(case_ties())
     return cases
 
-    return cases
-
 
 def candidate_ties(block, config):
     """Positions of a block whose chosen candidate ties another candidate."""
@@ -710,6 +721,421 @@ def case_ties():
 
 
 # ----------------------------------------------------------------------------
+# Near-tie blocks
+# ----------------------------------------------------------------------------
+
+# A near tie is a coefficient whose two cheapest candidates differ by less
+# than a tolerance. With the lower level chosen, a cost change of at least the
+# tolerance in favour of the upper level flips the choice, and the other way
+# round. At lambda = 256 k a rate table entry one unit off moves a weighted
+# rate by exactly k, so k is the tolerance.
+
+TIE_CACHE = {}
+
+
+def pair_name(lower, upper):
+    if lower == 0:
+        return f"0-{upper}" if upper < 3 else "0-n"
+    return "1-2" if lower == 1 else "n-n"
+
+
+def near_ties(lam, state_sig, state_gt, p8_limit=32767, tolerance=1):
+    """p8 values of near ties that involve a rate, keyed by pair and outcome."""
+    key = (lam, state_sig, state_gt, p8_limit, tolerance)
+    if key in TIE_CACHE:
+        return TIE_CACHE[key]
+
+    rate_zero = model.weighted_rate(0, lam, state_sig, state_gt)
+    rate_one = model.weighted_rate(1, lam, state_sig, state_gt)
+    rate_more = model.weighted_rate(2, lam, state_sig, state_gt) - lam
+    limit = min(p8_limit, 1024 + 96 * math.isqrt(lam + 1))
+    found = {}
+    for p8 in range(1, limit + 1):
+        ceiling = (p8 + 255) >> 8
+        costs = [(min(model.distortion(p8, 0) + rate_zero, model.MAX32), 0)]
+        for level in ((ceiling, ceiling - 1) if ceiling >= 2 else (ceiling,)):
+            if level == 1:
+                rate = rate_one
+            else:
+                rate = rate_more + lam * (2 * ((level - 1).bit_length() - 1) + 1)
+            costs.append((min(model.distortion(p8, level) + rate, model.MAX32), level))
+        costs.sort()
+        gap = costs[1][0] - costs[0][0]
+        lower, upper = sorted((costs[0][1], costs[1][1]))
+        pair = pair_name(lower, upper)
+        if pair == "n-n" or gap > tolerance or (gap == tolerance and costs[0][1] == lower):
+            continue
+        outcome = "upper" if costs[0][1] == upper else "lower"
+        found.setdefault((pair, outcome), []).append(p8)
+    TIE_CACHE[key] = found
+    return found
+
+
+def coefficient_for(p8, q, qshift_code):
+    """Smallest magnitude that gives p8, or None."""
+    magnitude = -(-(p8 << qshift_code) // q)
+    if magnitude > 32767 or (magnitude * q) >> qshift_code != p8:
+        return None
+    return magnitude
+
+
+class TieBlock(Block):
+    """Block of near ties, with anchors at (d,0) and (0,d) that keep every
+    tie inside the region. Without a diagonal d = N-1 and ties may stand
+    anywhere, and with one they stand on the anti-diagonals up to d only."""
+
+    def __init__(self, rng, size, component, qscale, qshift_code, lambda_index, config,
+                 density, tolerance=1, diagonal=None, anchor=30000):
+        super().__init__(size, component, qscale, qshift_code, lambda_index,
+                         [[0] * size for _ in range(size)])
+        header = model.parse_header(self.header(), config)
+        lam = header["lambda"]
+        log2_size = size.bit_length() - 1
+        positions = model.reverse_positions(size)
+        last = size - 1 if diagonal is None else diagonal
+        anchors = {(last, 0), (0, last)}
+        self.ties = []
+        nonzero = []
+        for group in range(size * size // 4):
+            count = sum(nonzero[:max(group - 1, 0)])
+            context = min(count, 3)
+            chosen = 0
+            for lane in range(4):
+                x, y = positions[4 * group + lane]
+                weight = config.scales[64 * component + 8 * ((8 * y) >> log2_size)
+                                       + ((8 * x) >> log2_size)]
+                q = min((qscale * weight + 8) >> 4, 65535)
+                magnitude = 0
+                if (x, y) in anchors:
+                    magnitude = anchor
+                elif (diagonal is None or x + y <= diagonal) and rng.random() < density:
+                    sig_context = context + (0 if x + y < 3 else 4)
+                    state_sig = config.states[12 * component + sig_context]
+                    state_gt = config.states[12 * component + 8 + context]
+                    p8_limit = min(model.P8_MAX, (32767 * q) >> qshift_code)
+                    ties = near_ties(lam, state_sig, state_gt, p8_limit, tolerance)
+                    if ties:
+                        kind = rng.choice(sorted(ties))
+                        p8 = rng.choice(ties[kind])
+                        magnitude = coefficient_for(p8, q, qshift_code) or 0
+                        if magnitude:
+                            self.ties.append((x, y, component, sig_context, context,
+                                              state_sig, state_gt, kind))
+                coeff = magnitude if rng.random() < 0.5 else -magnitude
+                self.grid[y][x] = coeff
+                level, _ = model.decide(coeff, x, y, log2_size, header, config, count)
+                chosen += level != 0
+            nonzero.append(chosen)
+        self.full = self.result(config)[2] == (last, last)
+
+
+# A near tie is counted by the table uses that differ between its two
+# levels, with the context, the state and the sign of a table change that
+# would flip it. W(0) takes sig0, W(1) sig1 and gt0, and W(L) sig1 and gt1.
+RATE_USES = {0: {"sig0"}, 1: {"sig1", "gt0"}, 2: {"sig1", "gt1"}}
+
+
+def tie_bins(tie):
+    _, _, component, sig_context, context, state_sig, state_gt, (pair, outcome) = tie
+    lower, upper = (2 if level == "n" else int(level) for level in pair.split("-"))
+    bins = set()
+    for use in RATE_USES[upper] ^ RATE_USES[lower]:
+        in_upper = use in RATE_USES[upper]
+        sign = 1 if in_upper == (outcome == "upper") else -1
+        index = sig_context if use.startswith("sig") else context
+        state = state_sig if use.startswith("sig") else state_gt
+        bins.add((component, use, index, state, sign))
+    return bins
+
+
+def output_changes(block, config, lambda_index, delta):
+    value = config.lambdas[lambda_index] + delta
+    if not 0 <= value <= 65535:
+        return True
+    trial = config.copy()
+    trial.lambdas[lambda_index] = value
+    return block.output(trial) != block.output(config)
+
+
+def tie_block(rng, size, component, lambda_index, config, density, tolerance=1,
+              diagonal=None, tries=20):
+    """Near-tie block at unit p8 steps (qscale 1, qshift 8, reset scales)."""
+    for _ in range(tries):
+        block = TieBlock(rng, size, component, 1, 0, lambda_index, config, density, tolerance,
+                         diagonal)
+        if block.full:
+            return block
+    raise SystemExit(f"gen_cases: no tie block of {size}x{size} with its region at the anchors")
+
+
+def case_fine_contexts():
+    """Every context state takes all 64 values, each followed by near-tie
+    blocks of both components, at lambdas that are multiples of 256 and at
+    lambdas below 256."""
+    rng = random.Random(901)
+    case = Case("fine_contexts")
+    config = model.Config()
+    config.lambdas = ([256 * index for index in range(1, 33)]
+                      + [8 * index for index in range(1, 33)])
+    case.add(lambda_packet(config.lambdas))
+    orders = [rng.sample(range(64), 64) for _ in range(24)]
+    bins = set()
+    ties = 0
+    for step in range(64):
+        config.states = [orders[t][step] for t in range(24)]
+        case.add(context_packet(config.states))
+        for component in (0, 1):
+            lambda_index = rng.randrange(32)
+            tolerance = config.lambdas[lambda_index] >> 8
+            blocks = [tie_block(rng, 4, component, lambda_index, config, rng.uniform(0.3, 1.0),
+                                tolerance) for _ in range(6)]
+            blocks.append(tie_block(rng, 8, component, lambda_index, config,
+                                    rng.uniform(0.2, 0.6), tolerance))
+            small = rng.randrange(32, 64)
+            blocks += [tie_block(rng, size, component, small, config, rng.uniform(0.3, 1.0))
+                       for size in (4, 4, 8)]
+            for block in blocks:
+                case.add(block.beats())
+                ties += len(block.ties)
+                for tie in block.ties:
+                    bins |= tie_bins(tie)
+    print(f"fine_contexts: {ties} near ties in {len(bins)} rate table bins")
+    return [case]
+
+
+def p8_saving(p8, lam, state_sig, state_gt):
+    ceiling = (p8 + 255) >> 8
+    best = model.MAX32
+    for level in {0, ceiling, max(ceiling - 1, 0)}:
+        rate = model.weighted_rate(level, lam, state_sig, state_gt)
+        best = min(best, model.distortion(p8, level) + rate)
+    return max(model.SAVING_MIN, min(model.SAVING_MAX, model.distortion(p8, 0) - best))
+
+
+def saving_table(lam, state_sig, state_gt, low, high):
+    """Positive savings up to 'high' by value, each with a p8 that gives it."""
+    start, end = 1, 32767
+    while end - start > 1:
+        middle = (start + end) // 2
+        if p8_saving(middle, lam, state_sig, state_gt) < low:
+            start = middle
+        else:
+            end = middle
+    table = {}
+    p8 = start
+    while p8 <= 32767:
+        saving = p8_saving(p8, lam, state_sig, state_gt)
+        if saving > high:
+            break
+        if saving >= low:
+            table.setdefault(saving, p8)
+        p8 += 1
+    return table
+
+
+def lambda_step(p8):
+    """Least rise of W(L) per unit of lambda at the level that p8 rounds to."""
+    level = max(((p8 + 255) >> 8) - 1, 1)
+    return 1 if level < 2 else 2 + 2 * ((level - 1).bit_length() - 1)
+
+
+def lambda_tie_block(rng, config, lambda_index, component, direction, tries=4000):
+    """4x4 block whose region moves from (0,3) to (0,0) when its lambda rises
+    by one unit (direction 1), or from (0,0) to (0,3) when it falls by one.
+
+    K(0,3) - K(0,0) = 2 lambda - s(0,1) - s(0,2) - s(0,3). A unit of lambda
+    moves it by 2 plus the rise of each W(L), which sets the window."""
+    lam = config.lambdas[lambda_index]
+    base = 12 * component
+    far = saving_table(lam, config.states[base + 4], config.states[base + 8], 1, lam)
+    near = saving_table(lam, config.states[base + 1], config.states[base + 9], 1, 2 * lam)
+    if not far or not near:
+        raise SystemExit(f"gen_cases: no savings for lambda {lam}")
+    far_values = sorted(far)
+    first_values = [saving for saving in near if saving < lam]
+    for _ in range(tries):
+        third = rng.choice(far_values)
+        first = rng.choice(first_values)
+        for offset in range(1, 200):
+            total = 2 * lam + offset if direction > 0 else 2 * lam + 1 - offset
+            second = total - first - third
+            if second not in near:
+                continue
+            width = 2 + sum(lambda_step(p8) for p8 in (near[first], near[second], far[third]))
+            if offset > width:
+                break
+            grid = [[0] * 4 for _ in range(4)]
+            grid[1][0] = near[first] * rng.choice([-1, 1])
+            grid[2][0] = near[second] * rng.choice([-1, 1])
+            grid[3][0] = far[third] * rng.choice([-1, 1])
+            block = Block(4, component, 1, 0, lambda_index, grid)
+            if output_changes(block, config, lambda_index, direction):
+                return block
+    raise SystemExit(f"gen_cases: no region tie for lambda {lam}")
+
+
+def case_fine_lambdas():
+    """Every lambda entry, at reset and after two table packets, used by a
+    block that a one-unit change of that entry would alter."""
+    rng = random.Random(902)
+    case = Case("fine_lambdas")
+    config = model.Config()
+    tables = [None,
+              [rng.randint(1, 12000) for _ in range(64)],
+              [rng.randrange(65536) for _ in range(64)]]
+    for table in tables:
+        if table is not None:
+            case.add(lambda_packet(table))
+            config.lambdas = list(table)
+        for lambda_index in rng.sample(range(64), 64):
+            for direction in (1, -1):
+                if 0 <= config.lambdas[lambda_index] + direction <= 65535:
+                    component = rng.randrange(2)
+                    block = lambda_tie_block(rng, config, lambda_index, component, direction)
+                    case.add(block.beats())
+    return [case]
+
+
+def case_fine_tails():
+    """Blocks whose only levels are near ties in their last anti-diagonals,
+    so that the first contexts still hold there, each followed at once by a
+    block of the other component and another lambda. The next block's rates
+    are formed while the tail is decided."""
+    rng = random.Random(903)
+    case = Case("fine_tails")
+    config = model.Config()
+    config.lambdas = [rng.choice([64, 256, 1024, 4096, 9000, 20000]) + rng.randrange(64)
+                      for _ in range(64)]
+    case.add(lambda_packet(config.lambdas))
+    component = 0
+    for step in range(96):
+        if step % 16 == 0:
+            config.states = [rng.randrange(64) for _ in range(24)]
+            case.add(context_packet(config.states))
+        size = rng.choice([4, 8, 8, 16, 32])
+        diagonal = rng.randint(2, min(size - 1, 5))
+        lambda_index = rng.randrange(64)
+        block = tie_block(rng, size, component, lambda_index, config, rng.uniform(0.4, 1.0),
+                          max(1, config.lambdas[lambda_index] >> 8), diagonal)
+        case.add(block.beats())
+        component ^= 1
+    return [case]
+
+
+def region_margin(block, config):
+    """Cost gap between the best region and the next one."""
+    header = model.parse_header(block.header(), config)
+    costs = sorted(model.region_costs(header, block.result(config)[1]).values())
+    return costs[1] - costs[0]
+
+
+def region_changes(grid, component, config, top=2000, step=20):
+    """Lambdas just below each change of the best region of a 4x4 block,
+    with the regions ranked there."""
+    def ranking(lam):
+        trial = config.copy()
+        trial.lambdas[0] = lam
+        block = Block(4, component, 1, 0, 0, grid)
+        header = model.parse_header(block.header(), trial)
+        costs = model.region_costs(header, block.result(trial)[1])
+        return sorted(costs, key=lambda r: (costs[r], (r[0] + 1) * (r[1] + 1), r[1]))
+
+    changes = []
+    previous = ranking(0)
+    for high in range(step, top + 1, step):
+        current = ranking(high)
+        if current[0] != previous[0]:
+            low = high - step
+            while high - low > 1:
+                middle = (low + high) // 2
+                if ranking(middle)[0] == previous[0]:
+                    low = middle
+                else:
+                    high = middle
+            changes.append((low, ranking(low)))
+        previous = current
+    return changes
+
+
+def case_fine_regions():
+    """Blocks of small savings of both signs whose best region beats the
+    next by at most 16 units. In two thirds of them the best region reaches
+    the last row or the last column, where the search links sums inside a
+    word, and beats the next by at most 64 units."""
+    rng = random.Random(904)
+    case = Case("fine_regions")
+    config = model.Config()
+    config.lambdas = [rng.randint(0, 600) for _ in range(64)]
+    case.add(lambda_packet(config.lambdas))
+    margins = []
+    for step in range(36):
+        if step % 6 == 0:
+            config.states = [rng.randrange(64) for _ in range(24)]
+            case.add(context_packet(config.states))
+        size = [8, 16, 8, 32][step % 4]
+        edge = step % 3
+        component = rng.randrange(2)
+        for _ in range(1000):
+            lambda_index = rng.randrange(64)
+            lam = config.lambdas[lambda_index]
+            base = 12 * component
+            low, high = 1, 32767
+            while high - low > 1:
+                middle = (low + high) // 2
+                if p8_saving(middle, lam, config.states[base + 7], config.states[base + 11]) < 0:
+                    low = middle
+                else:
+                    high = middle
+            density = rng.uniform(0.2, 1.0)
+            grid = [[0] * size for _ in range(size)]
+            for y in range(size):
+                for x in range(size):
+                    on_edge = (edge == 1 and y == size - 1) or (edge == 2 and x == size - 1)
+                    limit = 3 * high if on_edge else 2 * high
+                    if on_edge or rng.random() < density:
+                        grid[y][x] = rng.randint(-limit, limit)
+            block = Block(size, component, 1, 0, lambda_index, grid)
+            region = block.result(config)[2]
+            if edge == 1 and region[1] != size - 1 or edge == 2 and region[0] != size - 1:
+                continue
+            margin = region_margin(block, config)
+            if margin <= (16 if edge == 0 else 64):
+                break
+        else:
+            raise SystemExit(f"gen_cases: no close region costs in {size}x{size}")
+        margins.append(margin)
+        case.add(block.beats())
+    print(f"fine_regions: region cost margins {sorted(margins)}")
+
+    # 4x4 blocks at lambdas where their best region changes, so that it
+    # beats the next by a few units. Every region is taken at least once as
+    # the best and once as the next best.
+    wanted = {(region, place) for region in itertools.product(range(4), repeat=2)
+              for place in (0, 1)}
+    chosen = []
+    for _ in range(3000):
+        if not wanted:
+            break
+        limit = rng.choice([300, 1000, 3000])
+        grid = [[rng.randint(-limit, limit) for _ in range(4)] for _ in range(4)]
+        component = rng.randrange(2)
+        for lam, ranked in region_changes(grid, component, config):
+            taken = {(ranked[0], 0), (ranked[1], 1)} & wanted
+            if taken:
+                wanted -= taken
+                chosen.append((lam, component, grid))
+    require(not wanted, f"regions never close to the best: {sorted(wanted)}")
+    for start in range(0, len(chosen), 64):
+        table = [lam for lam, _, _ in chosen[start:start + 64]]
+        config.lambdas[:len(table)] = table
+        case.add(lambda_packet(config.lambdas))
+        for index, (_, component, grid) in enumerate(chosen[start:start + 64]):
+            case.add(Block(4, component, 1, 0, index, grid).beats())
+    print(f"fine_regions: {len(chosen)} 4x4 blocks at a change of their best region")
+    return [case]
+
+
+# ----------------------------------------------------------------------------
 # Reset and deadlock cases
 # ----------------------------------------------------------------------------
 
@@ -738,7 +1164,73 @@ def case_packing():
     case.add(first + second[:1])
     case.add([hold(second[1], 64)] + second[2:])
     case.add(third[:1] + [hold(third[1], 64 + 256)] + third[2:])
-    return [case]
+    return [case, case_packing_full(), case_packing_alone(), case_packing_gaps()]
+
+
+def case_packing_gaps():
+    """Pairs of small blocks with 0 to 32 idle cycles between the first
+    block's last beat and the second header, which moves the second block's
+    first beat across the write of the first block's last word."""
+    rng = random.Random(804)
+    case = Case("packing_gaps")
+    for first_size, second_size in [(4, 4), (8, 4), (4, 8), (8, 8)]:
+        for gap in range(33):
+            first = natural_block(rng, first_size, rng.randrange(2)).beats()
+            second = natural_block(rng, second_size, rng.randrange(2)).beats()
+            second[0] = beat(second[0][0], False, gap=gap)
+            case.add(first + second)
+    return case
+
+
+def case_packing_alone():
+    """Blocks of every size, each sent alone once the one before has left, so
+    every stage drains between blocks."""
+    rng = random.Random(803)
+    case = Case("packing_alone")
+    outputs = 0
+    for size in [4, 8, 4, 16, 4, 32, 8, 16, 4, 8, 32, 4]:
+        beats = natural_block(rng, size, rng.randrange(2)).beats()
+        if outputs:
+            beats[0] = hold(beats[0], outputs)
+        case.add(beats)
+        outputs += size * size // 4
+    return case
+
+
+def case_packing_full():
+    """Buffers filled to exactly 1,024 coefficients in several size mixes.
+
+    The last block of each buffer sends its first coefficient beat at once
+    and the rest 300 cycles later. It joins the buffer, so no level of the
+    buffer may leave before its last beat is taken. The next block's first
+    coefficient beat is held until the full buffer has left, so that block
+    must not join it."""
+    rng = random.Random(802)
+    case = Case("packing_full")
+    mixes = [
+        [16, 16, 16, 16],
+        [8] * 16,
+        [4, 16, 16, 16, 8, 8, 8, 4, 4, 4],
+        [8, 16, 16, 16, 8, 8, 4, 4, 4, 4],
+        [16] + [8] * 12,
+        [4, 4, 4, 4, 16, 16, 16, 8, 8, 8],
+        [32],
+        [4, 8, 16, 16, 16, 8, 4, 4, 4, 4, 4, 4, 4],
+    ]
+    outputs = 0
+    for mix in mixes:
+        require(sum(size * size // 4 for size in mix) == 256, f"mix {mix} does not fill a buffer")
+        group_start = outputs
+        for position, size in enumerate(mix):
+            beats = natural_block(rng, size, rng.randrange(2)).beats()
+            if position == 0 and group_start > 0:
+                beats[1] = hold(beats[1], group_start)
+            if position == len(mix) - 1:
+                beats[2] = delay(beats[2], 300)
+                beats[-1] = bound(beats[-1], group_start)
+            case.add(beats)
+            outputs += size * size // 4
+    return case
 
 
 # ----------------------------------------------------------------------------
@@ -753,7 +1245,8 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     groups = [case_workload, case_idle, case_c420, case_random, case_config,
-              case_errors, case_extremes, case_region, case_reset, case_packing]
+              case_errors, case_extremes, case_region, case_reset, case_packing,
+              case_fine_contexts, case_fine_lambdas, case_fine_tails, case_fine_regions]
     for group in groups:
         for case in group():
             write_case(args.out, case)

@@ -10,13 +10,17 @@ module rdoq_reset_sync (
   output logic rst_early
 );
 
-  // Both edges of rst_n pass the two flops. These flops need no clear of
-  // their own, and every other flop sees a plain synchronous reset.
-  logic [1:0] stage;
+  // Both edges of rst_n pass the two synchroniser flops, stage 0 and 1.
+  // Stage 0 feeds stage 1 alone, because it may be metastable. Stage 2
+  // delays the reset of the core by one cycle behind the port flops. These
+  // flops need no clear of their own, and every other flop sees a plain
+  // synchronous reset.
+  logic [2:0] stage;
 
   always_ff @(posedge clk) begin
     stage[0] <= ~rst_n;
     stage[1] <= stage[0];
+    stage[2] <= stage[1];
   end
 
   // The bypass term is kept apart so that synthesis adds no consensus term
@@ -28,7 +32,7 @@ module rdoq_reset_sync (
 
   // rst_early rises and falls one cycle ahead of rst. in_ready and out_valid
   // clear on it, which keeps them low in every cycle in which rst is high.
-  assign rst       = bypass | (~test_mode & stage[1]);
-  assign rst_early = bypass | (~test_mode & stage[0]);
+  assign rst       = bypass | (~test_mode & stage[2]);
+  assign rst_early = bypass | (~test_mode & stage[1]);
 
 endmodule
