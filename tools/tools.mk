@@ -40,8 +40,11 @@ endef
 # layout
 # ------------------------------------------------------------------
 
-# $(call run_stage,SCRIPT,LOG)
-run_stage = laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+# $(call run_stage,SCRIPT,LOG); the scripts source the hooks for options
+# that only laypnr has.
+TOOL_HOOKS := tools/hooks.tcl
+run_stage = FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1) > /dev/null 2>&1 || \
+    { tail -30 $(2); exit 1; }
 
 # ------------------------------------------------------------------
 # equivalence
