@@ -24,7 +24,7 @@ FLOW_SETUP := flow/settings.tcl flow/libraries.tcl $(SDC_FILES)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equiv early check-floorplan pictures bench model signoff ci FORCE
+.PHONY: all synth floorplan place cts route final gds views equiv early check-floorplan pictures bench model signoff ci FORCE
 
 all: place pictures
 
@@ -59,22 +59,37 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 # ------------------------------------------------------------------
 
 # Each stage reads the one before it and saves a database, a DEF and,
-# from the scan stitch on, a netlist.
-STAGES := 1_floorplan 2_global_place 3_scan_stitch 4_detail_place
+# where a later step reads one, a netlist.
+STAGES := 1_floorplan 2_global_place 3_scan_stitch 4_detail_place \
+          5_1_cts 5_2_global_route 5_3_detail_route 6_final
 
-script_1_floorplan     := flow/floorplan.tcl
-script_2_global_place  := flow/global_place.tcl
-script_3_scan_stitch   := flow/scan_stitch.tcl
-script_4_detail_place  := flow/detail_place.tcl
+script_1_floorplan       := flow/floorplan.tcl
+script_2_global_place    := flow/global_place.tcl
+script_3_scan_stitch     := flow/scan_stitch.tcl
+script_4_detail_place    := flow/detail_place.tcl
+script_5_1_cts           := flow/cts.tcl
+script_5_2_global_route  := flow/global_route.tcl
+script_5_3_detail_route  := flow/detail_route.tcl
+script_6_final           := flow/finish.tcl
 
-inputs_1_floorplan     := $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-inputs_2_global_place  := $(FLOW_DIR)/1_floorplan.odb flow/global_place.tcl
-inputs_3_scan_stitch   := $(FLOW_DIR)/2_global_place.odb flow/scan_stitch.tcl
-inputs_4_detail_place  := $(FLOW_DIR)/3_scan_stitch.odb flow/detail_place.tcl
+TIMED_SETUP := flow/corners.tcl flow/reports.tcl $(TOOL_HOOKS)
 
-previous_2_global_place := 1_floorplan
-previous_3_scan_stitch  := 2_global_place
-previous_4_detail_place := 3_scan_stitch
+inputs_1_floorplan       := $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+inputs_2_global_place    := $(FLOW_DIR)/1_floorplan.odb flow/global_place.tcl
+inputs_3_scan_stitch     := $(FLOW_DIR)/2_global_place.odb flow/scan_stitch.tcl
+inputs_4_detail_place    := $(FLOW_DIR)/3_scan_stitch.odb flow/detail_place.tcl
+inputs_5_1_cts           := $(FLOW_DIR)/4_detail_place.odb flow/cts.tcl $(TIMED_SETUP)
+inputs_5_2_global_route  := $(FLOW_DIR)/5_1_cts.odb flow/global_route.tcl $(TIMED_SETUP)
+inputs_5_3_detail_route  := $(FLOW_DIR)/5_2_global_route.odb flow/detail_route.tcl $(TIMED_SETUP)
+inputs_6_final           := $(FLOW_DIR)/5_3_detail_route.odb flow/finish.tcl $(TIMED_SETUP)
+
+previous_2_global_place   := 1_floorplan
+previous_3_scan_stitch    := 2_global_place
+previous_4_detail_place   := 3_scan_stitch
+previous_5_1_cts          := 4_detail_place
+previous_5_2_global_route := 5_1_cts
+previous_5_3_detail_route := 5_2_global_route
+previous_6_final          := 5_3_detail_route
 
 $(foreach stage,$(STAGES),$(eval $(FLOW_DIR)/$(stage).sha: $(inputs_$(stage))))
 
@@ -88,6 +103,45 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/4_detail_place.odb
+cts: $(FLOW_DIR)/5_1_cts.odb
+route: $(FLOW_DIR)/5_3_detail_route.odb
+final: $(FLOW_DIR)/6_final.odb
+
+# ------------------------------------------------------------------
+# GDS and views
+# ------------------------------------------------------------------
+
+setting = $(shell echo 'source flow/settings.tcl; puts [concat $(foreach name,$(1),$$$(name))]' | tclsh)
+
+VIEWS_DIR  := $(BUILD)/views
+FINAL      := $(FLOW_DIR)/6_final
+
+gds: $(FINAL).gds
+
+# The GDS is streamed from the final DEF with the kit's layer map and the
+# cells' own layouts.
+$(FINAL).gds: $(FINAL).odb flow/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
+	    -rd tech=$(call setting,KLAYOUT_TECH) -rd def_file=$(FINAL).def -rd top=$(TOP) \
+	    -rd lefs="$(call setting,TECH_LEF SC_LEF ADDITIONAL_LEFS)" -rd cells="$(call setting,SC_GDS)" \
+	    -rd allow_empty='$(call setting,EMPTY_LAYOUT_CELLS)' -rd out=$@ \
+	    > $(FINAL)_gds.log 2>&1 || { tail $(FINAL)_gds.log; exit 1; }
+
+views: $(VIEWS_DIR)/done
+
+# Each timing model is written in a session of its own corner.
+$(VIEWS_DIR)/done: $(FINAL).odb $(FINAL).gds flow/views.tcl
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	    FLOW_CORNER=$$corner FLOW_VIEWS=$(VIEWS_DIR) FLOW_IN=$(FINAL) \
+	    $(call run_stage,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
+	done
+	cp $(FINAL).gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FINAL).v $(VIEWS_DIR)/$(TOP).v
+	cp $(FINAL).spef $(VIEWS_DIR)/$(TOP).spef
+	cp $(FINAL)_func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
+	cp $(FINAL)_shift.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+	touch $@
 
 # ------------------------------------------------------------------
 # checks
@@ -117,9 +171,7 @@ model:
 	python3 model/gen_cases.py --out $(BUILD)/model/cases
 	diff -r $(BUILD)/model/cases tests/cases
 
-# The clock tree, routing and finishing stages that give the final DEF
-# and GDS are not in the flow yet, so this stops at the first of them.
-signoff: place
+signoff: final gds views
 	signoff run $(CONFIG)
 
 ci:

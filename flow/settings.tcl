@@ -11,6 +11,7 @@ set NUM_CORES        6
 set PLATFORM_DIR     $::env(FLOW_HOME)/platforms/asap7
 set LIB_DIR          $PLATFORM_DIR/lib/NLDM
 set SDC_FILE         constraints/drogue_rdoq_func.sdc
+set SHIFT_SDC_FILE   constraints/drogue_rdoq_shift.sdc
 
 set TECH_LEF         $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
 set SC_LEF           [lmap vt {L SL R} { subst $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
@@ -86,8 +87,8 @@ set RAIL_PITCH           0.54
 set M5_STRAP             {width 0.120 spacing 0.072 pitch 5.40  offset 0.300}
 set M6_STRAP             {width 0.288 spacing 0.096 pitch 5.40  offset 0.513}
 set M7_STRAP             {width 0.544 spacing 0.400 pitch 21.60 offset 2.000}
-set M8_STRAP             {width 1.600 spacing 1.000 pitch 21.60 offset 2.000}
-set M9_STRAP             {width 1.600 spacing 1.000 pitch 21.60 offset 2.000}
+set M8_STRAP             {width 2.000 spacing 1.000 pitch 10.80 offset 2.000}
+set M9_STRAP             {width 2.000 spacing 1.000 pitch 10.80 offset 2.000}
 set MACRO_M5_STRAP       {width 0.120 spacing 0.072 pitch 2.16  offset 0.500}
 set MACRO_GRID_HALO      1.0
 set V6_V7_CUT_PITCH      0.078
@@ -116,3 +117,47 @@ set MIN_CLK_ROUTING_LAYER M4
 set GRT_LAYER_ADJUSTMENT 0.25
 set GPL_TIMING_DRIVEN    1
 set GPL_ROUTABILITY_DRIVEN 1
+
+# ------------------------------------------------------------------
+# clock tree
+# ------------------------------------------------------------------
+
+set ROOT_GATE_PATTERN    u_gate_*
+set ROOT_GATE_COUNT      6
+set ROOT_GATE_ROW_DEPTH  0.27
+set ROOT_GATE_GAP        0.216
+set MACRO_CLOCK_PIN      clk
+set CTS_WIRE_LAYER       M5
+set CTS_BUFFERS          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER      BUFx16f_ASAP7_75t_L
+set CTS_MAX_SKEW         25
+set CTS_NDR              half
+
+# ------------------------------------------------------------------
+# timing repair
+# ------------------------------------------------------------------
+
+# Hold is repaired to 15 ps on estimated wires, since extraction took
+# about 2 ps off and the fast corner must keep some of it.
+set SETUP_MARGIN         0
+set HOLD_MARGIN          15
+
+# ------------------------------------------------------------------
+# routing and finishing
+# ------------------------------------------------------------------
+
+# Each gap takes cells of the threshold voltage of its neighbours.
+set DECAP_CELLS          [lmap vt {L SL} { list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+                             DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt }]
+set DECAP_CELLS          [concat {*}$DECAP_CELLS]
+set FILLER_CELLS         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+set KLAYOUT_TECH         $PLATFORM_DIR/KLayout/asap7.lyt
+set SC_GDS               [lmap vt {L SL R} { subst $PLATFORM_DIR/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+
+# The kit ships no layout for these macros, so they stay empty cells.
+set EMPTY_LAYOUT_CELLS   {fakeram_.*}
