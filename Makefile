@@ -22,6 +22,9 @@ SDC_FILES  := $(wildcard constraints/*.sdc)
 FLOW_SETUP := flow/settings.tcl flow/libraries.tcl $(SDC_FILES)
 
 include tools/tools.mk
+include scripts/checks.mk
+
+.DEFAULT_GOAL := all
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final gds views equiv early check-floorplan pictures bench model signoff ci FORCE
@@ -171,8 +174,12 @@ model:
 	python3 model/gen_cases.py --out $(BUILD)/model/cases
 	diff -r $(BUILD)/model/cases tests/cases
 
+# The own checks run on the routed netlist with its parasitics, after the
+# sign-off command, whose failure stops make only once both have run.
 signoff: final gds views
-	signoff run $(CONFIG)
+	signoff run $(CONFIG); status=$$?; \
+	$(MAKE) own-checks CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
+	exit $$status
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants

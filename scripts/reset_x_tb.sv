@@ -110,6 +110,14 @@ module reset_x_tb;
     $display("u_gate_config held closed up to edge %0d", cycle);
   end
 
+  initial begin
+    force dut.\u_gate_control.u_icg .GCLK = 1'b0;
+    wait (!$isunknown(dut.\u_gate_control.u_icg .ENA));
+    latch_open();
+    release dut.\u_gate_control.u_icg .GCLK;
+    $display("u_gate_control held closed up to edge %0d", cycle);
+  end
+
   // --------------------------------------------------------------------------
   // Clock and reset
   // --------------------------------------------------------------------------
