@@ -177,7 +177,7 @@ model:
 # The own checks run on the routed netlist with its parasitics, after the
 # sign-off command, whose failure stops make only once both have run.
 signoff: final gds views
-	signoff run $(CONFIG); status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
 	exit $$status
 
