@@ -48,6 +48,13 @@ set core_height [expr {$core_area / $core_width}]
 # The width then takes up the rounding.
 set core_height [expr {round($core_height / $CORE_HEIGHT_STEP) * $CORE_HEIGHT_STEP}]
 set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# From RTL freeze on the outline is fixed, and the figures above only
+# report the utilization that the netlist gives in it.
+if {[info exists CORE_WIDTH]} {
+    set core_width  $CORE_WIDTH
+    set core_height $CORE_HEIGHT
+}
 set die_width   [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height  [expr {$core_height + 2 * $CORE_MARGIN}]
 

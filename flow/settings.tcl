@@ -54,6 +54,10 @@ set PLACE_SITE           asap7sc7p5t
 set CORE_UTILIZATION     53
 set CORE_ASPECT_RATIO    1.6
 set CORE_MARGIN          2.16
+
+# Outline fixed at RTL freeze: 53.0% of the frozen netlist, 1.59:1
+set CORE_WIDTH           199.206
+set CORE_HEIGHT          125.280
 set CORE_HEIGHT_STEP     4.32
 set MACRO_ROWS_HALO_X    2.0
 set MACRO_ROWS_HALO_Y    2.0
