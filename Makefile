@@ -27,7 +27,7 @@ include scripts/checks.mk
 .DEFAULT_GOAL := all
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views equiv early check-floorplan pictures bench model signoff ci FORCE
+.PHONY: all synth floorplan place cts route final gds views equiv early check-floorplan pictures layout-picture bench model signoff ci FORCE
 
 all: place pictures
 
@@ -165,6 +165,12 @@ check-floorplan: $(FLOW_DIR)/4_detail_place.odb
 pictures: $(FLOW_DIR)/4_detail_place.odb
 	FLOW_DEF=$(FLOW_DIR)/4_detail_place.def FLOW_REPORTS=$(FLOW_DIR)/reports QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/pictures.tcl > $(FLOW_DIR)/pictures.log 2>&1 || { tail $(FLOW_DIR)/pictures.log; exit 1; }
+
+# The README's picture, doc/images/layout_run05.png, is this file.
+layout-picture: $(FINAL).odb
+	FLOW_DEF=$(FINAL).def FLOW_PICTURE=$(FLOW_DIR)/reports/6_final_layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 \
+	    || { tail $(FLOW_DIR)/layout_picture.log; exit 1; }
 
 bench:
 	signoff run $(CONFIG) --only design,bench

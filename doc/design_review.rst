@@ -46,10 +46,11 @@ yet.
        gates and the reset synchroniser run free (section 10.2).
      - test=reset, test=idle, test=config, gate-level simulation from
        random start states, four-state reset check, power ratio
-     - test=reset, test=idle and test=config pass. The four-state reset
-       check passes on the placed netlist (commit 5665a91). Power ratio
-       2.00% after the first clock tree (commit 1b698d3). Gate-level
-       simulation to be run.
+     - test=reset, test=idle and test=config pass. Run 05 (commit
+       7a00bb2): every testbench run passes on the synthesized and routed
+       netlists from three random starts and from all ones, the
+       four-state reset check passes on the routed netlist with the six
+       root gates closed at start, and the power ratio is 1.95%.
    * - R2
      - Block A with lambda index 5, a lambda-table packet that makes
        entry 5 four times larger, then block B. A was searched with the
@@ -116,8 +117,8 @@ yet.
      - synthesis of the region search alone at SS with LVT only,
        reporting the row-cost loop, and placed timing at SS
      - Synthesis of the search alone passes, row-cost loop +71 ps and
-       best-cost loop +53 ps (commit 803119a). Timing with a clock tree
-       to be run.
+       best-cost loop +53 ps (commit 803119a). Run 05: routed setup slack
+       +23.0 ps at SS with extracted parasitics.
    * - R8
      - Macros turned by 90 degrees. Their M4 supply stripes ran parallel
        to the M5 straps and stayed unconnected, and their pins became M4
@@ -131,8 +132,9 @@ yet.
        pins
      - Run 02: the floorplan check passes, ``check_power_grid`` is clean
        on VDD and VSS, and each macro has 385 to 770 vias per net. The
-       trial global route has no overflow. Early sign-off is not
-       recorded, and the routed checks are to be run.
+       trial global route has no overflow. Run 05: the grid, macros,
+       routing, drc and lvs checks of the sign-off pass, and the static
+       drop is 1.82%.
    * - R9
      - The region search needs about 14,500 cells against 7,000 planned,
        which would have started the core at 57%.
@@ -198,5 +200,7 @@ yet.
        asserts, ``status_error`` one edge later, and beats accepted before
        that are discarded (Drogue-RDOQ interface, section 5).
      - test=reset, four-state reset check
-     - test=reset passes. The four-state reset check passes on the
-       placed netlist (commit 5665a91).
+     - test=reset passes. Run 05: the four-state reset check passes on
+       the routed netlist, and the sign-off crossing check passes the
+       synchroniser after its first stage was made to feed the second
+       alone (commit 98578df).

@@ -616,8 +616,8 @@ M5        vertical   0.120         5.40        straps, joined to the M2 rails
 M5        vertical   0.120         2.16        straps over each macro, crossing its M4 stripes
 M6        horizontal 0.288         5.40        straps
 M7        vertical   0.544         21.60       straps that join M6 to M8
-M8        horizontal 1.600         21.60       mesh
-M9        vertical   1.600         21.60       mesh, whose straps are the VDD and VSS pins
+M8        horizontal 2.000         10.80       mesh
+M9        vertical   2.000         10.80       mesh, whose straps are the VDD and VSS pins
 ========= ========== ============= =========== ================================================
 
 M6 and M8 are both horizontal and never cross, so vertical M7 straps
@@ -642,7 +642,12 @@ run 02. The static IR drop must stay within 3% of the supply on each
 rail, measured from the M9 pins. The analysis takes 4 mW for each
 fakeram_256x64 and 7 mW for each fakeram_256x128, which is 26 mW for the
 five macros, and the standard cell power from the activity of the load
-window of ``test=workload``. The drop has not been measured yet.
+window of ``test=workload``. The sources are the north and south ends of
+the M9 straps, where the encoder's grid joins them. With M8 and M9 straps
+of 1.6 um at a 21.6 um pitch the drop was 4.04% on VDD and 4.36% on VSS
+(run 04). At 2.0 um, the widest the rule deck allows, and a 10.8 um pitch
+it is 1.82% (run 05). The macro power rests on a typical-only view, so
+the figure is an estimate.
 
 13. Timing
 ==========
@@ -880,24 +885,33 @@ every root gate has had to close again, and gives the idle figure.
 The project's scripts cover the targets below, with the limits of
 the sections named. The sign-off command checks function, equivalence,
 timing, layout, the power grid and static IR drop. The results so far
-are listed with the commit at which they were taken.
+are listed with the run that gave them (run 05 is commit 7a00bb2).
 
 ======================== ============================================= ============== ===========================
 Check                    Method                                        Limit          Result
 ======================== ============================================= ============== ===========================
-Scan shift               a pattern shifted through each chain of the   section 10.4   passes on the placed
-                         netlist                                                      netlist, 5665a91
-Four-state reset         simulation of the netlist from unknown        no control     passes on the placed
-                         state, reset, then no input                   output unknown netlist, 5665a91
+Scan shift               a pattern shifted through each chain of the   section 10.4   passes on the routed
+                         netlist                                                      netlist, run 05
+Four-state reset         simulation of the netlist from unknown        no control     passes on the routed
+                         state, reset, then no input                   output unknown netlist, run 05
 Utilization              placed standard cell and macro area over the  section 11.1   53.0% at the floorplan,
-                         core area                                                    54.1% placed, run 02
-SLVT share               SLVT cells over all cells                     section 13.2   to be run
-Skew and insertion       clock arrival at the registers after the      reported       to be run
-                         clock tree
-Idle-to-load power ratio standard cell power, idle window of           section 10.2   2.00% after the first
-                         ``test=idle`` over the load window of                        clock tree, 1b698d3
+                         core area                                                    57.2% routed, run 05
+SLVT share               SLVT cells over all cells                     section 13.2   8.02%, run 05
+Skew and insertion       clock arrival at the registers after the      reported       230 to 290 ps at SS,
+                         clock tree                                                   run 05
+Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.95% routed and
+                         ``test=idle`` over the load window of                        extracted, run 05
                          ``test=workload``
 ======================== ============================================= ============== ===========================
 
 The block is one flat level, so no hierarchy applies and there is no
 flat timing across levels to check.
+
+16. RTL freeze
+==============
+
+The RTL is frozen at commit 98578df. The outline is fixed from that
+netlist in the flow settings: a core of 199.206 x 125.280 um (1.59:1) in
+a die of 203.526 x 129.600 um, at 53.0% utilization at the floorplan. A
+later change of the RTL needs a reason from a sign-off report, a design
+review finding or a failing test.

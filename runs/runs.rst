@@ -19,4 +19,8 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 02  021a0aa    floorplan stopped   n/a         n/a        n/a      n/a       n/a    n/a        02_first_placement.rst
 02  abb865b    placement, rows     -28.1       -113.3     n/a      n/a       n/a    13,501     02_first_placement.rst
 02  48d9d48    placement, 2 lanes  -3.2        -3.2       n/a      0 (trial) n/a    13,501     02_first_placement.rst
+03  5665a91    clock tree          n/a         n/a        n/a      n/a       n/a    n/a        03_idle_power.rst
+03  1b698d3    clock tree (copy)   +9.2        n/a        +14.0    n/a       n/a    n/a        03_idle_power.rst
+04  4f30b8b    routed, GDS         +31.9       0          +12.2    0         0      14,144     04_first_route.rst
+05  7a00bb2    full sign-off       +23.0       0          +12.2    0         0      14,174     05_first_signoff.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================

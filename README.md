@@ -8,11 +8,17 @@ one and returns the levels with everything outside that region set to
 zero. It is one flat hard macro on ASAP7 at 960 MHz, with about 50,000
 cells and five SRAM macros.
 
-![Placement, run 02](doc/images/placement_run02.png)
+![Routed layout, run 05](doc/images/layout_run05.png)
 
-**Status: not signed off.** The design is placed at the specification's
-clock. The clock tree, routing, GDS and the full sign-off run are not done
-yet, and every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The routed layout passes every check of the
+sign-off command and every own check, except one open goal: the 4:2:0
+group rate of 490 cycles that a whole 8K60 stream would need from one
+instance (779 cycles measured, design review S2). That item stands in
+`signoff/pending` with its figure and cause.
+
+**RTL freeze** is declared at commit 98578df. The outline is fixed from
+that netlist (commit 53661e0). From here on every RTL change needs a
+reason from a report, a review finding or a failing test.
 
 ## Targets
 
@@ -21,25 +27,25 @@ below. "Run" names the record in `runs/` and the commit it was made at.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | 12 testbench runs pass | testbench, 48d9d48 | met |
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 1041.6 ps, 31 ps uncertainty | WNS -3.2 ps placed, ideal clocks | 02, 48d9d48 | open (no clock tree yet) |
-| Hold at FF | 8 ps uncertainty | not measured | | open |
-| Coefficient input, west | 420 ps outside | constrained, not timed with a tree | | open |
-| Level output, east | 520 ps outside | constrained, not timed with a tree | | open |
-| Modes | func and shift, full scan, clock gating | 16 chains of 698 or 699 flops; 5 root gates and 753 inferred gates | 02, 48d9d48 | placed, not signed off |
-| Outline | about 1.6:1, 53% starting utilization | core 199.2 x 125.3 um (1.59:1), 53.0% | 02, 48d9d48 | met |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | 02, 48d9d48 | met at placement |
-| SLVT share | at most 35% of cells | not measured on the two-lane netlist | | open |
-| Static IR drop | at most 3% per rail | not measured | | open |
-| Idle power | at most 12% of full load | not measured | | open |
-| Throughput, 32x32 | 1024/LANES + 16 = 528 cycles | 514 cycles | testbench workload, 021a0aa | met |
-| Latency, 32x32 | 2 x 528 + 16 = 1,072 cycles | 793 cycles | testbench workload, 021a0aa | met |
-| Size | about 50,000 cells plus macros | 49,453 cells (LANES = 2) | 01, 021a0aa | met |
+| Function | bit-exact against the reference model | 12 testbench runs pass on RTL, synthesized and routed netlists | 05, 7a00bb2 | met |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 1041.6 ps, 31 ps uncertainty | +23.0 ps routed, extracted | 05, 7a00bb2 | met |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | +12.2 ps (func and shift) | 05, 7a00bb2 | met |
+| Coefficient input, west | 420 ps outside | timed from the mean clock arrival; port register skew 10.6 ps | 05, 7a00bb2 | met |
+| Level output, east | 520 ps outside | as above | 05, 7a00bb2 | met |
+| Modes | func and shift, full scan, clock gating | both modes signed; 16 chains of 698 or 699 flops shifted through; 6 root gates, 752 gates inferred by synthesis | 05, 7a00bb2 | met |
+| Outline | about 1.6:1, 53% starting utilization | core 199.2 x 125.3 um (1.59:1), 53.0% at floorplan, 57.2% routed | 05, 7a00bb2 | met |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | 05, 7a00bb2 | met |
+| SLVT share | at most 35% of cells | 8.02% | 05, 7a00bb2 | met |
+| Static IR drop | at most 3% per rail | 1.82% (estimate: typical-only SRAM views) | 05, 7a00bb2 | met |
+| Idle power | at most 12% of full load | 1.95% (gate-level activity of the testbench's idle and workload runs, routed netlist, extracted, TT) | 05, 7a00bb2 | met |
+| Throughput, 32x32 | 1024/LANES + 16 = 528 cycles | 514 cycles | 05, 7a00bb2 | met |
+| Latency, 32x32 | 2 x 528 + 16 = 1,072 cycles | 793 cycles | 05, 7a00bb2 | met |
+| Size | about 50,000 cells plus macros | 49,499 synthesized, 59,576 placed (with hold buffers) | 05, 7a00bb2 | met |
+| 4:2:0 group rate (design review S2) | 490 cycles for 8K60 in one instance | 779 cycles | 05, 7a00bb2 | open |
 
 LANES is 2, set from the trial synthesis (run 01): four lanes gave 64,769
-cells. The 4:2:0 rate of one 32x32 and two 16x16 blocks is 779 cycles a
-group, against 490 for a whole 8K60 stream in one instance; that finding
-of the design review stays open.
+cells. The sign-off excerpts are in `runs/05_first_signoff.rst`, and
+`runs/runs.rst` lists every run.
 
 ## Building and testing
 
@@ -47,16 +53,19 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command on the lock, the design and the testbench,
-synthesizes and places the design, proves the placed netlist equal to the
-RTL, runs the early sign-off on the placed DEF and checks the floorplan
-and scan targets. `make signoff` will rebuild every stage and run the
-whole sign-off once the flow reaches GDS.
+It runs the sign-off command on the lock, the design, the testbench,
+coverage and mutants, synthesizes and places the design, proves the
+placed netlist equal to the RTL, runs the early sign-off on the placed
+DEF and checks the floorplan and scan targets. `make signoff` rebuilds
+every stage from a clean checkout to GDS and the hand-off views (GDS,
+LEF, SS and FF Liberty, netlist, SPEF, SDC in `build/views`), runs the
+whole sign-off and then the own checks (scan shift, four-state reset,
+metrics, power ratio) on the routed netlist.
 
 The project needs the `signoff` command (version 1.6d), which judges the
 design, and the tools listed in `tools/README.rst`, which says which tool
-runs each step. OpenROAD, Verilator, Yosys and KLayout serve the pictures
-and the checks. `build/` may be a link to a cache folder.
+runs each step. OpenROAD, Verilator, Yosys and KLayout serve the pictures,
+the GDS merge and the checks. `build/` may be a link to a cache folder.
 
 ## Contents
 
