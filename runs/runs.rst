@@ -23,4 +23,5 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 03  1b698d3    clock tree (copy)   +9.2        n/a        +14.0    n/a       n/a    n/a        03_idle_power.rst
 04  4f30b8b    routed, GDS         +31.9       0          +12.2    0         0      14,144     04_first_route.rst
 05  7a00bb2    full sign-off       +23.0       0          +12.2    0         0      14,174     05_first_signoff.rst
+06  53661e0    recorded sign-off   +23.0       0          +12.2    0         0      14,174     06_recorded_signoff.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================

@@ -1,0 +1,31 @@
+.. ----------------------------------------------------------------------------
+.. 06_recorded_signoff.rst : recording sign-off run after RTL freeze
+.. ----------------------------------------------------------------------------
+
+=================================
+Run 06: recorded sign-off run
+=================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit
+53661e0, which holds the frozen RTL (98578df), the fixed outline and the
+4:2:0 goal. It rebuilt every stage and wrote ``runs/signoff.csv``, which
+is committed with this record. Its figures equal those of run 05.
+
+.. code-block:: text
+
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_group_cycles_420: 779 (at most 490) [open: ...]
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row drogue_rdoq:record: remove the row
+   SIGNOFF FAIL drogue_rdoq (not signed off): 26 passed; failed: record; open: goals;
+           not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+All 26 checks that judge the design passed, among them gatesim,
+crossings, slack (setup +23.0 ps at SS, hold +12.2 ps at FF), clocks,
+electrical, drc, lvs, power and ir (1.82%). The record row was removed
+with the committed figures, so the verdict of the next run on these
+files is expected to be SIGNOFF OPEN, with the 4:2:0 goal as the only
+open item. That run was not made. The own checks passed on the routed
+netlist: scan shift through all 16 chains, the four-state reset check,
+metrics (SLVT 8.02%) and the power ratio (1.95%). The whole run took
+27 minutes and 40 seconds on up to 15 cores.
