@@ -10,11 +10,12 @@ cells and five SRAM macros.
 
 ![Routed layout, run 05](doc/images/layout_run05.png)
 
-**Status: not signed off.** The routed layout passes every check of the
-sign-off command and every own check, except one open goal: the 4:2:0
-group rate of 490 cycles that a whole 8K60 stream would need from one
-instance (779 cycles measured, design review S2). That item stands in
-`signoff/pending` with its figure and cause.
+**Status: not signed off.** The routed layout passes all 26 checks of the
+sign-off command that judge it, and every own check (runs 05 and 06).
+One goal stays open: the 4:2:0 group rate of 490 cycles that a whole 8K60
+stream would need from one instance (779 cycles measured, design review
+S2). It stands in `signoff/pending` with its figure and cause, so the
+verdict is SIGNOFF OPEN at best.
 
 **RTL freeze** is declared at commit 98578df. The outline is fixed from
 that netlist (commit 53661e0). From here on every RTL change needs a
