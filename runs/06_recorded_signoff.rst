@@ -23,9 +23,17 @@ is committed with this record. Its figures equal those of run 05.
 All 26 checks that judge the design passed, among them gatesim,
 crossings, slack (setup +23.0 ps at SS, hold +12.2 ps at FF), clocks,
 electrical, drc, lvs, power and ir (1.82%). The record row was removed
-with the committed figures, so the verdict of the next run on these
-files is expected to be SIGNOFF OPEN, with the 4:2:0 goal as the only
-open item. That run was not made. The own checks passed on the routed
+with the committed figures. A further ``make signoff`` from a clean
+checkout of commit 7c0d8a4 then ended as below, with the 4:2:0 goal as
+the only open item and the record matching.
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF OPEN drogue_rdoq (not signed off): 27 passed; open: goals;
+           not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+In both runs the own checks passed on the routed
 netlist: scan shift through all 16 chains, the four-state reset check,
-metrics (SLVT 8.02%) and the power ratio (1.95%). The whole run took
-27 minutes and 40 seconds on up to 15 cores.
+metrics (SLVT 8.02%) and the power ratio (1.95%). Run 06 took 27
+minutes and 40 seconds on up to 15 cores.

@@ -14,8 +14,9 @@ cells and five SRAM macros.
 sign-off command that judge it, and every own check (runs 05 and 06).
 One goal stays open: the 4:2:0 group rate of 490 cycles that a whole 8K60
 stream would need from one instance (779 cycles measured, design review
-S2). It stands in `signoff/pending` with its figure and cause, so the
-verdict is SIGNOFF OPEN at best.
+S2). It stands in `signoff/pending` with its figure and cause, and the
+last `make signoff` from a clean checkout (commit 7c0d8a4) ended SIGNOFF
+OPEN with 27 checks passed.
 
 **RTL freeze** is declared at commit 98578df. The outline is fixed from
 that netlist (commit 53661e0). From here on every RTL change needs a
