@@ -18,8 +18,9 @@ returns the levels, with every level outside that region set to zero,
 together with the region bounds.
 
 The block is one flat hard macro on ASAP7, clocked at 960 MHz, and the
-encoder carries four instances of it. It is built with two coefficient
-lanes and takes a 32x32 block every 514 cycles in steady state
+encoder carries four instances of it. It is built with four coefficient
+lanes and takes a 4:2:0 group of one 32x32 luma and two 16x16 chroma
+blocks within the 490 cycles that 8K60 video allows one instance
 (section 9.3). Configuration (context states, scale lists and
 lambda table) arrives in-band as packets on the same input as the
 coefficients.
@@ -37,13 +38,14 @@ The block has one elaboration parameter, which is listed below.
 ========= ======= =============================================================
 Parameter Value   Meaning
 ========= ======= =============================================================
-LANES     2       Coefficient lanes. The decision stage elaborates with 2 or 4
+LANES     4       Coefficient lanes. The decision stage elaborates with 2 or 4
                   and stops elaboration for any other value.
 ========= ======= =============================================================
 
-The block is built and signed off with LANES = 2. Four lanes came out at
-64,769 cells in the trial synthesis against an estimate of about 50,000,
-and two lanes at 49,453 (run 01, section 14). With LANES = 3 a group of
+The block is built and signed off with LANES = 4. The 960 MHz clock is
+derived from the 4:2:0 group rate (section 10.1), and at two lanes a
+32x32 block alone needs 512 decision cycles, more than the 490 cycles of a
+group. Two lanes remain legal for simulation. With LANES = 3 a group of
 four coefficients would straddle two cycles and the context loop of
 section 5.4 would get one cycle for every third group, so that value is
 rejected.
@@ -325,36 +327,70 @@ with ``in_last`` set therefore gives a block of zero coefficients.
 ----------
 
 A block passes through three stages: decision, region search and
-readout. Each block's chosen levels are written to a level buffer and its
-savings to a cost buffer. There are three level buffers (256 words of four
-levels) and two cost buffers (256 words of four savings). The decision
-stage writes one level buffer and one cost buffer. The search then reads
-the cost buffer from its last word to its first, which is forward zigzag
-order, while the level buffer holds its contents. The readout reads the
-level buffer in address order. A buffer has one role at a time, and
-buffers move on to the next stage in turn.
+readout. The decision stage writes each block's chosen levels to a level
+buffer and its savings to the cost ring. The search reads the savings of
+a block from its last word to its first, which is forward zigzag order,
+and gives the block's region. The readout then reads the block's levels
+from the level buffer in address order. The storage is listed below.
+
+=============== =============================== ==============================================
+Storage         Macros                          Organization
+=============== =============================== ==============================================
+Level buffers   three fakeram_256x64            256 words of four levels each, one buffer per
+                                                set of packed blocks (section 9.2)
+Cost ring       two fakeram_256x128             512 words of four savings, ring word w in
+                                                macro w mod 2 at address floor(w / 2)
+=============== =============================== ==============================================
+
+A level buffer passes from the decision stage to the search and then to
+the readout, and each stage hands it on as soon as it has finished with
+it. The buffer is free for the decision stage again when the readout has
+read its last word. The decision stage therefore takes a free buffer
+while the two others hold blocks in the search and the readout, and no
+stage waits for another to finish a buffer that it does not use.
+
+The decision stage writes the words of every block to consecutive ring
+words in the order they are formed, and the next block continues at the
+following ring word. The search reads a block once all of its words are
+written. A block's ring words are released when the search has read its
+first word, which is the last one read. A coefficient beat is taken by
+the decision stage only while fewer than 512 ring words are taken, where
+a word is taken when its beat is accepted and released with its block.
+Each beat gives one word at either lane count, so every write finds its
+ring word free.
+
+Each cost macro takes at most one access a cycle. When a write and a
+search read address the same macro in one cycle, the write goes ahead
+and the read waits for one cycle. The writes step up through the ring
+and the reads of a block step down, so once one read has waited the two
+address different macros in every following cycle in which both go on.
+A read waits again only after a cycle in which one of them paused, and
+the search takes the gap inside a block like any other.
 
 9.2 Packing
 -----------
 
-A buffer holds whole blocks, up to 1,024 coefficients and at most 16
-blocks. A block B that follows block A is written into A's buffer when
-three conditions hold:
+A level buffer holds whole blocks, up to 1,024 coefficients and at most
+16 blocks. A block B that follows block A is written into A's level
+buffer when three conditions hold:
 
 - B fits into the words that are left in the buffer.
 - The buffer holds fewer than 16 blocks.
 - B's first coefficient beat is passed to the decision stage while a
   block of the buffer still has words to write after that edge.
 
-Otherwise A's buffer is closed when its last word is written and passed
-to the search, and B waits for a free level buffer and a free cost
-buffer. A finished block therefore never waits for input that follows
-it. The search and readout take the blocks of a buffer in order.
+Otherwise A's buffer is closed when its last word is written, and B waits
+for a free level buffer. A finished block therefore never waits for input
+that follows it. The search and the readout take blocks in the order of
+their headers. The cost ring is not packed, since every block simply
+continues it.
 
-The limit of 16 blocks bounds the queues of the buffer control. Block
-descriptors span at most two buffers, so the descriptor queue and the
-result queue each hold 32 entries. Assertions in the buffer control
-flag an allocation into a full write or descriptor queue.
+The buffer control keeps a descriptor for every block from its header
+to its search and a result from its search to its readout, 32 of each. A
+header waits while 32 blocks are waiting for the search, and the search
+waits while 32 results are queued, which can only happen with many small
+blocks under output back-pressure. Assertions in the buffer control flag
+an allocation into a full write or descriptor queue.
 
 9.3 Throughput and latency
 --------------------------
@@ -362,24 +398,52 @@ flag an allocation into a full write or descriptor queue.
 Without back-pressure, 32x32 blocks must be taken at one block per
 1024/LANES + 16 cycles at most, and the first level of a 32x32 block must
 leave at most twice that plus 16 cycles after its first coefficient beat
-is accepted. With LANES = 2 the limits are 528 and 1,072 cycles.
+is accepted. With LANES = 4 the limits are 272 and 560 cycles. The 8K60
+rate of one instance needs a 4:2:0 group of one 32x32 luma block and two
+16x16 chroma blocks in at most 490 cycles (section 10.1).
 
-The measured figures are listed below. They come from the testbench runs
-of section 15.2 at LANES = 2.
+At four lanes each stage handles one word a cycle. The cycles that a
+group takes in each stage, without the per-block overhead, are listed
+below. The two chroma blocks of a group are packed into one level buffer
+as a pair.
+
+================== ================ ================ ================
+Stage              32x32 block      16x16 pair       Group
+================== ================ ================ ================
+Input              257              130              387
+Decision           256              128              384
+Search             256              128              384
+Readout            256              128              384
+================== ================ ================ ================
+
+No single stage reaches 490 cycles. The group is bounded by the level
+buffers instead. Blocks take the three buffers in turn, so luma block
+n + 2 takes the buffer that the pair of group n held, and that pair
+leaves after luma block n. Luma block n + 2 can therefore start its
+decision only after luma block n has passed all three stages and the
+pair has been read out:
+
+.. code-block:: text
+
+   two groups >= 3 x 256 + 128 + O = 896 + O cycles
+
+where O is the overhead on that chain: the decision pipeline from the
+last beat to the last word, the search from its last read to the region,
+the readout from the region to the first beat and the cycles from a freed
+buffer to the next header. The cost ring gives a second bound. A luma
+block holds 256 ring words from its first write until its search ends,
+at least 512 cycles, while the pair holds 128, so one group needs at
+least 384 cycles plus the search latency, which is below the first bound.
+The group figure is thus 448 + O/2 cycles. The measured figures are
+listed below, with the testbench run that gives each.
 
 =================================== ========== ========== ================
 Figure                              Limit      Measured   Testbench run
 =================================== ========== ========== ================
-Cycles per 32x32 block              528        514        test=workload
-First coefficient to first level    1,072      793        test=workload
-Cycles per 4:2:0 group              490 target 779        test=c420
+Cycles per 32x32 block              272        pending    test=workload
+First coefficient to first level    560        pending    test=workload
+Cycles per 4:2:0 group              490        pending    test=c420
 =================================== ========== ========== ================
-
-With two lanes the decision stage takes one coefficient beat every second
-cycle, so ``in_ready`` is high in every other cycle while a block streams
-in. The 4:2:0 group is one 32x32 luma and two 16x16 chroma blocks, and
-its target is the 8K60 rate for one instance. That target is missed and
-stays open (section 15.2).
 
 10. Clocks, reset and test
 ==========================
