@@ -46,18 +46,18 @@
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +lanes=2",
-      "+test=idle +lanes=2",
-      "+test=c420 +lanes=2",
-      "+test=random +seed=1 +lanes=2",
-      "+test=random +seed=2 +lanes=2",
-      "+test=config +lanes=2",
-      "+test=mixed +lanes=2",
-      "+test=packing +lanes=2",
-      "+test=errors +lanes=2",
-      "+test=extremes +lanes=2",
-      "+test=region +lanes=2",
-      "+test=reset +seed=3 +lanes=2"
+      "+test=workload +lanes=4",
+      "+test=idle +lanes=4",
+      "+test=c420 +lanes=4",
+      "+test=random +seed=1 +lanes=4",
+      "+test=random +seed=2 +lanes=4",
+      "+test=config +lanes=4",
+      "+test=mixed +lanes=4",
+      "+test=packing +lanes=4",
+      "+test=errors +lanes=4",
+      "+test=extremes +lanes=4",
+      "+test=region +lanes=4",
+      "+test=reset +seed=3 +lanes=4"
     ]
   },
   "spec": "doc/spec.rst",

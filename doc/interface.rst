@@ -96,18 +96,20 @@ accepted at the first edge at which ``in_valid`` is high.
 ==================================================== ==============================================
 Reason the decoder holds beats                       Until
 ==================================================== ==============================================
-Coefficient beats arrive faster than LANES = 2 takes the decision stage takes its next beat, one
-them                                                 every second cycle
 A configuration header waits for the decision stage  no block is in the decision stage (section 6)
-The first beat of a block needs a level buffer and a the search or the readout frees one, unless
-cost buffer                                          the block packs into the open buffer
+The first beat of a block needs a level buffer       the readout frees one, unless the block fits
+                                                     into the open buffer
 The first beat of a block waits for the block's      2 cycles after its header is taken
 weighted rates
+A coefficient beat needs a free word of the cost     the search ends a block, which releases its
+ring (512 words are taken)                           words
 ==================================================== ==============================================
 
-With a steady stream of coefficient beats, ``in_ready`` is high in every
-other cycle. The sustained rate that results is given in the
-specification, section 9.3.
+With four lanes the decision stage takes a coefficient beat in every
+cycle, so ``in_ready`` stays high while a block streams in, apart from
+the reasons above. At two lanes, which is legal only in simulation, it is
+high in every other cycle. The sustained rates that result are given in
+the specification, section 9.3.
 
 4. Timing budgets
 =================
@@ -214,15 +216,19 @@ do not depend on it.
        Entries are written in the order of arrival, and a later write to
        an entry replaces the earlier one. A block after both uses both.
    * - The header of the next block against the packing decision
-     - The next block shares the open buffer only when its first
-       coefficient beat is accepted before the last word of the block
-       ahead is written (specification, section 9.2). The order is free.
-       Packing changes only the cycle counts, and blocks leave in the
-       order of their headers.
+     - The next block shares the open buffer whenever it fits
+       (specification, section 9.2), whenever it arrives. A block ahead
+       leaves without waiting for the beats of a block packed behind it.
+       Blocks leave in the order of their headers.
+   * - The decision stage and the search on one cost macro, or the
+       decision stage and the readout on one level macro
+     - The write goes ahead and the read waits for one cycle. The results
+       do not change, and the gaps are included in the figures of the
+       specification, section 9.3.
    * - ``out_ready`` low against the buffer rotation
      - The readout holds its beat and its buffer. The buffers behind it
        cannot move on, the decision stage stops once it has no free
-       buffer, and then ``in_ready`` falls. No beat is lost or reordered.
+       buffer or no free cost ring word, and then ``in_ready`` falls. No beat is lost or reordered.
        The number of beats accepted after ``out_ready`` falls depends on
        the block sizes and is not specified.
    * - Reset against a transfer on the input

@@ -342,12 +342,18 @@ Cost ring       two fakeram_256x128             512 words of four savings, ring 
                                                 macro w mod 2 at address floor(w / 2)
 =============== =============================== ==============================================
 
-A level buffer passes from the decision stage to the search and then to
-the readout, and each stage hands it on as soon as it has finished with
-it. The buffer is free for the decision stage again when the readout has
-read its last word. The decision stage therefore takes a free buffer
-while the two others hold blocks in the search and the readout, and no
-stage waits for another to finish a buffer that it does not use.
+The decision stage writes one level buffer at a time, the open buffer.
+The search and the readout take blocks one by one in the order of their
+headers, and each hands a block on as soon as it has finished with it,
+whether or not later blocks are still being written into the same
+buffer. A buffer is free for the decision stage again when it is no
+longer open and the readout has read the last word of its last block.
+The decision stage therefore opens a free buffer while the two others
+hold blocks in the search and the readout, and no stage waits for
+another to finish a buffer that it does not use. Where the decision
+stage and the readout address the same level macro in one cycle, the
+write goes ahead and the readout read waits for one cycle. The output
+skid buffer covers the gap.
 
 The decision stage writes the words of every block to consecutive ring
 words in the order they are formed, and the next block continues at the
@@ -356,8 +362,11 @@ written. A block's ring words are released when the search has read its
 first word, which is the last one read. A coefficient beat is taken by
 the decision stage only while fewer than 512 ring words are taken, where
 a word is taken when its beat is accepted and released with its block.
-Each beat gives one word at either lane count, so every write finds its
-ring word free.
+The packet decoder hands the decision stage N*N/4 beats for every block,
+including the zero beats that stand in for missing coefficients
+(section 8), and beats dropped after a block's last beat never reach it.
+Each beat gives one word at either lane count, so every block takes and
+releases N*N/4 words, and every write finds its ring word free.
 
 Each cost macro takes at most one access a cycle. When a write and a
 search read address the same macro in one cycle, the write goes ahead
@@ -372,18 +381,15 @@ the search takes the gap inside a block like any other.
 
 A level buffer holds whole blocks, up to 1,024 coefficients and at most
 16 blocks. A block B that follows block A is written into A's level
-buffer when three conditions hold:
-
-- B fits into the words that are left in the buffer.
-- The buffer holds fewer than 16 blocks.
-- B's first coefficient beat is passed to the decision stage while a
-  block of the buffer still has words to write after that edge.
-
-Otherwise A's buffer is closed when its last word is written, and B waits
-for a free level buffer. A finished block therefore never waits for input
-that follows it. The search and the readout take blocks in the order of
-their headers. The cost ring is not packed, since every block simply
-continues it.
+buffer, the open buffer, when B fits into the words that are left and the
+buffer holds fewer than 16 blocks. Otherwise the open buffer is closed,
+and B opens the next buffer in turn once that buffer is free. Packing
+does not depend on when B arrives, so the two chroma blocks of a 4:2:0
+group share a buffer however long the gap between them. Since the search
+and the readout take blocks one by one, a finished block never waits for
+input that follows it, even when the next block has joined its buffer
+and its beats are held back. The cost ring is not packed, since every
+block simply continues it.
 
 The buffer control keeps a descriptor for every block from its header
 to its search and a result from its search to its readout, 32 of each. A
@@ -404,13 +410,14 @@ rate of one instance needs a 4:2:0 group of one 32x32 luma block and two
 
 At four lanes each stage handles one word a cycle. The cycles that a
 group takes in each stage, without the per-block overhead, are listed
-below. The two chroma blocks of a group are packed into one level buffer
-as a pair.
+below. The input row counts the header cycle and the two cycles for
+which the decision stage holds the first beat of each block. The two
+chroma blocks of a group are packed into one level buffer as a pair.
 
 ================== ================ ================ ================
 Stage              32x32 block      16x16 pair       Group
 ================== ================ ================ ================
-Input              257              130              387
+Input              259              134              393
 Decision           256              128              384
 Search             256              128              384
 Readout            256              128              384
@@ -428,9 +435,11 @@ pair has been read out:
    two groups >= 3 x 256 + 128 + O = 896 + O cycles
 
 where O is the overhead on that chain: the decision pipeline from the
-last beat to the last word, the search from its last read to the region,
-the readout from the region to the first beat and the cycles from a freed
-buffer to the next header. The cost ring gives a second bound. A luma
+last beat to the last word (9 cycles), the search from its last read to
+the region, the readout from the region to its first read, the cycles
+from a freed buffer to the next first beat, and the search reads that
+wait for a write (two or three a group). The group figure of 490 holds
+while O is at most 84 cycles. The cost ring gives a second bound. A luma
 block holds 256 ring words from its first write until its search ends,
 at least 512 cycles, while the pair holds 128, so one group needs at
 least 384 cycles plus the search latency, which is below the first bound.
@@ -796,64 +805,63 @@ of the period. The ``rst_n`` bound of 1 ns is met with 421.7 ps to spare
 14.1 Cells
 ----------
 
-The cell counts per unit come from the trial synthesis of the full RTL
-(run 01), made at the SS corner with LVT and SLVT cells and the
-functional constraints. They are listed below for both accepted lane
-counts, next to the plan's estimate for four lanes. The counts exclude
-the five macros.
+The cell counts per unit come from synthesis of the full RTL at the SS
+corner with LVT and SLVT cells and the functional constraints. The
+four-lane counts below are from run 07, next to the plan's estimate and
+the two-lane count of run 01. The counts exclude the five macros.
 
 =========================== ===================== ========== ========== ==========
 Unit                        Module                Estimate   LANES = 4  LANES = 2
+                                                             (run 07)   (run 01)
 =========================== ===================== ========== ========== ==========
-Coefficient lanes           rdoq_lane             30,000     28,081     14,088
-Context tracker             rdoq_context          4,000      8,216      7,153
-Region search               rdoq_region_search    14,000     9,266      9,334
-Row and column banks (2)    rdoq_region_bank                 3,104      3,075
-Configuration store         rdoq_config           3,000      5,686      5,786
-Buffer control              rdoq_buffer_ctrl      1,000      2,355      2,347
-Packet decoder              rdoq_packet_decoder   1,000      1,617      1,610
-Scan order (3)              rdoq_scan_order       900        1,549      1,372
-Decision stage control      rdoq_decision                    1,581      1,421
-Readout                     rdoq_readout          1,000      1,252      1,204
-Top level and wrappers                            2,100      2,062      2,063
-Total cells                                       57,000     64,769     49,453
-Flops                                             11,000     12,640     11,178
-Area with macros (um2)                            14,016     14,283     12,311
+Coefficient lanes           rdoq_lane             30,000     27,957     14,088
+Context tracker             rdoq_context          4,000      8,132      7,153
+Region search               rdoq_region_search    14,000     9,222      9,334
+Row and column banks (2)    rdoq_region_bank                 3,131      3,075
+Configuration store         rdoq_config           3,000      5,787      5,786
+Buffer control              rdoq_buffer_ctrl      1,000      2,600      2,347
+Packet decoder              rdoq_packet_decoder   1,000      1,606      1,610
+Scan order (3)              rdoq_scan_order       900        1,390      1,372
+Decision stage control      rdoq_decision                    1,592      1,421
+Readout                     rdoq_readout          1,000      1,217      1,204
+Top level and wrappers                            2,100      2,043      2,063
+Total cells                                       57,000     64,677     49,453
+Registers                                         11,000     12,705     11,178
+Area with macros (um2)                            14,016     14,294     12,311
 =========================== ===================== ========== ========== ==========
 
-The estimate of the region search covers its two banks. The context
-tracker holds 2,202 flops for the two sets of weighted rates and the
-per-lane copies, and the configuration store holds its 2,192 bits of
-scale lists, lambda table and context states in flops. Both therefore
-came out at about twice their estimates. The customer's statement of
-work puts the block at about 50,000 cells plus the macros. Two lanes
-meet that figure with 1.1% to spare, and four lanes exceed it by 29.5%.
+The planned size of the block is the four-lane count of 64,677 cells
+plus the macros. The function is the same at either lane count, and
+nothing was added or removed to move the count towards the statement of
+work's figure of about 50,000 cells, which assumed smaller units than
+were built. Two units came out at about twice their estimates. The
+context tracker keeps two sets of weighted rates, one per block parity,
+and a copy of the rates for each lane, which is 2,202 flops, because the
+rates of the next block are formed while the lanes still use the current
+ones. The configuration store holds the 2,192 bits of scale lists, lambda
+table and context states in flops, because every lane reads a scale entry
+and the tracker reads all context states in the same cycle, which a
+macro could not serve. The estimates had counted neither.
 
 14.2 Lane count and cycle budget
 --------------------------------
 
-LANES = 4 was planned and LANES = 2 accepted (section 2). Each lane came
-out at about 7,000 cells, and two lanes also shrink the context tracker,
-so LANES = 2 saves 15,316 cells at half the coefficient rate. LANES is 2
-since commit 021a0aa. A 32x32 block has 1024 / LANES cycles of
-coefficients, and each stage may take 16 cycles more, which gives the
-limits below. The measured figures come from the testbench runs of
-section 15.2.
+A 32x32 block has 1024 / LANES cycles of coefficients, and each stage may
+take 16 cycles more, which gives the limits below. LANES was 2 up to
+commit e3e7054 and is 4 since the cost ring was added. The measured
+figures come from the testbench runs of section 15.2.
 
-=========================== ============================= ========== ========== ===========
-Figure for a 32x32 block    Rule                          LANES = 4  LANES = 2  Measured,
-                                                                                LANES = 2
-=========================== ============================= ========== ========== ===========
-Cycles per block            1024 / LANES + 16             272        528        514
-First coefficient to level  2 x (1024 / LANES + 16) + 16  560        1,072      793
-=========================== ============================= ========== ========== ===========
+=========================== ============================= ========== ========== ==========
+Figure for a 32x32 block    Rule                          Limit      Measured   Measured
+                                                                     LANES = 4  LANES = 2
+=========================== ============================= ========== ========== ==========
+Cycles per block            1024 / LANES + 16             272        263        514
+First coefficient to level  2 x (1024 / LANES + 16) + 16  560        537        793
+Cycles per 4:2:0 group      7,840 / 16                    490        455        779
+=========================== ============================= ========== ========== ==========
 
-At two lanes the decision stage takes a coefficient beat every second
-cycle, so the 256 beats of a 32x32 block occupy it for 512 cycles, and
-the testbench measures 514 cycles per block. The latency adds the
-decision pipeline, the search of the block's 256 cost words and the
-readout to the first output beat. With four lanes the same testbench
-measured 263 and 537 cycles (commit 27bba38).
+The two-lane figures are from run 06 with two cost buffers in whole-buffer
+rotation.
 
 14.3 Storage and widths
 -----------------------
@@ -865,7 +873,7 @@ are derived below.
 Item               Size       Derivation
 ================== ========== ================================================================
 Level buffer       256 x 64   1,024 levels of 16 bits, one 32x32 block, four levels a word
-Cost buffer        256 x 128  1,024 savings of 32 bits, four a word
+Cost ring          512 x 128  savings of 32 bits, four a word, in two macros of 256 words
 Saving s           23 bits    clamped to [-2^22, 2^22 - 1], stored sign-extended to 32 bits
 Rectangle sum S    33 bits    1,024 x 2^22 = 2^32, so S lies in [-2^32, 2^32 - 1,024]
 Region rate        21 bits    lambda < 2^16 and nb(X) + nb(Y) <= 24, so below 2^21
@@ -873,8 +881,10 @@ Region cost K      34 bits    magnitude at most 2^32 + 2^21, signed, never satur
 ================== ========== ================================================================
 
 Three level buffers let the decision stage, the search and the readout
-each hold one. Two cost buffers are enough because the readout does not
-use the savings.
+each hold one. The cost ring needs no third part because the readout
+does not use the savings. It holds a luma block while it is searched and
+the next blocks while they are written, which section 9.3 shows to be
+enough for the 4:2:0 rate.
 
 15. Verification
 ================
@@ -974,8 +984,11 @@ flat timing across levels to check.
 16. RTL freeze
 ==============
 
-The RTL is frozen at commit 98578df. The outline is fixed from that
-netlist in the flow settings: a core of 199.206 x 125.280 um (1.59:1) in
-a die of 203.526 x 129.600 um, at 53.0% utilization at the floorplan. A
-later change of the RTL needs a reason from a sign-off report, a design
-review finding or a failing test.
+The RTL was frozen at commit 98578df with two lanes, and the outline was
+fixed from that netlist: a core of 199.206 x 125.280 um in a die of
+203.526 x 129.600 um. The freeze was lifted for the change to four lanes
+and the cost ring, with the 4:2:0 group rate as its reason (design review
+S2 and S5). The four-lane netlist does not fit that outline at 53%, so
+the outline is derived again from the four-lane netlist and fixed when
+the RTL is frozen again. A later change of the RTL then needs a reason
+from a sign-off report, a design review finding or a failing test.

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module drogue_rdoq #(
-  parameter int LANES = 2
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -146,6 +146,8 @@ module drogue_rdoq #(
   logic [3:0]    hdr_qshift_code;
   logic [15:0]   hdr_lambda;
   logic          beat_ready;
+  logic          decision_beat_ready;
+  logic          ring_ready;
   logic [63:0]   beat_data;
   logic          alloc_request;
   logic          alloc_grant;
@@ -198,6 +200,9 @@ module drogue_rdoq #(
   // Decision stage
   // ==========================================================================
 
+  // A beat is taken only while its cost ring word can be reserved
+  assign beat_ready = decision_beat_ready & ring_ready;
+
   logic         wr_first;
   logic         wr_last;
   logic [63:0]  wr_levels;
@@ -215,8 +220,8 @@ module drogue_rdoq #(
     .hdr_qscale      (hdr_qscale),
     .hdr_qshift_code (hdr_qshift_code),
     .hdr_lambda      (hdr_lambda),
-    .beat_valid      (beat_valid),
-    .beat_ready      (beat_ready),
+    .beat_valid      (beat_valid & ring_ready),
+    .beat_ready      (decision_beat_ready),
     .beat_data       (beat_data),
     .ctx_states      (ctx_states),
     .scale_lists     (scale_lists),
@@ -243,11 +248,14 @@ module drogue_rdoq #(
   logic [1:0]          region_size;
   logic [4:0]          region_x;
   logic [4:0]          region_y;
-  logic                region_group_end;
+  logic [1:0]          region_level;
+  logic [7:0]          region_base;
   logic                region_take;
   logic                read_enable;
+  logic [1:0]          read_level;
   logic [7:0]          read_address;
-  logic                read_group_end;
+  logic                read_last;
+  logic                read_wait;
   logic [63:0]         read_data;
 
   logic [2:0]          level_read;
@@ -268,6 +276,8 @@ module drogue_rdoq #(
     .alloc_grant      (alloc_grant),
     .alloc_size       (hdr_size),
     .alloc_lambda     (hdr_lambda),
+    .beat_taken       (beat_valid & beat_ready),
+    .ring_ready       (ring_ready),
     .wr_valid         (wr_valid),
     .wr_first         (wr_first),
     .wr_last          (wr_last),
@@ -286,11 +296,14 @@ module drogue_rdoq #(
     .region_size      (region_size),
     .region_x         (region_x),
     .region_y         (region_y),
-    .region_group_end (region_group_end),
+    .region_level     (region_level),
+    .region_base      (region_base),
     .region_take      (region_take),
     .read_enable      (read_enable),
+    .read_level       (read_level),
     .read_address     (read_address),
-    .read_group_end   (read_group_end),
+    .read_last        (read_last),
+    .read_wait        (read_wait),
     .read_data        (read_data),
     .level_read       (level_read),
     .level_write      (level_write),
@@ -388,11 +401,14 @@ module drogue_rdoq #(
     .region_size      (region_size),
     .region_x         (region_x),
     .region_y         (region_y),
-    .region_group_end (region_group_end),
+    .region_level     (region_level),
+    .region_base      (region_base),
     .region_take      (region_take),
     .read_enable      (read_enable),
+    .read_level       (read_level),
     .read_address     (read_address),
-    .read_group_end   (read_group_end),
+    .read_last        (read_last),
+    .read_wait        (read_wait),
     .read_data        (read_data),
     .out_valid        (out_valid),
     .out_ready        (out_ready),

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rdoq_buffer_ctrl.sv : buffer rotation, packing and macro access
+// rdoq_buffer_ctrl.sv : level buffers, cost ring and macro access
 // ----------------------------------------------------------------------------
 
 module rdoq_buffer_ctrl (
@@ -11,6 +11,10 @@ module rdoq_buffer_ctrl (
   output logic                alloc_grant,
   input  logic [1:0]          alloc_size,
   input  logic [15:0]         alloc_lambda,
+
+  // Cost ring words taken by coefficient beats
+  input  logic                beat_taken,
+  output logic                ring_ready,
 
   // Decision stage writes
   input  logic                wr_valid,
@@ -35,11 +39,14 @@ module rdoq_buffer_ctrl (
   output logic [1:0]          region_size,
   output logic [4:0]          region_x,
   output logic [4:0]          region_y,
-  output logic                region_group_end,
+  output logic [1:0]          region_level,
+  output logic [7:0]          region_base,
   input  logic                region_take,
   input  logic                read_enable,
+  input  logic [1:0]          read_level,
   input  logic [7:0]          read_address,
-  input  logic                read_group_end,
+  input  logic                read_last,
+  output logic                read_wait,
   output logic [63:0]         read_data,
 
   // Level buffers
@@ -49,7 +56,7 @@ module rdoq_buffer_ctrl (
   output logic [63:0]         level_write_data,
   input  logic [2:0][63:0]    level_read_data,
 
-  // Cost buffers
+  // Cost ring macros
   output logic [1:0]          cost_read,
   output logic [1:0]          cost_write,
   output logic [1:0][7:0]     cost_address,
@@ -60,8 +67,8 @@ module rdoq_buffer_ctrl (
   output logic                busy
 );
 
-  // The queue depths cover every block that the rotation lets in flight.
-  // Descriptors span at most two groups.
+  // The descriptor and result queues throttle allocation and the search
+  // when full. The write and flight queues cover every block in flight.
   localparam int MAX_BLOCKS   = 16;
   localparam int WRITE_DEPTH  = 8;
   localparam int DESC_DEPTH   = 32;
@@ -80,17 +87,18 @@ module rdoq_buffer_ctrl (
   // Allocation and packing
   // ==========================================================================
 
-  // The open group is the latest one. A block packs into it only while one
-  // of its blocks still has words to write after this edge, so a group whose
-  // last word is written closes at once and never waits for later input.
+  // A block packs into the open level buffer whenever it fits. The search
+  // and the readout take blocks one by one, so a finished block never waits
+  // for the blocks packed behind it.
   logic [1:0]  alloc_level;
-  logic        alloc_cost;
+  logic [1:0]  alloc_level_now;
+  logic [7:0]  alloc_base;
   logic [8:0]  alloc_fill;
-  logic [4:0]  group_blocks [2];
-  logic [1:0]  level_used;
-  logic [1:0]  cost_used;
+  logic [4:0]  alloc_blocks;
+  logic [2:0][4:0] level_pending;
   logic        level_free;
-  logic        cost_free;
+  logic        read_block_done;
+  logic [5:0]  desc_count;
 
   logic [WRITE_DEPTH-1:0] write_new_group;
   logic [2:0]  write_head;
@@ -98,38 +106,60 @@ module rdoq_buffer_ctrl (
   logic [3:0]  write_count;
   logic        block_written;
   logic        pack_fits;
-  logic        pack_open;
   logic        alloc_pack;
   logic        alloc_new;
   logic        alloc;
 
   assign block_written = wr_valid & wr_last;
 
-  assign pack_open = write_count > 4'(block_written);
-  assign pack_fits = ((10'(alloc_fill) + 10'(block_words(alloc_size))) <= 10'd256) &
-                     (group_blocks[alloc_cost] != 5'(MAX_BLOCKS));
+  assign pack_fits  = ((10'(alloc_fill) + 10'(block_words(alloc_size))) <= 10'd256) &
+                      (alloc_blocks != 5'(MAX_BLOCKS));
 
-  assign alloc_grant = (pack_open & pack_fits) | ((level_used != 2'd3) & (cost_used != 2'd2));
+  // The index is written out, since the fourth code never occurs
+  always_comb begin
+    case (alloc_level)
+      2'd0:    level_free = level_pending[1] == 5'd0;
+      2'd1:    level_free = level_pending[2] == 5'd0;
+      default: level_free = level_pending[0] == 5'd0;
+    endcase
+  end
+
+  assign alloc_grant = (desc_count != 6'(DESC_DEPTH)) & (pack_fits | level_free);
 
   assign alloc      = alloc_request & alloc_grant;
-  assign alloc_pack = alloc & pack_open & pack_fits;
-  assign alloc_new  = alloc & ~(pack_open & pack_fits);
+  assign alloc_pack = alloc & pack_fits;
+  assign alloc_new  = alloc & ~pack_fits;
+
+  assign alloc_level_now = alloc_new ? next_level(alloc_level) : alloc_level;
+  assign alloc_base      = alloc_new ? 8'd0 : alloc_fill[7:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      alloc_level     <= 2'd2;
-      alloc_cost      <= 1'b1;
-      alloc_fill      <= '0;
-      group_blocks[0] <= '0;
-      group_blocks[1] <= '0;
+      alloc_level  <= 2'd2;
+      alloc_fill   <= '0;
+      alloc_blocks <= '0;
     end else if (alloc_pack) begin
-      alloc_fill               <= alloc_fill + block_words(alloc_size);
-      group_blocks[alloc_cost] <= group_blocks[alloc_cost] + 5'd1;
+      alloc_fill   <= alloc_fill + block_words(alloc_size);
+      alloc_blocks <= alloc_blocks + 5'd1;
     end else if (alloc_new) begin
-      alloc_level               <= next_level(alloc_level);
-      alloc_cost                <= ~alloc_cost;
-      alloc_fill                <= block_words(alloc_size);
-      group_blocks[~alloc_cost] <= 5'd1;
+      alloc_level  <= alloc_level_now;
+      alloc_fill   <= block_words(alloc_size);
+      alloc_blocks <= 5'd1;
+    end
+  end
+
+  // Blocks allocated to each level buffer and not yet read out. A buffer is
+  // free once it is no longer open and its last block has been read.
+  assign read_block_done = read_enable & read_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level_pending <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        level_pending[i] <= level_pending[i] + 5'(alloc && alloc_level_now == 2'(i)) -
+                            5'(read_block_done && read_level == 2'(i));
+      end
     end
   end
 
@@ -141,22 +171,17 @@ module rdoq_buffer_ctrl (
   // blocks that open a new group
   logic        write_start;
   logic        write_start_new;
-  logic        group_close;
   logic [1:0]  write_level;
-  logic        write_cost;
   logic [7:0]  write_address;
   logic [1:0]  write_level_now;
-  logic        write_cost_now;
   logic [7:0]  write_address_now;
+  logic [8:0]  ring_write;
 
   assign write_start     = wr_valid & wr_first;
   assign write_start_new = write_start & write_new_group[write_head];
 
   assign write_level_now   = write_start_new ? next_level(write_level) : write_level;
-  assign write_cost_now    = write_start_new ? ~write_cost : write_cost;
   assign write_address_now = write_start_new ? 8'd0 : write_address;
-
-  assign group_close = block_written & ((write_count == 4'd1) | write_new_group[write_head + 3'd1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -164,16 +189,16 @@ module rdoq_buffer_ctrl (
       write_tail    <= '0;
       write_count   <= '0;
       write_level   <= 2'd2;
-      write_cost    <= 1'b1;
       write_address <= '0;
+      ring_write    <= '0;
     end else begin
       write_head  <= write_head + 3'(block_written);
       write_tail  <= write_tail + 3'(alloc);
       write_count <= write_count + 4'(alloc) - 4'(block_written);
       if (wr_valid) begin
         write_level   <= write_level_now;
-        write_cost    <= write_cost_now;
         write_address <= write_address_now + 8'd1;
+        ring_write    <= ring_write + 9'd1;
       end
     end
   end
@@ -188,14 +213,18 @@ module rdoq_buffer_ctrl (
   // Block descriptors
   // ==========================================================================
 
-  logic [17:0] desc_entry [DESC_DEPTH];
+  logic [27:0] desc_entry [DESC_DEPTH];
   logic [4:0]  desc_head;
   logic [4:0]  desc_tail;
-  logic [5:0]  desc_count;
+  logic [5:0]  written_count;
   logic        desc_pop;
+  logic [1:0]  desc_level;
+  logic [7:0]  desc_base;
   logic [1:0]  desc_size;
   logic [15:0] desc_lambda;
 
+  assign desc_level  = desc_entry[desc_head][27:26];
+  assign desc_base   = desc_entry[desc_head][25:18];
   assign desc_size   = desc_entry[desc_head][17:16];
   assign desc_lambda = desc_entry[desc_head][15:0];
 
@@ -213,7 +242,16 @@ module rdoq_buffer_ctrl (
 
   always_ff @(posedge clk) begin
     if (alloc) begin
-      desc_entry[desc_tail] <= {alloc_size, alloc_lambda};
+      desc_entry[desc_tail] <= {alloc_level_now, alloc_base, alloc_size, alloc_lambda};
+    end
+  end
+
+  // Blocks are written in the order of their descriptors
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_count <= '0;
+    end else begin
+      written_count <= written_count + 6'(block_written) - 6'(desc_pop);
     end
   end
 
@@ -221,87 +259,65 @@ module rdoq_buffer_ctrl (
   // Search read sequence
   // ==========================================================================
 
-  // Blocks of a closed group are read back to back, each from its highest
-  // word down to its base word
-  logic [1:0]  closed_groups;
-  logic        search_cost;
-  logic [4:0]  search_blocks_left;
+  // Each written block is read from its highest ring word down to its base.
+  // A write takes the macro first, and the read waits a cycle.
   logic        search_active;
   logic        search_first;
-  logic        search_group_end;
-  logic [7:0]  search_address;
-  logic [7:0]  search_base;
+  logic [8:0]  search_address;
+  logic [8:0]  search_base;
   logic [8:0]  search_next_base;
+  logic [8:0]  search_words;
   logic [1:0]  search_size;
   logic [15:0] search_lambda;
 
+  logic        search_read;
   logic        search_read_last;
   logic        search_block_free;
-  logic        search_new_group;
   logic        search_start;
-  logic [4:0]  search_start_blocks;
-  logic [8:0]  search_start_base;
-  logic        search_group_done;
 
-  logic [2:0]  flight_entry [FLIGHT_DEPTH];
+  logic [11:0] flight_entry [FLIGHT_DEPTH];
   logic [2:0]  flight_head;
   logic [2:0]  flight_tail;
   logic [3:0]  flight_count;
   logic [5:0]  result_count;
 
-  assign search_read_last = search_active & (search_address == search_base);
+  assign search_read       = search_active & ~(wr_valid & (ring_write[0] == search_address[0]));
+  assign search_read_last  = search_read & (search_address == search_base);
   assign search_block_free = ~search_active | search_read_last;
-  assign search_new_group  = (search_blocks_left == 5'd0);
 
   // A block starts only while the result queue has room for its result,
   // which matters under long output back-pressure
-  assign search_start = search_block_free &
-                        (~search_new_group | (closed_groups != 2'd0)) &
+  assign search_start = search_block_free & (written_count != 6'd0) &
                         ((6'(result_count) + 6'(flight_count)) < 6'(RESULT_DEPTH));
 
-  assign search_start_blocks = search_new_group ? group_blocks[~search_cost] : search_blocks_left;
-  assign search_start_base   = search_new_group ? 9'd0 : search_next_base;
-  assign search_group_done   = search_read_last & search_group_end;
-  assign desc_pop            = search_start;
+  assign desc_pop = search_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      closed_groups <= '0;
-    end else begin
-      closed_groups <= closed_groups + 2'(group_close) - 2'(search_start & search_new_group);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      search_cost        <= 1'b1;
-      search_blocks_left <= '0;
-      search_active      <= 1'b0;
-      search_first       <= 1'b0;
-      search_group_end   <= 1'b0;
-      search_address     <= '0;
-      search_base        <= '0;
-      search_next_base   <= '0;
+      search_active    <= 1'b0;
+      search_first     <= 1'b0;
+      search_address   <= '0;
+      search_base      <= '0;
+      search_next_base <= '0;
+      search_words     <= '0;
     end else if (search_start) begin
-      search_cost        <= search_new_group ? ~search_cost : search_cost;
-      search_blocks_left <= search_start_blocks - 5'd1;
-      search_active      <= 1'b1;
-      search_first       <= 1'b1;
-      search_group_end   <= search_start_blocks == 5'd1;
-      search_address     <= 8'(search_start_base + block_words(desc_size) - 9'd1);
-      search_base        <= search_start_base[7:0];
-      search_next_base   <= search_start_base + block_words(desc_size);
-    end else if (search_active) begin
-      search_active      <= ~search_read_last;
-      search_first       <= 1'b0;
-      search_address     <= search_address - 8'd1;
+      search_active    <= 1'b1;
+      search_first     <= 1'b1;
+      search_address   <= search_next_base + block_words(desc_size) - 9'd1;
+      search_base      <= search_next_base;
+      search_next_base <= search_next_base + block_words(desc_size);
+      search_words     <= block_words(desc_size);
+    end else if (search_read) begin
+      search_active    <= ~search_read_last;
+      search_first     <= 1'b0;
+      search_address   <= search_address - 9'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (search_start) begin
-      search_size   <= desc_size;
-      search_lambda <= desc_lambda;
+      search_size      <= desc_size;
+      search_lambda    <= desc_lambda;
     end
   end
 
@@ -310,17 +326,17 @@ module rdoq_buffer_ctrl (
   logic        search_valid_1;
   logic        search_first_1;
   logic        search_last_1;
-  logic        search_cost_1;
+  logic        search_macro_1;
   logic [1:0]  search_size_1;
   logic [15:0] search_lambda_1;
-  logic        search_cost_2;
+  logic        search_macro_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       search_valid_1 <= 1'b0;
       word_valid     <= 1'b0;
     end else begin
-      search_valid_1 <= search_active;
+      search_valid_1 <= search_read;
       word_valid     <= search_valid_1;
     end
   end
@@ -328,17 +344,35 @@ module rdoq_buffer_ctrl (
   always_ff @(posedge clk) begin
     search_first_1  <= search_first;
     search_last_1   <= search_read_last;
-    search_cost_1   <= search_cost;
+    search_macro_1  <= search_address[0];
     search_size_1   <= search_size;
     search_lambda_1 <= search_lambda;
     word_first      <= search_first_1;
     word_last       <= search_last_1;
-    search_cost_2   <= search_cost_1;
+    search_macro_2  <= search_macro_1;
     blk_size        <= search_size_1;
     blk_lambda      <= search_lambda_1;
   end
 
-  assign word_savings = cost_read_data[search_cost_2];
+  assign word_savings = search_macro_2 ? cost_read_data[1] : cost_read_data[0];
+
+  // ==========================================================================
+  // Cost ring words
+  // ==========================================================================
+
+  // A beat takes the ring word that its savings will be written to, and the
+  // words of a block are released when its last read is made
+  logic [9:0] ring_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_taken <= '0;
+    end else begin
+      ring_taken <= ring_taken + 10'(beat_taken) - (search_read_last ? 10'(search_words) : 10'd0);
+    end
+  end
+
+  assign ring_ready = ~ring_taken[9];
 
   // ==========================================================================
   // Region results
@@ -347,7 +381,7 @@ module rdoq_buffer_ctrl (
   // Size and group end of every block in the search, matched in order with
   // its result
   logic        flight_pop;
-  logic [12:0] result_entry [RESULT_DEPTH];
+  logic [21:0] result_entry [RESULT_DEPTH];
   logic [4:0]  result_head;
   logic [4:0]  result_tail;
 
@@ -367,7 +401,7 @@ module rdoq_buffer_ctrl (
 
   always_ff @(posedge clk) begin
     if (search_start) begin
-      flight_entry[flight_tail] <= {search_start_blocks == 5'd1, desc_size};
+      flight_entry[flight_tail] <= {desc_level, desc_base, desc_size};
     end
   end
 
@@ -389,50 +423,35 @@ module rdoq_buffer_ctrl (
     end
   end
 
-  assign region_valid     = result_count != 6'd0;
-  assign region_group_end = result_entry[result_head][12];
-  assign region_size      = result_entry[result_head][11:10];
-  assign region_y         = result_entry[result_head][9:5];
-  assign region_x         = result_entry[result_head][4:0];
+  assign region_valid = result_count != 6'd0;
+  assign region_level = result_entry[result_head][21:20];
+  assign region_base  = result_entry[result_head][19:12];
+  assign region_size  = result_entry[result_head][11:10];
+  assign region_y     = result_entry[result_head][9:5];
+  assign region_x     = result_entry[result_head][4:0];
 
   // ==========================================================================
   // Readout reads
   // ==========================================================================
 
-  logic [1:0] read_level;
+  // A write takes a level macro first, and the readout waits a cycle
   logic [1:0] read_level_1;
   logic [1:0] read_level_2;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_level <= '0;
-    end else if (read_enable && read_group_end) begin
-      read_level <= next_level(read_level);
-    end
-  end
+  assign read_wait = wr_valid & (write_level_now == read_level);
 
   always_ff @(posedge clk) begin
     read_level_1 <= read_level;
     read_level_2 <= read_level_1;
   end
 
-  assign read_data = level_read_data[read_level_2];
-
-  // ==========================================================================
-  // Buffer occupancy
-  // ==========================================================================
-
-  assign level_free = read_enable & read_group_end;
-  assign cost_free  = search_group_done;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      level_used <= '0;
-      cost_used  <= '0;
-    end else begin
-      level_used <= level_used + 2'(alloc_new) - 2'(level_free);
-      cost_used  <= cost_used + 2'(alloc_new) - 2'(cost_free);
-    end
+  // Only three buffers exist, so the fourth code of the index is never used
+  always_comb begin
+    case (read_level_2)
+      2'd0:    read_data = level_read_data[0];
+      2'd1:    read_data = level_read_data[1];
+      default: read_data = level_read_data[2];
+    endcase
   end
 
   // ==========================================================================
@@ -446,9 +465,9 @@ module rdoq_buffer_ctrl (
       level_address[i] = level_write[i] ? write_address_now : read_address;
     end
     for (int j = 0; j < 2; j++) begin
-      cost_write[j]   = wr_valid & (write_cost_now == 1'(j));
-      cost_read[j]    = search_active & (search_cost == 1'(j));
-      cost_address[j] = cost_write[j] ? write_address_now : search_address;
+      cost_write[j]   = wr_valid & (ring_write[0] == 1'(j));
+      cost_read[j]    = search_read & (search_address[0] == 1'(j));
+      cost_address[j] = cost_write[j] ? ring_write[8:1] : search_address[8:1];
     end
   end
 
@@ -478,10 +497,10 @@ module rdoq_buffer_ctrl (
 
   // The word and read-level copies follow their sources two cycles late.
   // The search valids and the readout's own busy cover those cycles.
-  assign busy = (write_count != 4'd0) | (desc_count != 6'd0) | (closed_groups != 2'd0) |
-                (search_blocks_left != 5'd0) | search_active | search_valid_1 | word_valid |
+  assign busy = (write_count != 4'd0) | (desc_count != 6'd0) | (written_count != 6'd0) |
+                search_active | search_valid_1 | word_valid |
                 (flight_count != 4'd0) | (result_count != 6'd0) |
-                (level_used != 2'd0) | (cost_used != 2'd0) | access_1;
+                (level_pending != '0) | (ring_taken != 10'd0) | access_1;
 
   // ==========================================================================
   // Queue bounds
@@ -489,6 +508,7 @@ module rdoq_buffer_ctrl (
 
   write_bound  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc && write_count == 4'(WRITE_DEPTH)));
   desc_bound   : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc && desc_count == 6'(DESC_DEPTH)));
+  ring_bound   : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(beat_taken && ring_taken[9]));
   flight_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(search_start && flight_count == 4'(FLIGHT_DEPTH)));
 
 endmodule

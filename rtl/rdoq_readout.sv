@@ -13,13 +13,16 @@ module rdoq_readout (
   input  logic [1:0]  region_size,
   input  logic [4:0]  region_x,
   input  logic [4:0]  region_y,
-  input  logic        region_group_end,
+  input  logic [1:0]  region_level,
+  input  logic [7:0]  region_base,
   output logic        region_take,
 
   // Level buffer reads, data two cycles later
   output logic        read_enable,
+  output logic [1:0]  read_level,
   output logic [7:0]  read_address,
-  output logic        read_group_end,
+  output logic        read_last,
+  input  logic        read_wait,
   input  logic [63:0] read_data,
 
   // Output port
@@ -48,7 +51,7 @@ module rdoq_readout (
   logic [1:0] block_size;
   logic [4:0] block_x;
   logic [4:0] block_y;
-  logic       block_group_end;
+  logic [1:0] block_level;
   logic [7:0] remaining;
   logic [7:0] address;
 
@@ -60,7 +63,6 @@ module rdoq_readout (
   logic [1:0] current_size;
   logic [4:0] current_x;
   logic [4:0] current_y;
-  logic       current_group_end;
   logic [7:0] current_remaining;
 
   assign credit = (skid_count + 3'(stage_1_valid) + 3'(stage_2_valid)) < 3'(SKID_DEPTH);
@@ -68,16 +70,16 @@ module rdoq_readout (
   assign current_size      = active ? block_size : region_size;
   assign current_x         = active ? block_x : region_x;
   assign current_y         = active ? block_y : region_y;
-  assign current_group_end = active ? block_group_end : region_group_end;
   assign current_remaining = active ? remaining : 8'((9'd4 << (2 * region_size)) - 9'd1);
 
-  assign fetch       = credit & (active | region_valid);
+  assign fetch       = credit & ~read_wait & (active | region_valid);
   assign fetch_last  = current_remaining == 8'd0;
   assign region_take = fetch & ~active;
 
-  assign read_enable    = fetch;
-  assign read_address   = address;
-  assign read_group_end = fetch_last & current_group_end;
+  assign read_enable  = fetch;
+  assign read_level   = active ? block_level : region_level;
+  assign read_address = active ? address : region_base;
+  assign read_last    = fetch_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,7 +89,7 @@ module rdoq_readout (
     end else if (fetch) begin
       active    <= ~fetch_last;
       remaining <= current_remaining - 8'd1;
-      address   <= read_group_end ? 8'd0 : address + 8'd1;
+      address   <= read_address + 8'd1;
     end
   end
 
@@ -96,7 +98,7 @@ module rdoq_readout (
       block_size      <= region_size;
       block_x         <= region_x;
       block_y         <= region_y;
-      block_group_end <= region_group_end;
+      block_level     <= region_level;
     end
   end
 
