@@ -13,12 +13,14 @@ The architecture of Drogue-RDOQ was reviewed against the customer's
 statement of work before design work began, and each finding was shown
 with a failing case worked through the architecture. Findings R1 to R10
 come from the review of the architecture plan, and S1 to S4 from a second
-review of the revised architecture. Section numbers refer to the
+review of the revised architecture. T1 to T5 come from a third review of
+the change to four lanes and the cost ring (specification, sections 9
+and 16), made before its RTL was written. Section numbers refer to the
 Drogue-RDOQ specification unless another document is named.
 
 The findings are listed below. The status names the run or commit that
 covers each finding and its result. The testbench runs are those of the
-specification, section 15.2, and all twelve pass at LANES = 2. A status
+specification, section 15.2, and run at LANES = 4. A status
 of "to be run" means that the covering test or run has not been made
 yet.
 
@@ -204,3 +206,63 @@ yet.
        the routed netlist, and the sign-off crossing check passes the
        synchroniser after its first stage was made to feed the second
        alone (commit 98578df).
+   * - T1
+     - A sustained 4:2:0 stream whose source leaves five or more idle
+       cycles before the second chroma header, or a configuration packet
+       there. The second chroma block joined the open buffer only if its
+       first beat came before the first block's last word was written,
+       so the pair split, each group took three buffers and the group
+       figure rose from about 464 to about 790 cycles.
+     - major
+     - A block joins the open buffer whenever it fits, at any time
+       (specification, section 9.2). This is safe because the search and
+       the readout take blocks one by one (T3).
+     - test=c420 with gaps between the chroma blocks
+     - To be run.
+   * - T2
+     - A block header with ``in_last`` set, a block of zero
+       coefficients. The review read the text as taking no ring words for
+       its 256 zero words while releasing 256 at its search, which would
+       stop the input for good.
+     - minor
+     - None needed in the RTL. The packet decoder hands the decision
+       stage a zero beat for every missing coefficient beat, so such a
+       block takes and releases 256 words. The text now says so
+       (specification, section 9.1).
+     - test=errors
+     - test=errors passes at four lanes (commit 39ac080), including the
+       block after a header with ``in_last``.
+   * - T3
+     - A 16x16 block, then a block that packs behind it and whose beats
+       after the first are held back for 10,000 cycles. The first block's
+       buffer stayed with the decision stage until the second was
+       written, so its levels left 10,000 cycles late. Read per block,
+       the text gave no rule for a readout and a write on one level macro.
+     - major
+     - The search and the readout take blocks one by one, each with its
+       level buffer and base address. A write wins a level macro, and the
+       readout read waits a cycle (specification, section 9.1).
+     - test=packing with beats held back after the first
+     - To be run. The old packing_full case, which expects a buffer's
+       levels to wait for its last block, fails as written.
+   * - T4
+     - The interface (section 3.2) and the specification's sections 14
+       and 15 still described two lanes, two cost buffers and an
+       ``in_ready`` high every other cycle, and did not list a full cost
+       ring as a reason to hold beats.
+     - minor
+     - Interface sections 3.2 and 6 and specification sections 14.1 to
+       14.3 are revised with the change. Section 15.2 follows with the
+       testbench runs at four lanes.
+     - reading of the documents
+     - Done for the interface and section 14. Section 15.2 to follow.
+   * - T5
+     - The four-lane netlist in the outline frozen at two lanes fills
+       about 61% of the core once flops count as scan flops, against the
+       53% at which the floorplan must start.
+     - major
+     - The freeze is lifted for this change and the outline is derived
+       again from the four-lane netlist (specification, sections 11.1
+       and 16).
+     - floorplan of the four-lane netlist
+     - To be run.

@@ -814,23 +814,23 @@ the two-lane count of run 01. The counts exclude the five macros.
 Unit                        Module                Estimate   LANES = 4  LANES = 2
                                                              (run 07)   (run 01)
 =========================== ===================== ========== ========== ==========
-Coefficient lanes           rdoq_lane             30,000     27,957     14,088
-Context tracker             rdoq_context          4,000      8,132      7,153
-Region search               rdoq_region_search    14,000     9,222      9,334
-Row and column banks (2)    rdoq_region_bank                 3,131      3,075
-Configuration store         rdoq_config           3,000      5,787      5,786
-Buffer control              rdoq_buffer_ctrl      1,000      2,600      2,347
-Packet decoder              rdoq_packet_decoder   1,000      1,606      1,610
-Scan order (3)              rdoq_scan_order       900        1,390      1,372
+Coefficient lanes           rdoq_lane             30,000     28,253     14,088
+Context tracker             rdoq_context          4,000      8,115      7,153
+Region search               rdoq_region_search    14,000     9,297      9,334
+Row and column banks (2)    rdoq_region_bank                 3,109      3,075
+Configuration store         rdoq_config           3,000      5,731      5,786
+Buffer control              rdoq_buffer_ctrl      1,000      3,376      2,347
+Packet decoder              rdoq_packet_decoder   1,000      1,610      1,610
+Scan order (3)              rdoq_scan_order       900        1,379      1,372
 Decision stage control      rdoq_decision                    1,592      1,421
-Readout                     rdoq_readout          1,000      1,217      1,204
-Top level and wrappers                            2,100      2,043      2,063
-Total cells                                       57,000     64,677     49,453
-Registers                                         11,000     12,705     11,178
-Area with macros (um2)                            14,016     14,294     12,311
+Readout                     rdoq_readout          1,000      1,213      1,204
+Top level and wrappers                            2,100      2,221      2,063
+Total cells                                       57,000     65,896     49,453
+Registers                                         11,000     13,360     11,178
+Area with macros (um2)                            14,016     14,562     12,311
 =========================== ===================== ========== ========== ==========
 
-The planned size of the block is the four-lane count of 64,677 cells
+The planned size of the block is the four-lane count of 65,896 cells
 plus the macros. The function is the same at either lane count, and
 nothing was added or removed to move the count towards the statement of
 work's figure of about 50,000 cells, which assumed smaller units than
@@ -841,7 +841,10 @@ rates of the next block are formed while the lanes still use the current
 ones. The configuration store holds the 2,192 bits of scale lists, lambda
 table and context states in flops, because every lane reads a scale entry
 and the tracker reads all context states in the same cycle, which a
-macro could not serve. The estimates had counted neither.
+macro could not serve. The estimates had counted neither. The buffer
+control grew by about 1,000 cells with the cost ring, because every
+block descriptor and region result now carries its level buffer and base
+address.
 
 14.2 Lane count and cycle budget
 --------------------------------
