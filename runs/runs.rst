@@ -24,4 +24,5 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 04  4f30b8b    routed, GDS         +31.9       0          +12.2    0         0      14,144     04_first_route.rst
 05  7a00bb2    full sign-off       +23.0       0          +12.2    0         0      14,174     05_first_signoff.rst
 06  53661e0    recorded sign-off   +23.0       0          +12.2    0         0      14,174     06_recorded_signoff.rst
+07  39ac080    synthesis, 4 lanes  +19 est     n/a        n/a      n/a       n/a    14,562     07_four_lane_synthesis.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================
