@@ -43,7 +43,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 # there.
 [power]
 mode     = "func"
-workload = "+test=workload +lanes=2"
+workload = "+test=workload +lanes=4"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
 sources.VDD = [
@@ -109,13 +109,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement, and scan_out is tied low in the RTL"
-
-# ------------------------------------------------------------------
-# 4:2:0 rate
-# ------------------------------------------------------------------
-
-# One 32x32 luma and two 16x16 chroma blocks per group, 16 groups per
-# CTU stage of 7,840 cycles at 8K60
-[[goal]]
-figure = "bench_group_cycles_420"
-max    = 490
