@@ -374,7 +374,11 @@ and the read waits for one cycle. The writes step up through the ring
 and the reads of a block step down, so once one read has waited the two
 address different macros in every following cycle in which both go on.
 A read waits again only after a cycle in which one of them paused, and
-the search takes the gap inside a block like any other.
+the search takes the gap inside a block like any other. At two lanes,
+which is legal only in simulation, a write comes every second cycle, so
+the search reads only between writes while a block streams in. The
+testbench then measures 515 cycles per 32x32 block, a latency of 1,045
+cycles and 762 cycles per 4:2:0 group (commit 9f55910).
 
 9.2 Packing
 -----------
