@@ -16,3 +16,7 @@ count_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
 
 # $(call run_layout_script,SCRIPT,LOG)
 run_layout_script = laypnr -threads $(CHECK_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# $(call simulate_rtl,LOG,TOP,FILES,ARGUMENTS): run of the RTL with the
+# testbench, without cell models.
+simulate_rtl = poppy sim $(3) --top $(2) --timescale 1ns/1ps --threads $(CHECK_THREADS) $(4) > $(1) 2>&1
