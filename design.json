@@ -50,7 +50,7 @@
       "+test=idle +lanes=4",
       "+test=c420 +lanes=4",
       "+test=random +seed=1 +lanes=4",
-      "+test=random +seed=2 +lanes=4",
+      "+test=c420_stall +seed=2 +lanes=4",
       "+test=config +lanes=4",
       "+test=mixed +lanes=4",
       "+test=packing +lanes=4",

@@ -396,10 +396,13 @@ and its beats are held back. The cost ring is not packed, since every
 block simply continues it.
 
 The buffer control keeps a descriptor for every block from its header
-to its search and a result from its search to its readout, 32 of each. A
-header waits while 32 blocks are waiting for the search, and the search
-waits while 32 results are queued, which can only happen with many small
-blocks under output back-pressure. Assertions in the buffer control flag
+to its search and a result from its search to its readout, 32 of each. The
+search waits while 32 results are queued, which happens with many small
+blocks under output back-pressure (test=c420_stall). A header also waits
+while 32 blocks are waiting for the search. That limit is a guard only,
+since the search takes a block faster than the decision stage forms it
+and the three level buffers hold at most 48 blocks, 32 of them in the
+result queue when the search waits. Assertions in the buffer control flag
 an allocation into a full write or descriptor queue.
 
 9.3 Throughput and latency

@@ -19,9 +19,16 @@ import rdoq_model as model
 SIZE_CODE = {4: 0, 8: 1, 16: 2, 32: 3}
 MASK64 = (1 << 64) - 1
 
-# A beat with this control must be taken before more output beats than its
-# value have left
-CONTROL_BOUND = 2
+# The testbench resets the block once a beat with this control is taken,
+# with as many blocks in flight as its value
+CONTROL_RESET = 2
+
+# The testbench holds out_ready low for as many cycles as its value once a
+# beat with this control is taken
+CONTROL_STALL = 3
+
+# One CTU stage and the groups that fill the pipeline ahead of it
+C420_GROUPS = 20
 
 
 # ----------------------------------------------------------------------------
@@ -34,10 +41,6 @@ def beat(data, last=False, gap=0):
 
 def hold(entry, outputs):
     return (entry[0], entry[1], model.CONTROL_HOLD, outputs)
-
-
-def bound(entry, outputs):
-    return (entry[0], entry[1], CONTROL_BOUND, outputs)
 
 
 def delay(entry, cycles):
@@ -225,7 +228,7 @@ def case_workload():
 def case_c420():
     rng = random.Random(102)
     case = Case("c420")
-    for _ in range(12):
+    for _ in range(C420_GROUPS):
         case.add(natural_block(rng, 32, 0).beats())
         case.add(natural_block(rng, 16, 1).beats())
         case.add(natural_block(rng, 16, 1).beats())
@@ -235,6 +238,70 @@ def case_c420():
         mixed.add(natural_block(rng, 4, 1).beats())
         mixed.add(natural_block(rng, 4, 1).beats())
     return [case, mixed]
+
+
+def case_c420_stall():
+    """4:2:0 groups for a run under output back-pressure. A third of the
+    blocks take the coefficient styles and quantizer ranges of the random
+    cases, and every fourth group changes the lambda table. Halfway, 60 4x4
+    blocks arrive while out_ready is held low for 2,000 cycles, which fills
+    the result queue of 32 blocks and the level buffers of 16 blocks each."""
+    rng = random.Random(104)
+    case = Case("c420_stall")
+    for group in range(18):
+        if group % 4 == 3:
+            case.add(lambda_packet([rng.randint(64, 9000) for _ in range(64)]))
+        if group == 9:
+            flood = [natural_block(rng, 4, rng.randrange(2)).beats() for _ in range(60)]
+            flood[0][0] = (flood[0][0][0], flood[0][0][1], CONTROL_STALL, 2000)
+            for beats in flood:
+                case.add(beats)
+        for size, component in ((32, 0), (16, 1), (16, 1)):
+            if rng.random() < 0.33:
+                quantizer = random_block(rng)
+                block = Block(size, component, quantizer.qscale, quantizer.qshift_code,
+                              quantizer.lambda_index, random_grid(rng, size))
+            else:
+                block = natural_block(rng, size, component)
+            case.add(block.beats())
+    return [case]
+
+
+def input_gap(rng):
+    """Idle cycles ahead of a beat: mostly none, some short, a few long."""
+    draw = rng.random()
+    if draw < 0.80:
+        return 0
+    if draw < 0.95:
+        return rng.randint(1, 3)
+    return rng.randint(4, 60)
+
+
+def with_gaps(rng, beats):
+    return [delay(entry, input_gap(rng)) for entry in beats]
+
+
+def case_mixed_traffic():
+    """Blocks of every size back to back, so that each size follows each
+    other size, then 4:2:0 groups with random input gaps, so that the
+    decision stage writes the cost ring while the search reads it at shifting
+    word offsets. A lambda table and a context packet stand between two
+    groups, and the groups after them use the new values."""
+    rng = random.Random(805)
+    case = Case("mixed_traffic")
+    sizes = [4, 4, 8, 4, 16, 4, 32, 8, 8, 16, 8, 32, 16, 16, 32, 32, 4]
+    pairs = set(zip(sizes, sizes[1:]))
+    require(len(pairs) == 16, f"size pairs missing: {16 - len(pairs)}")
+    for size in sizes:
+        case.add(natural_block(rng, size, rng.randrange(2)).beats())
+
+    for group in range(10):
+        if group == 5:
+            case.add(lambda_packet([rng.randint(100, 8000) for _ in range(64)]))
+            case.add(context_packet([rng.randrange(64) for _ in range(24)]))
+        for size, component in ((32, 0), (16, 1), (16, 1)):
+            case.add(with_gaps(rng, natural_block(rng, size, component).beats()))
+    return [case]
 
 
 def case_idle():
@@ -1152,7 +1219,17 @@ def case_reset():
     after = Case("reset_after")
     for size in (32, 8, 4, 16, 32):
         after.add(natural_block(rng, size, rng.randrange(2)).beats())
-    return [before, after]
+
+    # A 32x32 block in the search and a 16x16 block half written when the
+    # reset comes, after a configuration that the reset must undo
+    two = Case("reset_two")
+    two.add(lambda_packet([rng.randint(100, 6000) for _ in range(64)]))
+    two.add(natural_block(rng, 32, 0).beats())
+    second = natural_block(rng, 16, 1).beats()
+    second[33] = (second[33][0], second[33][1], CONTROL_RESET, 2)
+    two.add(second)
+    two.add(natural_block(rng, 8, 0).beats())
+    return [before, after, two]
 
 
 def case_packing():
@@ -1201,10 +1278,9 @@ def case_packing_full():
     """Buffers filled to exactly 1,024 coefficients in several size mixes.
 
     The last block of each buffer sends its first coefficient beat at once
-    and the rest 300 cycles later. It joins the buffer, so no level of the
-    buffer may leave before its last beat is taken. The next block's first
-    coefficient beat is held until the full buffer has left, so that block
-    must not join it."""
+    and holds the rest until every block ahead of it has left, which the
+    blocks ahead must do without its beats. The next block's first
+    coefficient beat is held until the full buffer has left."""
     rng = random.Random(802)
     case = Case("packing_full")
     mixes = [
@@ -1226,8 +1302,7 @@ def case_packing_full():
             if position == 0 and group_start > 0:
                 beats[1] = hold(beats[1], group_start)
             if position == len(mix) - 1:
-                beats[2] = delay(beats[2], 300)
-                beats[-1] = bound(beats[-1], group_start)
+                beats[2] = hold(beats[2], outputs)
             case.add(beats)
             outputs += size * size // 4
     return case
@@ -1244,7 +1319,8 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    groups = [case_workload, case_idle, case_c420, case_random, case_config,
+    groups = [case_workload, case_idle, case_c420, case_c420_stall, case_mixed_traffic,
+              case_random, case_config,
               case_errors, case_extremes, case_region, case_reset, case_packing,
               case_fine_contexts, case_fine_lambdas, case_fine_tails, case_fine_regions]
     for group in groups:

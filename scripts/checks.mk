@@ -20,9 +20,9 @@ BENCH_TB       := $(filter-out tb/models/%,$(BENCH_SOURCES))
 
 include tools/checks.mk
 
-.PHONY: own-checks scan-shift reset-x metrics power-ratio
+.PHONY: own-checks scan-shift reset-x gate-probe metrics power-ratio
 
-own-checks: scan-shift reset-x metrics power-ratio
+own-checks: scan-shift reset-x gate-probe metrics power-ratio
 
 # ------------------------------------------------------------------
 # cell models
@@ -68,6 +68,31 @@ reset-x: $(CELL_LIST) $(CHECKS_NETLIST)
 	grep -E 'known from|held closed|FAIL' $(RESET_LOG) || true
 	grep -q '^RESET X PASS' $(RESET_LOG) || { tail -5 $(RESET_LOG); exit 1; }
 	@echo "reset-x: passed on $(CHECKS_NETLIST)"
+
+# The idle run, built with the gate probe, must see every root clock
+# gate clock before its idle window and stay closed in it, on the RTL and
+# on the netlist. The simulator exits 0 on a testbench failure, so the
+# log is read.
+RTL_SOURCES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+GATE_DIR       := $(CHECKS_DIR)/gates
+GATE_ARGS      := +define+RDOQ_GATE_PROBE +test=idle +lanes=4 +period_ns=$(PERIOD_NS)
+
+define gate_result
+	grep -E '^clock gate|FAIL' $(1) || true
+	grep -q '^clock gate u_gate_decision: [1-9][0-9]* edges before the idle window, 0 in it' $(1) || \
+	    { echo "gate-probe: no probe result in $(1)"; tail -5 $(1); exit 1; }
+	grep -q '^BENCH PASS' $(1) || { tail -5 $(1); exit 1; }
+endef
+
+gate-probe: $(CELL_LIST) $(CHECKS_NETLIST)
+	@mkdir -p $(GATE_DIR)
+	$(call simulate_rtl,$(GATE_DIR)/idle_rtl.log,$(BENCH_TOP),$(RTL_SOURCES) $(BENCH_SOURCES),$(GATE_ARGS)) \
+	    || { tail -30 $(GATE_DIR)/idle_rtl.log; exit 1; }
+	$(call gate_result,$(GATE_DIR)/idle_rtl.log)
+	$(call simulate_netlist,$(GATE_DIR)/idle_netlist.log,$(BENCH_TOP),$(MACRO_MODELS) $(CHECKS_NETLIST) $(BENCH_TB),+define+RDOQ_NETLIST $(GATE_ARGS)) \
+	    || { tail -30 $(GATE_DIR)/idle_netlist.log; exit 1; }
+	$(call gate_result,$(GATE_DIR)/idle_netlist.log)
+	@echo "gate-probe: every root gate closed in the idle window, RTL and $(CHECKS_NETLIST)"
 
 # ------------------------------------------------------------------
 # layout figures
