@@ -451,14 +451,16 @@ block holds 256 ring words from its first write until its search ends,
 at least 512 cycles, while the pair holds 128, so one group needs at
 least 384 cycles plus the search latency, which is below the first bound.
 The group figure is thus 448 + O/2 cycles. The measured figures are
-listed below, with the testbench run that gives each.
+listed below, with the testbench run that gives each, at commit f8e2d25.
+The group figure of 462 cycles puts O at 28 cycles and leaves 28 cycles
+to the goal.
 
 =================================== ========== ========== ================
 Figure                              Limit      Measured   Testbench run
 =================================== ========== ========== ================
-Cycles per 32x32 block              272        pending    test=workload
-First coefficient to first level    560        pending    test=workload
-Cycles per 4:2:0 group              490        pending    test=c420
+Cycles per 32x32 block              272        263        test=workload
+First coefficient to first level    560        537        test=workload
+Cycles per 4:2:0 group              490        462        test=c420
 =================================== ========== ========== ================
 
 10. Clocks, reset and test
@@ -912,29 +914,36 @@ handshake rules of the Drogue-RDOQ interface, section 3.
 -------------------
 
 The testbench runs are listed below. Each run is started with
-``+lanes=2`` and the seed shown. All twelve pass in the design and bench
-groups of the sign-off command at LANES = 2.
+``+lanes=4`` and the seed shown. All twelve pass in the design and bench
+groups of the sign-off command at commit f8e2d25. Every run also checks
+that an offered output beat holds until it is taken, that no port
+changes between clock edges and that ``status_error`` falls only at
+reset.
 
 =========================== ================================================== =============================
 Run                         Content                                            Figure or check
 =========================== ================================================== =============================
-test=workload               back-to-back 32x32 blocks without back-pressure    ``FIGURE block_cycles`` 514,
-                                                                               ``FIGURE latency_cycles`` 793,
+test=workload               back-to-back 32x32 blocks without back-pressure    ``FIGURE block_cycles`` 263,
+                                                                               ``FIGURE latency_cycles`` 537,
                                                                                load window for power
 test=idle                   a block, 3,000 idle cycles after it has left,      results against the model,
-                            then a second block                                idle window of 2,900 cycles
-test=c420                   groups of one 32x32 luma and two 16x16 chroma      ``FIGURE group_cycles_420``
-                            blocks                                             779
+                            then a second block                                idle window of 2,900 cycles,
+                                                                               ``in_ready`` high in it
+test=c420                   20 groups of one 32x32 luma and two 16x16 chroma   ``FIGURE group_cycles_420``
+                            blocks without back-pressure                       462 over groups 4 to 19
 test=random +seed=1         random packets, sizes, configuration, input gaps   results against the model
-test=random +seed=2         and ``out_ready`` stalls
+                            and ``out_ready`` stalls, at seeds 1 and 2
+test=c420_stall +seed=2     18 groups under random and burst ``out_ready``     every level, input refused
+                            stalls with input gaps, and 60 4x4 blocks during   for more than 560 edges
+                            a 2,000-cycle stall that fill the result queue
 test=config                 block, configuration packet that changes its       results against the model
                             values, block, including lambda changes near a
                             region tie
-test=mixed                  32x32 luma followed without a gap by 4x4 chroma    results against the model
-                            with another lambda, and 32x32 blocks mixed with
-                            4x4 blocks
-test=packing                a block header whose coefficients are held back    the block ahead leaves
-                            after the block ahead ends
+test=mixed                  32x32 luma followed by 4x4 chroma, every pair of   results against the model
+                            sizes back to back, and 10 groups with random
+                            input gaps and configuration between two groups
+test=packing                a block whose beats after the first are held back  the blocks ahead leave
+                            behind full and partly full buffers                within 560 cycles
 test=errors                 each malformed packet of section 8, followed by a  results and ``status_error``
                             block
 test=extremes               saturated DC in a 4x4 block, a 32x32 block of      results against the model
@@ -943,20 +952,13 @@ test=extremes               saturated DC in a 4x4 block, a 32x32 block of      r
 test=region                 levels separated by runs of zero levels, regions   results against the model
                             near a tie
 test=reset +seed=3          reset in mid-traffic on both ports at random       no beat lost, duplicated
-                            phases, a block after reset before any             or taken during reset
-                            configuration
+                            phases, with two blocks in flight, and a block     or taken during reset
+                            after reset before any configuration
 =========================== ================================================== =============================
 
-The sign-off goals hold ``block_cycles`` to 1024 / LANES + 16 and
-``latency_cycles`` to twice that plus 16 (section 14.2), and both are met.
-The 8K60 rate needs 7,840 / 16 = 490 cycles per 4:2:0 group. With
-whole-buffer rotation and two cost buffers, one cost buffer takes all
-luma blocks and must be written and then read by the search in each
-group. At two lanes the writes take 512 cycles and the search reads
-256 more, which is at least 768 cycles, and ``group_cycles_420`` is 779
-(523 at four lanes, run 01). This figure is
-an open miss. A cost ring interleaved by word across the macros was
-considered and is not built.
+The sign-off goals hold ``block_cycles`` to 1024 / LANES + 16,
+``latency_cycles`` to twice that plus 16 (section 14.2) and
+``group_cycles_420`` to 490 (section 9.3), and all three are met.
 
 The load window of ``test=workload`` runs from the end of block 5 to the
 end of block 35 and gives the load figure for power. The idle window of
@@ -986,7 +988,15 @@ Skew and insertion       clock arrival at the registers after the      reported 
 Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.95% routed and
                          ``test=idle`` over the load window of                        extracted, run 05
                          ``test=workload``
+Root gates closed        ``test=idle`` with a probe on the six root      section 10.2   no gate edge in the idle
+                         gates, on the RTL and the netlist                            window, RTL and synthesized
+                                                                                      netlist, commit f8e2d25
 ======================== ============================================= ============== ===========================
+
+The gate probe looks inside the block, which the sign-off command's
+testbench runs must not do, so it is an own check. It is the test that
+shows a root gate's enable stuck high, which the sign-off mutant check
+counts as a survivor because no port shows it.
 
 The block is one flat level, so no hierarchy applies and there is no
 flat timing across levels to check.
