@@ -27,7 +27,8 @@ include scripts/checks.mk
 .DEFAULT_GOAL := all
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views equiv early check-floorplan pictures layout-picture bench model signoff ci FORCE
+.PHONY: all synth floorplan place cts route final gds views equiv early check-floorplan pictures layout-picture bench model signoff ci \
+        power-sources FORCE
 
 all: place pictures
 
@@ -81,7 +82,7 @@ inputs_1_floorplan       := $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tc
 inputs_2_global_place    := $(FLOW_DIR)/1_floorplan.odb flow/global_place.tcl
 inputs_3_scan_stitch     := $(FLOW_DIR)/2_global_place.odb flow/scan_stitch.tcl
 inputs_4_detail_place    := $(FLOW_DIR)/3_scan_stitch.odb flow/detail_place.tcl
-inputs_5_1_cts           := $(FLOW_DIR)/4_detail_place.odb flow/cts.tcl $(TIMED_SETUP)
+inputs_5_1_cts           := $(FLOW_DIR)/4_detail_place.odb flow/cts.tcl flow/scan_restitch.tcl $(TIMED_SETUP)
 inputs_5_2_global_route  := $(FLOW_DIR)/5_1_cts.odb flow/global_route.tcl $(TIMED_SETUP)
 inputs_5_3_detail_route  := $(FLOW_DIR)/5_2_global_route.odb flow/detail_route.tcl $(TIMED_SETUP)
 inputs_6_final           := $(FLOW_DIR)/5_3_detail_route.odb flow/finish.tcl $(TIMED_SETUP)
@@ -133,7 +134,7 @@ $(FINAL).gds: $(FINAL).odb flow/merge_gds.py
 views: $(VIEWS_DIR)/done
 
 # Each timing model is written in a session of its own corner.
-$(VIEWS_DIR)/done: $(FINAL).odb $(FINAL).gds flow/views.tcl
+$(VIEWS_DIR)/done: $(FINAL).odb $(FINAL).gds flow/views.tcl scripts/check_views.py
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
 	    FLOW_CORNER=$$corner FLOW_VIEWS=$(VIEWS_DIR) FLOW_IN=$(FINAL) \
@@ -141,9 +142,9 @@ $(VIEWS_DIR)/done: $(FINAL).odb $(FINAL).gds flow/views.tcl
 	done
 	cp $(FINAL).gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(FINAL).v $(VIEWS_DIR)/$(TOP).v
-	cp $(FINAL).spef $(VIEWS_DIR)/$(TOP).spef
 	cp $(FINAL)_func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
 	cp $(FINAL)_shift.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+	python3 scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --def $(FINAL).def
 	touch $@
 
 # ------------------------------------------------------------------
@@ -165,12 +166,20 @@ check-floorplan: $(FLOW_DIR)/4_detail_place.odb
 pictures: $(FLOW_DIR)/4_detail_place.odb
 	FLOW_DEF=$(FLOW_DIR)/4_detail_place.def FLOW_REPORTS=$(FLOW_DIR)/reports QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/pictures.tcl > $(FLOW_DIR)/pictures.log 2>&1 || { tail $(FLOW_DIR)/pictures.log; exit 1; }
+	python3 scripts/unit_picture.py $(FLOW_DIR)/4_detail_place.def $(FLOW_DIR)/reports/4_detail_place_units.png \
+	    $(call setting,SC_LEF ADDITIONAL_LEFS) > $(FLOW_DIR)/unit_picture.log
 
 # The README's picture, doc/images/layout_run05.png, is this file.
 layout-picture: $(FINAL).odb
 	FLOW_DEF=$(FINAL).def FLOW_PICTURE=$(FLOW_DIR)/reports/6_final_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 \
 	    || { tail $(FLOW_DIR)/layout_picture.log; exit 1; }
+
+# The sign-off drop feeds the M9 straps at their ends, so the feed
+# points follow the outline and the grid. This rewrites them in the
+# sign-off configuration.
+power-sources: $(FLOW_DIR)/1_floorplan.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(FLOW_DIR)/1_floorplan.def $(CONFIG)
 
 bench:
 	signoff run $(CONFIG) --only design,bench

@@ -12,6 +12,7 @@ source $PLATFORM_DIR/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_routing_layers -clock  $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
@@ -47,7 +48,11 @@ foreach inst $root_gates width $widths {
     set x [expr {$x + $width}]
 }
 detailed_placement
+
+# The tree builder moves clock gates towards their registers unless they
+# are fixed.
 foreach inst $root_gates {
+    $inst setPlacementStatus FIRM
     lassign [$inst getLocation] gate_x gate_y
     puts [format "cts: %s at %.2f %.2f um" [$inst getName] [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
 }
@@ -61,13 +66,81 @@ foreach inst $root_gates {
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
 estimate_parasitics -placement
 
-# The SRAM clock pins stay on the branch of their root gate. The builder
-# balances them with the register leaves of that branch, which the macro
-# clock report below confirms, so they are not taken off and joined to
-# the register tree afterwards.
+# The builder would give the SRAM clock pins a branch of their own, whose
+# arrival differs from that of the registers around them. They are taken
+# off before the tree is built and hung on a register leaf afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm $MACRO_CLOCK_PIN]
+    lappend macro_clocks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+}
 
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -apply_ndr $CTS_NDR \
     {*}[tool_options clock_tree_synthesis]
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from
+# the trunk of the branch whose leaf clocks most of its wrapper's
+# registers. On that leaf the 25 fF pin would slow the leaf and come late.
+# From the trunk the SRAM is clocked a little ahead of the registers, so
+# that its 50 ps input hold comes from the tree rather than from hold
+# buffers on every input.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return "NULL"
+}
+
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry inst root_net
+    set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+    set counts [dict create]
+    foreach other [$block getInsts] {
+        set master [$other getMaster]
+        if {[$master isBlock] || ![$master isSequential] || ![string match $wrapper* [$other getName]]} continue
+        dict incr counts [[[$other findITerm CLK] getNet] getName]
+    }
+    if {[dict size $counts] == 0} { error "cts: no registers in the wrapper of [$inst getName]" }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+
+    # up to the output of the branch's first buffer
+    set net [$block findNet $leaf]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set above [[$driver findITerm A] getNet]
+        set above_driver [net_driver $above]
+        if {$above_driver eq "NULL" || ![string match BUF* [[$above_driver getMaster] getName]]} break
+        set net $above
+    }
+
+    set buffer [odb::dbInst_create $block [$db findMaster $MACRO_CLOCK_BUFFER] clkbuf_macro_$index]
+    set macro_net [odb::dbNet_create $block clknet_macro_$index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $macro_net
+    [$inst findITerm $MACRO_CLOCK_PIN] connect $macro_net
+
+    # beside the pin, outside the halo
+    set pin_box [[$inst findITerm $MACRO_CLOCK_PIN] getBBox]
+    set gap [expr {round(($MACRO_ROWS_HALO_X + 0.5) * $dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set x [expr {[$pin_box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+    } else {
+        set x [expr {[$pin_box xMax] + $gap}]
+    }
+    $buffer setLocation $x [expr {min([$pin_box yMin], [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName] clock from [$net getName] through [$buffer getName], above\
+ $leaf ([dict get $counts $leaf] wrapper registers)"
+    incr index
+}
+detailed_placement
+
+source flow/scan_restitch.tcl
 
 estimate_parasitics -placement
 report_cts

@@ -95,16 +95,19 @@ proc master_size {name} {
     set master [[$::block findInst $name] getMaster]
     list [um [$master getWidth]] [um [$master getHeight]]
 }
-lassign [master_size [lindex $cost_rams 0]]  cost_width
+lassign [master_size [lindex $cost_rams 0]]  cost_width cost_height
 lassign [master_size [lindex $level_rams 0]] level_width level_height
 
-# Cost RAMs back to back on the south edge: the first faces west to the
-# lanes, the second faces east to the search.
-set cost_center [expr {$core_lx + $COST_RAMS_CENTER * $core_width}]
-place_macro -macro_name [lindex $cost_rams 0] -orientation R0 \
-    -location [list [expr {$cost_center - $cost_width}] $core_ly]
-place_macro -macro_name [lindex $cost_rams 1] -orientation MY \
-    -location [list $cost_center $core_ly]
+# The two cost RAMs form one ring: in every cycle the lanes write one of
+# them while the search reads the other. They stand on the south edge and
+# face each other across one channel, which the lanes reach from the west
+# and the search from the east over a single macro width each.
+set cost_center [expr {$core_lx + round($COST_CHANNEL_CENTER * $core_width / $site_width) * $site_width}]
+set half_channel [expr {round($COST_CHANNEL / 2 / $site_width) * $site_width}]
+set cost0_x     [expr {$cost_center - $half_channel - $cost_width}]
+set cost1_x     [expr {$cost_center + $half_channel}]
+place_macro -macro_name [lindex $cost_rams 0] -orientation MY -location [list $cost0_x $core_ly]
+place_macro -macro_name [lindex $cost_rams 1] -orientation R0 -location [list $cost1_x $core_ly]
 
 # Level RAMs on the north edge of the east half, from the east: one facing
 # east, one back to back with it facing west, a channel, one facing east.
@@ -112,11 +115,19 @@ set level_top  [expr {$core_uy - $level_height}]
 set level2_x   [expr {$core_ux - $LEVEL_RAMS_EAST_GAP - $level_width}]
 set level1_x   [expr {$level2_x - $level_width}]
 set level0_x   [expr {$level1_x - $LEVEL_RAMS_CHANNEL - $level_width}]
-# The level RAMs overlap the cost RAMs in height, so the gap between them
-# must hold the pin channel and rows no narrower than the minimum.
-set cost_level_gap [expr {max($MACRO_CHANNEL_MIN, $ROW_WIDTH_MIN + 2 * $MACRO_ROWS_HALO_X)}]
-if {$level0_x < $cost_center + $cost_width + $cost_level_gap} {
-    error "floorplan: level RAMs reach over the east cost RAM's pin channel"
+
+# The root clock gates stand under the clk pin in the middle of the north
+# edge, so no level RAM or its halo may reach there.
+set middle_x [expr {($core_lx + $core_ux) / 2}]
+if {$level0_x - $MACRO_ROWS_HALO_X < $middle_x + $ROOT_GATE_CLEARANCE} {
+    error "floorplan: level RAMs reach the root gate row in the middle of the north edge"
+}
+
+# Where a level RAM stands above a cost RAM, the band between their halos
+# must hold rows, or they must not share any height.
+set band [expr {$level_top - $core_ly - $cost_height - 2 * $MACRO_ROWS_HALO_Y}]
+if {$band < 0 && $level0_x < $cost1_x + $cost_width + $MACRO_CHANNEL_MIN} {
+    error "floorplan: level RAMs reach over the east cost RAM"
 }
 place_macro -macro_name [lindex $level_rams 2] -orientation MY -location [list $level2_x $level_top]
 place_macro -macro_name [lindex $level_rams 1] -orientation R0 -location [list $level1_x $level_top]

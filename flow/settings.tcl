@@ -55,9 +55,10 @@ set CORE_UTILIZATION     53
 set CORE_ASPECT_RATIO    1.6
 set CORE_MARGIN          2.16
 
-# Outline fixed at RTL freeze: 53.0% of the frozen netlist, 1.59:1
-set CORE_WIDTH           199.206
-set CORE_HEIGHT          125.280
+# Outline fixed at the four-lane RTL freeze: 53.0% of that netlist, 1.65:1
+set CORE_WIDTH           220.320
+set CORE_HEIGHT          133.920
+
 set CORE_HEIGHT_STEP     4.32
 set MACRO_ROWS_HALO_X    2.0
 set MACRO_ROWS_HALO_Y    2.0
@@ -65,10 +66,12 @@ set TAP_CELL_NAME        TAPCELL_ASAP7_75t_L
 set TAP_DISTANCE         25
 
 # Macro places, as a share of the core width or in um from its edges.
-set COST_RAMS_CENTER     0.38
+set COST_CHANNEL_CENTER  0.56
+set COST_CHANNEL         24.0
 set LEVEL_RAMS_EAST_GAP  18.0
 set LEVEL_RAMS_CHANNEL   19.0
 set MACRO_CHANNEL_MIN    15.0
+set ROOT_GATE_CLEARANCE  8.0
 set ROW_WIDTH_MIN        14.0
 set PLACED_UTILIZATION_MAX 60
 
@@ -131,6 +134,7 @@ set ROOT_GATE_COUNT      6
 set ROOT_GATE_ROW_DEPTH  0.27
 set ROOT_GATE_GAP        0.216
 set MACRO_CLOCK_PIN      clk
+set MACRO_CLOCK_BUFFER   BUFx8_ASAP7_75t_L
 set CTS_WIRE_LAYER       M5
 set CTS_BUFFERS          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set CTS_ROOT_BUFFER      BUFx16f_ASAP7_75t_L
