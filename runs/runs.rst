@@ -25,4 +25,7 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 05  7a00bb2    full sign-off       +23.0       0          +12.2    0         0      14,174     05_first_signoff.rst
 06  53661e0    recorded sign-off   +23.0       0          +12.2    0         0      14,174     06_recorded_signoff.rst
 07  39ac080    synthesis, 4 lanes  +19 est     n/a        n/a      n/a       n/a    14,562     07_four_lane_synthesis.rst
+08  39ac080    placement, 4 lanes  -8.6        -18.8      n/a      0 (trial) n/a    15,942     08_four_lane_floorplan.rst
+09  39ac080    global route        +4.6        0          +15.0    0         n/a    16,320     09_hold_buffers.rst
+10  39ac080    routed, GDS, views  +23.6       0          +13.5    0         0      16,320     10_four_lane_route.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================
