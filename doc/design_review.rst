@@ -173,12 +173,13 @@ yet.
        and searched in each group, at least 512 cycles against 490 for
        8K60.
      - major
-     - None in this pass. A cost ring interleaved by word across the
-       macros was considered and not built. The figure is measured and
-       stays listed as an open miss (section 15.2).
+     - LANES is 4, the cost macros form a ring interleaved by word, and
+       level buffers are handed on block by block (sections 2, 9.1 and
+       9.3). Reviewed before the RTL as T1 to T5.
      - test=c420, ``FIGURE group_cycles_420``
-     - Open. test=c420 measures 779 cycles per group with two lanes
-       against 490.
+     - Met. test=c420 measures 462 cycles per group over one CTU stage
+       at four lanes (commit f8e2d25), against 490. It was 779 at two
+       lanes with two cost buffers.
    * - S3
      - A 16x16 block, then the header of the next block whose
        coefficients the sender holds back. The open buffer waited for
@@ -217,8 +218,11 @@ yet.
      - A block joins the open buffer whenever it fits, at any time
        (specification, section 9.2). This is safe because the search and
        the readout take blocks one by one (T3).
-     - test=c420 with gaps between the chroma blocks
-     - To be run.
+     - test=mixed and test=c420_stall, which stream groups with random
+       input gaps
+     - Both pass (commit f8e2d25). Packing no longer depends on arrival
+       time by the rule itself. The group figure under input gaps is not
+       measured.
    * - T2
      - A block header with ``in_last`` set, a block of zero
        coefficients. The review read the text as taking no ring words for
@@ -243,8 +247,9 @@ yet.
        level buffer and base address. A write wins a level macro, and the
        readout read waits a cycle (specification, section 9.1).
      - test=packing with beats held back after the first
-     - To be run. The old packing_full case, which expects a buffer's
-       levels to wait for its last block, fails as written.
+     - Passes (commit f8e2d25). The packing_full case holds back the
+       beats of the last block of each buffer until every block ahead
+       has left, which must happen within 560 cycles.
    * - T4
      - The interface (section 3.2) and the specification's sections 14
        and 15 still described two lanes, two cost buffers and an
@@ -255,7 +260,7 @@ yet.
        14.3 are revised with the change. Section 15.2 follows with the
        testbench runs at four lanes.
      - reading of the documents
-     - Done for the interface and section 14. Section 15.2 to follow.
+     - Done (commits 39ac080 and 2c5a1a9).
    * - T5
      - The four-lane netlist in the outline frozen at two lanes fills
        about 61% of the core once flops count as scan flops, against the
@@ -265,4 +270,5 @@ yet.
        again from the four-lane netlist (specification, sections 11.1
        and 16).
      - floorplan of the four-lane netlist
-     - To be run.
+     - Passes. The outline of the four-lane netlist is 220.32 x 133.92 um
+       at 53.0% (run 08), fixed at the new freeze (section 16).

@@ -480,8 +480,9 @@ a period of 1041.6 ps.
 -----------------
 
 The clock enters at the middle of the north edge. Six root clock gates
-are placed next to the clock entry, and each stops one branch while
-nothing on it needs the clock. The gates are LVT integrated clock gate
+are placed in a row under the clock pin and fixed there before the clock
+tree is built, and each stops one branch while nothing on it needs the
+clock. The gates are LVT integrated clock gate
 cells of the kit, with their test enable on ``scan_en``. The branches and
 their enables are listed below.
 
@@ -498,6 +499,13 @@ u_gate_control   packet decoder, buffer         ``in_valid`` is high, or the dec
                  control, output skid buffer    buffer control, the output port or any of the
                  and port registers             three stages is busy
 ================ ============================== ==============================================
+
+The SRAM clock pins are taken off the branch of ``u_gate_ram`` while its
+tree is built, and each then gets a clock buffer of its own beside the
+pin, fed from the first buffer of the branch. The SRAMs are thus clocked
+about 45 ps ahead of the registers at the FF corner, which covers the
+50 ps input hold of the macros from the tree rather than with hold
+buffers (run 09).
 
 Each enable is also forced on while the internal reset is asserted.
 Without this, the buffer control would clear all stages during reset,
@@ -577,9 +585,13 @@ mode.
 The design is full scan. Every flop except the two of the reset
 synchroniser is a mux-D scan flop on one of 16 chains, each from
 ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. The
-chains are stitched by location after the first global placement. The
-two-lane netlist has 11,178 flops (run 01), and the placed design has
-16 chains of 698 or 699 flops (run 02). The scan ports stand in the RTL
+chains are stitched by location after the first global placement, so
+that equivalence can be proven on the placed netlist, and stitched again
+once the clock tree is built. The second stitch cuts the flops into 16
+horizontal bands of equal count and runs each band west to east one
+clock leaf at a time, so that neighbours on a chain share a leaf and need
+no hold buffer (run 09). The four-lane design has 16 chains of 834 or 835
+flops, 13,358 in all (run 10). The scan ports stand in the RTL
 with ``scan_out`` tied low and are connected by scan insertion.
 
 The test inputs take the values below in each timing mode.
@@ -606,46 +618,50 @@ and the width takes up the rounding, so that the rows start on the M2
 track pattern and the pins of macros flush with the south and north
 edges land on M4 tracks. The margin between core and die is 2.16 um.
 
-The floorplan computes the outline from the synthesized netlist in every
-run and counts each flop as its scan twin, because the scan swap comes
-before placement. The outline therefore follows the netlist. The planned
-estimate and the outline of the two-lane netlist are listed below.
+The floorplan computes the outline from the synthesized netlist and
+counts each flop as its scan twin, because the scan swap comes before
+placement. At RTL freeze the outline is fixed in the flow settings from
+that computation (section 16). The planned estimate and the outline of
+the four-lane netlist are listed below.
 
 =========================== =============== =================================== ========
 Item                        Estimate        Built                               Run
 =========================== =============== =================================== ========
-Standard cell area          9,100 um2       7,395 um2 after synthesis           01
-Macro area                  4,915.7 um2     4,915.7 um2                         01
-Core width x height         206 x 129 um    199.2 x 125.3 um (1.59:1)           02
-Die width x height                          203.5 x 129.6 um                    02
-Utilization                 53%             53.0% at the floorplan, 54.1%       02
-                                            placed
+Standard cell area          9,100 um2       10,720.5 um2 with scan flops        08
+Macro area                  4,915.7 um2     4,915.7 um2                         08
+Core width x height         206 x 129 um    220.32 x 133.92 um (1.65:1)         08
+Die width x height                          224.64 x 138.24 um                  08
+Utilization                 53%             53.0% at the floorplan, 54.0%       08, 10
+                                            placed, 55.3% routed
 =========================== =============== =================================== ========
+
+The height is 31 steps of 4.32 um. The next step down gives 1.54:1, so
+1.65:1 is the nearest ratio to 1.6 on the step.
 
 11.2 Macros
 -----------
 
 The data flow runs west to east. The packet decoder, the configuration
 store and the lanes fill the west half, where the lambda and scale
-values fan out into the lanes. The cost RAMs stand back to back on the
-south edge, with their common edge at 38% of the core width, and the
+values fan out into the lanes. The two cost RAMs stand on the south edge
+facing each other across a channel of 24 um, whose centre is at 56% of
+the core width. With the interleaved ring every cycle can have a write
+from the lanes and a read for the search on different macros, so both
+macros must reach both units: the lanes reach the channel from the
+west and the search from the east, each across one macro width. The
 search, the readout and the level RAMs fill the east half. The macro
-placement is given below. Each wrapper holds its macro as ``u_macro``.
+placement of run 08 is given below. Each wrapper holds its macro as
+``u_macro``, and the positions are the lower left corners in the core.
 
-============= ================ ============= ============ ===================================================
-Wrapper       Macro            Size (um)     Orientation  Place
-============= ================ ============= ============ ===================================================
-u_cost_ram0   fakeram_256x128  16.72 x 84.0  R0           south edge, east side at 38% of the core width,
-                                                          pins facing west to the lanes
-u_cost_ram1   fakeram_256x128  16.72 x 84.0  MY           south edge, back to back with u_cost_ram0, pins
-                                                          facing east to the search
-u_level_ram0  fakeram_256x64   16.72 x 42.0  MY           north edge, west side of a 19 um channel, pins
-                                                          facing east into it
-u_level_ram1  fakeram_256x64   16.72 x 42.0  R0           north edge, east side of the channel, pins facing
-                                                          west into it
-u_level_ram2  fakeram_256x64   16.72 x 42.0  MY           north edge, back to back with u_level_ram1, 18 um
-                                                          from the east core edge, pins facing east
-============= ================ ============= ============ ===================================================
+============= ================ ============= ============ ================ ====================================
+Wrapper       Macro            Size (um)     Orientation  Place (um)       Pins facing
+============= ================ ============= ============ ================ ====================================
+u_cost_ram0   fakeram_256x128  16.72 x 84.0  MY           96.8, 2.2        east, into the cost channel
+u_cost_ram1   fakeram_256x128  16.72 x 84.0  R0           137.5, 2.2       west, into the cost channel
+u_level_ram0  fakeram_256x64   16.72 x 42.0  MY           135.3, 94.1      east, into a 19 um channel
+u_level_ram1  fakeram_256x64   16.72 x 42.0  R0           171.0, 94.1      west, into the same channel
+u_level_ram2  fakeram_256x64   16.72 x 42.0  MY           187.8, 94.1      east, 18 um from the east edge
+============= ================ ============= ============ ================ ====================================
 
 The macros stand upright and are not turned by 90 degrees. Their pins
 are on M4 on the west edge of the macro in R0, and on the east edge in
@@ -653,22 +669,17 @@ MY. Upright, the pins are reached from the side as the macro was drawn,
 and the horizontal M4 supply stripes of the macro are crossed by the
 vertical M5 straps of the grid.
 
-The two cost buffers swap roles block by block, so each is read by the
-search and written by the lanes in turn. The one whose pins face away
-from a unit is reached over the other macro on M5 to M7.
-
 Every macro sits flush with the south or north core edge and has a halo
 of 2.0 um without rows. Each macro pin edge faces a channel of standard
 cell rows at least 15 um wide, which leaves room for about five hold
 buffers per pin. No row narrower than 14 um is left beside a macro,
-because such rows get no tap cells. The cost RAMs (84 um) and the level
-RAMs (42 um) are together 0.7 um taller than the core, so they overlap
-in height. The gap between ``u_cost_ram1`` and ``u_level_ram0`` is
-therefore at least the larger of the 15 um channel and a 14 um row with
-both halos, and the floorplan stops when it is not. In run 02 the gap is
-about 19.6 um, and the floorplan check passes with every row beside a
-macro at least 14 um wide. The trial global route of run 02 has no
-overflow, with 34.7% of M2 and 34.8% of M3 in use.
+because such rows get no tap cells. The level RAMs keep 8 um clear of the
+middle of the north edge, where the root gates stand under the clock
+pin, and the floorplan stops otherwise. The cost RAMs (84 um) and the
+level RAMs (42 um) no longer overlap in height. ``u_level_ram0`` stands
+above ``u_cost_ram1`` with a band of 3.9 um of rows between the halos.
+The trial global route of run 08 has no overflow, with 36.9% of M2 and
+37.2% of M3 in use.
 
 11.3 Pins
 ---------
@@ -715,12 +726,13 @@ otherwise. The via counts of run 02 are listed below.
 ===================== ================ ============= =============
 Macro                 Master           VDD vias      VSS vias
 ===================== ================ ============= =============
-u_cost_ram0, 1        fakeram_256x128  763           770
+u_cost_ram0, 1        fakeram_256x128  872           880
 u_level_ram0 to 2     fakeram_256x64   385 to 440    385 to 440
 ===================== ================ ============= =============
 
 The grid check (``check_power_grid``) finds both nets connected in
-run 02. The static IR drop must stay within 3% of the supply on each
+run 08. The via counts above are from run 08 (the run 02 layout had 763
+and 770 per cost RAM). The static IR drop must stay within 3% of the supply on each
 rail, measured from the M9 pins. The analysis takes 4 mW for each
 fakeram_256x64 and 7 mW for each fakeram_256x128, which is 26 mW for the
 five macros, and the standard cell power from the activity of the load
@@ -728,8 +740,11 @@ window of ``test=workload``. The sources are the north and south ends of
 the M9 straps, where the encoder's grid joins them. With M8 and M9 straps
 of 1.6 um at a 21.6 um pitch the drop was 4.04% on VDD and 4.36% on VSS
 (run 04). At 2.0 um, the widest the rule deck allows, and a 10.8 um pitch
-it is 1.82% (run 05). The macro power rests on a typical-only view, so
-the figure is an estimate.
+it is 1.82% (run 05). At four lanes the 20 VDD and 21 VSS straps are fed
+at both ends, 82 points written from the floorplan by the project's
+power-source script, and the drop is 2.25% on VDD and 1.79% on VSS
+(run 10). The macro power rests on a typical-only view, so the figure is
+an estimate.
 
 13. Timing
 ==========
@@ -784,11 +799,12 @@ Lambda and scale broadcast    decision 1      registered locally in each lane
 The first two loops are the ones that set the frequency (the customer's
 statement of work, section 5). Flops, clock buffers and clock gates are
 LVT. SLVT cells are used only on the paths that need them and must be at
-most 35% of the cells. The SLVT share of the two-lane netlist has not
-been measured yet.
+most 35% of the cells. The SLVT share is measured on the routed netlist
+by the project's metrics check (section 15.3).
 
-The timing results so far are listed below. All are at the SS corner with
-ideal clocks, and none includes a clock tree.
+The timing results are listed below. All are at the SS corner. The
+results up to placement use ideal clocks, and the routed ones the built
+tree and extracted parasitics.
 
 ================================== ================================ ========================
 Result                             Slack                            Run
@@ -800,13 +816,22 @@ Decision stage alone, LVT only,    met at 1041.6 ps                 synthesis, c
 Whole block, two lanes             -91.4 ps estimated, before       run 01
                                    repair
 Whole block, two lanes, placed     WNS -3.2 ps, TNS -3.2 ps         run 02
+Whole block, four lanes            +19 ps estimated by synthesis    run 07
+Whole block, four lanes, placed    WNS -8.6 ps, TNS -18.8 ps        run 08
+Whole block, four lanes, routed    +23.6 ps, TNS 0                  run 10
 ================================== ================================ ========================
 
-The worst placed path is none of those in the table of long paths. It
-runs from a lane's p8 register through the saturating square of D(0),
-a chain of full adders, into the distortion register, and is within 5%
-of the period. The ``rst_n`` bound of 1 ns is met with 421.7 ps to spare
-(run 02).
+At four lanes every placed endpoint within 52 ps of the clock is inside a
+lane, apart from one pair in the buffer control at +29.2 ps (run 08). The
+worst paths run from a lane's product and p8 registers through the
+saturating square of D(0) and a chain of full adders into the distortion
+register. The two risks of the four-lane design are far from the limit
+after placement: the cost path into the SRAMs has +582 ps, the cost read
+register to the search +818 ps, and the configuration broadcast to the
+lanes +536 ps. No RTL change was needed for timing. The ``rst_n`` bound
+of 1 ns is met with 25.9 ps to spare (run 10), against 421.7 ps in
+run 02, because the port budget now counts from a mean clock arrival of
+about 294 ps at SS and the path carries two hold buffers for shift mode.
 
 14. Size
 ========
@@ -1004,11 +1029,13 @@ flat timing across levels to check.
 16. RTL freeze
 ==============
 
-The RTL was frozen at commit 98578df with two lanes, and the outline was
-fixed from that netlist: a core of 199.206 x 125.280 um in a die of
-203.526 x 129.600 um. The freeze was lifted for the change to four lanes
-and the cost ring, with the 4:2:0 group rate as its reason (design review
-S2 and S5). The four-lane netlist does not fit that outline at 53%, so
-the outline is derived again from the four-lane netlist and fixed when
-the RTL is frozen again. A later change of the RTL then needs a reason
-from a sign-off report, a design review finding or a failing test.
+The RTL is frozen at commit 39ac080, with four lanes and the cost ring.
+The outline is fixed from that netlist in the flow settings (commit
+05bf150): a core of 220.32 x 133.92 um (1.65:1) in a die of
+224.64 x 138.24 um, at 53.0% utilization at the floorplan. A later
+change of the RTL needs a reason from a sign-off report, a design review
+finding or a failing test.
+
+An earlier freeze, at commit 98578df with two lanes and a core of
+199.206 x 125.280 um, was lifted for the change to four lanes with the
+4:2:0 group rate as its reason (design review S2 and T1 to T5).
