@@ -169,8 +169,14 @@ pictures: $(FLOW_DIR)/4_detail_place.odb
 	python3 scripts/unit_picture.py $(FLOW_DIR)/4_detail_place.def $(FLOW_DIR)/reports/4_detail_place_units.png \
 	    $(call setting,SC_LEF ADDITIONAL_LEFS) > $(FLOW_DIR)/unit_picture.log
 
-# The README's picture, doc/images/layout_run05.png, is this file.
+# The README's picture, doc/images/layout_units.png, is the first file:
+# the routed cells by unit, the macros and the pins, without the mesh.
+# The second shows the whole routed layout.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 layout-picture: $(FINAL).odb
+	$(KLAYOUT_PYTHON) scripts/layout_units.py $(FINAL).def $(FLOW_DIR)/reports/6_final_units.png \
+	    $(call setting,SC_LEF ADDITIONAL_LEFS) > $(FLOW_DIR)/layout_units.log || { cat $(FLOW_DIR)/layout_units.log; exit 1; }
 	FLOW_DEF=$(FINAL).def FLOW_PICTURE=$(FLOW_DIR)/reports/6_final_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 \
 	    || { tail $(FLOW_DIR)/layout_picture.log; exit 1; }
