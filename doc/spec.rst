@@ -733,10 +733,10 @@ u_level_ram0 to 2     fakeram_256x64   385 to 440    385 to 440
 The grid check (``check_power_grid``) finds both nets connected in
 run 08. The via counts above are from run 08 (the run 02 layout had 763
 and 770 per cost RAM). The static IR drop must stay within 3% of the supply on each
-rail, measured from the M9 pins. The analysis takes 4 mW for each
-fakeram_256x64 and 7 mW for each fakeram_256x128, which is 26 mW for the
-five macros, and the standard cell power from the activity of the load
-window of ``test=workload``. The sources are the north and south ends of
+rail, measured from the M9 pins. The analysis takes the standard cell
+and macro power of the macros' typical views from the activity of the
+load window of ``test=workload``, and adds 4 mW for each fakeram_256x64
+and 7 mW for each fakeram_256x128, which is 26 mW for the five macros. The sources are the north and south ends of
 the M9 straps, where the encoder's grid joins them. With M8 and M9 straps
 of 1.6 um at a 21.6 um pitch the drop was 4.04% on VDD and 4.36% on VSS
 (run 04). At 2.0 um, the widest the rule deck allows, and a 10.8 um pitch
