@@ -541,6 +541,7 @@ Five root gates, control branch on the free     14.78%     5665a91
 clock, after the first clock tree
 Six root gates, after the placement             1.43%      1b698d3
 Six root gates, after the first clock tree      2.00%      1b698d3
+Four lanes, routed and extracted (run 11)       1.20%      5af2edf
 =============================================== ========== ================
 
 10.3 Reset
@@ -995,27 +996,27 @@ every root gate has had to close again, and gives the idle figure.
 
 The project's scripts cover the targets below, with the limits of
 the sections named. The sign-off command checks function, equivalence,
-timing, layout, the power grid and static IR drop. The results so far
-are listed with the run that gave them (run 05 is commit 7a00bb2).
+timing, layout, the power grid and static IR drop. The results are those
+of run 11, the ``make signoff`` of a clean checkout of commit 5af2edf.
 
 ======================== ============================================= ============== ===========================
 Check                    Method                                        Limit          Result
 ======================== ============================================= ============== ===========================
-Scan shift               a pattern shifted through each chain of the   section 10.4   passes on the routed
-                         netlist                                                      netlist, run 05
+Scan shift               a pattern shifted through each chain of the   section 10.4   passes, 16 chains of 834
+                         netlist                                                      or 835 flops
 Four-state reset         simulation of the netlist from unknown        no control     passes on the routed
-                         state, reset, then no input                   output unknown netlist, run 05
+                         state, reset, then no input                   output unknown netlist
 Utilization              placed standard cell and macro area over the  section 11.1   53.0% at the floorplan,
-                         core area                                                    57.2% routed, run 05
-SLVT share               SLVT cells over all cells                     section 13.2   8.02%, run 05
-Skew and insertion       clock arrival at the registers after the      reported       230 to 290 ps at SS,
-                         clock tree                                                   run 05
-Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.95% routed and
-                         ``test=idle`` over the load window of                        extracted, run 05
+                         core area                                                    55.3% routed
+SLVT share               SLVT cells over all cells                     section 13.2   9.93%
+Skew and insertion       clock arrival at every clock pin after the    reported       218.8 to 330.1 ps at SS,
+                         clock tree                                                   SRAMs included
+Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.20% at TT, routed and
+                         ``test=idle`` over the load window of                        extracted
                          ``test=workload``
 Root gates closed        ``test=idle`` with a probe on the six root      section 10.2   no gate edge in the idle
-                         gates, on the RTL and the netlist                            window, RTL and synthesized
-                                                                                      netlist, commit f8e2d25
+                         gates, on the RTL and the netlist                            window, RTL and routed
+                                                                                      netlist
 ======================== ============================================= ============== ===========================
 
 The gate probe looks inside the block, which the sign-off command's
