@@ -1014,7 +1014,7 @@ Skew and insertion       clock arrival at every clock pin after the    reported 
 Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.20% at TT, routed and
                          ``test=idle`` over the load window of                        extracted
                          ``test=workload``
-Root gates closed        ``test=idle`` with a probe on the six root      section 10.2   no gate edge in the idle
+Root gates closed        ``test=idle`` with a probe on the six root    section 10.2   no gate edge in the idle
                          gates, on the RTL and the netlist                            window, RTL and routed
                                                                                       netlist
 ======================== ============================================= ============== ===========================

@@ -2,9 +2,9 @@
 .. 11_four_lane_signoff.rst : first full sign-off at four lanes
 .. ----------------------------------------------------------------------------
 
-==========================================
+============================================
 Run 11: full sign-off of the four-lane block
-==========================================
+============================================
 
 1. Run
 ======
