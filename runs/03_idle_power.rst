@@ -2,9 +2,9 @@
 .. 03_idle_power.rst : idle power after the first clock tree
 .. ----------------------------------------------------------------------------
 
-===============================
+================================
 Run 03: idle-to-load power ratio
-===============================
+================================
 
 1. Failure
 ==========

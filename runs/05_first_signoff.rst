@@ -2,9 +2,9 @@
 .. 05_first_signoff.rst : first full sign-off run from a clean checkout
 .. ----------------------------------------------------------------------------
 
-==============================
+===============================
 Run 05: first full sign-off run
-==============================
+===============================
 
 1. Run
 ======
