@@ -29,4 +29,5 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 09  39ac080    global route        +4.6        0          +15.0    0         n/a    16,320     09_hold_buffers.rst
 10  39ac080    routed, GDS, views  +23.6       0          +13.5    0         0      16,320     10_four_lane_route.rst
 11  5af2edf    full sign-off       +23.6       0          +4.5     0         0      16,198     11_four_lane_signoff.rst
+12  2963532    release sign-off    +23.6       0          +4.5     0         0      16,198     12_release.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================

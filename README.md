@@ -16,8 +16,10 @@ carries four instances of it.
 sign-off command passed, and every own check passed on the routed
 netlist. Nothing stands in `signoff/pending`. The RTL is frozen at
 commit 39ac080 and the outline at commit 05bf150 (core 220.32 x
-133.92 um, die 224.64 x 138.24 um). Release 1.0 is described in
-`doc/release.rst`.
+133.92 um, die 224.64 x 138.24 um). Release 1.0 is tag `v1.0`, commit
+2963532, described in `doc/release.rst`. At that commit `make signoff`
+from a clean checkout and the sign-off run with the release bars both
+ended SIGNOFF PASS with the figures of run 11 (run 12).
 
 ## Targets
 
