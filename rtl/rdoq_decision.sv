@@ -170,27 +170,29 @@ module rdoq_decision
   // ==========================================================================
 
   control_t [STAGES:0] control;
+  control_t            control_beat;
+  control_t [STAGES:1] control_stage;
 
   always_comb begin
-    control[0].valid     = beat_full;
-    control[0].parity    = beat_parity;
-    control[0].first     = beat_first;
-    control[0].last      = beat_last;
-    control[0].half      = (LANES == 2) && phase;
-    control[0].group_end = (LANES == 4) || phase;
+    control_beat.valid     = beat_full;
+    control_beat.parity    = beat_parity;
+    control_beat.first     = beat_first;
+    control_beat.last      = beat_last;
+    control_beat.half      = (LANES == 2) && phase;
+    control_beat.group_end = (LANES == 4) || phase;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = 1; stage <= STAGES; stage++) begin
-        control[stage] <= '0;
-      end
+      control_stage <= '0;
     end else begin
       for (int stage = 1; stage <= STAGES; stage++) begin
-        control[stage] <= control[stage-1];
+        control_stage[stage] <= control[stage-1];
       end
     end
   end
+
+  assign control = {control_stage, control_beat};
 
   // A new header overwrites the set of the block before the current one,
   // which must have passed every stage that reads its set
