@@ -42,6 +42,10 @@ set_case_analysis $test_mode_value [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# 32 sinks load a net with about 30 fF, at which an x2 driver switches in
+# about 180 ps at SS, half of the library's 320 ps limit.
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -11,6 +11,14 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/6_final.gds"
 
 # ------------------------------------------------------------------
+# timing
+# ------------------------------------------------------------------
+
+# also set in the constraints, and repaired to by the flow
+[timing]
+max_fanout = 32
+
+# ------------------------------------------------------------------
 # modes
 # ------------------------------------------------------------------
 
