@@ -152,7 +152,8 @@ yet.
        443 cycles per 32x32 block against 358.
      - minor
      - LANES is 4 or 2, and any other value stops elaboration
-       (section 2). The block is built with LANES = 2.
+       (section 2). The block is built with LANES = 4, and LANES = 2
+       remains legal in simulation.
      - elaboration with LANES = 3, which must fail
      - Passes. The decision stage stops elaboration for LANES other
        than 2 and 4, as seen in Verilator, the slang reader and

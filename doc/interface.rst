@@ -111,6 +111,32 @@ the reasons above. At two lanes, which is legal only in simulation, it is
 high in every other cycle. The sustained rates that result are given in
 the specification, section 9.3.
 
+The 4:2:0 group rate of 490 cycles for 8K60 (specification, section 9.3)
+also depends on the sender. With ``out_ready`` held high, the sender must
+offer a beat in at least 90% of the cycles in which ``in_ready`` is high
+while a group streams in. At a share s the decision stage takes 256/s
+cycles for a luma block, so the group figure of 448 + O/2 cycles becomes
+320 + 128/s + O/2. The gaps also lengthen the overhead O, from 28 cycles
+without gaps to about 41 at s = 0.91 and about 50 at s = 0.87, which puts
+490 cycles near s = 0.88. The figures that support the requirement are
+listed below. They come from test=c420 with ``+gap_percent=N`` at seeds
+1 to 8, where a beat is delayed by 1 to 4 cycles with a chance of N%, so
+that the expected share is 1 / (1 + 0.025 N).
+
+============== ================ ============================
+Gap setting    Share s          Cycles per 4:2:0 group
+============== ================ ============================
+none           100%             462
+4%             90.9%            478 to 484
+5%             88.9%            485 to 490
+6%             87.0%            489 to 495
+10%            80.0%            509 to 521
+============== ================ ============================
+
+Under output back-pressure ``out_ready`` sets the group rate instead. With
+the gaps of 10% and ``out_ready`` high in 22.1% of the cycles,
+test=c420_stall measures 1,800 cycles a group.
+
 4. Timing budgets
 =================
 

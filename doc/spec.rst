@@ -453,15 +453,31 @@ least 384 cycles plus the search latency, which is below the first bound.
 The group figure is thus 448 + O/2 cycles. The measured figures are
 listed below, with the testbench run that gives each, at commit f8e2d25.
 The group figure of 462 cycles puts O at 28 cycles and leaves 28 cycles
-to the goal.
+to the goal. The last row was measured later on the same RTL.
 
-=================================== ========== ========== ================
+=================================== ========== ========== =======================
 Figure                              Limit      Measured   Testbench run
-=================================== ========== ========== ================
+=================================== ========== ========== =======================
 Cycles per 32x32 block              272        263        test=workload
 First coefficient to first level    560        537        test=workload
 Cycles per 4:2:0 group              490        462        test=c420
-=================================== ========== ========== ================
+Cycles per 4:2:0 group under stalls none       1,800      test=c420_stall +seed=2
+=================================== ========== ========== =======================
+
+In test=c420_stall a beat is delayed by 1 to 4 cycles with a chance of
+10% (``gap_percent`` 10). ``out_ready`` is low in bursts of 17 to 1,216
+cycles, which start with a chance of 0.3% in each cycle outside a burst
+(``burst_permille`` 3), and in 30% of the other cycles at random
+(``stall_percent`` 30). The figure
+``group_cycles_420_stall`` is taken over the nine groups behind the flood
+of 4x4 blocks, from the end of block 86 to the end of block 113, because
+the flood's stall of 2,000 cycles falls among the outputs of the groups
+ahead of it. Of the 16,198 cycles of that window, ``in_valid`` was high
+in 13,984 (86.3%) and ``out_ready`` in 3,573 (22.1%). The 3,456 level
+beats of the nine groups took 96.7% of the cycles with ``out_ready``
+high, so the receiver sets this figure, and it is not held to 490. The
+input rate that the sender must keep for 490 cycles is given in the
+Drogue-RDOQ interface, section 3.2.
 
 10. Clocks, reset and test
 ==========================
@@ -895,7 +911,7 @@ Figure for a 32x32 block    Rule                          Limit      Measured   
 =========================== ============================= ========== ========== ==========
 Cycles per block            1024 / LANES + 16             272        263        514
 First coefficient to level  2 x (1024 / LANES + 16) + 16  560        537        793
-Cycles per 4:2:0 group      7,840 / 16                    490        455        779
+Cycles per 4:2:0 group      7,840 / 16                    490        462        779
 =========================== ============================= ========== ========== ==========
 
 The two-lane figures are from run 06 with two cost buffers in whole-buffer
@@ -960,8 +976,11 @@ test=c420                   20 groups of one 32x32 luma and two 16x16 chroma   `
 test=random +seed=1         random packets, sizes, configuration, input gaps   results against the model
                             and ``out_ready`` stalls, at seeds 1 and 2
 test=c420_stall +seed=2     18 groups under random and burst ``out_ready``     every level, input refused
-                            stalls with input gaps, and 60 4x4 blocks during   for more than 560 edges
-                            a 2,000-cycle stall that fill the result queue
+                            stalls with input gaps, and 60 4x4 blocks during   for more than 560 edges,
+                            a 2,000-cycle stall that fill the result queue     ``FIGURE
+                                                                               group_cycles_420_stall``
+                                                                               over the 9 groups behind
+                                                                               the 4x4 blocks
 test=config                 block, configuration packet that changes its       results against the model
                             values, block, including lambda changes near a
                             region tie

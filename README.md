@@ -44,7 +44,7 @@ flow 05bf150).
 | Idle power | at most 12% of full load | 1.20%: 0.256 mW idle against 21.27 mW load, standard cells at TT, gate-level activity of `test=idle` and `test=workload` on the routed, extracted netlist | 11, 5af2edf | met |
 | Throughput, 32x32 | 1024/LANES + 16 = 272 cycles | 263 cycles | 11, 5af2edf | met |
 | Latency, 32x32 | 2 x 272 + 16 = 560 cycles | 537 cycles | 11, 5af2edf | met |
-| 4:2:0 group rate | 490 cycles for 8K60 in one instance | 462 cycles over one CTU stage | 11, 5af2edf | met |
+| 4:2:0 group rate | 490 cycles for 8K60 in one instance | 462 cycles over one CTU stage; 1,800 under input gaps and `out_ready` stalls (`test=c420_stall +seed=2`, `gap_percent` 10, `stall_percent` 30, `burst_permille` 3), set by `out_ready` and not held to 490 | 11, 5af2edf; RUN | met |
 | Hold buffers | (no limit; aim under 3% of cells) | 2,043 of 70,682 placed cells, 2.89% (8,261, 10.7%, before the fix) | 09 and 11, 5af2edf | met |
 | Size | about 50,000 cells plus macros | 65,896 synthesized, 70,682 placed and routed | 07 and 11, 5af2edf | above the estimate |
 | Layout rules | no violation | 0 violations, router and deck | 11, 5af2edf | met |
