@@ -27,7 +27,7 @@ include scripts/checks.mk
 .DEFAULT_GOAL := all
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views equiv early check-floorplan pictures layout-picture bench model signoff ci \
+.PHONY: all synth floorplan place cts route final gds views equiv equiv-final early check-floorplan pictures layout-picture bench model signoff ci \
         power-sources FORCE
 
 all: place pictures
@@ -133,19 +133,79 @@ $(FINAL).gds: $(FINAL).odb flow/merge_gds.py
 
 views: $(VIEWS_DIR)/done
 
-# Each timing model is written in a session of its own corner.
-$(VIEWS_DIR)/done: $(FINAL).odb $(FINAL).gds flow/views.tcl scripts/check_views.py
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	for corner in slow fast; do \
-	    FLOW_CORNER=$$corner FLOW_VIEWS=$(VIEWS_DIR) FLOW_IN=$(FINAL) \
-	    $(call run_stage,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
-	done
+# Each timing model is written in a session of its own mode and corner,
+# into $(VIEWS_DIR)/timing, and widened into $(VIEWS_DIR) below.
+$(VIEWS_DIR)/done: $(FINAL).odb $(FINAL).gds flow/views.tcl flow/port_timing.tcl scripts/model_timing.py \
+                   scripts/check_views.py $(SDC_FILES)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/timing
+	for mode in $(MODES); do for corner in slow fast; do \
+	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_VIEWS=$(VIEWS_DIR) FLOW_IN=$(FINAL) \
+	    $(call run_stage,flow/views.tcl,$(VIEWS_DIR)/views_$${mode}_$$corner.log) || exit 1; \
+	done; done
 	cp $(FINAL).gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(FINAL).v $(VIEWS_DIR)/$(TOP).v
 	cp $(FINAL)_func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
 	cp $(FINAL)_shift.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
-	python3 scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --def $(FINAL).def
+	$(MAKE) model-timing
+	python3 scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --def $(FINAL).def --tech-lef $(call setting,TECH_LEF)
 	touch $@
+
+# ------------------------------------------------------------------
+# timing models against the block's own timing
+# ------------------------------------------------------------------
+
+# The block is timed at each mode and corner from the views' netlist,
+# SPEF and the mode's constraints, as the sign-off times it. Its clock
+# figures give the margins by which the written models are widened, and
+# the widened models, each at the top with the same budgets, must have no
+# port slack above the block's. MODEL_DIR=$(VIEWS_DIR)/timing checks the
+# models as written instead.
+MODES       := func shift
+MODEL_DIR   ?= $(VIEWS_DIR)
+model_file   = $(TOP)$$(test $$mode = shift && echo _shift)_$$suffix.lib
+
+.PHONY: model-timing model-check
+
+model-timing:
+	for mode in $(MODES); do for pair in slow:ss fast:ff; do \
+	    corner=$${pair%:*}; suffix=$${pair#*:}; \
+	    FLOW_SIDE=block FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_VIEWS=$(VIEWS_DIR) \
+	    $(call run_stage,flow/port_timing.tcl,$(VIEWS_DIR)/timing/block_$${mode}_$$suffix.log) || exit 1; \
+	    python3 scripts/model_timing.py widen $(VIEWS_DIR)/timing/$(model_file) \
+	        $(VIEWS_DIR)/timing/block_$${mode}_$$suffix.tsv $(VIEWS_DIR)/$(model_file) || exit 1; \
+	done; done
+	$(MAKE) model-check
+
+model-check:
+	for mode in $(MODES); do for pair in slow:ss fast:ff; do \
+	    corner=$${pair%:*}; suffix=$${pair#*:}; \
+	    FLOW_SIDE=model FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_VIEWS=$(VIEWS_DIR) \
+	    FLOW_MODEL=$(MODEL_DIR)/$(model_file) \
+	    $(call run_stage,flow/port_timing.tcl,$(VIEWS_DIR)/timing/model_$${mode}_$$suffix.log) || exit 1; \
+	done; done
+	python3 scripts/model_timing.py compare $(VIEWS_DIR) --modes $(MODES)
+
+# The margins allow 4 ps for the sign-off command's own extraction. After
+# a sign-off run the block is timed again with that extraction, and the
+# widened models must stay below it too.
+SIGNOFF_DIR      := $(BUILD)/signoff/$(TOP)
+SIGNOFF_TIMING   := $(VIEWS_DIR)/signoff_timing
+
+.PHONY: model-signoff
+
+model-signoff: $(VIEWS_DIR)/done
+	rm -rf $(SIGNOFF_TIMING) && mkdir -p $(SIGNOFF_TIMING)
+	for mode in $(MODES); do for pair in slow:SS fast:FF; do \
+	    corner=$${pair%:*}; spef=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef; \
+	    test -f $$spef || { echo "model-signoff: $$spef is missing"; exit 1; }; \
+	    FLOW_SIDE=block FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_VIEWS=$(VIEWS_DIR) \
+	    FLOW_SPEF=$$spef FLOW_TIMING=$(SIGNOFF_TIMING) \
+	    $(call run_stage,flow/port_timing.tcl,$(SIGNOFF_TIMING)/block_$${mode}_$$corner.log) || exit 1; \
+	done; done
+	python3 scripts/model_timing.py compare $(VIEWS_DIR) --modes $(MODES) --block-dir $(SIGNOFF_TIMING) \
+	    --out $(VIEWS_DIR)/model_signoff.rst > $(SIGNOFF_TIMING)/compare.log \
+	    || { grep 'MODEL TIMING' $(SIGNOFF_TIMING)/compare.log | head -20; exit 1; }
+	grep 'MODEL TIMING' $(SIGNOFF_TIMING)/compare.log
 
 # ------------------------------------------------------------------
 # checks
@@ -155,6 +215,15 @@ equiv: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/passed: $(FLOW_DIR)/3_scan_stitch.odb
 	$(call prove_equal,$(EQUIV_DIR),$(FLOW_DIR)/3_scan_stitch.v,$(SYNTH_DIR)/stages,$(SS_LIBS),$(RTL))
+	touch $@
+
+# The routed netlist is proved against the RTL too, after the sign-off run.
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+
+equiv-final: $(EQUIV_FINAL_DIR)/passed
+
+$(EQUIV_FINAL_DIR)/passed: $(FINAL).odb
+	$(call prove_equal,$(EQUIV_FINAL_DIR),$(FINAL).v,$(SYNTH_DIR)/stages,$(SS_LIBS),$(RTL))
 	touch $@
 
 early: $(FLOW_DIR)/4_detail_place.odb
@@ -200,6 +269,8 @@ model:
 signoff: final gds views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
+	$(MAKE) model-signoff || status=1; \
+	$(MAKE) equiv-final || status=1; \
 	exit $$status
 
 ci:

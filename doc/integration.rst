@@ -27,28 +27,32 @@ sign-off subsets some finer figures below are read.
 ========
 
 The hand-off views are written by ``make views`` from the routed layout
-and are not kept in the repository. The views of run 11 are listed
-below.
+and are not kept in the repository. They are listed below.
 
-========================== =========================== ==================================================
-View                       File                        Content
-========================== =========================== ==================================================
-GDS                        ``drogue_rdoq.gds``         layout with the five SRAM macros as empty cells
-LEF                        ``drogue_rdoq.lef``         outline, signal pins, M9 supply pins, obstructions
-Liberty SS                 ``drogue_rdoq_ss.lib``      timing model at 0.63 V, 100 C
-Liberty FF                 ``drogue_rdoq_ff.lib``      timing model at 0.77 V, 0 C
-Netlist                    ``drogue_rdoq.v``           routed Verilog netlist with the scan chains
-SPEF SS, FF                ``drogue_rdoq_ss.spef``,    parasitics of the routed block
+========================== ============================== ==================================================
+View                       File                           Content
+========================== ============================== ==================================================
+GDS                        ``drogue_rdoq.gds``            layout with the five SRAM macros as empty cells
+LEF                        ``drogue_rdoq.lef``            outline, signal pins, M9 supply pins, obstructions
+                                                          with a cut-out at each signal pin (section 10)
+Liberty func SS, FF        ``drogue_rdoq_ss.lib``,        functional timing models at 0.63 V, 100 C and
+                           ``drogue_rdoq_ff.lib``         0.77 V, 0 C
+Liberty shift SS, FF       ``drogue_rdoq_shift_ss.lib``,  scan shift timing models at the same corners
+                           ``drogue_rdoq_shift_ff.lib``
+Netlist                    ``drogue_rdoq.v``              routed Verilog netlist with the scan chains
+SPEF SS, FF                ``drogue_rdoq_ss.spef``,       parasitics of the routed block, one extraction
                            ``drogue_rdoq_ff.spef``
-SDC func, shift            ``drogue_rdoq_func.sdc``,   constraints of each mode, written after routing
+SDC func, shift            ``drogue_rdoq_func.sdc``,      constraints of each mode, written after routing
                            ``drogue_rdoq_shift.sdc``
-========================== =========================== ==================================================
+Model comparison           ``model_timing.rst``           model and block slack at every port (section 9.2)
+========================== ============================== ==================================================
 
-Every view of the table was built in run 11 from one layout database.
-Each Liberty model and SPEF comes from a session of its own corner. The
-kit has one set of extraction rules, so the two SPEF files hold the same
-extraction. The build compares the views with the routed DEF before it
-finishes.
+Every view of the table is built from one layout database. Each Liberty
+model is written in a session of its own mode and corner, widened by the
+margins of section 9.3 and compared with the block's own timing before
+the build finishes. The SS and FF SPEF files hold one extraction,
+because the kit has one set of RC rules for both corners. The build also
+compares the LEF and the models with the routed DEF.
 
 The kit's SRAM macros have a LEF abstract and a typical Liberty model,
 but no layout. The GDS holds them as empty cells, and the layout and
@@ -56,10 +60,9 @@ connectivity checks take them as their LEF pins. Their timing is derated
 by 10% instead of the 5% of the standard cells, and every figure that
 rests on their views is an estimate.
 
-Both Liberty models are written for the functional mode, with
-``scan_en`` and ``test_mode`` held at 0. They carry no arc on these two
-pins. Scan shift is timed with the netlist, the SPEF and the shift-mode
-SDC (section 8).
+The functional models hold ``scan_en`` and ``test_mode`` at 0 and the
+shift models hold both at 1, as the constraints of each mode do. No
+model has an arc on these two pins (section 9.4).
 
 3. Outline
 ==========
@@ -298,80 +301,258 @@ Other ports                func   0 to 520 ps  0 to 520 ps
 All ports                  shift  0 to 4.0 ns  0 to 4.0 ns
 ========================== ====== ============ =============
 
-9.2 Liberty model against the block's own timing
-------------------------------------------------
+9.2 Liberty models against the block's own timing
+-------------------------------------------------
 
-The main arcs of the two Liberty models are listed below, next to the
-slack that the same ports have in the sign-off timing of run 10, whose
-layout is that of run 11. Each
-arc is the worst bit of the group, read at the clock slew of section 6,
-an input slew of 12 ps at SS and 7 ps at FF, and a load of 5 fF. The
-model slack places the encoder's clock edge at the mean register arrival
-and applies the budgets and the 31 ps setup and 8 ps hold uncertainty.
+The build compares each Liberty model with the block's own timing, for
+every port bit and arc kind, at both corners and in both modes. The
+model is instantiated alone at a top level with the budgets of section
+9.1, counted from the mean register arrival of section 6, with 31 ps
+setup and 8 ps hold uncertainty, the block's own slew at every input,
+``clk`` included, 5 fF on every output and no derate. Its slack at each
+port is set against the block slack, the slack of the same port in the
+block's own timing. That timing reads the netlist and SPEF of the views
+with the constraints of the mode, one corner per session, as the
+sign-off command does. The build fails when a model slack exceeds the
+block slack, or when a port or an arc can't be read on either side.
 
-=========================================== ========= ========= =========
-SS, 0.63 V, 100 C                           Arc (ps)  Model     Sign-off
-                                                      slack     slack
-=========================================== ========= ========= =========
-``in_data`` setup                           -77.7     374.0     355.9
-``in_data`` hold                            194.4     91.9      57.0
-``in_valid`` setup (control gate enable)    126.1     170.2     146.3
-``in_valid`` hold                           176.0     110.3     77.7
-``out_ready`` setup                         30.8      165.5     148.7
-``out_ready`` hold                          214.3     72.0      39.1
-``scan_in`` hold                            201.8     84.5      48.8
-``clk`` to ``in_ready``, latest             459.8     425.1     415.1
-``clk`` to ``in_ready``, earliest           436.5     134.2     143.4
-``clk`` to ``out_data``, latest             461.0     323.9     316.5
-``clk`` to ``out_data``, earliest           386.6     84.3      94.8
-``clk`` to ``status_error``, latest         528.4     256.5     251.3
-=========================================== ========= ========= =========
+The comparison writes its tables to ``model_timing.rst`` in the views
+folder, in the form used here, and the tables of sections 9.2 to 9.4 are
+copied from that file of RUN (commit COMMIT). Each row of the tables
+below is the worst bit of its group: the model's arc at the slews of the
+comparison, the model slack of that bit and the worst block slack of the
+group. The main arcs of the functional models at SS are listed below.
 
-The same arcs at the FF corner are listed below.
+======================================== ======== =========== ===========
+SS, 0.63 V, 100 C                        Arc (ps) Model slack Block slack
+======================================== ======== =========== ===========
+``in_data`` setup                        -52.0    349.1       354.9
+``in_data`` hold                         234.8    50.7        57.3
+``in_valid`` setup (control gate enable) 152.1    145.1       150.1
+``in_valid`` hold                        216.2    69.3        75.8
+``out_ready`` setup                      56.8     140.4       145.8
+``out_ready`` hold                       254.5    31.0        37.9
+``scan_in`` hold                         242.2    43.3        49.6
+``rst_n`` bound of 1 ns                  164.8    21.8        27.0
+``clk`` to ``in_ready``, latest          513.2    370.9       384.9
+``clk`` to ``in_ready``, earliest        403.0    101.5       115.2
+``clk`` to ``out_data``, latest          514.5    269.6       296.8
+``clk`` to ``out_data``, earliest        355.6    54.1        80.9
+``clk`` to ``status_error``, latest      585.2    198.9       213.4
+======================================== ======== =========== ===========
 
-=========================================== ========= ========= =========
-FF, 0.77 V, 0 C                             Arc (ps)  Model     Sign-off
-                                                      slack     slack
-=========================================== ========= ========= =========
-``in_data`` setup                           -68.6     480.0     470.0
-``in_data`` hold                            134.5     36.7      17.1
-``in_valid`` hold                           119.5     51.7      33.8
-``out_ready`` hold                          136.3     34.9      17.0
-``scan_in`` hold                            134.3     36.9      17.1
-``clk`` to ``in_ready``, earliest           254.6     67.4      72.6
-``clk`` to ``out_data``, latest             261.4     408.4     404.6
-``clk`` to ``out_data``, earliest           226.4     39.2      44.7
-=========================================== ========= ========= =========
+The same arcs at FF are listed below.
 
-The output arcs agree with the sign-off timing within 12 ps at SS and
-7 ps at FF. The input checks differ more, and the model is the more
-optimistic, by 17 to 24 ps for setup and 33 to 36 ps for hold at SS
-(9 to 20 ps at FF). The sign-off timing launches an input budget from
-the clock of one register near the mean and captures it at the port
-register, so the 5% early and late derates act on two clock paths of
-about 300 ps at SS (180 ps at FF). This accounts for most of the
-difference. The model has only the block's capture path, and the
-encoder's own tree and derates stand in for the launching register. An
-encoder that times the ports with the model should hold back about
-35 ps of input hold at SS and 20 ps at FF, or time the ports on the
-netlist with the SPEF.
+======================================== ======== =========== ===========
+FF, 0.77 V, 0 C                          Arc (ps) Model slack Block slack
+======================================== ======== =========== ===========
+``in_data`` setup                        -52.4    464.7       469.8
+``in_data`` hold                         158.9    11.5        17.7
+``in_valid`` setup (control gate enable) 89.5     322.7       327.7
+``in_valid`` hold                        143.7    26.6        33.0
+``out_ready`` setup                      29.9     282.3       287.3
+``out_ready`` hold                       160.4    10.0        16.4
+``scan_in`` hold                         158.6    11.8        17.9
+``rst_n`` bound of 1 ns                  85.9     215.7       221.5
+``clk`` to ``in_ready``, latest          299.3    469.7       471.4
+``clk`` to ``in_ready``, earliest        234.5    48.2        49.3
+``clk`` to ``out_data``, latest          291.6    377.4       379.2
+``clk`` to ``out_data``, earliest        207.8    21.4        22.3
+``clk`` to ``status_error``, latest      332.1    336.9       338.7
+======================================== ======== =========== ===========
+
+The worst difference of model and block slack over all bits of each arc
+kind is listed below. It is negative for every kind, so no arc of the
+functional models is more optimistic than the block's timing. The shift
+models give the same worst figures, with ``rst_n`` among the input
+checks.
+
+================ ======= ================== ======= ===================
+Arc kind         Bits SS Worst SS (ps)      Bits FF Worst FF (ps)
+================ ======= ================== ======= ===================
+Input setup      83      -5.0 (in_valid)    83      -5.0 (in_valid)
+Input hold       83      -6.3 (scan_in[9])  83      -6.1 (in_data[59])
+Reset bound      1       -5.3 (rst_n)       1       -5.8 (rst_n)
+Output, latest   94      -1.7 (scan_out[4]) 94      -1.7 (out_data[30])
+Output, earliest 94      -1.1 (scan_out[6]) 94      -0.8 (scan_out[4])
+================ ======= ================== ======= ===================
+
+The sign-off command extracts the layout afresh. On the layout of run 12
+its input port slacks differ from the block slacks by up to 3.8 ps either
+way, and its output port slacks lie 9 to 47 ps above them. The input
+margins cover the lower ones (section 9.3), so the models lie below the
+slacks of the sign-off command as well.
+
+9.3 Margins
+-----------
+
+The model writer counts each arc from the ``clk`` pin. It keeps the
+derates on the input checks and leaves them off the clock-to-output arcs.
+The block's sign-off timing differs from such a model at the top level
+in four ways, and each is made up by a margin for each arc kind and
+corner.
+
+- The sign-off launches each input budget from the clock of one
+  reference register near the mean, late for setup and early for hold,
+  and captures each output budget with it, early for setup and late for
+  hold. The 5% derates put that clock 24.6 ps after or before the mean
+  at SS (13.5 ps at FF), while the budgets of section 9.1 put the
+  encoder's edge at the mean. The output paths share part of their clock
+  path with the reference register, and the sign-off credits at least
+  7.0 ps of it at SS (3.4 ps at FF).
+- The mean of section 6 counts from the input of the
+  ``BUFx2_ASAP7_75t_R`` that the constraints put on ``clk``, and the
+  model from the ``clk`` pin, 8.0 to 11.3 ps later at SS. The same
+  driver on each data input adds up to 3.3 ps to its budget.
+- The clock-to-output arcs are scaled by the late and early derates,
+  1.05 and 0.95, before their margin is added.
+- The arc of the ``rst_n`` bound of section 7 takes off the capture
+  clock, 285.0 ps at SS, which the bound of 1 ns ignores.
+
+The clock figures of the block's timing that the margins are derived
+from are listed below.
+
+====== ================================================ ======= =======
+Symbol Figure                                           SS (ps) FF (ps)
+====== ================================================ ======= =======
+M      mean register arrival                            293.5   178.4
+Re     reference register's clock, early                268.9   164.9
+Rl     reference register's clock, late                 318.1   191.9
+Ce     clk port to its first cell, early                8.0     4.4
+Cl     clk port to its first cell, late                 11.3    5.9
+De     data port to its first cell, least               1.7     1.0
+Dl     data port to its first cell, most                3.3     1.6
+Pl     least common clock credit of an output, latest   7.0     3.4
+Pe     least common clock credit of an output, earliest 7.0     3.4
+L      clock of the bound's register, early             285.0   165.2
+====== ================================================ ======= =======
+
+The margins are listed below. The applied margin is the derived one
+rounded up to a whole picosecond, with 1 ps added for the interpolation
+of the model's tables, which left at most 0.3 ps on the layout of run 12,
+and 4 ps more on the input checks for the sign-off command's own
+extraction (section 9.2). Figures and margins are derived again in every
+build, and the comment line of each Liberty file states the margins that
+it carries. The shift models take the same margins, less the reset
+bound, which the shift constraints do not set.
+
+================ ==================== ========== ========== ========== ==========
+Arc kind         Margin               Derived SS Applied SS Derived FF Applied FF
+================ ==================== ========== ========== ========== ==========
+Input setup      Rl - M - Ce + Dl     19.8       25         10.8       16
+Input hold       M - Re + Cl - De     34.2       40         18.4       24
+Reset bound      Rl - M - Ce + Dl + L 304.8      310        176.0      182
+Output, latest   M - Re + Cl - Pl     28.9       30         16.0       17
+Output, earliest Rl - M - Ce - Pe     9.5        11         5.8        7
+================ ==================== ========== ========== ========== ==========
+
+An encoder that derates its own launching clock at the top level counts
+the first of these margins a second time.
+
+9.4 Scan shift
+--------------
+
+In scan shift the encoder times the block with the shift models at
+100 MHz and the shift budgets of section 9.1. The scan ports and
+``rst_n``, which ``test_mode`` connects to the internal reset, are
+listed below at SS.
+
+================================= ======== =========== ===========
+SS, 0.63 V, 100 C                 Arc (ps) Model slack Block slack
+================================= ======== =========== ===========
+``scan_in`` setup                 -77.0    5752.6      5758.3
+``scan_in`` hold                  242.2    43.3        49.6
+``rst_n`` setup                   623.8    5051.7      5057.0
+``rst_n`` hold                    290.5    -5.1        2.0
+``clk`` to ``scan_out``, latest   510.3    5752.2      5754.4
+``clk`` to ``scan_out``, earliest 354.8    53.3        54.7
+================================= ======== =========== ===========
+
+The same arcs at FF are listed below.
+
+================================= ======== =========== ===========
+FF, 0.77 V, 0 C                   Arc (ps) Model slack Block slack
+================================= ======== =========== ===========
+``scan_in`` setup                 -62.1    5852.8      5858.0
+``scan_in`` hold                  158.6    11.8        17.9
+``rst_n`` setup                   358.9    5431.7      5436.8
+``rst_n`` hold                    167.1    3.3         9.7
+``clk`` to ``scan_out``, latest   296.2    5851.2      5852.9
+``clk`` to ``scan_out``, earliest 205.4    19.0        19.9
+================================= ======== =========== ===========
+
+Setup has more than 5 ns to spare. The tightest arc is the hold of
+``rst_n`` at SS, 2.0 ps in the block's timing (4.5 ps in the sign-off
+command's) and -5.1 ps in the model, for an input that changes right at
+the mean register arrival. The encoder meets it with any launch that
+reaches the pin 10 ps or more after the mean arrival, which the
+clock-to-output delay of one flip-flop exceeds.
+
+``scan_en`` and ``test_mode`` are held constant in each mode, so neither
+model has an arc on them, and the sign-off does not time their changes.
+The encoder must change them only while the clock runs at the shift rate
+or is stopped. Timed as shift-mode inputs with the 4.0 ns budget, on the
+layout of run 12 ``scan_en`` has 4.5 ns of setup and 26 ps of hold slack
+and ``test_mode`` 5.1 ns and 43 ps, at the worse of SS and FF.
 
 10. Placement
 =============
 
-The abstract blocks M1 to M8 over the whole outline. M8 carries the
-block's horizontal mesh, and M9 holds only the supply straps as pins. The
-encoder's signals must therefore route around each instance on M1 to
-M8. M9 is not obstructed between the straps. Signal pins are reached
-from outside the outline on M4 at the west and east edges and on M5 at
-the north edge. The macro is placed upright, in R0 or mirrored, and is
-not turned by 90 degrees, because its side pins are on M4, which runs
-horizontally. Mirroring about the vertical axis swaps the west and east
-pin edges. The transform block should face the west edge and the entropy
-coder the east edge of each instance, and the clock, reset and test nets
-arrive at the middle of the north edge. The views set no halo, and the
-encoder must leave room at each edge for its routing to the pins and
-for its M9 connections at the strap ends.
+The abstract obstructs M1 to M8 over the whole outline, apart from one
+cut-out at each signal pin on the pin's own layer, M4 at the west and
+east edges and M5 at the north edge. M8 carries the block's horizontal
+mesh, and M9 holds only the supply straps as pins and is not obstructed
+between them. The encoder's signals must route around each instance on
+M1 to M8, and reach each signal pin from outside the outline through
+its cut-out, along the layer's direction.
+
+A cut-out leaves room for a wire of the layer's width, 0.024 um, to land
+on the whole pin from the edge. The obstruction counts as one wide
+shape, for which the technology LEF asks a spacing of 0.072 um on M4 and
+M5 (spacing table, widths of 0.025 um and more), where two wires of the
+minimum width need 0.024 um. Each cut-out is therefore the pin widened by
+0.072 um on either side, 0.168 um in all, and reaches 0.264 um into the
+block, the pin's length of 0.192 um (``PIN_LENGTH``) and 0.072 um past
+its inner end. On the east edge ten ``scan_out`` pins lie one or two
+tracks from another pin, and the cut-outs of each such pair join. The
+rest of each layer is obstructed by rectangles: on M4 one between the
+west and east edge strips and the pieces of each strip between its
+cut-outs, on M5 one below the north strip and the pieces of that strip.
+The LEF around ``in_valid`` on the west edge reads as follows.
+
+.. code-block:: text
+
+   PIN in_valid
+     DIRECTION INPUT ;
+     USE SIGNAL ;
+     PORT
+       LAYER M4 ;
+         RECT  0 29.52 0.192 29.544 ;
+     END
+   END in_valid
+   ...
+   OBS
+     ...
+     LAYER M4 ;
+       RECT  0.264 0.000 224.376 138.240 ;
+       ...
+       RECT  0.000 23.184 0.264 29.448 ;
+       RECT  0.000 29.616 0.264 30.648 ;
+
+The build checks that every signal pin has its cut-out open to the edge,
+that no obstruction reaches into it, and that the obstructions stay
+inside the outline and cover the rest of it on M1 to M8. On the layout
+of run 12 a top-level trial with OpenROAD's detailed router reached all
+181 signal pins from pins on the top's edges without a violation.
+
+The macro is placed upright, in R0 or mirrored, and is not turned by 90
+degrees, because its side pins are on M4, which runs horizontally.
+Mirroring about the vertical axis swaps the west and east pin edges. The
+transform block should face the west edge and the entropy coder the east
+edge of each instance, and the clock, reset and test nets arrive at the
+middle of the north edge. The views set no halo, and the encoder must
+leave room at each edge for its routing to the pins and for its M9
+connections at the strap ends.
 
 11. What is not signed off
 ==========================
@@ -389,5 +570,12 @@ estimates.
 - The kit has no antenna rules, so no antenna check was made.
 - Every figure that rests on the SRAM views is an estimate, among them
   the paths through the macros, the power and the IR drop.
-- The hand-off views were compared with the routed DEF by the build and
-  not judged otherwise. The Liberty models cover the functional mode.
+- The hand-off views are compared with the routed DEF and the timing
+  models with the block's own timing by the build (section 9.2), and not
+  judged otherwise. The SPEF of the views is the flow's extraction, not
+  the sign-off command's own, and the margins rest on their difference
+  on the layout of run 12.
+- ``scan_en`` and ``test_mode`` are constant in each mode, so a change of
+  either is not timed (section 9.4).
+- The LEF cut-outs were checked for their geometry and with one trial
+  route by OpenROAD's router, and not with the encoder's router.
