@@ -545,8 +545,9 @@ at most 12% of the standard cell power under the 32x32 workload.
 
 The ratio is measured by the project's power-ratio check at the typical
 corner, with the activity of the idle window of ``test=idle`` and the
-load window of ``test=workload`` (section 15.2). The results are listed
-below.
+load window of ``test=workload`` (section 15.2). Both simulations run
+without cell delays, so glitches are not counted in either power. The
+results are listed below.
 
 =============================================== ========== ================
 Design                                          Ratio      Commit
@@ -753,7 +754,9 @@ and 770 per cost RAM). The static IR drop must stay within 3% of the supply on e
 rail, measured from the M9 pins. The analysis takes the standard cell
 and macro power of the macros' typical views from the activity of the
 load window of ``test=workload``, and adds 4 mW for each fakeram_256x64
-and 7 mW for each fakeram_256x128, which is 26 mW for the five macros. The sources are the north and south ends of
+and 7 mW for each fakeram_256x128, which is 26 mW for the five macros.
+The activity comes from a simulation without cell delays, so glitch
+power is left out. The sources are the north and south ends of
 the M9 straps, where the encoder's grid joins them. With M8 and M9 straps
 of 1.6 um at a 21.6 um pitch the drop was 4.04% on VDD and 4.36% on VSS
 (run 04). At 2.0 um, the widest the rule deck allows, and a 10.8 um pitch

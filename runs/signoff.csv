@@ -2,6 +2,7 @@ name,figure,value
 drogue_rdoq,bench_block_cycles,263
 drogue_rdoq,bench_group_cycles_32_4,385
 drogue_rdoq,bench_group_cycles_420,462
+drogue_rdoq,bench_group_cycles_420_stall,1800
 drogue_rdoq,bench_idle_end_ns,4958
 drogue_rdoq,bench_idle_start_ns,1937
 drogue_rdoq,bench_lanes,4
