@@ -17,11 +17,12 @@ the clock, the reset and the test inputs, and each has its own 16 scan
 chains. The function is given in the Drogue-RDOQ specification and the
 ports and handshakes in the Drogue-RDOQ interface.
 
-The figures in these notes come from run 11, a ``make signoff`` from a
-clean checkout of commit 5af2edf, which ended SIGNOFF PASS. It laid out
-the RTL of commit 39ac080 with the flow of commit 05bf150, and its
-layout equals that of run 10 (Routed four-lane layout), from whose
-sign-off subsets some finer figures below are read.
+The figures in these notes come from run 14, the ``make signoff`` of a
+clean checkout of release 1.0.1. Release 1.0.1 was laid
+out again with a fanout limit of 32 in the constraints, and its RTL
+change has no logic effect. A few figures have not yet been measured on
+this layout. Each of them names the run that it comes from, run 12
+(release 1.0, the layout of commit 5af2edf).
 
 2. Views
 ========
@@ -77,10 +78,10 @@ Item                Size
 Die (LEF SIZE)      224.64 x 138.24 um, 31,054 um2
 Core                220.32 x 133.92 um (1.65:1)
 Core margin         2.16 um on each side
-Utilization         53.0% at the floorplan, 55.3% routed
+Utilization         53.1% at the floorplan, 55.3% routed
 =================== =============================================
 
-The area attribute of the Liberty models is 16,098 um2, which is less
+The area attribute of the Liberty models is 16,090 um2, which is less
 than the outline. The encoder's floorplan must take the size from the
 LEF.
 
@@ -119,12 +120,13 @@ The pin loads of the Liberty models are listed below.
 =============================== ============ ============
 Pins                            SS (fF)      FF (fF)
 =============================== ============ ============
-``clk``                         2.87         3.32
-``in_*``, ``out_ready``,        0.68 to 0.83 0.75 to 0.92
+``clk``                         2.67         3.13
+``in_*``, ``out_ready``,        0.68 to 0.70 0.75 to 0.78
 ``rst_n``, ``scan_in``
-``scan_en``                     3.53         3.65
-``test_mode``                   17.06        17.66
-Outputs                         0.16 to 0.28 0.16 to 0.28
+``scan_en``                     7.07         7.57
+``test_mode``                   21.82        22.39
+Outputs except ``scan_out[0]``  0.16 to 0.26 0.16 to 0.26
+``scan_out[0]``                 1.55         1.55
 =============================== ============ ============
 
 Each input was timed with a ``BUFx2_ASAP7_75t_R`` driver and each
@@ -153,20 +155,20 @@ its horizontal mesh.
 5.2 Static IR drop
 ------------------
 
-The static IR drop of run 11 is 2.25% on VDD (15.8 mV) and 1.79% on VSS
-(12.5 mV), against the limit of 3% per rail. It was computed with ideal
+The static IR drop of run 14 is 2.18% on VDD (15.2 mV) and 1.70% on VSS
+(11.9 mV), against the limit of 3% per rail. It was computed with ideal
 supplies at 82 feed points, 0.25 um inside both ends of every strap, at
 0.70 V. The analysis took the power below.
 
 =============================== ============ ==============================================
 Part                            Power        Basis
 =============================== ============ ==============================================
-Standard cells                  21.2 mW      gate-level activity of the ``test=workload``
+Standard cells                  20.9 mW      gate-level activity of the ``test=workload``
                                              load window on the routed netlist, TT, extracted
 Macros, typical views           13.6 mW      the kit's typical-only SRAM models
 Macros, specification           26.0 mW      4 mW for each fakeram_256x64 and 7 mW for each
                                              fakeram_256x128
-Total                           60.8 mW
+Total                           60.5 mW
 =============================== ============ ==============================================
 
 The macro figures are estimates, so the drop is one too. At the encoder
@@ -182,16 +184,18 @@ clock gates close and the SRAM chip enables are low. Only the root gates
 and the two flops of the reset synchroniser stay on the free-running
 clock. ``in_ready`` stays high, and the first beat after an idle period
 is accepted at once. The idle-to-load ratio of the standard cell power
-must be at most 12% (specification, section 10.2). Run 11 measured
-1.20%: 0.256 mW with the clock running and no valid input, against
-21.27 mW under the 32x32 workload. Both are standard-cell powers at the
-TT corner on the routed netlist with its extracted parasitics and the
-clock propagated through the tree. The activity is gate-level, from runs
-of the testbench on the routed netlist: the idle window of ``test=idle``
-(1,937 to 4,958 ns) and the load window of ``test=workload`` (2,206 to
-10,407 ns), with every pin annotated. The macros' power (0.64 mW idle
-and 13.6 mW under load from their typical views) is not part of the
-ratio.
+must be at most 12% (specification, section 10.2). Run 14 measured
+1.18%: 0.248 mW with the clock running and no valid input, against
+20.98 mW under the 32x32 workload. Both are standard-cell powers at the TT
+corner on the routed netlist with its extracted parasitics and
+the clock propagated through the tree. The activity is gate-level, from
+runs of the testbench on the routed netlist: the idle window of
+``test=idle`` (1,937 to 4,958 ns) and the load window of
+``test=workload`` (2,206 to 10,407 ns), with every pin annotated. The
+macros' power (0.64 mW idle, and 13.6 mW under load from their
+typical views) is not part of the ratio. The power of section 5.2 and
+the idle ratio both come from simulations without cell delays, so glitch
+power is left out.
 
 6. Clock
 ========
@@ -206,19 +210,19 @@ insertion delay. The clock figures are listed below.
 ======================================== ========== ========== ==========
 Figure                                   SS         TT         FF
 ======================================== ========== ========== ==========
-Mean register arrival (sign-off)         294.3 ps   220.6 ps   179.2 ps
-Port register skew from the mean         7.9 ps     6.7 ps     5.5 ps
-Liberty, latest clock tree path          304.2 ps              185.4 ps
-Liberty, earliest clock tree path        223.4 ps              130.6 ps
-Liberty, minimum period                  1025.2 ps             591.8 ps
+Mean register arrival (sign-off)         247.1 ps   185.6 ps   151.2 ps
+Port register skew from the mean         9.6 ps     6.4 ps     5.4 ps
+Liberty, latest clock tree path          257.0 ps              158.5 ps
+Liberty, earliest clock tree path        178.6 ps              104.1 ps
+Liberty, minimum period                  1019.1 ps             594.1 ps
 ======================================== ========== ========== ==========
 
 The Liberty figures are the rising arcs at the clock slew of the
-sign-off run (27 ps at SS, 14 ps at FF). The sign-off run measures a
-clock skew of 21.6 ps at SS and a clock slew of 23.0 ps at TT, against a
+sign-off run (25 ps at SS, 13 ps at FF). The sign-off run measures a
+clock skew of 26.8 ps at SS and a clock slew of 26.7 ps at TT, against a
 limit of 60 ps. The port register skew is limited to 5% of the period,
-52.1 ps, and the sign-off command's port skew figure of run 11 is
-10.7 ps.
+52.1 ps, and the sign-off command's port skew figure of run 14 is
+12.0 ps, taken in scan shift at SS.
 
 7. Reset
 ========
@@ -247,8 +251,8 @@ the output is cut off without ``out_last``, so the receivers of the
 output stream must be reset together with the block.
 
 In functional mode the path from ``rst_n`` into the synchroniser is
-bounded to 1 ns without clock latency and has no hold check. Run 10
-(the layout of run 11) meets the bound with 25.9 ps to spare at SS. While ``test_mode`` is high
+bounded to 1 ns without clock latency and has no hold check. Run 14
+meets the bound with 53.4 ps to spare at SS. While ``test_mode`` is high
 the synchroniser is bypassed and the internal reset follows ``rst_n``
 directly.
 
@@ -258,7 +262,7 @@ directly.
 The block is full scan with 16 chains from ``scan_in[i]`` on the west
 edge to ``scan_out[i]`` on the east edge. Every flop except the two of
 the reset synchroniser is on a chain. The chain lengths of the routed
-netlist of run 11, from the project's scan shift check, are listed below.
+netlist, from the project's scan shift check, are listed below.
 
 ================================= ============ ============
 Chains                            Flops each   Flops in all
@@ -277,10 +281,12 @@ enables the six root clock gates, so that the gated branches shift.
 controlled directly from ``rst_n``. In functional operation both must be
 held low.
 
-Shift mode is timed from the netlist with the shift-mode SDC. In run 11
-its worst setup slack is 5.06 ns, and its worst hold slack is 4.5 ps at
-SS and 11.4 ps at FF, both on ``rst_n`` into the first synchroniser
-stage.
+Shift mode is timed from the netlist with the shift-mode SDC. In run 14
+its worst setup slack is 5.05 ns, from ``rst_n``, and its worst hold
+slack is 34.1 ps at SS and 12.5 ps at FF, on a scan path of the decision
+stage that also sets the functional hold figure. The hold slack of
+``rst_n`` into the first synchroniser stage is 47.3 ps at SS and 27.5 ps
+at FF.
 
 9. Port timing
 ==============
@@ -318,7 +324,7 @@ block slack, or when a port or an arc can't be read on either side.
 
 The comparison writes its tables to ``model_timing.rst`` in the views
 folder, in the form used here, and the tables of sections 9.2 to 9.4 are
-copied from that file of RUN (commit COMMIT). Each row of the tables
+copied from that file of run 14. Each row of the tables
 below is the worst bit of its group: the model's arc at the slews of the
 comparison, the model slack of that bit and the worst block slack of the
 group. The main arcs of the functional models at SS are listed below.
@@ -326,19 +332,19 @@ group. The main arcs of the functional models at SS are listed below.
 ======================================== ======== =========== ===========
 SS, 0.63 V, 100 C                        Arc (ps) Model slack Block slack
 ======================================== ======== =========== ===========
-``in_data`` setup                        -52.0    349.1       354.9
-``in_data`` hold                         234.8    50.7        57.3
-``in_valid`` setup (control gate enable) 152.1    145.1       150.1
-``in_valid`` hold                        216.2    69.3        75.8
-``out_ready`` setup                      56.8     140.4       145.8
-``out_ready`` hold                       254.5    31.0        37.9
-``scan_in`` hold                         242.2    43.3        49.6
-``rst_n`` bound of 1 ns                  164.8    21.8        27.0
-``clk`` to ``in_ready``, latest          513.2    370.9       384.9
-``clk`` to ``in_ready``, earliest        403.0    101.5       115.2
-``clk`` to ``out_data``, latest          514.5    269.6       296.8
-``clk`` to ``out_data``, earliest        355.6    54.1        80.9
-``clk`` to ``status_error``, latest      585.2    198.9       213.4
+``in_data`` setup                        -6.9     350.3       356.2
+``in_data`` hold                         185.4    53.8        59.5
+``in_valid`` setup (control gate enable) 182.3    161.1       166.6
+``in_valid`` hold                        182.7    56.4        62.2
+``out_ready`` setup                      148.7    94.8        100.6
+``out_ready`` hold                       198.2    40.9        47.0
+``scan_in`` hold                         190.5    48.7        54.4
+``rst_n`` bound of 1 ns                  186.0    46.8        52.1
+``clk`` to ``in_ready``, latest          463.7    374.1       392.3
+``clk`` to ``in_ready``, earliest        350.2    95.0        113.2
+``clk`` to ``out_data``, latest          457.8    280.0       298.2
+``clk`` to ``out_data``, earliest        311.9    56.8        75.0
+``clk`` to ``status_error``, latest      577.2    160.6       178.9
 ======================================== ======== =========== ===========
 
 The same arcs at FF are listed below.
@@ -346,19 +352,19 @@ The same arcs at FF are listed below.
 ======================================== ======== =========== ===========
 FF, 0.77 V, 0 C                          Arc (ps) Model slack Block slack
 ======================================== ======== =========== ===========
-``in_data`` setup                        -52.4    464.7       469.8
-``in_data`` hold                         158.9    11.5        17.7
-``in_valid`` setup (control gate enable) 89.5     322.7       327.7
-``in_valid`` hold                        143.7    26.6        33.0
-``out_ready`` setup                      29.9     282.3       287.3
-``out_ready`` hold                       160.4    10.0        16.4
-``scan_in`` hold                         158.6    11.8        17.9
-``rst_n`` bound of 1 ns                  85.9     215.7       221.5
-``clk`` to ``in_ready``, latest          299.3    469.7       471.4
-``clk`` to ``in_ready``, earliest        234.5    48.2        49.3
-``clk`` to ``out_data``, latest          291.6    377.4       379.2
-``clk`` to ``out_data``, earliest        207.8    21.4        22.3
-``clk`` to ``status_error``, latest      332.1    336.9       338.7
+``in_data`` setup                        -25.2    465.1       470.0
+``in_data`` hold                         128.7    14.0        20.4
+``in_valid`` setup (control gate enable) 104.2    335.7       340.7
+``in_valid`` hold                        124.1    18.6        25.0
+``out_ready`` setup                      79.1     260.8       265.7
+``out_ready`` hold                       127.2    15.5        22.0
+``scan_in`` hold                         128.4    14.3        20.8
+``rst_n`` bound of 1 ns                  100.0    229.3       234.2
+``clk`` to ``in_ready``, latest          268.2    473.1       486.6
+``clk`` to ``in_ready``, earliest        201.4    42.7        54.7
+``clk`` to ``out_data``, latest          261.4    379.8       393.3
+``clk`` to ``out_data``, earliest        179.3    20.6        32.6
+``clk`` to ``status_error``, latest      328.6    312.7       326.1
 ======================================== ======== =========== ===========
 
 The worst difference of model and block slack over all bits of each arc
@@ -367,21 +373,37 @@ functional models is more optimistic than the block's timing. The shift
 models give the same worst figures, with ``rst_n`` among the input
 checks.
 
-================ ======= ================== ======= ===================
+================ ======= ================== ======= ==================
 Arc kind         Bits SS Worst SS (ps)      Bits FF Worst FF (ps)
-================ ======= ================== ======= ===================
-Input setup      83      -5.0 (in_valid)    83      -5.0 (in_valid)
-Input hold       83      -6.3 (scan_in[9])  83      -6.1 (in_data[59])
-Reset bound      1       -5.3 (rst_n)       1       -5.8 (rst_n)
-Output, latest   94      -1.7 (scan_out[4]) 94      -1.7 (out_data[30])
-Output, earliest 94      -1.1 (scan_out[6]) 94      -0.8 (scan_out[4])
-================ ======= ================== ======= ===================
+================ ======= ================== ======= ==================
+Input setup      83      -5.5 (in_valid)    83      -4.9 (in_data[25])
+Input hold       83      -5.8 (in_data[6])  83      -6.4 (scan_in[15])
+Reset bound      1       -5.3 (rst_n)       1       -4.9 (rst_n)
+Output, latest   94      -5.6 (scan_out[9]) 94      -6.2 (scan_out[6])
+Output, earliest 94      -5.6 (scan_out[1]) 94      -4.8 (scan_out[2])
+================ ======= ================== ======= ==================
 
-The sign-off command extracts the layout afresh. On the layout of run 12
-its input port slacks differ from the block slacks by up to 3.8 ps either
-way, and its output port slacks lie 9 to 47 ps above them. The input
-margins cover the lower ones (section 9.3), so the models lie below the
-slacks of the sign-off command as well.
+The sign-off command extracts the layout afresh, and its parasitics
+differ from the SPEF of the views. After each sign-off run, the build
+therefore compares the widened models once more with the block timed on
+the sign-off command's own parasitics (``make model-signoff``, which
+``make signoff`` runs). It writes the same tables to
+``model_signoff.rst`` in the views folder and fails on the same
+conditions. In run 14 the block slacks on these parasitics lie up to
+2.7 ps below those of the views on the input checks and up to 8.6 ps
+below on the outputs, and no model slack exceeds them. The worst
+differences against them are listed below, and the shift models give the
+same figures.
+
+================ ======= =================== ======= ==================
+Arc kind         Bits SS Worst SS (ps)       Bits FF Worst FF (ps)
+================ ======= =================== ======= ==================
+Input setup      83      -4.5 (in_valid)     83      -2.5 (in_valid)
+Input hold       83      -3.1 (in_valid)     83      -4.9 (in_valid)
+Reset bound      1       -5.6 (rst_n)        1       -4.3 (rst_n)
+Output, latest   94      -6.8 (scan_out[2])  94      -6.7 (scan_out[2])
+Output, earliest 94      -2.8 (scan_out[10]) 94      -3.2 (scan_out[7])
+================ ======= =================== ======= ==================
 
 9.3 Margins
 -----------
@@ -395,19 +417,19 @@ corner.
 - The sign-off launches each input budget from the clock of one
   reference register near the mean, late for setup and early for hold,
   and captures each output budget with it, early for setup and late for
-  hold. The 5% derates put that clock 24.6 ps after or before the mean
-  at SS (13.5 ps at FF), while the budgets of section 9.1 put the
+  hold. The 5% derates put that clock 21.9 ps after or before the mean
+  at SS (12.5 ps at FF), while the budgets of section 9.1 put the
   encoder's edge at the mean. The output paths share part of their clock
   path with the reference register, and the sign-off credits at least
-  7.0 ps of it at SS (3.4 ps at FF).
+  7.5 ps of it at SS (3.6 ps at FF).
 - The mean of section 6 counts from the input of the
   ``BUFx2_ASAP7_75t_R`` that the constraints put on ``clk``, and the
-  model from the ``clk`` pin, 8.0 to 11.3 ps later at SS. The same
-  driver on each data input adds up to 3.3 ps to its budget.
+  model from the ``clk`` pin, 7.3 to 10.5 ps later at SS. The same
+  driver on each data input adds up to 2.8 ps to its budget.
 - The clock-to-output arcs are scaled by the late and early derates,
   1.05 and 0.95, before their margin is added.
 - The arc of the ``rst_n`` bound of section 7 takes off the capture
-  clock, 285.0 ps at SS, which the bound of 1 ns ignores.
+  clock, 241.5 ps at SS, which the bound of 1 ns ignores.
 
 The clock figures of the block's timing that the margins are derived
 from are listed below.
@@ -415,35 +437,35 @@ from are listed below.
 ====== ================================================ ======= =======
 Symbol Figure                                           SS (ps) FF (ps)
 ====== ================================================ ======= =======
-M      mean register arrival                            293.5   178.4
-Re     reference register's clock, early                268.9   164.9
-Rl     reference register's clock, late                 318.1   191.9
-Ce     clk port to its first cell, early                8.0     4.4
-Cl     clk port to its first cell, late                 11.3    5.9
+M      mean register arrival                            247.1   150.7
+Re     reference register's clock, early                225.3   138.2
+Rl     reference register's clock, late                 269.0   163.2
+Ce     clk port to its first cell, early                7.3     4.0
+Cl     clk port to its first cell, late                 10.5    5.5
 De     data port to its first cell, least               1.7     1.0
-Dl     data port to its first cell, most                3.3     1.6
-Pl     least common clock credit of an output, latest   7.0     3.4
-Pe     least common clock credit of an output, earliest 7.0     3.4
-L      clock of the bound's register, early             285.0   165.2
+Dl     data port to its first cell, most                2.8     1.4
+Pl     least common clock credit of an output, latest   7.5     3.6
+Pe     least common clock credit of an output, earliest 7.5     3.6
+L      clock of the bound's register, early             241.5   141.1
 ====== ================================================ ======= =======
 
 The margins are listed below. The applied margin is the derived one
 rounded up to a whole picosecond, with 1 ps added for the interpolation
-of the model's tables, which left at most 0.3 ps on the layout of run 12,
-and 4 ps more on the input checks for the sign-off command's own
-extraction (section 9.2). Figures and margins are derived again in every
-build, and the comment line of each Liberty file states the margins that
-it carries. The shift models take the same margins, less the reset
-bound, which the shift constraints do not set.
+of the model's tables, which left at most 0.3 ps on the layout of run
+12, and 4 ps more on every arc kind, input and output alike, for the
+sign-off command's own extraction (section 9.2). Figures and margins are
+derived again in every build, and the comment line of each Liberty file
+states the margins that it carries. The shift models take the same
+margins, less the reset bound, which the shift constraints do not set.
 
 ================ ==================== ========== ========== ========== ==========
 Arc kind         Margin               Derived SS Applied SS Derived FF Applied FF
 ================ ==================== ========== ========== ========== ==========
-Input setup      Rl - M - Ce + Dl     19.8       25         10.8       16
-Input hold       M - Re + Cl - De     34.2       40         18.4       24
-Reset bound      Rl - M - Ce + Dl + L 304.8      310        176.0      182
-Output, latest   M - Re + Cl - Pl     28.9       30         16.0       17
-Output, earliest Rl - M - Ce - Pe     9.5        11         5.8        7
+Input setup      Rl - M - Ce + Dl     17.3       23         9.9        15
+Input hold       M - Re + Cl - De     30.7       36         17.1       23
+Reset bound      Rl - M - Ce + Dl + L 258.8      264        150.9      156
+Output, latest   M - Re + Cl - Pl     24.9       30         14.4       20
+Output, earliest Rl - M - Ce - Pe     7.1        13         4.8        10
 ================ ==================== ========== ========== ========== ==========
 
 An encoder that derates its own launching clock at the top level counts
@@ -460,12 +482,12 @@ listed below at SS.
 ================================= ======== =========== ===========
 SS, 0.63 V, 100 C                 Arc (ps) Model slack Block slack
 ================================= ======== =========== ===========
-``scan_in`` setup                 -77.0    5752.6      5758.3
-``scan_in`` hold                  242.2    43.3        49.6
-``rst_n`` setup                   623.8    5051.7      5057.0
-``rst_n`` hold                    290.5    -5.1        2.0
-``clk`` to ``scan_out``, latest   510.3    5752.2      5754.4
-``clk`` to ``scan_out``, earliest 354.8    53.3        54.7
+``scan_in`` setup                 -11.1    5733.0      5738.7
+``scan_in`` hold                  190.5    48.7        54.4
+``rst_n`` setup                   688.5    5033.4      5039.1
+``rst_n`` hold                    199.8    39.3        45.4
+``clk`` to ``scan_out``, latest   459.9    5756.3      5774.4
+``clk`` to ``scan_out``, earliest 289.2    34.0        39.8
 ================================= ======== =========== ===========
 
 The same arcs at FF are listed below.
@@ -473,20 +495,18 @@ The same arcs at FF are listed below.
 ================================= ======== =========== ===========
 FF, 0.77 V, 0 C                   Arc (ps) Model slack Block slack
 ================================= ======== =========== ===========
-``scan_in`` setup                 -62.1    5852.8      5858.0
-``scan_in`` hold                  158.6    11.8        17.9
-``rst_n`` setup                   358.9    5431.7      5436.8
-``rst_n`` hold                    167.1    3.3         9.7
-``clk`` to ``scan_out``, latest   296.2    5851.2      5852.9
-``clk`` to ``scan_out``, earliest 205.4    19.0        19.9
+``scan_in`` setup                 -25.1    5843.4      5848.3
+``scan_in`` hold                  128.4    14.3        20.8
+``rst_n`` setup                   373.2    5445.1      5450.0
+``rst_n`` hold                    122.1    20.6        27.1
+``clk`` to ``scan_out``, latest   261.2    5858.5      5871.1
+``clk`` to ``scan_out``, earliest 167.2    8.5         13.3
 ================================= ======== =========== ===========
 
-Setup has more than 5 ns to spare. The tightest arc is the hold of
-``rst_n`` at SS, 2.0 ps in the block's timing (4.5 ps in the sign-off
-command's) and -5.1 ps in the model, for an input that changes right at
-the mean register arrival. The encoder meets it with any launch that
-reaches the pin 10 ps or more after the mean arrival, which the
-clock-to-output delay of one flip-flop exceeds.
+Setup has more than 5 ns to spare. The tightest arc is the earliest
+``clk`` to ``scan_out`` at FF, with 8.5 ps in the model and 13.3 ps in
+the block's timing. The hold of ``rst_n`` has 39.3 ps in the model at SS
+and 20.6 ps at FF.
 
 ``scan_en`` and ``test_mode`` are held constant in each mode, so neither
 model has an arc on them, and the sign-off does not time their changes.
@@ -557,25 +577,34 @@ connections at the strap ends.
 11. What is not signed off
 ==========================
 
-Run 11 ended SIGNOFF PASS, with every applicable check of the sign-off
-command and every own check passed, and nothing stands on the pending
-list. The items below are outside what those checks judge, or rest on
-estimates.
+The items below are outside what the checks of the sign-off command and
+the project's own checks judge, or rest on estimates.
 
-- The layout rule deck ran on 65 of the 322 windows of the die that the
-  sign-off command draws. The 42,095 markers in 14 rules that stock
-  blocks also break are not judged.
+- The layout rule deck judged 186 of the 322 windows of 10 um (58% of
+  the die), 65 in the sign-off run and the rest in four runs with other
+  seeds on the same layout (run 13, section 7), and found no violation.
+  The other 136 windows were not judged. In the windows of run 14,
+  41,031 markers lie in 14 rules that stock blocks also break, and they
+  are not judged.
+- The sign-off command's register check of the RTL leaves 858 of its
+  40,674 compare points, products and sums of the datapath, to 20,000
+  random cycles. The project's own equivalence check proves the placed
+  and the routed netlist against the RTL in full, in functional mode with
+  the scan outputs removed.
 - The kit has no LVS deck. The GDS metal and vias were traced to the
   cell pins, and no device was extracted.
 - The kit has no antenna rules, so no antenna check was made.
 - Every figure that rests on the SRAM views is an estimate, among them
   the paths through the macros, the power and the IR drop.
-- The hand-off views are compared with the routed DEF and the timing
-  models with the block's own timing by the build (section 9.2), and not
-  judged otherwise. The SPEF of the views is the flow's extraction, not
-  the sign-off command's own, and the margins rest on their difference
-  on the layout of run 12.
+- The power and the idle ratio come from simulations without cell
+  delays, so glitch power is not counted.
+- The hand-off views are compared with the routed DEF, and the timing
+  models with the block's own timing and with the block timed on the
+  sign-off command's parasitics (section 9.2). They are not judged
+  otherwise. The SPEF of the views is the flow's extraction, not the
+  sign-off command's own.
 - ``scan_en`` and ``test_mode`` are constant in each mode, so a change of
   either is not timed (section 9.4).
 - The LEF cut-outs were checked for their geometry and with one trial
-  route by OpenROAD's router, and not with the encoder's router.
+  route by OpenROAD's router on the layout of run 12, and not with the
+  encoder's router.

@@ -885,7 +885,8 @@ Area with macros (um2)                            14,016     14,562     12,311
 =========================== ===================== ========== ========== ==========
 
 The planned size of the block is the four-lane count of 65,896 cells
-plus the macros. The function is the same at either lane count, and
+plus the macros. With the fanout limit of 32 that the constraints set
+since release 1.0.1, synthesis gives 66,715 cells (run 13). The function is the same at either lane count, and
 nothing was added or removed to move the count towards the statement of
 work's figure of about 50,000 cells, which assumed smaller units than
 were built. Two units came out at about twice their estimates. The

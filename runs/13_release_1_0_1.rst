@@ -217,3 +217,32 @@ The interface therefore requires the sender to offer a beat in at least
 90% of the cycles in which ``in_ready`` is high (Drogue-RDOQ interface,
 section 3.2). The target of 490 cycles stays, and
 ``bench_group_cycles_420`` still comes from ``test=c420`` alone (462).
+
+7. Layout-rule coverage
+=======================
+
+The sign-off command runs the layout-rule deck on 65 of the die's 322
+windows of 10 um, drawn by a seed. On the layout of section 2, four
+runs with other seeds were made side by side, each as ``signoff run
+signoff/drogue_rdoq.toml --only drc --seed N`` with an ``--out`` of its
+own, beside the default windows of the sign-off run of section 3. Each
+took 32 minutes, with 260 deck processes on 15 cores. The windows were
+counted with ``scripts/drc_windows.py``, which takes two windows as the
+same where every layer has the same extent (it fails on a folder without
+window layouts).
+
+=============== ======== =========== ============ ============= ==========
+Run             Windows  New windows Violations   Stock markers Verdict
+=============== ======== =========== ============ ============= ==========
+default seed    65       65          0            41,031        PASS
+``--seed 1``    65       47          0            36,024        PASS
+``--seed 2``    65       33          0            38,005        PASS
+``--seed 3``    65       23          0            36,110        PASS
+``--seed 4``    65       18          0            38,526        PASS
+All             325      186 of 322  0                          
+=============== ======== =========== ============ ============= ==========
+
+No marker was found outside the rules that stock blocks also break, so
+nothing was fixed. The deck has judged 186 windows, 58% of the die, and
+136 windows were not judged. The sign-off run of the release draws the
+default windows again.
