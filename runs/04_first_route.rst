@@ -82,3 +82,8 @@ Hold buffers                    7,784 (13% of cells)
 Most hold buffers fix scan paths between neighbouring chain flops on
 different clock leaves. A chain order that follows the clock leaves would
 cut them, and is not done yet.
+
+Equivalence was judged by the sign-off command's netlist check (equiv)
+and its register check of the RTL (rtl), which both passed. Their notes
+were not kept, so whether the check of the RTL was a full proof is not
+known for this run.

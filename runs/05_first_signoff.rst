@@ -77,3 +77,8 @@ Idle-to-load power ratio     pass: 0.253 mW / 12.954 mW = 1.95% (limit 12%), TT,
 The activity of the power ratio comes from gate-level runs of the
 testbench on the routed netlist: the idle run from 2,203 to 5,225 ns and
 the workload run from 3,787 to 19,855 ns.
+
+Equivalence: the sign-off command proved the routed netlist equal to the
+synthesized one in full (equiv). Its register check of the RTL (rtl) was
+not a full proof: 595 of 34,149 compare points, the lanes' scale
+registers among them, rested on 20,000 random cycles, as its note says.

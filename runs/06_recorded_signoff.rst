@@ -37,3 +37,8 @@ In both runs the own checks passed on the routed
 netlist: scan shift through all 16 chains, the four-state reset check,
 metrics (SLVT 8.02%) and the power ratio (1.95%). Run 06 took 27
 minutes and 40 seconds on up to 15 cores.
+
+Equivalence in run 06 was as in run 05: the routed netlist was proved
+equal to the synthesized one in full, and the register check of the RTL
+was not a full proof, with 595 of 34,149 compare points on 20,000 random
+cycles.

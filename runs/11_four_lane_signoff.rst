@@ -110,3 +110,10 @@ clocked about 45 ps early on purpose (run 09). The sign-off skew of
 The deck's layout rules ran on sampled windows only, as above. The SRAM
 figures rest on typical-only views. The hand-off views were built and
 compared with the routed DEF by the build, and nothing else judged them.
+
+Equivalence: the sign-off command proved the routed netlist equal to the
+synthesized one in full (equiv). Its register check of the RTL (rtl) was
+not a full proof: 857 of 40,674 compare points rested on 20,000 random
+cycles. The project's own proof of the placed netlist against the RTL
+runs in continuous integration, not in this run, and its result for
+this commit was not kept.

@@ -89,3 +89,7 @@ estimated.
 - Shift mode only shifts the scan chains and was not searched for
   crossings. The ``rst_n`` crossing of shift mode is listed with its
   reason and not verified by the command.
+- The sign-off command's netlist check (equiv) proved the routed
+  netlist equal to the synthesized one in full. The project's own proof
+  against the RTL runs in continuous integration on the placed netlist,
+  and was not part of these runs.
