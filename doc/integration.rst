@@ -18,11 +18,11 @@ chains. The function is given in the Drogue-RDOQ specification and the
 ports and handshakes in the Drogue-RDOQ interface.
 
 The figures in these notes come from run 14, the ``make signoff`` of a
-clean checkout of release 1.0.1. Release 1.0.1 was laid
-out again with a fanout limit of 32 in the constraints, and its RTL
-change has no logic effect. A few figures have not yet been measured on
-this layout. Each of them names the run that it comes from, run 12
-(release 1.0, the layout of commit 5af2edf).
+clean checkout of release 1.0.1 (commit 293b45c), which ended SIGNOFF
+PASS. Release 1.0.1 was laid out again with a fanout limit of 32 in the
+constraints, and its RTL change has no logic effect. A few figures have
+not been measured on this layout again. Each of them names the run that
+it comes from, run 12 (release 1.0, the layout of commit 5af2edf).
 
 2. Views
 ========
@@ -324,7 +324,7 @@ block slack, or when a port or an arc can't be read on either side.
 
 The comparison writes its tables to ``model_timing.rst`` in the views
 folder, in the form used here, and the tables of sections 9.2 to 9.4 are
-copied from that file of run 14. Each row of the tables
+copied from that file of run 14 (commit 293b45c). Each row of the tables
 below is the worst bit of its group: the model's arc at the slews of the
 comparison, the model slack of that bit and the worst block slack of the
 group. The main arcs of the functional models at SS are listed below.

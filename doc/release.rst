@@ -12,7 +12,7 @@ Drogue-RDOQ release 1.0.1
 Release 1.0.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
 960 MHz, with the interleaved cost ring and per-block readout. A release
 is named by its version and by the commit at which its sign-off runs were
-made, which run 14 records. The release holds the source, the
+made. Release 1.0.1 is commit 293b45c (run 14). The release holds the source, the
 constraints, the layout scripts and the sign-off configuration. The
 hand-off views are built from them and are not committed. Release 1.0
 was commit 2963532, signed off in runs 11 and 12.
@@ -75,7 +75,8 @@ and the project's own checks on the routed netlist.
 ===============
 
 The main figures of run 14, the ``make signoff`` of a clean checkout of
-the release, are listed below.
+commit 293b45c, are listed below. A sign-off run with the release bars
+on the same build ended SIGNOFF PASS as well (25 minutes).
 
 =============================== ================================ ==============
 Figure                          Value                            Limit
@@ -131,7 +132,7 @@ review.
 - The Liberty margins allow 4 ps for the difference between the flow's
   and the sign-off command's extraction, which the build checks after
   each sign-off run.
-- The block has 66,715 cells after synthesis against the statement of
+- The block has 66,710 cells after synthesis against the statement of
   work's estimate of about 50,000, because four lanes are needed for the
   4:2:0 rate (specification, section 14.1).
 - The sign-off mutant check counts two survivors that change only the

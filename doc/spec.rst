@@ -559,6 +559,8 @@ clock, after the first clock tree
 Six root gates, after the placement             1.43%      1b698d3
 Six root gates, after the first clock tree      2.00%      1b698d3
 Four lanes, routed and extracted (run 11)       1.20%      5af2edf
+Fanout limit of 32, routed and extracted        1.18%      293b45c
+(run 14)
 =============================================== ========== ================
 
 10.3 Reset
@@ -886,8 +888,9 @@ Area with macros (um2)                            14,016     14,562     12,311
 
 The planned size of the block is the four-lane count of 65,896 cells
 plus the macros. With the fanout limit of 32 that the constraints set
-since release 1.0.1, synthesis gives 66,715 cells (run 13). The function is the same at either lane count, and
-nothing was added or removed to move the count towards the statement of
+since release 1.0.1, synthesis gives 66,710 cells (run 14). The function
+is the same at either lane count, and nothing was added or removed to
+move the count towards the statement of
 work's figure of about 50,000 cells, which assumed smaller units than
 were built. Two units came out at about twice their estimates. The
 context tracker keeps two sets of weighted rates, one per block parity,
@@ -1020,7 +1023,9 @@ every root gate has had to close again, and gives the idle figure.
 The project's scripts cover the targets below, with the limits of
 the sections named. The sign-off command checks function, equivalence,
 timing, layout, the power grid and static IR drop. The results are those
-of run 11, the ``make signoff`` of a clean checkout of commit 5af2edf.
+of run 14, the ``make signoff`` of a clean checkout of release 1.0.1
+(commit 293b45c). The power figures come from simulations without cell
+delays, so glitch power is not counted.
 
 ======================== ============================================= ============== ===========================
 Check                    Method                                        Limit          Result
@@ -1029,12 +1034,12 @@ Scan shift               a pattern shifted through each chain of the   section 1
                          netlist                                                      or 835 flops
 Four-state reset         simulation of the netlist from unknown        no control     passes on the routed
                          state, reset, then no input                   output unknown netlist
-Utilization              placed standard cell and macro area over the  section 11.1   53.0% at the floorplan,
+Utilization              placed standard cell and macro area over the  section 11.1   53.1% at the floorplan,
                          core area                                                    55.3% routed
-SLVT share               SLVT cells over all cells                     section 13.2   9.93%
-Skew and insertion       clock arrival at every clock pin after the    reported       218.8 to 330.1 ps at SS,
+SLVT share               SLVT cells over all cells                     section 13.2   10.24%
+Skew and insertion       clock arrival at every clock pin after the    reported       175.6 to 279.9 ps at SS,
                          clock tree                                                   SRAMs included
-Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.20% at TT, routed and
+Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.18% at TT, routed and
                          ``test=idle`` over the load window of                        extracted
                          ``test=workload``
 Root gates closed        ``test=idle`` with a probe on the six root    section 10.2   no gate edge in the idle

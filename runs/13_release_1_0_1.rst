@@ -71,15 +71,18 @@ All                    617              0
 The largest were five repair buffers that drove 95 to 142 multiplexers
 each (the weight selection of the lanes) and the scan enable tree, with
 about 67 scan flip-flops on each branch. The layout effect is listed
-below (flow reports of commit 7e6bb43 against run 12).
+below (flow reports and sign-off figures of commit 7e6bb43 against those
+of run 12).
 
 =============================== ============ ============
 Figure                          Run 12       Run 13
 =============================== ============ ============
-Cells after synthesis           65,896       66,715
+Cells after synthesis, counted  65,896       66,710
 Clock tree buffers              671          546
 Hold buffers                    2,043        2,047
-Setup WNS, flow, SS             +23.6 ps     +22.5 ps
+Setup WNS, flow, SS             +16.4 ps     +22.5 ps
+Setup slack, sign-off, SS       +23.6 ps     +31.1 ps
+Hold slack, sign-off, worst     +4.5 ps      +12.5 ps
 Flow run, synthesis to GDS      about 7 min  7 min 27 s
 =============================== ============ ============
 

@@ -31,4 +31,5 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 11  5af2edf    full sign-off       +23.6       0          +4.5     0         0      16,198     11_four_lane_signoff.rst
 12  2963532    release sign-off    +23.6       0          +4.5     0         0      16,198     12_release.rst
 13  7e6bb43    sign-off, fanout 32 +31.1       0          +12.5    0         0      16,190     13_release_1_0_1.rst
+14  293b45c    release sign-off    +31.1       0          +12.5    0         0      16,190     14_release_1_0_1_signoff.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================

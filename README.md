@@ -11,8 +11,9 @@ carries four instances of it.
 
 ![Routed four-lane layout of run 14: standard cells coloured by unit, the SRAM macros and the signal pins, drawn by make layout-picture](doc/images/layout_units.png)
 
-**Status: release 1.0.1, signed off.** `make signoff` from a clean
-checkout of the release commit (run 14) ended SIGNOFF PASS with all 29 applicable checks of the sign-off command and every own
+**Status: release 1.0.1, commit 293b45c, signed off.** `make signoff`
+from a clean checkout of that commit (run 14, 34 minutes) ended SIGNOFF
+PASS with all 29 applicable checks of the sign-off command and every own
 check passed, and a second sign-off run with the release bars on the
 same build also ended SIGNOFF PASS. Nothing stands in `signoff/pending`.
 Release 1.0 was commit 2963532 (runs 11 and 12). Release 1.0.1 lays the
@@ -34,7 +35,7 @@ below and run 13, section 4).
 
 The targets of the specification are listed against the measured
 figures below. "Run" names the record in `runs/`. Run 14 is the
-clean-checkout sign-off of release 1.0.1.
+clean-checkout sign-off of release 1.0.1, commit 293b45c.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -57,7 +58,7 @@ clean-checkout sign-off of release 1.0.1.
 | Latency, 32x32 | 2 x 272 + 16 = 560 cycles | 537 cycles | 14 | met |
 | 4:2:0 group rate | 490 cycles for 8K60 in one instance | 462 cycles over one CTU stage (`test=c420`); 1,800 under input gaps and `out_ready` low in 78% of the cycles (`test=c420_stall`), set by the receiver; 490 holds while the sender offers a beat in at least 90% of the cycles (interface, section 3.2) | 14 and 13 | met |
 | Hold buffers | (no limit; aim under 3% of cells) | 2,047 of 71,581 placed cells, 2.86% | 13, 14 | met |
-| Size | about 50,000 cells plus macros | 66,715 synthesized, 71,581 placed and routed | 14 | above the estimate |
+| Size | about 50,000 cells plus macros | 66,710 synthesized, 71,581 placed and routed | 14 | above the estimate |
 | Layout rules | no violation | 0 violations, router and deck; the deck judged 186 of 322 windows (58%) over five runs | 13, 14 | met on the windows judged |
 
 The size is above the statement of work's estimate of 50,000 cells. Four
