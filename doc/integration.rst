@@ -580,10 +580,10 @@ connections at the strap ends.
 The items below are outside what the checks of the sign-off command and
 the project's own checks judge, or rest on estimates.
 
-- The layout rule deck judged 186 of the 322 windows of 10 um (58% of
-  the die), 65 in the sign-off run and the rest in four runs with other
+- The layout rule deck judged 224 of the 322 windows of 10 um (70% of
+  the die), 65 in the sign-off run and the rest in eight runs with other
   seeds on the same layout (run 13, section 7), and found no violation.
-  The other 136 windows were not judged. In the windows of run 14,
+  The other 98 windows were not judged. In the windows of run 14,
   41,031 markers lie in 14 rules that stock blocks also break, and they
   are not judged.
 - The sign-off command's register check of the RTL leaves 858 of its

@@ -39,7 +39,7 @@ each of them.
   the input rate that the sender must keep for the 4:2:0 rate.
 - The routed netlist is proved equal to the RTL by the project's
   equivalence check within ``make signoff``.
-- The layout-rule deck was run with four further seeds of windows.
+- The layout-rule deck was run with eight further seeds of windows.
 
 3. Views
 ========
@@ -124,8 +124,9 @@ review.
   glitch power is left out.
 - The kit has no LVS deck and no antenna rules. The LVS check traces
   metal and vias to the cell pins and extracts no device.
-- The layout rule deck ran on 186 of the 322 windows of the die (58%),
-  over the sign-off run and four further seeds.
+- The layout rule deck ran on 224 of the 322 windows of the die (70%),
+  over the sign-off run and eight further seeds, and 98 windows were not
+  judged.
 - The sign-off command's register check of the RTL leaves 858 of 40,674
   compare points, products and sums of the datapath, to its random runs.
   The project's equivalence check proves the routed netlist in full.

@@ -229,7 +229,9 @@ windows of 10 um, drawn by a seed. On the layout of section 2, four
 runs with other seeds were made side by side, each as ``signoff run
 signoff/drogue_rdoq.toml --only drc --seed N`` with an ``--out`` of its
 own, beside the default windows of the sign-off run of section 3. Each
-took 32 minutes, with 260 deck processes on 15 cores. The windows were
+took 32 minutes, with 260 deck processes on 15 cores. After the release
+runs of run 14, four more seeds were run the same way on the build of
+run 14, whose layout is the same, in 25 minutes. The windows were
 counted with ``scripts/drc_windows.py``, which takes two windows as the
 same where every layer has the same extent (it fails on a folder without
 window layouts).
@@ -242,10 +244,15 @@ default seed    65       65          0            41,031        PASS
 ``--seed 2``    65       33          0            38,005        PASS
 ``--seed 3``    65       23          0            36,110        PASS
 ``--seed 4``    65       18          0            38,526        PASS
-All             325      186 of 322  0                          
+``--seed 5``    65       14          0            40,069        PASS
+``--seed 6``    65       11          0            40,713        PASS
+``--seed 7``    65       5           0            40,329        PASS
+``--seed 8``    65       8           0            41,203        PASS
+All             585      224 of 322  0
 =============== ======== =========== ============ ============= ==========
 
 No marker was found outside the rules that stock blocks also break, so
-nothing was fixed. The deck has judged 186 windows, 58% of the die, and
-136 windows were not judged. The sign-off run of the release draws the
+nothing was fixed. The deck has judged 224 windows, 70% of the die, and
+98 windows were not judged. Each further seed added fewer new windows,
+5 to 14 for seeds 5 to 8. The sign-off run of the release draws the
 default windows again.

@@ -129,8 +129,9 @@ Cycles per 4:2:0 group          462                462                490
 4. Not checked
 ==============
 
-The layout-rule deck ran on the 65 default windows here, and on 121 more
-in run 13, so 136 of the 322 windows were not judged. The SRAM figures
+The layout-rule deck ran on the 65 default windows here, and on 159 more
+with other seeds (run 13, section 7), so 98 of the 322 windows were not
+judged. The SRAM figures
 rest on typical-only views, the kit has no LVS deck and no antenna
 rules, and power leaves out glitches. The sign-off command's register
 check of the RTL leaves 858 compare points to random cycles (run 13,

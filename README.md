@@ -24,7 +24,7 @@ is `doc/release.rst`. The outline is that of commit 05bf150 (core 220.32
 x 133.92 um, die 224.64 x 138.24 um).
 
 The sign-off does not cover everything. The layout-rule deck has judged
-186 of the die's 322 windows of 10 um (58%) over five runs, the kit has
+224 of the die's 322 windows of 10 um (70%) over nine runs, the kit has
 no LVS deck and no antenna rules, the SRAM macros have typical-only views
 (so paths through them, power and IR drop are estimates), power leaves
 out glitches, and the sign-off command's register check of the RTL
@@ -59,7 +59,7 @@ clean-checkout sign-off of release 1.0.1, commit 293b45c.
 | 4:2:0 group rate | 490 cycles for 8K60 in one instance | 462 cycles over one CTU stage (`test=c420`); 1,800 under input gaps and `out_ready` low in 78% of the cycles (`test=c420_stall`), set by the receiver; 490 holds while the sender offers a beat in at least 90% of the cycles (interface, section 3.2) | 14 and 13 | met |
 | Hold buffers | (no limit; aim under 3% of cells) | 2,047 of 71,581 placed cells, 2.86% | 13, 14 | met |
 | Size | about 50,000 cells plus macros | 66,710 synthesized, 71,581 placed and routed | 14 | above the estimate |
-| Layout rules | no violation | 0 violations, router and deck; the deck judged 186 of 322 windows (58%) over five runs | 13, 14 | met on the windows judged |
+| Layout rules | no violation | 0 violations, router and deck; the deck judged 224 of 322 windows (70%) over nine runs | 13, 14 | met on the windows judged |
 
 The size is above the statement of work's estimate of 50,000 cells. Four
 lanes are needed for the 4:2:0 rate, and the context tracker and the
