@@ -20,7 +20,7 @@ BENCH_TB       := $(filter-out tb/models/%,$(BENCH_SOURCES))
 
 include tools/checks.mk
 
-.PHONY: own-checks scan-shift reset-x gate-probe metrics power-ratio
+.PHONY: own-checks scan-shift reset-x gate-probe metrics power-ratio record
 
 own-checks: scan-shift reset-x gate-probe metrics power-ratio
 
@@ -148,3 +148,42 @@ power-ratio: $(CELL_LIST) $(CHECKS_NETLIST) $(CHECKS_DEF)
 	    $(call run_layout_script,scripts/power_ratio.tcl,$(POWER_DIR)/power.log) \
 	    || { grep -E 'METRIC|FAIL|rror' $(POWER_DIR)/power.log | tail -30; exit 1; }
 	grep -E '^METRIC|^activity|^parasitics|window:|^POWER' $(POWER_DIR)/power.log
+
+# ------------------------------------------------------------------
+# power and area record
+# ------------------------------------------------------------------
+
+# The record reads the activity of the last power-ratio run and redoes
+# neither the layout nor the netlist simulations. The stage toggles come
+# from a run of the RTL, which takes seconds.
+RECORD_DIR       := $(CHECKS_DIR)/record
+CHECKS_IDLE_SAIF ?= $(POWER_DIR)/idle_pins.saif
+CHECKS_LOAD_SAIF ?= $(POWER_DIR)/load_pins.saif
+CHECKS_POWER_LOG ?= $(POWER_DIR)/power.log
+RECORD_LIBS       = $(shell echo 'source flow/settings.tcl; puts [concat $$TT_LIB_FILES $$MACRO_LIB_FILES]' | tclsh)
+STAGE_FILES       = $(RTL_SOURCES) $(BENCH_SOURCES) scripts/stage_window.sv
+STAGE_ARGS        = +test=workload +lanes=4 +period_ns=$(PERIOD_NS) +vcd=$(RECORD_DIR)/workload.vcd
+
+record: $(CHECKS_NETLIST) $(CHECKS_DEF) $(CHECKS_SPEF) $(CHECKS_IDLE_SAIF) $(CHECKS_LOAD_SAIF) $(CHECKS_POWER_LOG) \
+        scripts/cell_record.py scripts/power_groups.tcl scripts/stage_toggles.py scripts/stage_window.sv \
+        | $(TOOL_VERSIONS)
+	rm -rf $(RECORD_DIR) && mkdir -p $(RECORD_DIR)
+	python3 scripts/cell_record.py $(CHECKS_NETLIST) --liberty $(RECORD_LIBS) --def $(CHECKS_DEF) \
+	    --hold-list $(RECORD_DIR)/hold_buffers.txt > $(RECORD_DIR)/cells.txt
+	CHECKS_DEF=$(CHECKS_DEF) CHECKS_SPEF=$(CHECKS_SPEF) \
+	CHECKS_IDLE_SAIF=$(CHECKS_IDLE_SAIF) CHECKS_LOAD_SAIF=$(CHECKS_LOAD_SAIF) \
+	CHECKS_SCOPE=power_window/bench/dut CHECKS_POWER_LOG=$(CHECKS_POWER_LOG) \
+	    $(call run_layout_script,scripts/power_groups.tcl,$(RECORD_DIR)/power.txt) \
+	    || { grep -E 'FAIL|rror' $(RECORD_DIR)/power.txt | tail -10; exit 1; }
+	$(call simulate_rtl,$(RECORD_DIR)/stage_run.log,stage_window,$(STAGE_FILES),$(STAGE_ARGS)) \
+	    || { tail -20 $(RECORD_DIR)/stage_run.log; exit 1; }
+	grep -q '^BENCH PASS' $(RECORD_DIR)/stage_run.log || { tail -5 $(RECORD_DIR)/stage_run.log; exit 1; }
+	python3 scripts/stage_toggles.py $(RECORD_DIR)/workload.vcd --dut stage_window.bench.dut \
+	    --from-ns $$(sed -n 's/^FIGURE load_start_ns //p' $(RECORD_DIR)/stage_run.log) \
+	    --to-ns $$(sed -n 's/^FIGURE load_end_ns //p' $(RECORD_DIR)/stage_run.log) > $(RECORD_DIR)/stages.txt
+	rm $(RECORD_DIR)/workload.vcd
+	grep -q '^CELL RECORD DONE' $(RECORD_DIR)/cells.txt
+	grep -E '^(idle|load) window: groups' $(RECORD_DIR)/power.txt
+	grep -q '^POWER GROUPS DONE' $(RECORD_DIR)/power.txt
+	grep -q '^STAGE TOGGLES DONE' $(RECORD_DIR)/stages.txt
+	@echo "record: $(RECORD_DIR)/cells.txt, power.txt, stages.txt and hold_buffers.txt"
