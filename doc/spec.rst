@@ -967,7 +967,8 @@ The testbench runs are listed below. Each run is started with
 groups of the sign-off command at commit f8e2d25. Every run also checks
 that an offered output beat holds until it is taken, that no port
 changes between clock edges and that ``status_error`` falls only at
-reset.
+reset. The runs do not check the root clock gates, which the gate
+checker of section 15.3 does.
 
 =========================== ================================================== =============================
 Run                         Content                                            Figure or check
@@ -1045,12 +1046,32 @@ Idle-to-load power ratio standard cell power, idle window of           section 1
 Root gates closed        ``test=idle`` with a probe on the six root    section 10.2   no gate edge in the idle
                          gates, on the RTL and the netlist                            window, RTL and routed
                                                                                       netlist
+Root gates in every run  every run of section 15.2 on the RTL with a   section 10.2   added after run 14
+                         checker bound into each clock gate cell
 ======================== ============================================= ============== ===========================
 
-The gate probe looks inside the block, which the sign-off command's
-testbench runs must not do, so it is an own check. It is the test that
-shows a root gate's enable stuck high, which the sign-off mutant check
-counts as a survivor because no port shows it.
+The gate checker reads only the ports of the block. Once every block
+taken in has left, the last packet has ended and neither ``in_valid``
+nor ``out_valid`` has been high for 32 cycles, a root gate that passes a
+clock edge fails the run. ``make gate-checker`` repeats every run of
+section 15.2 with it and then applies mutant 9 below to a copy of the
+RTL, which must fail ``test=idle`` with the checker's message. It needs
+no layout.
+
+The sign-off command's testbench may not reach inside the block, because
+its design check rejects a bind into it, so the gate probe and the gate
+checker are own checks. The two mutants below change only the clock
+gating and show at no port, so they survive the sign-off mutant check.
+The gate checker fails every run of section 15.2 on either of them.
+
+====== ============================ ==============================================================
+Mutant File                         Change
+====== ============================ ==============================================================
+9      ``rtl/drogue_rdoq.sv``       ``rst | decision_busy`` in the enable of ``u_gate_decision``
+                                    held at 1
+91     ``rtl/rdoq_buffer_ctrl.sv``  the first three terms of the buffer control's ``busy``
+                                    inverted
+====== ============================ ==============================================================
 
 The block is one flat level, so no hierarchy applies and there is no
 flat timing across levels to check.

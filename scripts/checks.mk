@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# checks.mk : scan, reset, layout and power checks of the netlist
+# checks.mk : own checks of the RTL, netlist and layout
 # ------------------------------------------------------------------
 
 BUILD          ?= build
@@ -20,9 +20,9 @@ BENCH_TB       := $(filter-out tb/models/%,$(BENCH_SOURCES))
 
 include tools/checks.mk
 
-.PHONY: own-checks scan-shift reset-x gate-probe metrics power-ratio record
+.PHONY: own-checks scan-shift reset-x gate-probe gate-checker metrics power-ratio record
 
-own-checks: scan-shift reset-x gate-probe metrics power-ratio
+own-checks: scan-shift reset-x gate-probe gate-checker metrics power-ratio
 
 # ------------------------------------------------------------------
 # cell models
@@ -93,6 +93,67 @@ gate-probe: $(CELL_LIST) $(CHECKS_NETLIST)
 	    || { tail -30 $(GATE_DIR)/idle_netlist.log; exit 1; }
 	$(call gate_result,$(GATE_DIR)/idle_netlist.log)
 	@echo "gate-probe: every root gate closed in the idle window, RTL and $(CHECKS_NETLIST)"
+
+# ------------------------------------------------------------------
+# root clock gates on every bench run
+# ------------------------------------------------------------------
+
+# The checker is bound into the clock gate cells, which the sign-off
+# bench may not do, so every bench run of design.json is repeated here on
+# the RTL with it. Mutant 9, the decision gate's enable stuck high, must
+# then fail test=idle with the checker's message.
+GATE_CHECK_DIR := $(CHECKS_DIR)/gate_checker
+GATE_CHECKER   := scripts/gate_checker.sv
+GATE_MESSAGE   := root clock gate clocked [0-9]* cycles after the block was left empty
+ROOT_GATES     := 6
+
+MUTANT_FILE    := rtl/drogue_rdoq.sv
+MUTANT_FROM    := (rst | decision_busy |
+MUTANT_TO      := (1'b1 |
+MUTANT_COPY    := $(GATE_CHECK_DIR)/mutant/$(notdir $(MUTANT_FILE))
+MUTANT_SOURCES  = $(patsubst $(MUTANT_FILE),$(MUTANT_COPY),$(RTL_SOURCES))
+
+gate-checker: | $(TOOL_VERSIONS)
+	@rm -rf $(GATE_CHECK_DIR) && mkdir -p $(dir $(MUTANT_COPY))
+	@start=$$(date +%s); failed=""; runs=0; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(GATE_CHECK_DIR)/runs.txt && test -s $(GATE_CHECK_DIR)/runs.txt \
+	    || { echo "gate-checker: FAIL, no bench runs read from design.json"; exit 1; }; \
+	\
+	while read -r arguments <&3; do \
+	    runs=$$((runs + 1)); \
+	    log=$(GATE_CHECK_DIR)/$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-').log; \
+	    $(call simulate_rtl,$$log,$(BENCH_TOP),$(RTL_SOURCES) $(BENCH_SOURCES) $(GATE_CHECKER),$$arguments +period_ns=$(PERIOD_NS)); \
+	    status=$$?; \
+	    bound=$$(grep -c '^gate checker ' $$log); \
+	    if [ $$status -ne 0 ] || [ "$$bound" != $(ROOT_GATES) ] || ! grep -q '^BENCH PASS' $$log \
+	        || grep -q -e 'BENCH FAIL' -e '$(GATE_MESSAGE)' $$log; then \
+	        failed="$$failed, $$arguments"; \
+	        echo "gate-checker: $$arguments failed with exit $$status and $$bound of $(ROOT_GATES) gates checked, see $$log"; \
+	        grep -m 2 -e 'BENCH FAIL' -e '$(GATE_MESSAGE)' $$log || tail -3 $$log; \
+	    fi; \
+	done 3< $(GATE_CHECK_DIR)/runs.txt; \
+	\
+	caught=0; \
+	sed "s/$(MUTANT_FROM)/$(MUTANT_TO)/" $(MUTANT_FILE) > $(MUTANT_COPY); \
+	idle=$$(grep -m 1 -E '^\+test=idle( |$$)' $(GATE_CHECK_DIR)/runs.txt); \
+	if [ "$$(grep -c -F "$(MUTANT_FROM)" $(MUTANT_FILE))" != 1 ] || cmp -s $(MUTANT_FILE) $(MUTANT_COPY); then \
+	    failed="$$failed, mutant 9 not applied"; \
+	    echo "gate-checker: '$(MUTANT_FROM)' is not found exactly once in $(MUTANT_FILE)"; \
+	elif [ -z "$$idle" ]; then \
+	    failed="$$failed, no +test=idle run"; \
+	else \
+	    $(call simulate_rtl,$(GATE_CHECK_DIR)/mutant_idle.log,$(BENCH_TOP),$(MUTANT_SOURCES) $(BENCH_SOURCES) $(GATE_CHECKER),$$idle +period_ns=$(PERIOD_NS)); \
+	    caught=$$(grep -c '$(GATE_MESSAGE)' $(GATE_CHECK_DIR)/mutant_idle.log); \
+	    [ "$$caught" -gt 0 ] || { failed="$$failed, mutant 9 passed"; tail -3 $(GATE_CHECK_DIR)/mutant_idle.log; }; \
+	fi; \
+	\
+	seconds=$$(($$(date +%s) - start)); \
+	if [ -z "$$failed" ]; then \
+	    echo "gate-checker: PASS, $$runs bench runs clean on $(ROOT_GATES) root gates, mutant 9 caught in $$idle ($$caught errors), $$seconds s"; \
+	else \
+	    echo "gate-checker: FAIL$$failed, $$seconds s"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------
 # layout figures

@@ -90,10 +90,22 @@ DEF and checks the floorplan and scan targets.
     make signoff
 
 rebuilds every stage from a clean checkout to GDS and the hand-off
-views, runs the whole sign-off and then the own checks on the routed
-netlist: scan shift, four-state reset, gate probe, metrics, power ratio,
-the Liberty models against the block timed on the sign-off command's
-parasitics, and the equivalence proof of the routed netlist.
+views, runs the whole sign-off and then the own checks: scan shift,
+four-state reset, gate probe, metrics and power ratio on the routed
+netlist, the gate checker on the RTL, the Liberty models against the
+block timed on the sign-off command's parasitics, and the equivalence
+proof of the routed netlist.
+
+    make gate-checker
+
+repeats every testbench run on the RTL with a checker bound into the
+root clock gates, and fails if a gate clocks once the block has been
+empty for 32 cycles. The sign-off command's testbench may not reach
+inside the block, because its design check rejects a bind, so the two
+mutants that change only the clock gating survive the sign-off mutant
+check. They are mutant 9, the decision gate's enable held at 1, and
+mutant 91, the buffer control's busy term inverted. This check fails on
+both. It needs no layout and takes about 7 seconds.
 
     make views
 
