@@ -186,6 +186,7 @@ module drogue_rdoq #(
   rdoq_config u_config (
     .clk           (config_clk),
     .rst           (rst),
+    .test_enable   (scan_en),
     .write_context (cfg_write_context),
     .write_scale   (cfg_write_scale),
     .write_lambda  (cfg_write_lambda),

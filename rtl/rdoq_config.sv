@@ -5,6 +5,7 @@
 module rdoq_config (
   input  logic          clk,
   input  logic          rst,
+  input  logic          test_enable,
   input  logic          write_context,
   input  logic          write_scale,
   input  logic          write_lambda,
@@ -19,26 +20,28 @@ module rdoq_config (
   // Context states
   // ==========================================================================
 
-  logic [5:0] state [24];
+  // Every beat of a table has a clock gate of its own. Synthesis keeps a
+  // hold multiplexer on each bit of a register with a reset and an enable,
+  // so the enables are built here as gates, and the reset opens them all.
+  logic [2:0] state_clk;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int t = 0; t < 24; t++) begin
-        state[t] <= (t % 12 < 8) ? 6'd24 : 6'd16;
-      end
-    end else if (write_context) begin
-      for (int t = 0; t < 24; t++) begin
-        if (write_beat == 4'(t / 8)) begin
-          state[t] <= write_data[8*(t%8) +: 6];
-        end
-      end
-    end
+  for (genvar beat = 0; beat < 3; beat++) begin : g_state_gate
+    rdoq_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (rst | (write_context & (write_beat == 4'(beat)))),
+      .test_enable (test_enable),
+      .gclk        (state_clk[beat])
+    );
   end
 
-  always_comb begin
-    for (int t = 0; t < 24; t++) begin
-      ctx_states[6*t +: 6] = state[t];
+  for (genvar t = 0; t < 24; t++) begin : g_state
+    logic [5:0] state;
+
+    always_ff @(posedge state_clk[t / 8]) begin
+      state <= rst ? ((t % 12 < 8) ? 6'd24 : 6'd16) : write_data[8*(t%8) +: 6];
     end
+
+    assign ctx_states[6*t +: 6] = state;
   end
 
   // ==========================================================================
@@ -46,36 +49,39 @@ module rdoq_config (
   // ==========================================================================
 
   // One payload beat fills one 64-bit row of either table
-  logic [63:0] scale_row [16];
-  logic [63:0] lambda_row [16];
+  logic [15:0] scale_clk;
+  logic [15:0] lambda_clk;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int b = 0; b < 16; b++) begin
-        scale_row[b] <= {8{8'd16}};
+  for (genvar b = 0; b < 16; b++) begin : g_row
+    rdoq_clock_gate u_scale_gate (
+      .clk         (clk),
+      .enable      (rst | (write_scale & (write_beat == 4'(b)))),
+      .test_enable (test_enable),
+      .gclk        (scale_clk[b])
+    );
+
+    rdoq_clock_gate u_lambda_gate (
+      .clk         (clk),
+      .enable      (rst | (write_lambda & (write_beat == 4'(b)))),
+      .test_enable (test_enable),
+      .gclk        (lambda_clk[b])
+    );
+
+    logic [63:0] scale_row;
+    logic [63:0] lambda_row;
+
+    always_ff @(posedge scale_clk[b]) begin
+      scale_row <= rst ? {8{8'd16}} : write_data;
+    end
+
+    always_ff @(posedge lambda_clk[b]) begin
+      for (int m = 0; m < 4; m++) begin
+        lambda_row[16*m +: 16] <= rst ? 16'(256 + 64 * (4 * b + m)) : write_data[16*m +: 16];
       end
-    end else if (write_scale) begin
-      scale_row[write_beat] <= write_data;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int b = 0; b < 16; b++) begin
-        for (int m = 0; m < 4; m++) begin
-          lambda_row[b][16*m +: 16] <= 16'(256 + 64 * (4 * b + m));
-        end
-      end
-    end else if (write_lambda) begin
-      lambda_row[write_beat] <= write_data;
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      scale_lists[64*b +: 64]  = scale_row[b];
-      lambda_table[64*b +: 64] = lambda_row[b];
-    end
+    assign scale_lists[64*b +: 64]  = scale_row;
+    assign lambda_table[64*b +: 64] = lambda_row;
   end
 
 endmodule

@@ -95,7 +95,7 @@ gate-probe: $(CELL_LIST) $(CHECKS_NETLIST)
 	@echo "gate-probe: every root gate closed in the idle window, RTL and $(CHECKS_NETLIST)"
 
 # ------------------------------------------------------------------
-# root clock gates on every bench run
+# clock gates on every bench run
 # ------------------------------------------------------------------
 
 # The checker is bound into the clock gate cells, which the sign-off
@@ -104,8 +104,10 @@ gate-probe: $(CELL_LIST) $(CHECKS_NETLIST)
 # then fail test=idle with the checker's message.
 GATE_CHECK_DIR := $(CHECKS_DIR)/gate_checker
 GATE_CHECKER   := scripts/gate_checker.sv
-GATE_MESSAGE   := root clock gate clocked [0-9]* cycles after the block was left empty
-ROOT_GATES     := 6
+GATE_MESSAGE   := clock gate clocked [0-9]* cycles after the block was left empty
+
+# six root gates and 35 table beat gates
+GATE_CELLS     := 41
 
 MUTANT_FILE    := rtl/drogue_rdoq.sv
 MUTANT_FROM    := (rst | decision_busy |
@@ -126,10 +128,10 @@ gate-checker: | $(TOOL_VERSIONS)
 	    $(call simulate_rtl,$$log,$(BENCH_TOP),$(RTL_SOURCES) $(BENCH_SOURCES) $(GATE_CHECKER),$$arguments +period_ns=$(PERIOD_NS)); \
 	    status=$$?; \
 	    bound=$$(grep -c '^gate checker ' $$log); \
-	    if [ $$status -ne 0 ] || [ "$$bound" != $(ROOT_GATES) ] || ! grep -q '^BENCH PASS' $$log \
+	    if [ $$status -ne 0 ] || [ "$$bound" != $(GATE_CELLS) ] || ! grep -q '^BENCH PASS' $$log \
 	        || grep -q -e 'BENCH FAIL' -e '$(GATE_MESSAGE)' $$log; then \
 	        failed="$$failed, $$arguments"; \
-	        echo "gate-checker: $$arguments failed with exit $$status and $$bound of $(ROOT_GATES) gates checked, see $$log"; \
+	        echo "gate-checker: $$arguments failed with exit $$status and $$bound of $(GATE_CELLS) gates checked, see $$log"; \
 	        grep -m 2 -e 'BENCH FAIL' -e '$(GATE_MESSAGE)' $$log || tail -3 $$log; \
 	    fi; \
 	done 3< $(GATE_CHECK_DIR)/runs.txt; \
@@ -150,7 +152,7 @@ gate-checker: | $(TOOL_VERSIONS)
 	\
 	seconds=$$(($$(date +%s) - start)); \
 	if [ -z "$$failed" ]; then \
-	    echo "gate-checker: PASS, $$runs bench runs clean on $(ROOT_GATES) root gates, mutant 9 caught in $$idle ($$caught errors), $$seconds s"; \
+	    echo "gate-checker: PASS, $$runs bench runs clean on $(GATE_CELLS) clock gates, mutant 9 caught in $$idle ($$caught errors), $$seconds s"; \
 	else \
 	    echo "gate-checker: FAIL$$failed, $$seconds s"; exit 1; \
 	fi

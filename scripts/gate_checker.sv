@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// gate_checker.sv : root clock gates closed while the block is empty
+// gate_checker.sv : clock gates closed while the block is empty
 // ----------------------------------------------------------------------------
 
 // Bound into every clock gate cell of the RTL. Only the ports of drogue_rdoq
@@ -57,7 +57,7 @@ module rdoq_gate_checker (
 
   always @(negedge clk) begin
     if (gate_edges != edges_seen && empty_cycles >= CloseCycles)
-      $error("%m: root clock gate clocked %0d cycles after the block was left empty",
+      $error("%m: clock gate clocked %0d cycles after the block was left empty",
              empty_cycles);
     edges_seen = gate_edges;
 
