@@ -214,6 +214,7 @@ module drogue_rdoq #(
   ) u_decision (
     .clk             (decision_clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .hdr_valid       (hdr_valid),
     .hdr_ready       (hdr_ready),
     .hdr_size        (hdr_size),

@@ -9,6 +9,7 @@ module rdoq_context
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     test_enable,
 
   // rate sets, formed after each header
   input  logic                                     form_start,
@@ -79,17 +80,21 @@ module rdoq_context
     state_of = states[6*(12*int'(comp_index) + context_index) +: 6];
   endfunction
 
+  // The lookups and products are used only while a set is formed, so they
+  // load only then.
   always_ff @(posedge clk) begin
-    lookup_kind <= 3'(step - 4'd1);
-    for (int index = 0; index < MULTIPLIERS; index++) begin
-      case (step)
-        4'd1:    table_rate[index] <= bin_rate(6'd63 - state_of(ctx_states, comp, 8 + index));
-        4'd2:    table_rate[index] <= bin_rate(state_of(ctx_states, comp, 8 + index));
-        4'd3:    table_rate[index] <= bin_rate(state_of(ctx_states, comp, index));
-        4'd4:    table_rate[index] <= bin_rate(state_of(ctx_states, comp, 4 + index));
-        4'd5:    table_rate[index] <= bin_rate(6'd63 - state_of(ctx_states, comp, index));
-        default: table_rate[index] <= bin_rate(6'd63 - state_of(ctx_states, comp, 4 + index));
-      endcase
+    if (step != 4'd0) begin
+      lookup_kind <= 3'(step - 4'd1);
+      for (int index = 0; index < MULTIPLIERS; index++) begin
+        case (step)
+          4'd1:    table_rate[index] <= bin_rate(6'd63 - state_of(ctx_states, comp, 8 + index));
+          4'd2:    table_rate[index] <= bin_rate(state_of(ctx_states, comp, 8 + index));
+          4'd3:    table_rate[index] <= bin_rate(state_of(ctx_states, comp, index));
+          4'd4:    table_rate[index] <= bin_rate(state_of(ctx_states, comp, 4 + index));
+          4'd5:    table_rate[index] <= bin_rate(6'd63 - state_of(ctx_states, comp, index));
+          default: table_rate[index] <= bin_rate(6'd63 - state_of(ctx_states, comp, 4 + index));
+        endcase
+      end
     end
   end
 
@@ -107,9 +112,11 @@ module rdoq_context
   logic [1:0][7:0][WEIGHT_BITS-1:0]        set_more;
 
   always_ff @(posedge clk) begin
-    product_kind <= lookup_kind;
-    for (int index = 0; index < MULTIPLIERS; index++) begin
-      product[index] <= RATE_BITS'((27'(lambda) * 27'(table_rate[index])) >> 8);
+    if (step != 4'd0) begin
+      product_kind <= lookup_kind;
+      for (int index = 0; index < MULTIPLIERS; index++) begin
+        product[index] <= RATE_BITS'((27'(lambda) * 27'(table_rate[index])) >> 8);
+      end
     end
   end
 
@@ -140,15 +147,48 @@ module rdoq_context
   // ==========================================================================
 
   // Every lane registers the rates of its own group, so the wide sets reach
-  // the lanes through a register stage instead of a long combinational fan-out
+  // the lanes through a register stage instead of a long combinational fan-out.
+  // A copy loads only when its selection changes or a set was written at the
+  // last edge; otherwise it already holds what it would load. Each lane's
+  // copies have a clock gate of their own, since synthesis leaves this
+  // enable as a hold multiplexer.
+  logic [LANES-1:0] copied_parity;
+  logic [LANES-1:0] copied_far;
+  logic             set_written;
+  logic [LANES-1:0] copy_load;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    copied_parity <= lane_parity;
+    copied_far    <= lane_far;
+    set_written   <= (step >= 4'd3);
+  end
+
+  assign copy_load = {LANES{rst | set_written}} | (lane_parity ^ copied_parity) | (lane_far ^ copied_far);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
+    logic                        copy_clk;
+    logic [3:0][RATE_BITS-1:0]   rate_zero;
+    logic [3:0][WEIGHT_BITS-1:0] rate_one;
+    logic [3:0][WEIGHT_BITS-1:0] rate_more;
+
+    rdoq_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (copy_load[lane]),
+      .test_enable (test_enable),
+      .gclk        (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
       for (int index = 0; index < 4; index++) begin
-        lane_rate_zero[lane][index] <= set_zero[lane_parity[lane]][{lane_far[lane], 2'(index)}];
-        lane_rate_one[lane][index]  <= set_one[lane_parity[lane]][{lane_far[lane], 2'(index)}];
-        lane_rate_more[lane][index] <= set_more[lane_parity[lane]][{lane_far[lane], 2'(index)}];
+        rate_zero[index] <= set_zero[lane_parity[lane]][{lane_far[lane], 2'(index)}];
+        rate_one[index]  <= set_one[lane_parity[lane]][{lane_far[lane], 2'(index)}];
+        rate_more[index] <= set_more[lane_parity[lane]][{lane_far[lane], 2'(index)}];
       end
     end
+
+    assign lane_rate_zero[lane] = rate_zero;
+    assign lane_rate_one[lane]  = rate_one;
+    assign lane_rate_more[lane] = rate_more;
   end
 
   // ==========================================================================

@@ -9,6 +9,7 @@ module rdoq_decision
 ) (
   input  logic          clk,
   input  logic          rst,
+  input  logic          test_enable,
 
   input  logic          hdr_valid,
   output logic          hdr_ready,
@@ -259,6 +260,7 @@ module rdoq_decision
   ) u_context (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (test_enable),
     .form_start     (header_taken),
     .form_parity    (!parity),
     .form_comp      (hdr_comp),

@@ -106,8 +106,8 @@ GATE_CHECK_DIR := $(CHECKS_DIR)/gate_checker
 GATE_CHECKER   := scripts/gate_checker.sv
 GATE_MESSAGE   := clock gate clocked [0-9]* cycles after the block was left empty
 
-# six root gates and 35 table beat gates
-GATE_CELLS     := 41
+# six root gates, 35 table beat gates and four lane copy gates
+GATE_CELLS     := 45
 
 MUTANT_FILE    := rtl/drogue_rdoq.sv
 MUTANT_FROM    := (rst | decision_busy |
