@@ -34,7 +34,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+# A gate may clock up to 32 flops, the fanout limit of the constraints.
+# Without the bound the gates were split by drive into sets of 6 to 8, so
+# that 833 gates hung on the always-running levels of the tree.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 32
 
 # ------------------------------------------------------------------
 # design
@@ -46,7 +49,7 @@ set_keep_hierarchy -all -across
 read_rtl -top $DESIGN_NAME {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/stages
 
 # ------------------------------------------------------------------
