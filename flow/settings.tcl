@@ -136,7 +136,9 @@ set ROOT_GATE_GAP        0.216
 set MACRO_CLOCK_PIN      clk
 set MACRO_CLOCK_BUFFER   BUFx8_ASAP7_75t_L
 set CTS_WIRE_LAYER       M5
-set CTS_BUFFERS          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# BUFx16f only at the root: as a leaf driver it took most of the tree's
+# power for no gain in skew.
+set CTS_BUFFERS          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set CTS_ROOT_BUFFER      BUFx16f_ASAP7_75t_L
 set CTS_MAX_SKEW         25
 set CTS_NDR              half
@@ -145,10 +147,11 @@ set CTS_NDR              half
 # timing repair
 # ------------------------------------------------------------------
 
-# Hold is repaired to 15 ps on estimated wires, since extraction took
-# about 2 ps off and the fast corner must keep some of it.
+# Hold is repaired to 6 ps on estimated wires, since extraction took
+# about 2 ps off. At 15 ps the repair placed 2,047 hold buffers, most of
+# them on scan paths within one clock leaf.
 set SETUP_MARGIN         0
-set HOLD_MARGIN          15
+set HOLD_MARGIN          6
 
 # ------------------------------------------------------------------
 # routing and finishing
