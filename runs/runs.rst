@@ -32,4 +32,6 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 12  2963532    release sign-off    +23.6       0          +4.5     0         0      16,198     12_release.rst
 13  7e6bb43    sign-off, fanout 32 +31.1       0          +12.5    0         0      16,190     13_release_1_0_1.rst
 14  293b45c    release sign-off    +31.1       0          +12.5    0         0      16,190     14_release_1_0_1_signoff.rst
+15  293b45c    record of run 14    n/a         n/a        n/a      n/a       n/a    16,190     15_power_area_record.rst
+16  65e2410    routed, 4 threads   +15.2       0          +9.2     0         0      n/a        16_power_area_recovery.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================
