@@ -150,6 +150,21 @@ $(VIEWS_DIR)/done: $(FINAL).odb $(FINAL).gds flow/views.tcl flow/port_timing.tcl
 	python3 scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --def $(FINAL).def --tech-lef $(call setting,TECH_LEF)
 	touch $@
 
+# The LEF and the four Liberty models of an earlier release against
+# these views, arc by arc. It reads the views as they are and does not
+# build them, so NEW_VIEWS may name any other release's views too.
+OLD_VIEWS  ?=
+NEW_VIEWS  ?= $(VIEWS_DIR)
+
+.PHONY: compare-views
+
+compare-views:
+	@test -n "$(OLD_VIEWS)" || { echo "compare-views: give the earlier release's views folder as OLD_VIEWS=DIR"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/compare_views.py $(OLD_VIEWS) $(NEW_VIEWS) --top $(TOP) > $(VIEWS_DIR)/compare.txt \
+	    || { tail -3 $(VIEWS_DIR)/compare.txt; exit 1; }
+	grep -E '^(LEF:|Liberty|  (arcs:|library |cell )|  [0-9]+ (of|tables only|pins only)|COMPARE VIEWS)' $(VIEWS_DIR)/compare.txt
+
 # ------------------------------------------------------------------
 # timing models against the block's own timing
 # ------------------------------------------------------------------
