@@ -20,7 +20,7 @@ BENCH_TB       := $(filter-out tb/models/%,$(BENCH_SOURCES))
 
 include tools/checks.mk
 
-.PHONY: own-checks scan-shift reset-x gate-probe gate-checker metrics power-ratio record
+.PHONY: own-checks scan-shift reset-x gate-probe gate-checker metrics power-ratio record scan-enable-timing
 
 own-checks: scan-shift reset-x gate-probe gate-checker metrics power-ratio
 
@@ -250,3 +250,31 @@ record: $(CHECKS_NETLIST) $(CHECKS_DEF) $(CHECKS_SPEF) $(CHECKS_IDLE_SAIF) $(CHE
 	grep -q '^POWER GROUPS DONE' $(RECORD_DIR)/power.txt
 	grep -q '^STAGE TOGGLES DONE' $(RECORD_DIR)/stages.txt
 	@echo "record: $(RECORD_DIR)/cells.txt, power.txt, stages.txt and hold_buffers.txt"
+
+# ------------------------------------------------------------------
+# scan_en and test_mode in shift mode
+# ------------------------------------------------------------------
+
+# Both pins are timed on a routed layout at each corner, with the
+# sign-off parasitics by default. The layout is not rebuilt here.
+SCAN_ENABLE_DIR     := $(CHECKS_DIR)/scan_enable
+SCAN_ENABLE_DEF     ?= $(FLOW_DIR)/6_final.def
+SCAN_ENABLE_SS_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+SCAN_ENABLE_FF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/FF.spef
+
+scan-enable-timing: | $(TOOL_VERSIONS)
+	rm -rf $(SCAN_ENABLE_DIR) && mkdir -p $(SCAN_ENABLE_DIR)
+	@status=0; \
+	for pair in SS:$(SCAN_ENABLE_SS_SPEF) FF:$(SCAN_ENABLE_FF_SPEF); do \
+	    corner=$${pair%%:*}; spef=$${pair#*:}; log=$(SCAN_ENABLE_DIR)/$$corner.log; \
+	    for file in $(SCAN_ENABLE_DEF) $$spef; do \
+	        test -f $$file || { echo "scan-enable-timing: $$file is missing"; exit 1; }; \
+	    done; \
+	    echo "scan-enable-timing: $$corner, $(SCAN_ENABLE_DEF), $$spef"; \
+	    CHECKS_DEF=$(SCAN_ENABLE_DEF) CHECKS_SPEF=$$spef CHECKS_CORNER=$$corner \
+	        $(call run_layout_script,scripts/scan_enable_timing.tcl,$$log) \
+	        || { grep -E 'METRIC|FAIL|rror' $$log | tail -20; status=1; continue; }; \
+	    sed -n '/^shift mode/,$$p' $$log; \
+	    grep -q "^SCAN ENABLE TIMING PASS $$corner" $$log || status=1; \
+	done; \
+	exit $$status
