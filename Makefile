@@ -19,7 +19,7 @@ RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 SS_LIBS    := $(shell echo 'source flow/settings.tcl; puts [concat $$SS_LIB_FILES $$MACRO_LIB_FILES]' | tclsh)
 FUNC_SDC   := constraints/$(TOP)_func.sdc
 SDC_FILES  := $(wildcard constraints/*.sdc)
-FLOW_SETUP := flow/settings.tcl flow/libraries.tcl $(SDC_FILES)
+FLOW_SETUP := flow/settings.tcl flow/libraries.tcl flow/checks.tcl $(SDC_FILES)
 
 include tools/tools.mk
 include scripts/checks.mk

@@ -3,9 +3,10 @@
 # ------------------------------------------------------------------
 
 # A constraint that names nothing, or any other message while the SDC is
-# read, stops the stage.
+# read, stops the stage. OpenROAD runs the body of with_output_to_variable
+# in a scope of its own, so the command is built before it is passed.
 proc read_checked_sdc {sdc_file} {
-    with_output_to_variable messages { read_sdc $sdc_file }
+    with_output_to_variable messages [list read_sdc $sdc_file]
     puts -nonewline $messages
     if {[regexp -line {^\[(WARNING|ERROR) } $messages]} {
         error "constraints: $sdc_file gave the messages above"

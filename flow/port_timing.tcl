@@ -23,7 +23,7 @@ proc ps {seconds} { sta::time_sta_ui $seconds }
 
 # Early and late arrival of the rising clock at a pin.
 proc clock_arrival {pin} {
-    with_output_to_variable text { report_arrival -digits 4 $pin }
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "port timing: no rising clock arrival at [get_full_name $pin]"
     }

@@ -53,7 +53,7 @@ proc report_macro_clocks {} {
         foreach inst [[ord::get_db_block] getInsts] {
             if {![[$inst getMaster] isBlock]} continue
             set pin [get_pins [$inst getName]/$::MACRO_CLOCK_PIN]
-            with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
+            with_output_to_variable text [list report_arrival -scene $corner -digits 1 $pin]
             if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
                 error "reports: no rising clock arrival at [$inst getName]"
             }
