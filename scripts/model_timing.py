@@ -68,12 +68,14 @@ FORMULAS = {
 }
 
 # Margins are rounded up to whole ps, and 1 ps is added for the
-# interpolation of the model's tables between their slew points. Every
-# arc takes 4 ps more, because the sign-off command extracts the layout
-# afresh: its input slacks came up to 3.8 ps and its earliest output
-# slacks up to 1.1 ps below those of the views' own extraction.
+# interpolation of the model's tables between their slew points. Each
+# arc kind takes more for the sign-off command's own extraction of the
+# layout, whose slacks came below those of the views' extraction by up to
+# 7.2 ps (setup, in_valid into the control gate enable), 5.5 ps (hold,
+# scan_in), 3.3 ps (latest), 6.5 ps (earliest, scan_out) and 4.1 ps
+# (rst_n bound) on the layout of release 1.1, rounded up here.
 GUARD_PS = 1.0
-EXTRACTION_PS = {"setup": 4.0, "hold": 4.0, "bound": 4.0, "latest": 4.0, "earliest": 4.0}
+EXTRACTION_PS = {"setup": 8.0, "hold": 6.0, "bound": 5.0, "latest": 4.0, "earliest": 7.0}
 
 
 def fail(message):
