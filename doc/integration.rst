@@ -17,12 +17,13 @@ the clock, the reset and the test inputs, and each has its own 16 scan
 chains. The function is given in the Drogue-RDOQ specification and the
 ports and handshakes in the Drogue-RDOQ interface.
 
-The figures in these notes come from run 14, the ``make signoff`` of a
-clean checkout of release 1.0.1 (commit 293b45c), which ended SIGNOFF
-PASS. Release 1.0.1 was laid out again with a fanout limit of 32 in the
-constraints, and its RTL change has no logic effect. A few figures have
-not been measured on this layout again. Each of them names the run that
-it comes from, run 12 (release 1.0, the layout of commit 5af2edf).
+The figures in these notes come from run 17, the ``make signoff`` of a
+clean checkout of release 1.1 (the release commit), which ended SIGNOFF
+PASS. Release 1.1 has the function, outline, pins and port budgets of
+release 1.0.1 and a new layout with fewer cells. A few figures come from
+steps that were not repeated on this layout. Each of them names the run
+that it comes from, run 12 (release 1.0, the layout of commit 5af2edf).
+Section 9.5 lists what changed against release 1.0.1.
 
 2. Views
 ========
@@ -68,9 +69,9 @@ model has an arc on these two pins (section 9.4).
 3. Outline
 ==========
 
-The outline is computed from the four-lane netlist at 53% utilization
-with the macros, as the specification, section 11.1, derives it. The
-sizes are listed below.
+The outline is computed from the four-lane netlist of release 1.0 at 53%
+utilization with the macros, as the specification, section 11.1, derives
+it, and release 1.1 keeps it. The sizes are listed below.
 
 =================== =============================================
 Item                Size
@@ -78,10 +79,10 @@ Item                Size
 Die (LEF SIZE)      224.64 x 138.24 um, 31,054 um2
 Core                220.32 x 133.92 um (1.65:1)
 Core margin         2.16 um on each side
-Utilization         53.1% at the floorplan, 55.3% routed
+Utilization         50.4% at the floorplan, 52.4% routed
 =================== =============================================
 
-The area attribute of the Liberty models is 16,090 um2, which is less
+The area attribute of the Liberty models is 15,225 um2, which is less
 than the outline. The encoder's floorplan must take the size from the
 LEF.
 
@@ -120,13 +121,12 @@ The pin loads of the Liberty models are listed below.
 =============================== ============ ============
 Pins                            SS (fF)      FF (fF)
 =============================== ============ ============
-``clk``                         2.67         3.13
-``in_*``, ``out_ready``,        0.68 to 0.70 0.75 to 0.78
+``clk``                         2.65         3.11
+``in_*``, ``out_ready``,        0.68 to 0.89 0.75 to 0.97
 ``rst_n``, ``scan_in``
-``scan_en``                     7.07         7.57
-``test_mode``                   21.82        22.39
-Outputs except ``scan_out[0]``  0.16 to 0.26 0.16 to 0.26
-``scan_out[0]``                 1.55         1.55
+``scan_en``                     9.17         9.42
+``test_mode``                   16.25        16.64
+Outputs                         0.16 to 0.25 0.16 to 0.25
 =============================== ============ ============
 
 Each input was timed with a ``BUFx2_ASAP7_75t_R`` driver and each
@@ -155,20 +155,20 @@ its horizontal mesh.
 5.2 Static IR drop
 ------------------
 
-The static IR drop of run 14 is 2.18% on VDD (15.2 mV) and 1.70% on VSS
-(11.9 mV), against the limit of 3% per rail. It was computed with ideal
+The static IR drop of run 17 is 2.13% on VDD (14.9 mV) and 1.74% on VSS
+(12.2 mV), against the limit of 3% per rail. It was computed with ideal
 supplies at 82 feed points, 0.25 um inside both ends of every strap, at
 0.70 V. The analysis took the power below.
 
 =============================== ============ ==============================================
 Part                            Power        Basis
 =============================== ============ ==============================================
-Standard cells                  20.9 mW      gate-level activity of the ``test=workload``
+Standard cells                  16.8 mW      gate-level activity of the ``test=workload``
                                              load window on the routed netlist, TT, extracted
 Macros, typical views           13.6 mW      the kit's typical-only SRAM models
 Macros, specification           26.0 mW      4 mW for each fakeram_256x64 and 7 mW for each
                                              fakeram_256x128
-Total                           60.5 mW
+Total                           56.4 mW
 =============================== ============ ==============================================
 
 The macro figures are estimates, so the drop is one too. At the encoder
@@ -184,9 +184,9 @@ clock gates close and the SRAM chip enables are low. Only the root gates
 and the two flops of the reset synchroniser stay on the free-running
 clock. ``in_ready`` stays high, and the first beat after an idle period
 is accepted at once. The idle-to-load ratio of the standard cell power
-must be at most 12% (specification, section 10.2). Run 14 measured
-1.18%: 0.248 mW with the clock running and no valid input, against
-20.98 mW under the 32x32 workload. Both are standard-cell powers at the TT
+must be at most 12% (specification, section 10.2). Run 17 measured
+1.50%: 0.254 mW with the clock running and no valid input, against
+16.87 mW under the 32x32 workload. Both are standard-cell powers at the TT
 corner on the routed netlist with its extracted parasitics and
 the clock propagated through the tree. The activity is gate-level, from
 runs of the testbench on the routed netlist: the idle window of
@@ -210,19 +210,19 @@ insertion delay. The clock figures are listed below.
 ======================================== ========== ========== ==========
 Figure                                   SS         TT         FF
 ======================================== ========== ========== ==========
-Mean register arrival (sign-off)         247.1 ps   185.6 ps   151.2 ps
-Port register skew from the mean         9.6 ps     6.4 ps     5.4 ps
-Liberty, latest clock tree path          257.0 ps              158.5 ps
-Liberty, earliest clock tree path        178.6 ps              104.1 ps
-Liberty, minimum period                  1019.1 ps             594.1 ps
+Mean register arrival (sign-off)         284.8 ps   211.9 ps   170.7 ps
+Port register skew from the mean         8.6 ps     6.7 ps     7.3 ps
+Liberty, latest clock tree path          295.2 ps              179.0 ps
+Liberty, earliest clock tree path        221.5 ps              131.2 ps
+Liberty, minimum period                  1027.3 ps             593.8 ps
 ======================================== ========== ========== ==========
 
 The Liberty figures are the rising arcs at the clock slew of the
 sign-off run (25 ps at SS, 13 ps at FF). The sign-off run measures a
-clock skew of 26.8 ps at SS and a clock slew of 26.7 ps at TT, against a
+clock skew of 21.7 ps at SS and a clock slew of 27.6 ps at TT, against a
 limit of 60 ps. The port register skew is limited to 5% of the period,
-52.1 ps, and the sign-off command's port skew figure of run 14 is
-12.0 ps, taken in scan shift at SS.
+52.1 ps, and the sign-off command's port skew figure of run 17 is
+8.6 ps, the same in both modes at SS.
 
 7. Reset
 ========
@@ -251,8 +251,8 @@ the output is cut off without ``out_last``, so the receivers of the
 output stream must be reset together with the block.
 
 In functional mode the path from ``rst_n`` into the synchroniser is
-bounded to 1 ns without clock latency and has no hold check. Run 14
-meets the bound with 53.4 ps to spare at SS. While ``test_mode`` is high
+bounded to 1 ns without clock latency and has no hold check. Run 17
+meets the bound with 44.5 ps to spare at SS. While ``test_mode`` is high
 the synchroniser is bypassed and the internal reset follows ``rst_n``
 directly.
 
@@ -267,26 +267,28 @@ netlist, from the project's scan shift check, are listed below.
 ================================= ============ ============
 Chains                            Flops each   Flops in all
 ================================= ============ ============
-4 and 12                          834          1,668
-0 to 3, 5 to 11, 13 to 15         835          11,690
-All 16                                         13,358
+0, 2, 4, 6, 8, 9, 11, 13, 15      835          7,515
+1, 3, 5, 7, 10, 12, 14            836          5,852
+All 16                                         13,367
 ================================= ============ ============
 
 Each flop of a chain inverts the data that it shifts on. A pattern
-therefore leaves chains 4 and 12 unchanged and the other chains
-inverted. During shift ``scan_en`` and
-``test_mode`` are high and the clock runs at 100 MHz. ``scan_en`` also
-enables the six root clock gates, so that the gated branches shift.
+therefore leaves the chains of 836 flops unchanged and the chains of 835
+flops inverted. During shift ``scan_en`` and
+``test_mode`` are high and the clock runs at 100 MHz. ``scan_en`` is the
+test enable of every clock gate, the six root gates and the 302 gates
+inside the units, so that the gated branches shift.
 ``test_mode`` bypasses the reset synchroniser, so that the reset is
 controlled directly from ``rst_n``. In functional operation both must be
 held low.
 
-Shift mode is timed from the netlist with the shift-mode SDC. In run 14
-its worst setup slack is 5.05 ns, from ``rst_n``, and its worst hold
-slack is 34.1 ps at SS and 12.5 ps at FF, on a scan path of the decision
-stage that also sets the functional hold figure. The hold slack of
-``rst_n`` into the first synchroniser stage is 47.3 ps at SS and 27.5 ps
-at FF.
+Shift mode is timed from the netlist with the shift-mode SDC. In run 17
+its worst setup slack is 5.08 ns, from ``rst_n`` to the enable of
+``u_gate_control``. Its worst hold slack is 15.8 ps at SS, on ``rst_n``
+into the first synchroniser stage, and 8.4 ps at FF, on a scan path from
+the configuration store into the read register of a cost RAM wrapper
+that also sets the functional hold figure. The hold slack of ``rst_n``
+into the first synchroniser stage is 9.9 ps at FF.
 
 9. Port timing
 ==============
@@ -324,7 +326,7 @@ block slack, or when a port or an arc can't be read on either side.
 
 The comparison writes its tables to ``model_timing.rst`` in the views
 folder, in the form used here, and the tables of sections 9.2 to 9.4 are
-copied from that file of run 14 (commit 293b45c). Each row of the tables
+copied from that file of run 17 (release 1.1). Each row of the tables
 below is the worst bit of its group: the model's arc at the slews of the
 comparison, the model slack of that bit and the worst block slack of the
 group. The main arcs of the functional models at SS are listed below.
@@ -332,19 +334,19 @@ group. The main arcs of the functional models at SS are listed below.
 ======================================== ======== =========== ===========
 SS, 0.63 V, 100 C                        Arc (ps) Model slack Block slack
 ======================================== ======== =========== ===========
-``in_data`` setup                        -6.9     350.3       356.2
-``in_data`` hold                         185.4    53.8        59.5
-``in_valid`` setup (control gate enable) 182.3    161.1       166.6
-``in_valid`` hold                        182.7    56.4        62.2
-``out_ready`` setup                      148.7    94.8        100.6
-``out_ready`` hold                       198.2    40.9        47.0
-``scan_in`` hold                         190.5    48.7        54.4
-``rst_n`` bound of 1 ns                  186.0    46.8        52.1
-``clk`` to ``in_ready``, latest          463.7    374.1       392.3
-``clk`` to ``in_ready``, earliest        350.2    95.0        113.2
-``clk`` to ``out_data``, latest          457.8    280.0       298.2
-``clk`` to ``out_data``, earliest        311.9    56.8        75.0
-``clk`` to ``status_error``, latest      577.2    160.6       178.9
+``in_data`` setup                        -73.8    379.7       389.9
+``in_data`` hold                         231.8    44.9        53.2
+``in_valid`` setup (control gate enable) 179.4    126.5       136.4
+``in_valid`` hold                        237.4    39.3        47.5
+``out_ready`` setup                      117.9    88.0        97.8
+``out_ready`` hold                       224.2    52.5        60.8
+``scan_in`` hold                         241.0    35.6        43.9
+``rst_n`` bound of 1 ns                  154.9    40.5        47.4
+``clk`` to ``in_ready``, latest          517.4    357.9       368.8
+``clk`` to ``in_ready``, earliest        397.0    104.3       117.2
+``clk`` to ``out_data``, latest          500.3    275.0       285.8
+``clk`` to ``out_data``, earliest        345.6    52.9        65.8
+``clk`` to ``status_error``, latest      554.6    220.6       231.5
 ======================================== ======== =========== ===========
 
 The same arcs at FF are listed below.
@@ -352,35 +354,36 @@ The same arcs at FF are listed below.
 ======================================== ======== =========== ===========
 FF, 0.77 V, 0 C                          Arc (ps) Model slack Block slack
 ======================================== ======== =========== ===========
-``in_data`` setup                        -25.2    465.1       470.0
-``in_data`` hold                         128.7    14.0        20.4
-``in_valid`` setup (control gate enable) 104.2    335.7       340.7
-``in_valid`` hold                        124.1    18.6        25.0
-``out_ready`` setup                      79.1     260.8       265.7
-``out_ready`` hold                       127.2    15.5        22.0
-``scan_in`` hold                         128.4    14.3        20.8
-``rst_n`` bound of 1 ns                  100.0    229.3       234.2
-``clk`` to ``in_ready``, latest          268.2    473.1       486.6
-``clk`` to ``in_ready``, earliest        201.4    42.7        54.7
-``clk`` to ``out_data``, latest          261.4    379.8       393.3
-``clk`` to ``out_data``, earliest        179.3    20.6        32.6
-``clk`` to ``status_error``, latest      328.6    312.7       326.1
+``in_data`` setup                        -55.1    475.5       484.8
+``in_data`` hold                         153.8    8.4         16.3
+``in_valid`` setup (control gate enable) 96.6     323.7       333.1
+``in_valid`` hold                        153.4    8.8         16.7
+``out_ready`` setup                      61.1     259.3       268.6
+``out_ready`` hold                       143.9    18.4        26.4
+``scan_in`` hold                         154.3    7.9         15.9
+``rst_n`` bound of 1 ns                  87.3     222.4       229.1
+``clk`` to ``in_ready``, latest          296.4    464.4       473.3
+``clk`` to ``in_ready``, earliest        223.8    45.6        56.2
+``clk`` to ``out_data``, latest          287.5    373.4       382.2
+``clk`` to ``out_data``, earliest        199.0    20.8        31.2
+``clk`` to ``status_error``, latest      322.1    338.7       347.6
 ======================================== ======== =========== ===========
 
 The worst difference of model and block slack over all bits of each arc
 kind is listed below. It is negative for every kind, so no arc of the
 functional models is more optimistic than the block's timing. The shift
-models give the same worst figures, with ``rst_n`` among the input
-checks.
+models give the same worst figures, except for input setup, where
+``rst_n`` is among the input checks and gives -9.2 ps at SS and -9.0 ps
+at FF.
 
 ================ ======= ================== ======= ==================
 Arc kind         Bits SS Worst SS (ps)      Bits FF Worst FF (ps)
 ================ ======= ================== ======= ==================
-Input setup      83      -5.5 (in_valid)    83      -4.9 (in_data[25])
-Input hold       83      -5.8 (in_data[6])  83      -6.4 (scan_in[15])
-Reset bound      1       -5.3 (rst_n)       1       -4.9 (rst_n)
-Output, latest   94      -5.6 (scan_out[9]) 94      -6.2 (scan_out[6])
-Output, earliest 94      -5.6 (scan_out[1]) 94      -4.8 (scan_out[2])
+Input setup      83      -9.6 (in_data[18]) 83      -9.1 (in_data[18])
+Input hold       83      -8.2 (scan_in[2])  83      -7.9 (in_data[42])
+Reset bound      1       -6.9 (rst_n)       1       -6.7 (rst_n)
+Output, latest   94      -6.5 (scan_out[1]) 94      -6.4 (scan_out[8])
+Output, earliest 94      -8.4 (scan_out[1]) 94      -7.9 (scan_out[8])
 ================ ======= ================== ======= ==================
 
 The sign-off command extracts the layout afresh, and its parasitics
@@ -389,21 +392,23 @@ therefore compares the widened models once more with the block timed on
 the sign-off command's own parasitics (``make model-signoff``, which
 ``make signoff`` runs). It writes the same tables to
 ``model_signoff.rst`` in the views folder and fails on the same
-conditions. In run 14 the block slacks on these parasitics lie up to
-2.7 ps below those of the views on the input checks and up to 8.6 ps
-below on the outputs, and no model slack exceeds them. The worst
+conditions. On the layout of release 1.1 the block slacks on these
+parasitics lie up to 7.2 ps below those of the views on input setup
+(``in_valid`` into the enable of the control gate), 5.5 ps on input hold,
+4.1 ps on the reset bound, 3.3 ps on the latest and 6.5 ps on the
+earliest outputs, and no model slack exceeds them. The worst
 differences against them are listed below, and the shift models give the
 same figures.
 
-================ ======= =================== ======= ==================
-Arc kind         Bits SS Worst SS (ps)       Bits FF Worst FF (ps)
-================ ======= =================== ======= ==================
-Input setup      83      -4.5 (in_valid)     83      -2.5 (in_valid)
-Input hold       83      -3.1 (in_valid)     83      -4.9 (in_valid)
-Reset bound      1       -5.6 (rst_n)        1       -4.3 (rst_n)
-Output, latest   94      -6.8 (scan_out[2])  94      -6.7 (scan_out[2])
-Output, earliest 94      -2.8 (scan_out[10]) 94      -3.2 (scan_out[7])
-================ ======= =================== ======= ==================
+================ ======= ================== ======= ======================
+Arc kind         Bits SS Worst SS (ps)      Bits FF Worst FF (ps)
+================ ======= ================== ======= ======================
+Input setup      83      -2.7 (in_valid)    83      -6.3 (in_valid)
+Input hold       83      -2.8 (scan_in[13]) 83      -5.7 (scan_in[13])
+Reset bound      1       -2.8 (rst_n)       1       -5.0 (rst_n)
+Output, latest   94      -6.3 (scan_out[5]) 94      -5.6 (out_region_x[2])
+Output, earliest 94      -1.9 (scan_out[1]) 94      -5.9 (scan_out[1])
+================ ======= ================== ======= ======================
 
 9.3 Margins
 -----------
@@ -417,19 +422,19 @@ corner.
 - The sign-off launches each input budget from the clock of one
   reference register near the mean, late for setup and early for hold,
   and captures each output budget with it, early for setup and late for
-  hold. The 5% derates put that clock 21.9 ps after or before the mean
-  at SS (12.5 ps at FF), while the budgets of section 9.1 put the
+  hold. The 5% derates put that clock 22.5 ps after or before the mean
+  at SS (13.1 ps at FF), while the budgets of section 9.1 put the
   encoder's edge at the mean. The output paths share part of their clock
   path with the reference register, and the sign-off credits at least
-  7.5 ps of it at SS (3.6 ps at FF).
+  6.9 ps of it at SS (3.3 ps at FF).
 - The mean of section 6 counts from the input of the
   ``BUFx2_ASAP7_75t_R`` that the constraints put on ``clk``, and the
-  model from the ``clk`` pin, 7.3 to 10.5 ps later at SS. The same
-  driver on each data input adds up to 2.8 ps to its budget.
+  model from the ``clk`` pin, 7.3 to 10.4 ps later at SS. The same
+  driver on each data input adds up to 3.5 ps to its budget.
 - The clock-to-output arcs are scaled by the late and early derates,
   1.05 and 0.95, before their margin is added.
 - The arc of the ``rst_n`` bound of section 7 takes off the capture
-  clock, 241.5 ps at SS, which the bound of 1 ns ignores.
+  clock, 271.6 ps at SS, which the bound of 1 ns ignores.
 
 The clock figures of the block's timing that the margins are derived
 from are listed below.
@@ -437,23 +442,27 @@ from are listed below.
 ====== ================================================ ======= =======
 Symbol Figure                                           SS (ps) FF (ps)
 ====== ================================================ ======= =======
-M      mean register arrival                            247.1   150.7
-Re     reference register's clock, early                225.3   138.2
-Rl     reference register's clock, late                 269.0   163.2
+M      mean register arrival                            284.7   170.2
+Re     reference register's clock, early                262.2   157.2
+Rl     reference register's clock, late                 307.2   183.3
 Ce     clk port to its first cell, early                7.3     4.0
-Cl     clk port to its first cell, late                 10.5    5.5
+Cl     clk port to its first cell, late                 10.4    5.5
 De     data port to its first cell, least               1.7     1.0
-Dl     data port to its first cell, most                2.8     1.4
-Pl     least common clock credit of an output, latest   7.5     3.6
-Pe     least common clock credit of an output, earliest 7.5     3.6
-L      clock of the bound's register, early             241.5   141.1
+Dl     data port to its first cell, most                3.5     1.7
+Pl     least common clock credit of an output, latest   6.9     3.3
+Pe     least common clock credit of an output, earliest 6.9     3.3
+L      clock of the bound's register, early             271.6   160.4
 ====== ================================================ ======= =======
 
 The margins are listed below. The applied margin is the derived one
 rounded up to a whole picosecond, with 1 ps added for the interpolation
 of the model's tables, which left at most 0.3 ps on the layout of run
-12, and 4 ps more on every arc kind, input and output alike, for the
-sign-off command's own extraction (section 9.2). Figures and margins are
+12, and an allowance for the sign-off command's own extraction (section
+9.2). The allowance is set per arc kind from the largest difference
+between the two extractions on the layout of release 1.1, rounded up:
+8 ps for input setup, 6 ps for input hold, 5 ps for the reset bound,
+4 ps for the latest and 7 ps for the earliest outputs. Release 1.0.1
+allowed 4 ps on every arc kind. Figures and margins are
 derived again in every build, and the comment line of each Liberty file
 states the margins that it carries. The shift models take the same
 margins, less the reset bound, which the shift constraints do not set.
@@ -461,11 +470,11 @@ margins, less the reset bound, which the shift constraints do not set.
 ================ ==================== ========== ========== ========== ==========
 Arc kind         Margin               Derived SS Applied SS Derived FF Applied FF
 ================ ==================== ========== ========== ========== ==========
-Input setup      Rl - M - Ce + Dl     17.3       23         9.9        15
-Input hold       M - Re + Cl - De     30.7       36         17.1       23
-Reset bound      Rl - M - Ce + Dl + L 258.8      264        150.9      156
-Output, latest   M - Re + Cl - Pl     24.9       30         14.4       20
-Output, earliest Rl - M - Ce - Pe     7.1        13         4.8        10
+Input setup      Rl - M - Ce + Dl     18.7       28         10.8       20
+Input hold       M - Re + Cl - De     31.2       39         17.6       25
+Reset bound      Rl - M - Ce + Dl + L 290.3      297        171.1      178
+Output, latest   M - Re + Cl - Pl     26.0       32         15.2       21
+Output, earliest Rl - M - Ce - Pe     8.3        17         5.7        14
 ================ ==================== ========== ========== ========== ==========
 
 An encoder that derates its own launching clock at the top level counts
@@ -482,12 +491,12 @@ listed below at SS.
 ================================= ======== =========== ===========
 SS, 0.63 V, 100 C                 Arc (ps) Model slack Block slack
 ================================= ======== =========== ===========
-``scan_in`` setup                 -11.1    5733.0      5738.7
-``scan_in`` hold                  190.5    48.7        54.4
-``rst_n`` setup                   688.5    5033.4      5039.1
-``rst_n`` hold                    199.8    39.3        45.4
-``clk`` to ``scan_out``, latest   459.9    5756.3      5774.4
-``clk`` to ``scan_out``, earliest 289.2    34.0        39.8
+``scan_in`` setup                 -70.3    5754.6      5764.8
+``scan_in`` hold                  241.0    35.6        43.9
+``rst_n`` setup                   620.3    5064.0      5073.2
+``rst_n`` hold                    270.1    6.5         15.7
+``clk`` to ``scan_out``, latest   501.2    5752.5      5763.4
+``clk`` to ``scan_out``, earliest 342.8    50.1        59.3
 ================================= ======== =========== ===========
 
 The same arcs at FF are listed below.
@@ -495,25 +504,83 @@ The same arcs at FF are listed below.
 ================================= ======== =========== ===========
 FF, 0.77 V, 0 C                   Arc (ps) Model slack Block slack
 ================================= ======== =========== ===========
-``scan_in`` setup                 -25.1    5843.4      5848.3
-``scan_in`` hold                  128.4    14.3        20.8
-``rst_n`` setup                   373.2    5445.1      5450.0
-``rst_n`` hold                    122.1    20.6        27.1
-``clk`` to ``scan_out``, latest   261.2    5858.5      5871.1
-``clk`` to ``scan_out``, earliest 167.2    8.5         13.3
+``scan_in`` setup                 -52.5    5851.2      5860.6
+``scan_in`` hold                  154.3    7.9         15.9
+``rst_n`` setup                   340.8    5457.9      5467.0
+``rst_n`` hold                    160.8    1.5         9.7
+``clk`` to ``scan_out``, latest   289.2    5850.0      5859.0
+``clk`` to ``scan_out``, earliest 193.4    15.2        23.1
 ================================= ======== =========== ===========
 
-Setup has more than 5 ns to spare. The tightest arc is the earliest
-``clk`` to ``scan_out`` at FF, with 8.5 ps in the model and 13.3 ps in
-the block's timing. The hold of ``rst_n`` has 39.3 ps in the model at SS
-and 20.6 ps at FF.
+Setup has more than 5 ns to spare. The tightest arc is the hold of
+``rst_n`` at FF, with 1.5 ps in the model and 9.7 ps in the block's
+timing (6.5 ps in the model at SS). The earliest ``clk`` to ``scan_out``
+has 15.2 ps in the model at FF.
 
 ``scan_en`` and ``test_mode`` are held constant in each mode, so neither
 model has an arc on them, and the sign-off does not time their changes.
 The encoder must change them only while the clock runs at the shift rate
-or is stopped. Timed as shift-mode inputs with the 4.0 ns budget, on the
-layout of run 12 ``scan_en`` has 4.5 ns of setup and 26 ps of hold slack
-and ``test_mode`` 5.1 ns and 43 ps, at the worse of SS and FF.
+or is stopped. ``make scan-enable-timing`` times both as shift-mode
+inputs with the 4.0 ns budget of the north edge, on the routed layout
+with the sign-off command's parasitics at SS and FF. The results of
+run 17 are listed below. Setup is the worst at SS and hold the worst at
+FF, and the delays run from the port to the endpoints, late for setup.
+
+========================= ====== ========== ========= ============= =============
+Endpoints                 Count  Setup (ns) Hold (ps) Delay SS (ps) Delay FF (ps)
+========================= ====== ========== ========= ============= =============
+``scan_en`` to scan flop  13,367 4.95       23.5      142 to 911    79 to 513
+SE pins
+``scan_en`` to clock gate 308    5.08       113.8     232 to 718    126 to 392
+test enables
+``test_mode`` to flop D   2,700  5.20       24.5      178 to 702    101 to 396
+pins (reset bypass)
+``test_mode`` to clock    45     5.11       146.4     296 to 555    177 to 302
+gate enables (reset)
+========================= ====== ========== ========= ============= =============
+
+The worst hold of ``scan_en`` is at the SE pin of
+``u_level_ram0.read_data[40]``. ``test_mode`` drives no test enable of a
+clock gate. It reaches only the reset bypass, and through the internal
+reset the D pins of 2,700 flops and the enables of the 45 clock gates of
+the RTL, which the reset opens. On the layout of release 1.0.1 the same
+check gives ``scan_en`` 5.14 ns of setup and 14.3 ps of hold.
+
+9.5 Changes from release 1.0.1
+------------------------------
+
+Release 1.1 replaces release 1.0.1 without a change to the encoder's
+floorplan or constraints. The LEF is identical, with the same outline,
+183 pins and their shapes, and the same obstructions on every layer, and
+the port budgets of section 9.1 are unchanged. The Liberty models keep
+the 359 functional and 360 shift arcs, but nearly every table has
+changed with the new clock tree. The largest changes are listed below,
+as ``make compare-views`` reports them against the views of release
+1.0.1.
+
+=================================== ========================== ==========================
+Figure                              SS, 0.63 V, 100 C          FF, 0.77 V, 0 C
+=================================== ========================== ==========================
+Clock tree path arcs                +35 to +46 ps              +20 to +28 ps
+Input hold constraints, median      +56 to +58 ps, at most     +30 ps, at most +51 ps
+                                    +95 ps (``in_data[51]``)
+Input setup constraints, median     -46 to -48 ps, at most     -23 ps, at most -44 ps
+                                    -86 ps (-93 ps on
+                                    ``rst_n`` in shift)
+Clock to output, median             +32 ps                     +22 ps
+Minimum period                      1019.1 to 1027.3 ps        594.1 to 593.8 ps
+Load of ``test_mode``               21.82 to 16.25 fF          22.39 to 16.64 fF
+Load of ``scan_en``                 7.07 to 9.17 fF            7.57 to 9.42 fF
+Area attribute                      16,090 to 15,225 um2       the same
+=================================== ========================== ==========================
+
+The mean register arrival of section 6 rises from 247.1 to 284.8 ps at SS
+and from 151.2 to 170.7 ps at FF, and the encoder must balance its tree
+to it. The encoder's top-level timing must be run again with the models
+of release 1.1, in both modes and at both corners. Hold at the block's
+inputs needs the closest look, because the hold constraints rose by 56
+to 58 ps at SS in the median, and in shift mode the hold of ``rst_n`` at
+FF has 1.5 ps in the model (section 9.4).
 
 10. Placement
 =============
@@ -580,14 +647,14 @@ connections at the strap ends.
 The items below are outside what the checks of the sign-off command and
 the project's own checks judge, or rest on estimates.
 
-- The layout rule deck judged 224 of the 322 windows of 10 um (70% of
-  the die), 65 in the sign-off run and the rest in eight runs with other
-  seeds on the same layout (run 13, section 7), and found no violation.
-  The other 98 windows were not judged. In the windows of run 14,
-  41,031 markers lie in 14 rules that stock blocks also break, and they
-  are not judged.
-- The sign-off command's register check of the RTL leaves 858 of its
-  40,674 compare points, products and sums of the datapath, to 20,000
+- The layout rule deck judged the 65 default windows of the die's 322
+  windows of 10 um in the sign-off run and found no violation. Further
+  seeds are recorded in run 17. In the windows of run 17, 40,949 markers
+  lie in 13 rules that stock blocks also break, and they are not judged.
+  On release 1.0.1 nine runs judged 224 windows, which held 90.7% of the
+  signal wiring.
+- The sign-off command's register check of the RTL leaves 862 of its
+  40,701 compare points, products and sums of the datapath, to 20,000
   random cycles. The project's own equivalence check proves the placed
   and the routed netlist against the RTL in full, in functional mode with
   the scan outputs removed.
@@ -602,9 +669,11 @@ the project's own checks judge, or rest on estimates.
   models with the block's own timing and with the block timed on the
   sign-off command's parasitics (section 9.2). They are not judged
   otherwise. The SPEF of the views is the flow's extraction, not the
-  sign-off command's own.
-- ``scan_en`` and ``test_mode`` are constant in each mode, so a change of
-  either is not timed (section 9.4).
+  sign-off command's own, and the models' allowance for the difference
+  was derived from the layout of release 1.1 alone.
+- ``scan_en`` and ``test_mode`` are constant in each mode, so the
+  sign-off does not time a change of either. The project's own check
+  times them at the shift clock (section 9.4).
 - The LEF cut-outs were checked for their geometry and with one trial
   route by OpenROAD's router on the layout of run 12, and not with the
   encoder's router.

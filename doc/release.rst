@@ -1,48 +1,107 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : Drogue-RDOQ release 1.0.1 note
+.. release.rst : Drogue-RDOQ release notes, 1.1 and 1.0.1
 .. ----------------------------------------------------------------------------
 
-=============================
-Drogue-RDOQ release 1.0.1
-=============================
+==========================
+Drogue-RDOQ release notes
+==========================
 
-1. Content
-==========
+1. Release 1.1
+==============
 
-Release 1.0.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
-960 MHz, with the interleaved cost ring and per-block readout. A release
-is named by its version and by the commit at which its sign-off runs were
-made. Release 1.0.1 is commit 293b45c (run 14). The release holds the source, the
-constraints, the layout scripts and the sign-off configuration. The
-hand-off views are built from them and are not committed. Release 1.0
-was commit 2963532, signed off in runs 11 and 12.
+1.1 Content
+-----------
 
-2. Changes from release 1.0
-===========================
+Release 1.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
+960 MHz, with the function, outline, pins and port budgets of release
+1.0.1 and fewer cells and less power. A release is named by its version
+and by the commit at which its sign-off runs were made. Release 1.1 is
+commit RELEASE (run 17). The release holds the source,
+the constraints, the layout scripts and the sign-off configuration. The
+hand-off views are built from them and are not committed. Release 1.1
+takes the place of release 1.0.1 in the encoder, once the encoder's
+top-level timing has been run again with its models (section 1.5).
 
-The changes below come from a review of release 1.0. Run 13 records
-each of them.
+1.2 Changes from release 1.0.1
+------------------------------
 
-- The constraints and the sign-off configuration limit fanout to 32, and
-  the flow repairs to the limit. The block was laid out again, and 617
-  nets above 32 sinks fell to none.
-- The control pipeline of the decision stage had two processes writing
-  one variable, which the simulator warned of. Each process now has a
-  variable of its own. The logic is unchanged.
-- The Liberty models are widened by derived margins, so that no arc is
-  more optimistic than the block's own timing, and shift-mode models are
-  added for the scan ports at 100 MHz. The build compares every port arc
-  of the models with the block's timing on both extractions.
-- The LEF obstructions on M4 and M5 are cut back around each signal pin,
-  so that a router can reach the pins from the edge.
-- ``test=c420_stall`` reports its group figure, and the interface states
-  the input rate that the sender must keep for the 4:2:0 rate.
-- The routed netlist is proved equal to the RTL by the project's
-  equivalence check within ``make signoff``.
-- The layout-rule deck was run with eight further seeds of windows.
+Release 1.1 must hold at most 64,400 placed and routed standard cells
+and at most 18.9 mW of standard cell power under the workload at TT,
+both 10% below release 1.0.1. Run 15 records where the cells and the
+power of release 1.0.1 went, and run 16 records the six changes below,
+in the order in which they were made, each with the figure of run 15
+that it moves.
 
-3. Views
-========
+=== ======================================== ========= ==============================================
+No. Change                                   Kind      Figure of release 1.0.1 that it moves
+=== ======================================== ========= ==============================================
+1   a clock gate for each beat of the        RTL       1,807 hold multiplexers and 1,813 inverters
+    configuration tables                               in the configuration store, no clock gate
+2   lane rate copies load only when their    RTL       944 copies clocked on every edge for 1.08 mW,
+    selection or a set changes                         0.001 toggles a bit and cycle
+3   up to 32 flops behind an inferred clock  synthesis 833 inferred gates of 6 to 8 flops, 0.72 mW
+    gate
+4   synthesis at high effort                 synthesis cells of the logic in every unit
+5   BUFx16f only as the root buffer of the   layout    311 BUFx16f in the tree, which took 6.23 mW
+    clock tree builder
+6   hold repaired to 6 ps, not 15 ps         layout    2,047 hold buffers, 1,262 of them on scan
+                                                       paths
+=== ======================================== ========= ==============================================
+
+Change 1. Synthesis turns an enable into a clock gate only for registers
+without a synchronous reset. Every row of the scale lists and the lambda
+table and every beat of context states has both, so each of the 2,192
+bits of the configuration store kept a hold multiplexer that read its
+own output through an inverter. Each of the 16 scale rows, the 16 lambda
+rows and the 3 beats of context states now has an instantiated clock
+gate, which the write of its beat or the reset opens, and the register
+loads the reset value or the write data. The 35 gates hang under the
+store's root gate and have their test enable on ``scan_en``. The
+function and the reset values are unchanged.
+
+Change 2. A lane's rate copy equals the set entry that the lane's parity
+and far flag selected one cycle earlier, so it can change only in a
+cycle after its parity or far flag changed, or after a set was written.
+Each lane's copies now load only then, through a clock gate for the
+lane, and the lookup and product registers of the formation sequence
+load only while a set is formed. The lanes see the same rates as before
+in every cycle. Nine flops hold the last selection of each lane
+and the set write, so the block has 13,369 registers in place of 13,360.
+
+Changes 3 and 4 are settings of synthesis. With gates of up to 32 flops
+synthesis infers 263 gates in place of 833, and fewer gates hang on the
+free-running levels of each branch. Change 5 takes BUFx16f out of the
+buffers that the tree builder picks from and leaves it as the root
+buffer. The tree of release 1.1 still holds 228 BUFx16f, against 311,
+and takes 4.09 mW in place of 6.23 mW. Change 6 repairs hold on
+estimated wires to 6 ps, since extraction took about 2 ps off the hold
+slack in runs 13 and 14, and the sign-off timing of the routed layout
+still shows 8.4 ps at FF.
+
+The Liberty models carry an allowance for the difference between the
+flow's extraction and the sign-off command's own. It was 4 ps on every
+arc. On the layout of release 1.1 the sign-off extraction took up to
+7.2 ps off the ``in_valid`` setup slack, and three arcs came out up to
+1.3 ps above the block's timing on the sign-off parasitics, so the
+allowance is now set per arc kind from the largest difference on that
+layout, rounded up. The allowances are 8 ps for input setup, 6 ps for
+input hold, 5 ps for the reset bound, 4 ps for the latest and 7 ps for
+the earliest clock-to-output arcs.
+
+The checks and scripts below were added with the release.
+
+- The gate checker binds into all 45 clock gates of the RTL, the six root
+  gates, the 35 table beat gates and the four lane copy gates.
+- ``make record`` writes the power and area record of a build, and
+  ``make compare-views`` compares the LEF and Liberty views of two
+  releases.
+- ``make scan-enable-timing`` times ``scan_en`` and ``test_mode`` to
+  every endpoint at the shift clock.
+- The count of the layout-rule windows gives the share of the signal
+  wiring in the judged windows.
+
+1.3 Views
+---------
 
 The views are built from a clean checkout with
 
@@ -71,8 +130,201 @@ SDC              ``drogue_rdoq_func.sdc``, ``drogue_rdoq_shift.sdc``
 ``make signoff`` builds the same views and then runs the whole sign-off
 and the project's own checks on the routed netlist.
 
-4. Main figures
-===============
+1.4 Main figures
+----------------
+
+The main figures of run 17, the ``make signoff`` of a clean checkout of
+the release commit, are listed below beside those of run 14, the same run
+on release 1.0.1. A sign-off run with the release bars on the same build
+ended SIGNOFF PASS as well.
+
+=============================== ================== ==================== ==============
+Figure                          Release 1.0.1      Release 1.1          Limit
+=============================== ================== ==================== ==============
+Sign-off verdict                SIGNOFF PASS       SIGNOFF PASS         every check
+Setup slack, SS func            +31.1 ps           +21.5 ps             0
+Hold slack, worst               +12.5 ps (FF)      +8.4 ps (FF, func    0
+                                                   and shift)
+Hold slack, SS                  +34.1 ps           +26.1 ps func,       0
+                                                   +15.8 ps shift
+``rst_n`` bound, SS             +53.4 ps           +44.5 ps             1 ns bound
+Mean clock arrival, SS and FF   247.1 and 151.2 ps 284.8 and 170.7 ps   reported
+Clock skew, SS                  26.8 ps            21.7 ps              reported
+Port register skew, SS          12.0 ps            8.6 ps               52.1 ps
+Fanout                          at most 32         at most 32           32
+Static IR drop, VDD and VSS     2.18% and 1.70%    2.13% and 1.74%      3%
+                                (estimate)         (estimate)
+Standard cell power, workload,  20.98 mW           16.87 mW             18.9 mW
+TT                                                                      (release 1.1)
+Idle-to-load power              1.18% (0.248 mW)   1.50% (0.254 mW)     12%
+Power with the macros           60.47 mW           56.38 mW             reported
+(sign-off command)
+SLVT share                      10.24%             12.39%               35%
+Cells, synthesis                66,710             57,349               about 50,000
+Cells, placed and routed        71,581             61,728               64,400
+                                                                        (release 1.1)
+Hold buffers                    2,047 (2.86%)      1,194 (1.93%)        aim under 3%
+Clock tree buffers              551                835                  reported
+Registers                       13,360             13,369               reported
+Standard cell area              11,275 um2         10,409 um2           reported
+Utilization, floorplan and      53.1% and 55.3%    50.4% and 52.4%      53% start
+routed
+Signal wire length              428,545 um         412,760 um           reported
+Die                             224.64 x 138.24    the same             31,060 um2
+                                um, 31,054 um2
+Scan                            16 chains of 834   16 chains of 835
+                                or 835 flops       or 836 flops
+Register check of the RTL,      858 of 40,674      862 of 40,701        reported
+points on random cycles
+Mutants, all and control        96.7% and 95.0%    96.7% and 95.0%      the check's
+                                                                        bars
+Cycles per 32x32 block          263                263                  272
+First coefficient to level      537                537                  560
+Cycles per 4:2:0 group          462                462                  490
+=============================== ================== ==================== ==============
+
+The standard cell power of the workload window splits into the groups
+below, as the power and area record gives them. The groups add up to the
+figure of the power-ratio check.
+
+=================================== ============= =============
+Group (mW, TT)                      Release 1.0.1 Release 1.1
+=================================== ============= =============
+Clock tree buffers                  6.23          4.09
+Flip-flops                          8.71          7.51
+Clock gates                         0.72          0.24
+Hold buffers                        0.11          0.09
+Other combinational cells           5.22          4.94
+Standard cells                      20.98         16.87
+=================================== ============= =============
+
+The clock tree holds 835 buffers (399 BUFx8, 228 BUFx16f, 118 BUFx4 and
+90 BUFx12), against 551 in release 1.0.1, yet takes 2.13 mW less, since
+most of them sit behind gates that are closed for much of the window.
+
+1.5 Use in place of release 1.0.1
+---------------------------------
+
+The LEF of release 1.1 is identical to that of release 1.0.1: the
+outline, the 183 pins and their shapes, and the obstructions of every
+layer. The port budgets of the Drogue-RDOQ interface, section 4, are
+unchanged. The Liberty models keep the 359 functional and 360 shift arcs
+of release 1.0.1, but nearly every table has changed, because the clock
+tree is new. The largest changes between the models of the two releases
+are listed below.
+
+=================================== ========================== ==========================
+Figure                              SS, 0.63 V, 100 C          FF, 0.77 V, 0 C
+=================================== ========================== ==========================
+Clock tree path arcs                +35 to +46 ps              +20 to +28 ps
+Input hold constraints, median      +56 to +58 ps, at most     +30 ps, at most +51 ps
+                                    +95 ps (``in_data[51]``)
+Input setup constraints, median     -46 to -48 ps, at most     -23 ps, at most -44 ps
+                                    -86 ps (-93 ps on
+                                    ``rst_n`` in shift)
+Clock to output, median             +32 ps                     +22 ps
+Minimum period                      1019.1 to 1027.3 ps        594.1 to 593.8 ps
+Load of ``test_mode``               21.82 to 16.25 fF          22.39 to 16.64 fF
+Load of ``scan_en``                 7.07 to 9.17 fF            7.57 to 9.42 fF
+=================================== ========================== ==========================
+
+The comment line of each model states its margins. At SS they rose from
++23, +36, +264, +30 and -13 ps to +28, +39, +297, +32 and -17 ps (input
+setup, input hold, reset bound, latest and earliest output), and at FF
+from +15, +23, +156, +20 and -10 ps to +20, +25, +178, +21 and -14 ps.
+The area attribute of the models falls from 16,090 to 15,225 um2, which
+is below the outline in both releases. The mean clock arrival, from
+which the port budgets count, rises from 247.1 to 284.8 ps at SS and from
+151.2 to 170.7 ps at FF, so the encoder must balance its tree to the new
+insertion delay. The encoder's top-level timing must be run again with
+the models of release 1.1, in both modes and at both corners. Hold at
+the block's inputs needs the closest look, since the hold constraints
+rose by about 56 ps at SS.
+
+1.6 Open items and known limitations
+------------------------------------
+
+No item is open. ``signoff/pending`` holds no row, and the release run
+of the sign-off command applies the release bars, under which an open
+item would fail. The limitations below are known from the run records.
+
+- The sign-off mutant check counts two survivors that change only the
+  clock gating, mutants 9 and 92 in run 17. The project's gate checker,
+  which ``make signoff`` runs, fails on both.
+- The sign-off command's register check of the RTL leaves 862 of 40,701
+  compare points, products and sums of the datapath, to its random runs.
+  The project's equivalence check proves the routed netlist in full.
+- The layout-rule deck judged the 65 default windows of the die's 322 in
+  the sign-off run. Further seeds are recorded in run 17.
+- The kit's SRAM macros have typical-only timing and power views and no
+  layout. Paths through them, the power and the IR drop are estimates,
+  and the GDS holds the macros as empty cells.
+- Power and the idle ratio come from simulations without cell delays, so
+  glitch power is left out.
+- The kit has no LVS deck and no antenna rules. The LVS check traces
+  metal and vias to the cell pins and extracts no device.
+- The allowance of the Liberty models for the sign-off command's
+  extraction was derived from one layout, that of release 1.1. The build
+  compares the models with the block timed on the sign-off parasitics
+  after each sign-off run and fails if the allowance falls short.
+- The block has 57,349 cells after synthesis against the statement of
+  work's estimate of about 50,000, because four lanes are needed for the
+  4:2:0 rate (specification, section 14.1).
+- The 4:2:0 rate of 490 cycles holds while the sender offers a beat in
+  at least 90% of the cycles (Drogue-RDOQ interface, section 3.2).
+- Two lanes are legal in simulation only. The block is built and signed
+  off with four.
+
+1.7 Building release 1.0.1
+--------------------------
+
+Release 1.0.1 can still be built. It is commit 293b45c, and
+
+.. code-block:: text
+
+   make signoff
+
+in a clean checkout of that commit rebuilds it and its views with the
+flow settings of that commit, on the tool versions that its tool notes
+(Tools of the build, section 1) list. Run 14 records that run.
+
+2. Release 1.0.1
+================
+
+2.1 Content
+-----------
+
+Release 1.0.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
+960 MHz, with the interleaved cost ring and per-block readout. Release
+1.0.1 is commit 293b45c (run 14). Its views are the files of section
+1.3. Release 1.0 was commit 2963532, signed off in runs 11 and 12.
+
+2.2 Changes from release 1.0
+----------------------------
+
+The changes below come from a review of release 1.0. Run 13 records
+each of them.
+
+- The constraints and the sign-off configuration limit fanout to 32, and
+  the flow repairs to the limit. The block was laid out again, and 617
+  nets above 32 sinks fell to none.
+- The control pipeline of the decision stage had two processes writing
+  one variable, which the simulator warned of. Each process now has a
+  variable of its own. The logic is unchanged.
+- The Liberty models are widened by derived margins, so that no arc is
+  more optimistic than the block's own timing, and shift-mode models are
+  added for the scan ports at 100 MHz. The build compares every port arc
+  of the models with the block's timing on both extractions.
+- The LEF obstructions on M4 and M5 are cut back around each signal pin,
+  so that a router can reach the pins from the edge.
+- ``test=c420_stall`` reports its group figure, and the interface states
+  the input rate that the sender must keep for the 4:2:0 rate.
+- The routed netlist is proved equal to the RTL by the project's
+  equivalence check within ``make signoff``.
+- The layout-rule deck was run with eight further seeds of windows.
+
+2.3 Main figures
+----------------
 
 The main figures of run 14, the ``make signoff`` of a clean checkout of
 commit 293b45c, are listed below. A sign-off run with the release bars
@@ -104,15 +356,15 @@ First coefficient to level      537                              560
 Cycles per 4:2:0 group          462                              490
 =============================== ================================ ==============
 
-5. Open items
-=============
+2.4 Open items
+--------------
 
-No item is open. ``signoff/pending`` holds no row, and the release run
-of the sign-off command applies the release bars, under which an open
+No item was open. ``signoff/pending`` held no row, and the release run
+of the sign-off command applied the release bars, under which an open
 item would fail.
 
-6. Known limitations
-====================
+2.5 Known limitations
+---------------------
 
 The limitations below are known from the run records and the design
 review.
@@ -126,7 +378,7 @@ review.
   metal and vias to the cell pins and extracts no device.
 - The layout rule deck ran on 224 of the 322 windows of the die (70%),
   over the sign-off run and eight further seeds, and 98 windows were not
-  judged.
+  judged. The judged windows held 90.7% of the signal wiring.
 - The sign-off command's register check of the RTL leaves 858 of 40,674
   compare points, products and sums of the datapath, to its random runs.
   The project's equivalence check proves the routed netlist in full.

@@ -538,7 +538,35 @@ the next edge. The path from the pin to the gate has the input budget of
 the west edge (Drogue-RDOQ interface, section 4).
 
 Only the six root gates and the two flops of the reset synchroniser are
-on the free-running clock. Synthesis adds enable gating inside the units.
+on the free-running clock. Below the root gates, the RTL instantiates 39
+more gates through the same module, ``rdoq_clock_gate``, for registers
+that synthesis would otherwise keep with a hold multiplexer on every
+bit. Synthesis turns an enable into a clock gate only for registers
+without a synchronous reset, and these registers have both. The gates
+are listed below.
+
+=============================== ===== =================== ====================================
+Gate                            Count Registers           Opened by
+=============================== ===== =================== ====================================
+``g_row[b].u_scale_gate``       16    scale list row b,   the write of payload beat b of a
+in ``u_config``                       64 flops            scale list packet, or the reset
+``g_row[b].u_lambda_gate``      16    lambda table row b, the write of payload beat b of a
+in ``u_config``                       64 flops            lambda packet, or the reset
+``g_state_gate[b].u_beat_gate`` 3     context states of   the write of payload beat b of a
+in ``u_config``                       beat b, 48 flops    context packet, or the reset
+``g_copy[n].u_copy_gate``       4     rate copies of      the reset, a set written at the last
+in ``u_context``                      lane n, 236 flops   edge, or a change of the parity or
+                                                          far flag of lane n
+=============================== ===== =================== ====================================
+
+The 35 table beat gates hang under ``u_gate_config`` and the four lane
+copy gates under ``u_gate_decision``. A lane's rate copy equals the set
+entry that its parity and far flag selected at the edge before, so it
+can change only in the cycles in which its gate opens, and it holds the
+same value as an ungated copy in every cycle. Every gate has its test
+enable on ``scan_en``. Synthesis infers further clock gates inside the
+units for registers that have an enable and no synchronous reset, with
+at least 8 and at most 32 flops behind each, 263 gates in release 1.1.
 With no valid input and no block in flight, every root gate is closed.
 The standard cell power in that state, with the clock running, must be
 at most 12% of the standard cell power under the 32x32 workload.
@@ -561,6 +589,7 @@ Six root gates, after the first clock tree      2.00%      1b698d3
 Four lanes, routed and extracted (run 11)       1.20%      5af2edf
 Fanout limit of 32, routed and extracted        1.18%      293b45c
 (run 14)
+Release 1.1, routed and extracted (run 17)      1.50%      RELEASE
 =============================================== ========== ================
 
 10.3 Reset
@@ -611,7 +640,8 @@ once the clock tree is built. The second stitch cuts the flops into 16
 horizontal bands of equal count and runs each band west to east one
 clock leaf at a time, so that neighbours on a chain share a leaf and need
 no hold buffer (run 09). The four-lane design has 16 chains of 834 or 835
-flops, 13,358 in all (run 10). The scan ports stand in the RTL
+flops, 13,358 in all (run 10), and release 1.1 has 16 chains of 835 or
+836 flops, 13,367 in all (run 17). The scan ports stand in the RTL
 with ``scan_out`` tied low and are connected by scan insertion.
 
 The test inputs take the values below in each timing mode.
@@ -888,21 +918,29 @@ Area with macros (um2)                            14,016     14,562     12,311
 
 The planned size of the block is the four-lane count of 65,896 cells
 plus the macros. With the fanout limit of 32 that the constraints set
-since release 1.0.1, synthesis gives 66,710 cells (run 14). The function
-is the same at either lane count, and nothing was added or removed to
-move the count towards the statement of
-work's figure of about 50,000 cells, which assumed smaller units than
-were built. Two units came out at about twice their estimates. The
-context tracker keeps two sets of weighted rates, one per block parity,
-and a copy of the rates for each lane, which is 2,202 flops, because the
-rates of the next block are formed while the lanes still use the current
-ones. The configuration store holds the 2,192 bits of scale lists, lambda
-table and context states in flops, because every lane reads a scale entry
-and the tracker reads all context states in the same cycle, which a
-macro could not serve. The estimates had counted neither. The buffer
-control grew by about 1,000 cells with the cost ring, because every
-block descriptor and region result now carries its level buffer and base
-address.
+since release 1.0.1, synthesis gives 66,710 cells (run 14). Release 1.1
+gives 57,349 cells (run 17), the count of run 16's synthesis of 57,354
+less the five macros. The clock gates of the configuration store
+(section 10.2) removed its hold multiplexers and their inverters, about
+4,850 cells, the gates of the lane rate copies added about 450, and
+synthesis at high effort with up to 32 flops behind an inferred gate
+took off about 4,960 (run 16). The function is the same at either lane
+count and in either release, and no function was added or removed to
+move the count towards the statement of work's figure of about 50,000
+cells, which assumed smaller units than were built. Two units came out
+at about twice their estimates. The context tracker keeps two sets of
+weighted rates, one per block parity, and a copy of the rates for each
+lane, because the rates of the next block are formed while the lanes
+still use the current ones. That is 2,202 flops, and 2,211 in release
+1.1 with the lane selections that the copies' gates compare. The
+configuration store holds the 2,192 bits of scale lists, lambda table
+and context states in flops, because every lane reads a scale entry and
+the tracker reads all context states in the same cycle, which a macro
+could not serve. The store keeps these flops in release 1.1, each row or
+beat now behind a clock gate of its own. The estimates had counted
+neither. The buffer control grew by about 1,000 cells with the cost
+ring, because every block descriptor and region result now carries its
+level buffer and base address.
 
 14.2 Lane count and cycle budget
 --------------------------------
@@ -967,8 +1005,8 @@ The testbench runs are listed below. Each run is started with
 groups of the sign-off command at commit f8e2d25. Every run also checks
 that an offered output beat holds until it is taken, that no port
 changes between clock edges and that ``status_error`` falls only at
-reset. The runs do not check the root clock gates, which the gate
-checker of section 15.3 does.
+reset. The runs do not check the clock gates, which the gate checker of
+section 15.3 does.
 
 =========================== ================================================== =============================
 Run                         Content                                            Figure or check
@@ -1024,52 +1062,56 @@ every root gate has had to close again, and gives the idle figure.
 The project's scripts cover the targets below, with the limits of
 the sections named. The sign-off command checks function, equivalence,
 timing, layout, the power grid and static IR drop. The results are those
-of run 14, the ``make signoff`` of a clean checkout of release 1.0.1
-(commit 293b45c). The power figures come from simulations without cell
+of run 17, the ``make signoff`` of a clean checkout of release 1.1 (the
+release commit). The power figures come from simulations without cell
 delays, so glitch power is not counted.
 
 ======================== ============================================= ============== ===========================
 Check                    Method                                        Limit          Result
 ======================== ============================================= ============== ===========================
-Scan shift               a pattern shifted through each chain of the   section 10.4   passes, 16 chains of 834
-                         netlist                                                      or 835 flops
+Scan shift               a pattern shifted through each chain of the   section 10.4   passes, 16 chains of 835
+                         netlist                                                      or 836 flops
 Four-state reset         simulation of the netlist from unknown        no control     passes on the routed
                          state, reset, then no input                   output unknown netlist
-Utilization              placed standard cell and macro area over the  section 11.1   53.1% at the floorplan,
-                         core area                                                    55.3% routed
-SLVT share               SLVT cells over all cells                     section 13.2   10.24%
-Skew and insertion       clock arrival at every clock pin after the    reported       175.6 to 279.9 ps at SS,
+Utilization              placed standard cell and macro area over the  section 11.1   50.4% at the floorplan,
+                         core area                                                    52.4% routed
+SLVT share               SLVT cells over all cells                     section 13.2   12.39%
+Skew and insertion       clock arrival at every clock pin after the    reported       216.4 to 319.9 ps at SS,
                          clock tree                                                   SRAMs included
-Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.18% at TT, routed and
+Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.50% at TT, routed and
                          ``test=idle`` over the load window of                        extracted
                          ``test=workload``
 Root gates closed        ``test=idle`` with a probe on the six root    section 10.2   no gate edge in the idle
                          gates, on the RTL and the netlist                            window, RTL and routed
                                                                                       netlist
-Root gates in every run  every run of section 15.2 on the RTL with a   section 10.2   added after run 14
-                         checker bound into each clock gate cell
+Clock gates in every run every run of section 15.2 on the RTL with a   section 10.2   passes on all 45 gates,
+                         checker bound into each clock gate cell                      mutant 9 caught
 ======================== ============================================= ============== ===========================
 
 The gate checker reads only the ports of the block. Once every block
 taken in has left, the last packet has ended and neither ``in_valid``
-nor ``out_valid`` has been high for 32 cycles, a root gate that passes a
-clock edge fails the run. ``make gate-checker`` repeats every run of
-section 15.2 with it and then applies mutant 9 below to a copy of the
-RTL, which must fail ``test=idle`` with the checker's message. It needs
-no layout.
+nor ``out_valid`` has been high for 32 cycles, a clock gate that passes
+a clock edge fails the run. The checker is bound into each of the 45
+clock gates of the RTL, the six root gates, the 35 table beat gates and
+the four lane copy gates of section 10.2, and a run in which it is not
+bound 45 times fails. ``make gate-checker`` repeats every run of section
+15.2 with it and then applies mutant 9 below to a copy of the RTL, which
+must fail ``test=idle`` with the checker's message. It needs no layout.
 
 The sign-off command's testbench may not reach inside the block, because
 its design check rejects a bind into it, so the gate probe and the gate
 checker are own checks. The two mutants below change only the clock
 gating and show at no port, so they survive the sign-off mutant check.
-The gate checker fails every run of section 15.2 on either of them.
+The gate checker fails every run of section 15.2 on either of them. The
+sign-off command draws the mutant numbers, and the second mutant was
+numbered 91 in run 14 and 92 in run 17.
 
 ====== ============================ ==============================================================
 Mutant File                         Change
 ====== ============================ ==============================================================
 9      ``rtl/drogue_rdoq.sv``       ``rst | decision_busy`` in the enable of ``u_gate_decision``
                                     held at 1
-91     ``rtl/rdoq_buffer_ctrl.sv``  the first three terms of the buffer control's ``busy``
+92     ``rtl/rdoq_buffer_ctrl.sv``  the first three terms of the buffer control's ``busy``
                                     inverted
 ====== ============================ ==============================================================
 
