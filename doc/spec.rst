@@ -537,8 +537,8 @@ a beat offered while the block is idle is taken by the port registers at
 the next edge. The path from the pin to the gate has the input budget of
 the west edge (Drogue-RDOQ interface, section 4).
 
-Only the six root gates and the two flops of the reset synchroniser are
-on the free-running clock. Below the root gates, the RTL instantiates 39
+Only the six root gates and the three flops of the reset synchroniser
+are on the free-running clock. Below the root gates, the RTL instantiates 39
 more gates through the same module, ``rdoq_clock_gate``, for registers
 that synthesis would otherwise keep with a hold multiplexer on every
 bit. Synthesis turns an enable into a clock gate only for registers
@@ -1127,6 +1127,12 @@ The outline is fixed from that netlist in the flow settings (commit
 224.64 x 138.24 um, at 53.0% utilization at the floorplan. A later
 change of the RTL needs a reason from a sign-off report, a design review
 finding or a failing test.
+
+Release 1.1 changed the RTL under that rule, with the record of run 15
+as its reason. The configuration tables and the lane rate copies got
+instantiated clock gates, and the formation registers of the context
+tracker load only while a set is formed (run 16). The function, the
+registers' names and phases and the outline are unchanged.
 
 An earlier freeze, at commit 98578df with two lanes and a core of
 199.206 x 125.280 um, was lifted for the change to four lanes with the

@@ -136,8 +136,8 @@ set ROOT_GATE_GAP        0.216
 set MACRO_CLOCK_PIN      clk
 set MACRO_CLOCK_BUFFER   BUFx8_ASAP7_75t_L
 set CTS_WIRE_LAYER       M5
-# BUFx16f only at the root: as a leaf driver it took most of the tree's
-# power for no gain in skew.
+# BUFx16f serves as the root buffer of each branch's tree only. As a
+# leaf driver it took most of the tree's power for no gain in skew.
 set CTS_BUFFERS          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set CTS_ROOT_BUFFER      BUFx16f_ASAP7_75t_L
 set CTS_MAX_SKEW         25

@@ -32,7 +32,7 @@ No. Change                           Figure of run 15 it moves                  
 3   Up to 32 flops behind an         833 inferred gates of 6 to 8 flops, 0.72 mW    ``tools/synth.tcl``
     inferred clock gate              and 833 sinks on the running tree
 4   Synthesis at high effort         cells of the logic (all units)                 ``tools/synth.tcl``
-5   No BUFx16f below the tree root   311 BUFx16f, tree 6.23 mW                      ``flow/settings.tcl``
+5   No BUFx16f at the tree leaves    311 BUFx16f, tree 6.23 mW                      ``flow/settings.tcl``
 6   Hold repaired to 6 ps, not 15    2,047 hold buffers, 1,262 on scan paths        ``flow/settings.tcl``
 === ================================ ============================================== =================================
 
@@ -56,7 +56,9 @@ load only while a set is formed. The copies hold in every cycle the
 value that they held before.
 
 Changes 3 and 4 are settings of synthesis. Change 5 keeps BUFx16f as the
-root buffer only. Change 6 repairs hold to 6 ps on estimated wires, since
+root buffer of each branch's tree (227 of the 835 tree buffers in the
+release layout) and takes it off the leaves, which now take BUFx8 for
+the most part (367). Change 6 repairs hold to 6 ps on estimated wires, since
 extraction took about 2 ps off the hold slack in runs 13 and 14.
 
 3. Synthesis
