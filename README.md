@@ -9,7 +9,7 @@ zero. It is one flat hard macro on ASAP7 at 960 MHz with four
 coefficient lanes, about 61,700 cells and five SRAM macros. The encoder
 carries four instances of it.
 
-![Routed four-lane layout of run 14: standard cells coloured by unit, the SRAM macros and the signal pins, drawn by make layout-picture](doc/images/layout_units.png)
+![Routed layout of release 1.1: standard cells coloured by unit, the SRAM macros and the signal pins, drawn by make layout-picture. The orange cells inside the configuration store in the south-west are the weight multiplexers of all four lanes, placed beside the scale list registers that they read (run 15, section 8)](doc/images/layout_units.png)
 
 **Status: release 1.1, signed off in run 17.** `make signoff` from a
 clean checkout of the release commit ended SIGNOFF PASS with every
