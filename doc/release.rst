@@ -16,7 +16,7 @@ Release 1.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
 960 MHz, with the function, outline, pins and port budgets of release
 1.0.1 and fewer cells and less power. A release is named by its version
 and by the commit at which its sign-off runs were made. Release 1.1 is
-commit RELEASE (run 17). The release holds the source,
+the commit whose sign-off run 17 records. The release holds the source,
 the constraints, the layout scripts and the sign-off configuration. The
 hand-off views are built from them and are not committed. Release 1.1
 takes the place of release 1.0.1 in the encoder, once the encoder's
