@@ -688,6 +688,12 @@ Utilization                 53%             53.0% at the floorplan, 54.0%       
 The height is 31 steps of 4.32 um. The next step down gives 1.54:1, so
 1.65:1 is the nearest ratio to 1.6 on the step.
 
+Release 1.1 keeps this outline, so that it drops into the encoder in
+place of release 1.0.1, and its smaller netlist fills the core to 50.4%
+at the floorplan and 52.4% routed (run 17). The project's floorplan
+check holds the placed design to the frozen core and to a utilization
+between 90% of the 53% target (47.7%) and 60%.
+
 11.2 Macros
 -----------
 

@@ -53,10 +53,18 @@ foreach inst [$block getInsts] {
 # outline
 # ------------------------------------------------------------------
 
+# The outline was sized for 53% of the netlist at the RTL freeze and is
+# kept by later releases, which drop into the encoder in its place. A
+# netlist may therefore fill it less, by up to the 10% that release 1.1
+# took off the cells, but not by more without a new outline.
 set faults {}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
-if {$utilization < $CORE_UTILIZATION - 1 || $utilization > $PLACED_UTILIZATION_MAX} {
-    lappend faults [format "utilization %.1f%% outside %d%% to %d%%" $utilization [expr {$CORE_UTILIZATION - 1}] $PLACED_UTILIZATION_MAX]
+set utilization_min [expr {0.9 * $CORE_UTILIZATION}]
+if {$utilization < $utilization_min || $utilization > $PLACED_UTILIZATION_MAX} {
+    lappend faults [format "utilization %.1f%% outside %.1f%% to %d%%" $utilization $utilization_min $PLACED_UTILIZATION_MAX]
+}
+if {abs($core_w - $CORE_WIDTH) > 0.001 || abs($core_h - $CORE_HEIGHT) > 0.001} {
+    lappend faults [format "core %.3f x %.3f um, not the frozen %.3f x %.3f um" $core_w $core_h $CORE_WIDTH $CORE_HEIGHT]
 }
 set aspect [expr {$core_w / $core_h}]
 if {abs($aspect - $CORE_ASPECT_RATIO) > 0.1} {
