@@ -647,9 +647,10 @@ connections at the strap ends.
 The items below are outside what the checks of the sign-off command and
 the project's own checks judge, or rest on estimates.
 
-- The layout rule deck judged the 65 default windows of the die's 322
-  windows of 10 um in the sign-off run and found no violation. Further
-  seeds are recorded in run 17. In the windows of run 17, 40,949 markers
+- The layout rule deck judged 207 of the die's 322 windows of 10 um over
+  the sign-off run and eight further seeds, with 89.5% of the signal
+  wiring, and found no violation (run 17, section 4). In the windows of
+  the sign-off run, 40,949 markers
   lie in 13 rules that stock blocks also break, and they are not judged.
   On release 1.0.1 nine runs judged 224 windows, which held 90.7% of the
   signal wiring.

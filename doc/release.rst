@@ -16,7 +16,7 @@ Release 1.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
 960 MHz, with the function, outline, pins and port budgets of release
 1.0.1 and fewer cells and less power. A release is named by its version
 and by the commit at which its sign-off runs were made. Release 1.1 is
-the commit whose sign-off run 17 records. The release holds the source,
+commit d5f4ae2, whose sign-off run 17 records. The release holds the source,
 the constraints, the layout scripts and the sign-off configuration. The
 hand-off views are built from them and are not committed. Release 1.1
 takes the place of release 1.0.1 in the encoder, once the encoder's
@@ -254,8 +254,10 @@ item would fail. The limitations below are known from the run records.
 - The sign-off command's register check of the RTL leaves 862 of 40,701
   compare points, products and sums of the datapath, to its random runs.
   The project's equivalence check proves the routed netlist in full.
-- The layout-rule deck judged the 65 default windows of the die's 322 in
-  the sign-off run. Further seeds are recorded in run 17.
+- The layout-rule deck judged 207 of the die's 322 windows over the
+  sign-off run and eight further seeds, with 89.5% of the signal wiring
+  and no violation (run 17, section 4). The 115 windows never judged
+  hold 10.5% of the wiring, 58 of them over the SRAM macros.
 - The kit's SRAM macros have typical-only timing and power views and no
   layout. Paths through them, the power and the IR drop are estimates,
   and the GDS holds the macros as empty cells.

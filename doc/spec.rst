@@ -589,7 +589,7 @@ Six root gates, after the first clock tree      2.00%      1b698d3
 Four lanes, routed and extracted (run 11)       1.20%      5af2edf
 Fanout limit of 32, routed and extracted        1.18%      293b45c
 (run 14)
-Release 1.1, routed and extracted (run 17)      1.50%      65e2410
+Release 1.1, routed and extracted (run 17)      1.50%      d5f4ae2
 =============================================== ========== ================
 
 10.3 Reset

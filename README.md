@@ -11,8 +11,8 @@ carries four instances of it.
 
 ![Routed layout of release 1.1: standard cells coloured by unit, the SRAM macros and the signal pins, drawn by make layout-picture. The orange cells inside the configuration store in the south-west are the weight multiplexers of all four lanes, placed beside the scale list registers that they read (run 15, section 8)](doc/images/layout_units.png)
 
-**Status: release 1.1, signed off in run 17.** `make signoff` from a
-clean checkout of the release commit ended SIGNOFF PASS with every
+**Status: release 1.1, commit d5f4ae2, signed off in run 17.** `make
+signoff` from a clean checkout of that commit (38 minutes) ended SIGNOFF PASS with every
 applicable check of the sign-off command and every own check passed, and
 a second sign-off run with the release bars on the same build also ended
 SIGNOFF PASS. Nothing stands in `signoff/pending`. Release 1.1 keeps the
@@ -33,8 +33,9 @@ outline of both releases is that of commit 05bf150 (core 220.32 x 133.92
 um, die 224.64 x 138.24 um).
 
 The sign-off does not cover everything. The layout-rule deck judged the
-65 default windows of the die's 322 windows of 10 um in the sign-off run
-of release 1.1, and further seeds are recorded in run 17 (on release
+default windows and eight further seeds on the layout of release 1.1,
+207 of the die's 322 windows of 10 um (64.3%), which hold 89.5% of the
+signal wiring (run 17, section 4; on release
 1.0.1 nine runs judged 224 windows, which held 90.7% of the signal
 wiring). The kit has no LVS deck and no antenna rules, the SRAM macros
 have typical-only views (so paths through them, power and IR drop are
@@ -74,7 +75,7 @@ run 17, the clean-checkout sign-off of the release commit, and release
 | Workload power | at most 18.9 mW standard cells at TT | 16.87 mW (idle 0.254 mW, ratio 1.50%), and 56.38 mW with the macros by the sign-off command's power check | 20.98 mW, and 60.47 mW with the macros | met |
 | Hold buffers | (no limit; aim under 3% of cells) | 1,194 of 61,728 placed cells, 1.93% | 2,047 of 71,581, 2.86% | met |
 | Size | about 50,000 cells plus macros | 57,349 synthesized, 61,728 placed and routed | 66,710 and 71,581 | above the estimate |
-| Layout rules | no violation | 0 violations, router and deck, on the 65 default windows of 322 in the sign-off run, with further seeds recorded in run 17 | 0, on 224 of 322 windows (70%) over nine runs | met on the windows judged |
+| Layout rules | no violation | 0 violations, router and deck; the deck judged 207 of 322 windows (64.3%), with 89.5% of the signal wiring, over nine runs | 0, on 224 of 322 windows (70%) over nine runs | met on the windows judged |
 
 The size is above the statement of work's estimate of 50,000 cells. Four
 lanes are needed for the 4:2:0 rate, and the context tracker and the
