@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0416,
-      "target_ns": 1.0416
+      "period_ns": 0.9524,
+      "target_ns": 0.9524
     }
   ],
   "reset": {

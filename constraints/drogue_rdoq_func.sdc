@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------
-# drogue_rdoq_func.sdc : functional mode, 960 MHz
+# drogue_rdoq_func.sdc : functional mode, 1.05 GHz
 # ------------------------------------------------------------------
 
-set period_ps        1041.6
+set period_ps        952.4
 set west_ps          420
 set east_ps          520
 set north_ps         520

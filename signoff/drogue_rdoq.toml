@@ -18,6 +18,11 @@ gds   = "build/flow/6_final.gds"
 [timing]
 max_fanout = 32
 
+# 1.05 GHz speed grade, within the specification's longest period
+[[goal]]
+figure = "period_ns"
+max    = 0.9524
+
 # ------------------------------------------------------------------
 # modes
 # ------------------------------------------------------------------
