@@ -64,12 +64,13 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 
 # Each stage reads the one before it and saves a database, a DEF and,
 # where a later step reads one, a netlist.
-STAGES := 1_floorplan 2_global_place 3_scan_stitch 4_detail_place \
+STAGES := 1_floorplan 2_global_place 3_scan_stitch 3_1_spare_cells 4_detail_place \
           5_1_cts 5_2_global_route 5_3_detail_route 6_final
 
 script_1_floorplan       := flow/floorplan.tcl
 script_2_global_place    := flow/global_place.tcl
 script_3_scan_stitch     := flow/scan_stitch.tcl
+script_3_1_spare_cells   := flow/spare_cells.tcl
 script_4_detail_place    := flow/detail_place.tcl
 script_5_1_cts           := flow/cts.tcl
 script_5_2_global_route  := flow/global_route.tcl
@@ -81,7 +82,8 @@ TIMED_SETUP := flow/corners.tcl flow/reports.tcl $(TOOL_HOOKS)
 inputs_1_floorplan       := $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 inputs_2_global_place    := $(FLOW_DIR)/1_floorplan.odb flow/global_place.tcl
 inputs_3_scan_stitch     := $(FLOW_DIR)/2_global_place.odb flow/scan_stitch.tcl
-inputs_4_detail_place    := $(FLOW_DIR)/3_scan_stitch.odb flow/detail_place.tcl
+inputs_3_1_spare_cells   := $(FLOW_DIR)/3_scan_stitch.odb flow/spare_cells.tcl
+inputs_4_detail_place    := $(FLOW_DIR)/3_1_spare_cells.odb flow/detail_place.tcl
 inputs_5_1_cts           := $(FLOW_DIR)/4_detail_place.odb flow/cts.tcl flow/scan_restitch.tcl $(TIMED_SETUP)
 inputs_5_2_global_route  := $(FLOW_DIR)/5_1_cts.odb flow/global_route.tcl $(TIMED_SETUP)
 inputs_5_3_detail_route  := $(FLOW_DIR)/5_2_global_route.odb flow/detail_route.tcl $(TIMED_SETUP)
@@ -89,7 +91,8 @@ inputs_6_final           := $(FLOW_DIR)/5_3_detail_route.odb flow/finish.tcl $(T
 
 previous_2_global_place   := 1_floorplan
 previous_3_scan_stitch    := 2_global_place
-previous_4_detail_place   := 3_scan_stitch
+previous_3_1_spare_cells  := 3_scan_stitch
+previous_4_detail_place   := 3_1_spare_cells
 previous_5_1_cts          := 4_detail_place
 previous_5_2_global_route := 5_1_cts
 previous_5_3_detail_route := 5_2_global_route

@@ -70,10 +70,11 @@ proc ports_by_height {pattern} {
 # flip-flops by leaf
 # ------------------------------------------------------------------
 
+# Spare flip-flops stay out of the chains until a metal change uses them.
 set leaf_flops [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

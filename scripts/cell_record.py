@@ -38,6 +38,10 @@ class Cell:
         self.sequential = False
         self.latch = False
         self.clock_gate = False
+        self.leakage = []
+
+
+LEAKAGE_UNITS = {"1pW": 1e-6, "1nW": 1e-3, "1uW": 1.0, "1mW": 1e3}
 
 
 def read_liberty(path, cells):
@@ -52,6 +56,8 @@ def read_liberty(path, cells):
     stack = []
     cell = None
     pin = None
+    leakage = None
+    unit = None
     found = 0
     for number, line in enumerate(lines, 1):
         line = re.sub(r"/\*.*?\*/", "", line).strip()
@@ -68,6 +74,8 @@ def read_liberty(path, cells):
                 cell.sequential = True
             elif kind == "latch" and depth == 2 and cell:
                 cell.latch = True
+            elif kind == "leakage_power" and depth == 2 and cell:
+                leakage = {"value": None, "when": None}
             stack.append(kind)
             line = line[group.end():]
         attribute = re.match(r"(\w+)\s*:\s*(\"[^\"]*\"|[^;{}]*?)\s*;?\s*$", line)
@@ -81,12 +89,24 @@ def read_liberty(path, cells):
                 cell.pins[pin] = value
             elif key == "clock" and value == "true" and len(stack) == 3 and pin:
                 cell.clock_pins.add(pin)
+            elif key in ("value", "when") and len(stack) == 3 and leakage is not None:
+                leakage[key] = value
+        elif attribute and attribute.group(1) == "leakage_power_unit" and len(stack) == 1:
+            unit = attribute.group(2).strip().strip('"')
         for _ in range(line.count("}")):
             if not stack:
                 raise RecordError(f"{path}:{number}: unbalanced brace")
             kind = stack.pop()
             if kind in ("pin", "bus") and len(stack) == 2:
                 pin = None
+            if kind == "leakage_power" and len(stack) == 2 and leakage is not None:
+                if leakage["value"] is None:
+                    raise RecordError(f"{path}:{number}: leakage_power of {cell.name} without a value")
+                scale = LEAKAGE_UNITS.get(unit)
+                if scale is None:
+                    raise RecordError(f"{path}:{number}: leakage_power_unit {unit!r} is not known")
+                cell.leakage.append((float(leakage["value"]) * scale, leakage["when"]))
+                leakage = None
             if kind == "cell" and len(stack) == 1:
                 cell = None
     if stack:
@@ -328,6 +348,7 @@ class Design:
         self.driver = {}
         self.loads = collections.defaultdict(list)
         self.std = []
+        self.spares = []
         self.macros = []
         self.link()
 
@@ -376,7 +397,10 @@ class Design:
                     instance.kind = "tie"
                 else:
                     instance.kind = "logic"
-                self.std.append(instance)
+                if name_is_spare(instance.name):
+                    self.spares.append(instance)
+                else:
+                    self.std.append(instance)
             for pin, bits in instance.pins.items():
                 direction = cell.pins.get(pin)
                 if direction is None:
@@ -430,6 +454,10 @@ class Design:
 # ------------------------------------------------------------------
 # naming and tables
 # ------------------------------------------------------------------
+
+def name_is_spare(name):
+    return name.startswith("spare_")
+
 
 TOP_GROUPS = [
     (r"hold\d+$", "hold buffers"),
@@ -1237,6 +1265,58 @@ def stray_tables(design, def_path, region_unit, bin_um, reach_um):
 
 
 # ------------------------------------------------------------------
+# spare cells
+# ------------------------------------------------------------------
+
+def tied_level(design, net):
+    source = design.driver.get(net)
+    if source is None or source[0] == "'port":
+        return None
+    family = design.instance(source[0]).family
+    return {"TIEHI": True, "TIELO": False}.get(family)
+
+
+def spare_leakage(design, instance):
+    """Leakage in uW, the mean of the Liberty states that the tied inputs allow."""
+    cell = design.cells[instance.master]
+    levels = {}
+    for pin, bits in instance.pins.items():
+        if cell.pins.get(pin) == "input" and bits and bits[0] != "'const":
+            level = tied_level(design, bits[0])
+            if level is not None:
+                levels[pin] = level
+    states = collections.defaultdict(float)
+    plain = 0.0
+    for value, when in cell.leakage:
+        if when is None:
+            plain += value
+            continue
+        literals = re.findall(r"(!?)(\w+)", when)
+        if all(levels.get(name, not negated) == (not negated) for negated, name in literals):
+            states[when] += value
+    return sum(states.values()) / len(states) if states else plain
+
+
+def spare_tables(design):
+    if not design.spares:
+        raise RecordError("the netlist has no spare cells (spare_*)")
+    counts = collections.Counter()
+    areas = collections.Counter()
+    leakages = collections.Counter()
+    for instance in design.spares:
+        unit = instance.name.split("_")[1]
+        counts[unit] += 1
+        areas[unit] += design.cells[instance.master].area
+        leakages[unit] += spare_leakage(design, instance)
+    rows = [(unit, counts[unit], f"{areas[unit]:.1f}", f"{leakages[unit]:.3f}") for unit in counts]
+    rows.append(("all spare cells", len(design.spares), f"{sum(areas.values()):.1f}",
+                 f"{sum(leakages.values()):.3f}"))
+    return table("Spare cells by unit", ("Unit", "Cells", "Area um2", "Leakage uW"), rows,
+                 "Spare cells are left out of every other table. Leakage is that of the state that the tie "
+                 "cells hold, from the Liberty files given.")
+
+
+# ------------------------------------------------------------------
 # main
 # ------------------------------------------------------------------
 
@@ -1273,6 +1353,7 @@ def main():
         print(text)
         print(clock_tables(design, clocks))
         print(ao32_tables(design, clocks))
+        print(spare_tables(design))
         if arguments.def_file:
             print(stray_tables(design, arguments.def_file, arguments.region_unit, arguments.bin_um,
                                arguments.reach_um))

@@ -221,6 +221,7 @@ set faults {}
 set scan_masters [dict values $SCAN_FLOP_MAP]
 set scan_flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[[$inst getMaster] getName] in $scan_masters} { incr scan_flops }
 }
 set lengths {}
@@ -260,6 +261,7 @@ set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master getName] ni $scan_masters} { lappend plain [$inst getName] }
 }
 if {[llength $plain] > $SCAN_EXCLUDED_MAX} {

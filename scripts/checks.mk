@@ -52,9 +52,10 @@ $(CELL_LIST): $(KIT_VERILOG) | $(TOOL_VERSIONS)
 SCAN_LOG       := $(CHECKS_DIR)/scan/shift.log
 RESET_LOG      := $(CHECKS_DIR)/reset/reset_x.log
 
+# Spare flip-flops are scan flops outside the chains, and are not counted.
 scan-shift: $(CELL_LIST) $(CHECKS_NETLIST)
 	@mkdir -p $(dir $(SCAN_LOG))
-	flops=$$(grep -cE '^\s*SDF' $(CHECKS_NETLIST)); \
+	flops=$$(grep -E '^\s*SDF' $(CHECKS_NETLIST) | grep -cvE '^\s*SDF\S*\s+spare_'); \
 	$(call simulate_netlist,$(SCAN_LOG),scan_shift_tb,$(MACRO_MODELS) $(CHECKS_NETLIST) scripts/scan_shift_tb.sv,+scan_flops=$$flops +period_ns=10) \
 	    || { tail -30 $(SCAN_LOG); exit 1; }
 	grep -E '^chain|FAIL' $(SCAN_LOG) || true

@@ -26,6 +26,7 @@ UNITS = [
     ("readout",         r"u_readout\.", 0xFF78C8),
     ("buffer control",  r"u_buffer_ctrl\.", 0xE8E8E8),
     ("decoder",         r"u_decoder\.", 0x78FFA0),
+    ("spare cells",     r"spare_", 0xFFD800),
     ("clock and other", r".", 0x808080),
 ]
 

@@ -13,8 +13,15 @@ read_lef $TECH_LEF
 foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
     read_lef $lef
 }
+
+# The clock figures are at the slow corner, and the leakage of the spare
+# cells at the typical one, like the power figures.
+define_corners slow typical
 foreach lib [concat $SS_LIB_FILES $MACRO_LIB_FILES] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $TT_LIB_FILES $MACRO_LIB_FILES] {
+    read_liberty -corner typical $lib
 }
 read_def $::env(CHECKS_DEF)
 
@@ -28,13 +35,19 @@ proc um2 {master} {
 # cells and area
 # ------------------------------------------------------------------
 
+# Spare cells are counted apart from the function's cells.
 set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
-array set count {cells 0 physical 0 macros 0 L 0 SL 0 R 0 other 0}
-array set area  {cells 0.0 physical 0.0 macros 0.0 SL 0.0}
+array set count {cells 0 physical 0 macros 0 spare 0 L 0 SL 0 R 0 other 0}
+array set area  {cells 0.0 physical 0.0 macros 0.0 spare 0.0 SL 0.0}
+set spare_other 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
-    if {[$master isBlock]} {
+    if {[string match spare_* [$inst getName]]} {
+        incr count(spare)
+        set area(spare) [expr {$area(spare) + [um2 $master]}]
+        if {![regexp {_ASAP7_75t_L$} $name]} { incr spare_other }
+    } elseif {[$master isBlock]} {
         incr count(macros)
         set area(macros) [expr {$area(macros) + [um2 $master]}]
     } elseif {[$master getType] in $physical_types || [string match ENDCAP* [$master getType]]} {
@@ -59,7 +72,7 @@ if {$count(cells) == 0} {
 
 set core        [$block getCoreArea]
 set core_area   [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set utilization [expr {100.0 * ($area(cells) + $area(physical) + $area(macros)) / $core_area}]
+set utilization [expr {100.0 * ($area(cells) + $area(spare) + $area(physical) + $area(macros)) / $core_area}]
 set slvt_pct    [expr {100.0 * $count(SL) / $count(cells)}]
 
 puts [format "METRIC std_cells %d" $count(cells)]
@@ -135,12 +148,12 @@ if {$tree_cells == 0} {
 
     # Rising edges only, since every register of the block is clocked on
     # the rising edge. Derates are included.
-    with_output_to_variable latency { report_clock_latency -clock clk -digits 2 }
+    with_output_to_variable latency { report_clock_latency -clock clk -corner slow -digits 2 }
     puts $latency
     if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\n\s*(-?[\d.]+)\s+skew} $latency -> earliest latest spread]} {
         error "metrics: cannot read the rising-edge latency of clk"
     }
-    with_output_to_variable skew { report_clock_skew -setup -clock clk -digits 2 }
+    with_output_to_variable skew { report_clock_skew -setup -clock clk -corner slow -digits 2 }
     puts $skew
     if {![regexp {(-?[\d.]+)\s+setup skew} $skew -> setup_skew]} {
         error "metrics: cannot read the setup skew of clk"
@@ -150,6 +163,37 @@ if {$tree_cells == 0} {
     puts [format "METRIC clock_insertion_max_ps %.1f" $latest]
     puts [format "METRIC clock_skew_ps %.1f" $spread]
     puts [format "METRIC clock_setup_skew_ps %.1f" $setup_skew]
+}
+
+# ------------------------------------------------------------------
+# spare cells
+# ------------------------------------------------------------------
+
+# Leakage at the typical corner in the state that the tie cells hold.
+# Every spare cell must have its row in the power report.
+set leakage 0.0
+set reported 0
+if {$count(spare)} {
+    if {$tree_cells == 0} { read_sdc constraints/drogue_rdoq_func.sdc }
+    with_output_to_variable power { report_power -corner typical -instances [get_cells spare_*] -digits 6 }
+    foreach line [split $power \n] {
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(spare_\S+)\s*$} $line -> internal switching cell_leakage total name]} continue
+        if {![string is double -strict $cell_leakage]} { error "metrics: cannot read the leakage of $name: $line" }
+        set leakage [expr {$leakage + $cell_leakage}]
+        incr reported
+    }
+}
+puts [format "METRIC spare_cells %d" $count(spare)]
+puts [format "METRIC spare_area_um2 %.1f" $area(spare)]
+puts [format "METRIC spare_area_share_pct %.2f" [expr {100.0 * $area(spare) / $area(cells)}]]
+puts [format "METRIC spare_leakage_tt_uw %.3f" [expr {$leakage * 1e6}]]
+if {$spare_other} {
+    lappend faults "$spare_other spare cells are not LVT cells"
+}
+if {$count(spare) == 0} {
+    lappend faults "the layout has no spare cells"
+} elseif {$reported != $count(spare)} {
+    lappend faults "the power report gives the leakage of $reported of $count(spare) spare cells"
 }
 
 if {[llength $faults]} {

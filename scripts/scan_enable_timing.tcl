@@ -228,10 +228,12 @@ foreach name $test_ports {
     puts [format "%s arrives at its port at %.1f ps late and %.1f ps early, with input delays of %.1f and %.1f ps" \
               $name $late_start $early_start $input_delay($name,max) $input_delay($name,min)]
 
-    # Every scan flop and clock gate takes its scan enable from scan_en.
+    # Every scan flop and clock gate takes its scan enable from scan_en,
+    # apart from the spare flops, whose enable is tied low.
     if {$name eq "scan_en"} {
         foreach {family pin} {SDFH SE ICG SE} {
-            set cells [llength [get_cells -quiet -filter "ref_name =~ ${family}x*" *]]
+            set cells [llength [lsearch -all -inline -not -glob \
+                [lmap cell [get_cells -quiet -filter "ref_name =~ ${family}x*" *] { get_full_name $cell }] spare_*]]
             set timed [llength [lmap {label entry} $setup {
                 if {[lindex $entry 0] ne "$family/$pin"} continue
                 set label
