@@ -537,8 +537,8 @@ a beat offered while the block is idle is taken by the port registers at
 the next edge. The path from the pin to the gate has the input budget of
 the west edge (Drogue-RDOQ interface, section 4).
 
-Only the six root gates and the three flops of the reset synchroniser
-are on the free-running clock. Below the root gates, the RTL instantiates 39
+Only the six root gates, the three flops of the reset synchroniser and
+the spare flip-flops of section 11.4 are on the free-running clock. Below the root gates, the RTL instantiates 39
 more gates through the same module, ``rdoq_clock_gate``, for registers
 that synthesis would otherwise keep with a hold multiplexer on every
 bit. Synthesis turns an enable into a clock gate only for registers
@@ -642,7 +642,8 @@ clock leaf at a time, so that neighbours on a chain share a leaf and need
 no hold buffer (run 09). The four-lane design has 16 chains of 834 or 835
 flops, 13,358 in all (run 10), and release 1.1 has 16 chains of 835 or
 836 flops, 13,367 in all (run 17). The scan ports stand in the RTL
-with ``scan_out`` tied low and are connected by scan insertion.
+with ``scan_out`` tied low and are connected by scan insertion. The
+spare flip-flops of section 11.4 are scan flops outside the chains.
 
 The test inputs take the values below in each timing mode.
 
@@ -748,6 +749,135 @@ are spread over the full length of the west and east edges, so that each
 chain runs along a band of the core. The clock, reset, test inputs and
 ``status_error`` are within 5 um of the middle of the north edge. The
 supply pins are the M9 straps of the power grid (section 12).
+
+11.4 Spare cells
+----------------
+
+The block carries spare cells, so that a later change that keeps every
+base layer can be made in metal alone. They take about 2% of the
+function's standard cell area and stand in groups over the region of
+every unit. The layout adds them after the scan stitch and before
+detailed placement, which legalizes them with the other cells. A spare
+cell is named ``spare_<unit>_g<group>_<cell>_<index>``, for example
+``spare_lane2_g3_nand2_0``, and its tie nets carry the same prefix.
+
+A unit gets groups in proportion to its share of the function's area,
+and at least two. Its cells are cut by count into as many parts as it
+has groups, each cut across the longer side of the part at the global
+placement, and each group is placed on the unit's cell nearest the
+median of its part. A larger unit thus gets more groups, where its cells
+are dense.
+
+Each unit takes the mix of the changes that it would most likely need.
+The lanes and the region search are adders, comparators and saturations,
+so their groups have more XOR, XNOR, AOI21, OAI21 and multiplexer cells.
+The decision stage's own logic, the buffer control and the packet
+decoder are state machines, counters and field decoders, with more NAND,
+NOR and flip-flops. The context tracker, the configuration store and the
+readout are mostly registers behind selects, with more multiplexers and
+flip-flops. The cells of a group of each mix are listed below, with the
+level at which their inputs are held.
+
+==================== ===== ========== ======= ========
+Cell                 Held  Arithmetic Control Register
+==================== ===== ========== ======= ========
+INVx1                high  2          3       2
+INVx2                high  1          1       1
+BUFx2                low   1          1       2
+NAND2x1              low   1          2       1
+NAND3x1              low   1          2       1
+NOR2x1               high  1          2       1
+NOR3x1               high  1          1       1
+AOI21x1              high  2          1       1
+AOI22x1              high  1          1       1
+OAI21x1              low   2          1       1
+OAI22x1              high  1          1       1
+XOR2x2               high  2          1       1
+XNOR2x2              high  2          1       1
+AO22x1 (multiplexer) high  2          1       3
+SDFHx1               low   1          2       3
+TIELOx1                    1          1       1
+TIEHIx1                    2          1       2
+Cells                      24         23      24
+Area (um2)                 2.87       2.88    3.25
+==================== ===== ========== ======= ========
+
+All cells are LVT. The kit has no 2-to-1 multiplexer cell, so an AO22
+stands in for it, with the select on A2 and its complement on B2 from a
+spare inverter. The XOR2 and XNOR2 cells are x2 because the x2 cells of
+the kit are narrower than the x1 cells.
+
+The spare flip-flop is the scan flop of the functional registers. A
+flip-flop that a change puts to use can join a chain in metal, with its
+scan input from a neighbour on the chain and its scan enable on
+``scan_en``, so the block stays full scan (section 10.4). Until then
+the spare flip-flops stay out of the chains. The chain restitch, the
+floorplan check, the scan shift test and the scan enable timing check
+pass them over by name.
+
+Every input is held by a tie cell of its group at the level that gives
+its cell the lowest leakage in the kit's TT tables. The flip-flop is
+held low, so that its scan enable is off. Every output thus rests at a
+rail, and the outputs are left unconnected. A tie cell drives at most 32
+pins, the fanout limit of the constraints, so a group has one TIELO and
+one or two TIEHI cells. The spare cells and their tie nets are marked
+do-not-touch in the database, so that repair, resizing and buffer
+removal leave them alone.
+
+The clock pins of the spare flip-flops are on ``clk``, the free-running
+clock, beside the root gates. The clock tree builder balances them
+against the branches behind the root gates, so a flip-flop put to use
+needs no clock wiring. The tree then has 13,481 sinks instead of 13,369,
+with a latency of 313.5 to 325.4 ps at SS on the estimate of the tree
+builder, against 315.8 to 325.8 ps without the spare cells. Their clock
+pins toggle in idle as well.
+
+The groups of the netlist at 952.4 ps are listed below, with the area of
+each unit at the scan stitch.
+
+=============== =========== ========== ====== ===== ==========
+Unit            Area (um2)  Mix        Groups Cells Area (um2)
+=============== =========== ========== ====== ===== ==========
+lane 0          901.4       arithmetic 7      168   20.11
+lane 1          907.2       arithmetic 7      168   20.11
+lane 2          908.3       arithmetic 7      168   20.11
+lane 3          906.7       arithmetic 7      168   20.11
+context         1,463.0     register   9      216   29.26
+decision, own   338.2       control    2      46    5.77
+region search   2,278.5     arithmetic 16     384   45.96
+buffer control  860.3       control    6      138   17.32
+readout         321.2       register   2      48    6.50
+decoder         319.2       control    2      46    5.77
+configuration   822.6       register   5      120   16.26
+All             10,026.6                      1,670 207.27
+=============== =========== ========== ====== ===== ==========
+
+The 1,670 spare cells take 207.3 um2, 1.99% of the function's 10,425.1
+um2 of standard cells at the scan stitch, and 1.91% of its 10,847.0 um2
+after routing. Their leakage is 1.405 uW at the TT corner, in the state
+that the tie cells hold. The project's metrics and cell record count
+them apart from the function's cells.
+
+Each step of the build sees the spare cells as listed below.
+
+=================================== ==============================================
+Step                                Spare cells
+=================================== ==============================================
+Synthesis                           not seen, since they are added in the layout
+Proof of the placed netlist         not seen, since the scan stitch netlist is
+                                    proved before they are added
+Proof of the routed netlist         registers and gates that reach no compared
+                                    point, and the proof passes
+Sign-off equivalence with synthesis the same, and the check passes
+Sign-off check against the RTL      the same registers without a counterpart, not
+                                    run on this layout
+Scan                                outside the chains, and not counted among the
+                                    13,367 chained flip-flops
+Clock tree                          sinks of the tree of ``clk``, balanced with
+                                    the rest
+Power                               counted in the power of the block, with their
+                                    clock pins on the free-running clock
+=================================== ==============================================
 
 12. Power grid
 ==============
