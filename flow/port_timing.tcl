@@ -30,6 +30,17 @@ proc clock_arrival {pin} {
     list $early $late
 }
 
+# Arrival property of a port or pin, in ps. A timer without the property
+# raises an error, and an unconstrained side reads INF: both stop the run.
+proc arrival {object property} {
+    set value [get_property $object $property]
+    if {![string is double -strict $value] || [string match -nocase *inf* $value] \
+            || [string match -nocase *nan* $value]} {
+        error "port timing: $property of [get_full_name $object] is '$value', not a time"
+    }
+    return $value
+}
+
 proc net_loads {port} {
     get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"
 }
@@ -212,10 +223,10 @@ foreach port [get_ports *] {
         # The delay from the port to its first cell: the constraints'
         # driver and the port's wire.
         if {$side eq "block" && $direction eq "input"} {
-            set start [get_property $port arrival_${limit}_rise]
+            set start [arrival $port arrival_${limit}_rise]
             foreach pin [net_loads $port] {
                 foreach edge {rise fall} {
-                    lappend drivers_$limit [expr {[get_property $pin arrival_${limit}_$edge] - $start}]
+                    lappend drivers_$limit [expr {[arrival $pin arrival_${limit}_$edge] - $start}]
                 }
             }
         }
