@@ -20,7 +20,7 @@ BENCH_TB       := $(filter-out tb/models/%,$(BENCH_SOURCES))
 
 include tools/checks.mk
 
-.PHONY: own-checks scan-shift reset-x gate-probe gate-checker metrics power-ratio record scan-enable-timing
+.PHONY: own-checks scan-shift reset-x gate-probe gate-checker metrics power-ratio record scan-enable-timing timing-record
 
 own-checks: scan-shift reset-x gate-probe gate-checker metrics power-ratio
 
@@ -279,3 +279,33 @@ scan-enable-timing: | $(TOOL_VERSIONS)
 	    grep -q "^SCAN ENABLE TIMING PASS $$corner" $$log || status=1; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# setup endpoints by path class
+# ------------------------------------------------------------------
+
+# The record times the database it is given, at SS and with the SPEF if
+# one is named, and rebuilds nothing. A placed database is timed with
+# estimated wires and ideal clocks (TIMING_SPEF=). The files are named
+# after the database, such as 6_final.tsv and 6_final.txt.
+TIMING_DIR      ?= $(CHECKS_DIR)/timing
+TIMING_DB       ?= $(FLOW_DIR)/6_final.odb
+TIMING_SPEF     ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+TIMING_BOUND_PS ?= 100
+TIMING_NAME      = $(basename $(notdir $(TIMING_DB)))
+
+timing-record: | $(TOOL_VERSIONS)
+	@for file in $(TIMING_DB) $(TIMING_SPEF); do \
+	    test -f $$file || { echo "timing-record: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(TIMING_DIR)
+	rm -f $(TIMING_DIR)/$(TIMING_NAME).tsv $(TIMING_DIR)/$(TIMING_NAME).txt
+	TIMING_DB=$(TIMING_DB) TIMING_SPEF=$(TIMING_SPEF) TIMING_BOUND_PS=$(TIMING_BOUND_PS) \
+	TIMING_TSV=$(TIMING_DIR)/$(TIMING_NAME).tsv \
+	    $(call run_layout_script,scripts/timing_record.tcl,$(TIMING_DIR)/$(TIMING_NAME).log) \
+	    || { grep -E 'timing record|rror' $(TIMING_DIR)/$(TIMING_NAME).log | tail -10; exit 1; }
+	grep -q '^TIMING RECORD DONE' $(TIMING_DIR)/$(TIMING_NAME).log
+	grep '^timing record:' $(TIMING_DIR)/$(TIMING_NAME).log
+	python3 scripts/timing_classes.py $(TIMING_DIR)/$(TIMING_NAME).tsv --label $(TIMING_NAME) \
+	    > $(TIMING_DIR)/$(TIMING_NAME).txt || { cat $(TIMING_DIR)/$(TIMING_NAME).txt; exit 1; }
+	sed -n '1,3p;/^by path class/,/^all/p' $(TIMING_DIR)/$(TIMING_NAME).txt
