@@ -32,7 +32,6 @@ module rdoq_lane
   output logic [SAVING_BITS-1:0]       saving
 );
 
-  localparam logic [32:0] SATURATED = 33'h0_FFFF_FFFF;
 
   // ==========================================================================
   // Stage 1: magnitude and weight
@@ -243,51 +242,73 @@ module rdoq_lane
   logic [LEVEL_BITS-1:0]       s7_level_upper;
   logic [LEVEL_BITS-1:0]       s7_level_lower;
 
-  function automatic logic [SAVING_BITS-1:0] clamp_saving(input logic signed [33:0] value);
-    if (value > 34'sd4194303) begin
-      clamp_saving = 23'h3F_FFFF;
-    end else if (value < -34'sd4194304) begin
-      clamp_saving = 23'h40_0000;
-    end else begin
-      clamp_saving = value[SAVING_BITS-1:0];
-    end
-  endfunction
+  // The saving of a candidate is the distortion of level 0 less the
+  // candidate's cost, clamped to SAVING_BITS. The bit widths bound the
+  // terms: rate_zero < 2^19 and the costs of levels 1 and up < 2^23.
+  // - Level 0 costs D + rate_zero, or saturates at 2^32 - 1 when that sum
+  //   carries, so its saving is -rate_zero, or D - (2^32 - 1), which lies
+  //   between 1 - rate_zero and 0. Neither needs the clamp.
+  // - A nonzero level is taken only when its cost is below that of level
+  //   0, so its saving is then above -rate_zero and only the upper clamp
+  //   can act. Where it is not taken, its clamped value is never read.
+  // - A cost below 2^23 is below the cost of level 0 whenever D >= 2^24,
+  //   so the comparison needs only D[23:0] + rate_zero, which does not
+  //   saturate.
+  // The register values are those of the full 34-bit arithmetic with a
+  // clamp at both ends for every input.
+  localparam logic [SAVING_BITS-1:0] SAVING_MAX = {1'b0, {(SAVING_BITS-1){1'b1}}};
+
+  logic        dist_zero_wide;
+  assign dist_zero_wide = |s6_dist_zero[31:24];
 
   for (genvar class_index = 0; class_index < 4; class_index++) begin : g_class
-    logic [32:0]        sum_zero;
-    logic [32:0]        cost_zero;
-    logic [22:0]        cost_upper;
-    logic [22:0]        cost_lower;
-    logic               upper_wins;
-    logic               lower_wins;
-    logic signed [33:0] saving_zero;
-    logic signed [33:0] saving_upper;
-    logic signed [33:0] saving_lower;
+    logic [32:0]            sum_zero;
+    logic                   zero_saturates;
+    logic [24:0]            cost_zero_narrow;
+    logic [22:0]            cost_upper;
+    logic [22:0]            cost_lower;
+    logic                   upper_below_zero;
+    logic                   lower_below_zero;
+    logic                   upper_wins;
+    logic                   lower_wins;
+    logic [SAVING_BITS-1:0] saving_zero;
+    logic signed [33:0]     margin_upper;
+    logic signed [33:0]     margin_lower;
+    logic [SAVING_BITS-1:0] saving_upper;
+    logic [SAVING_BITS-1:0] saving_lower;
 
     // Level 1 takes rate_one (Wgt(0)) and higher levels rate_more (Wgt(1))
-    assign sum_zero   = {1'b0, s6_dist_zero} + 33'(rate_zero[class_index]);
-    assign cost_zero  = sum_zero[32] ? SATURATED : sum_zero;
+    assign sum_zero         = {1'b0, s6_dist_zero} + 33'(rate_zero[class_index]);
+    assign zero_saturates   = sum_zero[32];
+    assign cost_zero_narrow = {1'b0, s6_dist_zero[23:0]} + 25'(rate_zero[class_index]);
     assign cost_upper = 23'(s6_cost_upper)
                       + 23'(s6_upper_one ? rate_one[class_index] : rate_more[class_index]);
     assign cost_lower = 23'(s6_cost_lower)
                       + 23'(s6_upper_two ? rate_one[class_index] : rate_more[class_index]);
+    assign upper_below_zero = dist_zero_wide || (25'(cost_upper) < cost_zero_narrow);
+    assign lower_below_zero = dist_zero_wide || (25'(cost_lower) < cost_zero_narrow);
 
     // Lower level wins every tie
-    assign upper_wins = !s6_upper_zero && (33'(cost_upper) < cost_zero)
+    assign upper_wins = !s6_upper_zero && upper_below_zero
                         && (s6_upper_one || cost_upper < cost_lower);
     assign lower_wins = !upper_wins && !s6_upper_zero && !s6_upper_one
-                        && (33'(cost_lower) < cost_zero);
+                        && lower_below_zero;
 
-    assign saving_zero  = $signed({2'b00, s6_dist_zero}) - $signed({1'b0, cost_zero});
-    assign saving_upper = $signed({2'b00, s6_dist_zero}) - $signed(34'(cost_upper));
-    assign saving_lower = $signed({2'b00, s6_dist_zero}) - $signed(34'(cost_lower));
+    assign saving_zero  = zero_saturates ? SAVING_BITS'(s6_dist_zero) + 1'b1
+                                         : -SAVING_BITS'(rate_zero[class_index]);
+    assign margin_upper = $signed({2'b00, s6_dist_zero}) - $signed(34'(cost_upper));
+    assign margin_lower = $signed({2'b00, s6_dist_zero}) - $signed(34'(cost_lower));
+    assign saving_upper = (!margin_upper[33] && |margin_upper[32:22]) ? SAVING_MAX
+                                                                       : margin_upper[SAVING_BITS-1:0];
+    assign saving_lower = (!margin_lower[33] && |margin_lower[32:22]) ? SAVING_MAX
+                                                                       : margin_lower[SAVING_BITS-1:0];
 
     always_ff @(posedge clk) begin
       s7_pick_upper[class_index] <= upper_wins;
       s7_pick_lower[class_index] <= lower_wins;
-      s7_saving[class_index]     <= upper_wins ? clamp_saving(saving_upper)
-                                  : lower_wins ? clamp_saving(saving_lower)
-                                  : clamp_saving(saving_zero);
+      s7_saving[class_index]     <= upper_wins ? saving_upper
+                                  : lower_wins ? saving_lower
+                                  : saving_zero;
     end
   end
 
