@@ -203,7 +203,7 @@ model-check:
 	done; done
 	python3 scripts/model_timing.py compare $(VIEWS_DIR) --modes $(MODES)
 
-# The margins allow 4 ps for the sign-off command's own extraction. After
+# The margins take an allowance for the sign-off command's own extraction. After
 # a sign-off run the block is timed again with that extraction, and the
 # widened models must stay below it too.
 SIGNOFF_DIR      := $(BUILD)/signoff/$(TOP)

@@ -73,9 +73,12 @@ FORMULAS = {
 # layout, whose slacks came below those of the views' extraction by up to
 # 7.2 ps (setup, in_valid into the control gate enable), 5.5 ps (hold,
 # scan_in), 3.3 ps (latest), 6.5 ps (earliest, scan_out) and 4.1 ps
-# (rst_n bound) on the layout of release 1.1, rounded up here.
+# (rst_n bound) on the layout of release 1.1, and by up to 7.6 ps
+# (setup, in_valid), 3.9 ps (hold, scan_in), 4.2 ps (latest, scan_out),
+# 7.6 ps (earliest, scan_out) and 0.9 ps (rst_n bound) on the layout of
+# release 1.2. The larger of the two, rounded up, is taken here.
 GUARD_PS = 1.0
-EXTRACTION_PS = {"setup": 8.0, "hold": 6.0, "bound": 5.0, "latest": 4.0, "earliest": 7.0}
+EXTRACTION_PS = {"setup": 8.0, "hold": 6.0, "bound": 5.0, "latest": 5.0, "earliest": 8.0}
 
 
 def fail(message):
