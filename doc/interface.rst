@@ -32,7 +32,7 @@ the pin is placed, and the budgets are explained in section 4.
 ============== ==== ===== ===== ========== ========== ==========================================
 Port           Dir  Width Edge  func       shift      Function
 ============== ==== ===== ===== ========== ========== ==========================================
-clk            in   1     north 960 MHz    100 MHz    clock
+clk            in   1     north 1.05 GHz   100 MHz    clock (960 MHz in release 1.1)
 rst_n          in   1     north 1.0 ns max 4.0 ns     reset, active low, synchronised inside
 in_valid       in   1     west  420 ps     4.0 ns     input beat valid
 in_ready       out  1     west  420 ps     4.0 ns     input beat accepted
@@ -158,9 +158,11 @@ All ports                  shift  0 to 4.0 ns  0 to 4.0 ns
 
 Inside the block, an input has the period less its budget to reach its
 first flop, and an output has the same time from its flop to the pin.
-This is 1041.6 - 420 = 621.6 ps on the west edge and 1041.6 - 520 =
-521.6 ps elsewhere in functional mode, and 10.0 - 4.0 = 6.0 ns in shift,
-each less setup time and uncertainty. On the west edge the same time
+This is 952.4 - 420 = 532.4 ps on the west edge and 952.4 - 520 =
+432.4 ps elsewhere in functional mode in release 1.2 (621.6 and 521.6 ps
+at the 1041.6 ps of release 1.1), and 10.0 - 4.0 = 6.0 ns in shift,
+each less setup time and uncertainty. The budgets outside the block are
+the same in absolute time in both releases. On the west edge the same time
 covers the path from ``in_valid`` to the enable of the control branch's
 root clock gate. The minimum delay of 0 means that an input may change
 right at the clock edge, so hold is met inside the block.

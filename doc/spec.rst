@@ -17,7 +17,8 @@ It then searches every scan-region rectangle for the cheapest one and
 returns the levels, with every level outside that region set to zero,
 together with the region bounds.
 
-The block is one flat hard macro on ASAP7, clocked at 960 MHz, and the
+The block is one flat hard macro on ASAP7, clocked at 1.05 GHz in
+release 1.2 and at 960 MHz in release 1.1 (section 10.1), and the
 encoder carries four instances of it. It is built with four coefficient
 lanes and takes a 4:2:0 group of one 32x32 luma and two 16x16 chroma
 blocks within the 490 cycles that 8K60 video allows one instance
@@ -485,12 +486,16 @@ Drogue-RDOQ interface, section 3.2.
 10.1 Clock
 ----------
 
-The block has one clock, ``clk``, which runs at 960 MHz in functional
-mode and at 100 MHz during scan shift. The frequency comes from 8K60
-4:2:0 video. A 7680x4320 frame holds 60 x 34 = 2,040 CTUs of 128x128,
-which makes 122,400 CTUs/s, and the encoder gives each CTU stage 7,840
-cycles. That is 959.6 MHz, so the clock is set to 960 MHz and timed with
-a period of 1041.6 ps.
+The block has one clock, ``clk``, which runs at 1.05 GHz in functional
+mode in release 1.2, at 960 MHz in release 1.1, and at 100 MHz during
+scan shift. The lowest frequency comes from 8K60 4:2:0 video. A
+7680x4320 frame holds 60 x 34 = 2,040 CTUs of 128x128, which makes
+122,400 CTUs/s, and the encoder gives each CTU stage 7,840 cycles. That
+is 959.6 MHz, so release 1.1 is clocked at 960 MHz and timed with a
+period of 1041.6 ps. The encoder's faster speed grade runs the clock at
+1.05 GHz, which gives each instance 9.4% more blocks per second, and
+release 1.2 is timed with a period of 952.4 ps. The cycle counts of
+section 9.3 are the same in both releases.
 
 10.2 Clock gating
 -----------------
@@ -647,12 +652,12 @@ spare flip-flops of section 11.4 are scan flops outside the chains.
 
 The test inputs take the values below in each timing mode.
 
-====== ======= =========== ======= ==============================================
-Mode   scan_en test_mode   clk     Use
-====== ======= =========== ======= ==============================================
-func   0       0           960 MHz normal operation
-shift  1       1           100 MHz scan load and unload, root gates open
-====== ======= =========== ======= ==============================================
+====== ======= =========== ======== ==============================================
+Mode   scan_en test_mode   clk      Use
+====== ======= =========== ======== ==============================================
+func   0       0           1.05 GHz normal operation (960 MHz in release 1.1)
+shift  1       1           100 MHz  scan load and unload, root gates open
+====== ======= =========== ======== ==============================================
 
 11. Floorplan
 =============
@@ -827,34 +832,37 @@ removal leave them alone.
 The clock pins of the spare flip-flops are on ``clk``, the free-running
 clock, beside the root gates. The clock tree builder balances them
 against the branches behind the root gates, so a flip-flop put to use
-needs no clock wiring. The tree then has 13,481 sinks instead of 13,369,
-with a latency of 313.5 to 325.4 ps at SS on the estimate of the tree
-builder, against 315.8 to 325.8 ps without the spare cells. Their clock
-pins toggle in idle as well.
+needs no clock wiring. In release 1.2 the tree has 13,478 sinks, with a
+latency of 299.7 to 322.9 ps at SS on the estimate of the tree builder.
+Their clock pins toggle in idle as well, and with the tree that reaches
+them they drew about 0.45 mW under the workload and 0.47 mW in idle at
+TT (run 19, builds 2 and 5). Clock pins tied low would save that, but
+leave 112 unclocked registers, which the flow's constraint check stops
+at (run 19, build 7).
 
-The groups of the netlist at 952.4 ps are listed below, with the area of
-each unit at the scan stitch.
+The groups of release 1.2 are listed below, with the area of each unit
+at the scan stitch, as the spare cell stage reports them.
 
 =============== =========== ========== ====== ===== ==========
 Unit            Area (um2)  Mix        Groups Cells Area (um2)
 =============== =========== ========== ====== ===== ==========
-lane 0          901.4       arithmetic 7      168   20.11
-lane 1          907.2       arithmetic 7      168   20.11
-lane 2          908.3       arithmetic 7      168   20.11
-lane 3          906.7       arithmetic 7      168   20.11
-context         1,463.0     register   9      216   29.26
-decision, own   338.2       control    2      46    5.77
-region search   2,278.5     arithmetic 16     384   45.96
-buffer control  860.3       control    6      138   17.32
-readout         321.2       register   2      48    6.50
-decoder         319.2       control    2      46    5.77
-configuration   822.6       register   5      120   16.26
-All             10,026.6                      1,670 207.27
+lane 0          826.7       arithmetic 6      144   17.23
+lane 1          825.5       arithmetic 6      144   17.23
+lane 2          832.4       arithmetic 6      144   17.23
+lane 3          821.3       arithmetic 6      144   17.23
+context         1,459.6     register   9      216   29.26
+decision, own   340.2       control    2      46    5.77
+region search   2,275.9     arithmetic 17     408   48.83
+buffer control  858.5       control    6      138   17.32
+readout         317.8       register   2      48    6.50
+decoder         316.3       control    2      46    5.77
+configuration   823.6       register   5      120   16.26
+All             9,697.8                67     1,598 198.65
 =============== =========== ========== ====== ===== ==========
 
-The 1,670 spare cells take 207.3 um2, 1.99% of the function's 10,425.1
-um2 of standard cells at the scan stitch, and 1.91% of its 10,847.0 um2
-after routing. Their leakage is 1.405 uW at the TT corner, in the state
+The 1,598 spare cells take 198.7 um2, 1.97% of the function's 10,108.2
+um2 of standard cells at the scan stitch, and 1.91% of its 10,404.4 um2
+after routing. Their leakage is 1.345 uW at the TT corner, in the state
 that the tie cells hold. The project's metrics and cell record count
 them apart from the function's cells.
 
@@ -947,7 +955,7 @@ all with extracted parasitics.
 ======================= ============ ============
 Constraint              func         shift
 ======================= ============ ============
-Period                  1041.6 ps    10.0 ns
+Period                  952.4 ps     10.0 ns
 Setup uncertainty       31 ps        31 ps
 Hold uncertainty        8 ps         8 ps
 ======================= ============ ============
