@@ -30,7 +30,15 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 
 # Functional constraints in the scenes slow and fast, and shift in two
 # scenes of its own, so that repair also sees the hold of shift paths.
-proc read_modes {} {
+# The shift constraints hold scan_en at 1, as the sign-off's shift mode
+# does. The stages that repair timing call read_modes with "repair" and
+# leave it free in the shift scenes, so that repair also sees the hold of
+# scan_en into the SE pins, which the interface's minimum input delay of
+# 0 asks for and the sign-off does not time. There scan_en is taken to
+# change SCAN_EN_HOLD_MARGIN ahead of the edge, since the repair's
+# estimate read that hold 11 ps better than the sign-off extraction did.
+# The final stage writes the constraints of each mode as they are.
+proc read_modes {{purpose report}} {
     set_mode func
     read_checked_sdc $::SDC_FILE
     set_mode shift
@@ -40,6 +48,10 @@ proc read_modes {} {
         set ::shift_scenes {shift_slow shift_fast}
     }
     read_checked_sdc $::SHIFT_SDC_FILE
+    if {$purpose eq "repair"} {
+        unset_case_analysis [get_ports scan_en]
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::SCAN_EN_HOLD_MARGIN}] [get_ports scan_en]
+    }
     set_mode func
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         foreach mode {func shift} {

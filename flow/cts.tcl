@@ -152,7 +152,7 @@ report_cts
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again.
 set ::clock_tree_built 1
-read_modes
+read_modes repair
 estimate_parasitics -placement
 report_macro_clocks
 

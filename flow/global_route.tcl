@@ -7,7 +7,7 @@ source flow/reports.tcl
 read_db $::env(FLOW_IN).odb
 set_dont_use $DONT_USE_CELLS
 set ::clock_tree_built 1
-read_modes
+read_modes repair
 source $PLATFORM_DIR/setRC.tcl
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER

@@ -152,6 +152,8 @@ set CTS_NDR              half
 # them on scan paths within one clock leaf.
 set SETUP_MARGIN         0
 set HOLD_MARGIN          6
+# Extra hold that repair aims for on scan_en, in ps (flow/corners.tcl)
+set SCAN_EN_HOLD_MARGIN  20
 
 # ------------------------------------------------------------------
 # routing and finishing
