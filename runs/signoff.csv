@@ -3,24 +3,24 @@ drogue_rdoq,bench_block_cycles,263
 drogue_rdoq,bench_group_cycles_32_4,385
 drogue_rdoq,bench_group_cycles_420,462
 drogue_rdoq,bench_group_cycles_420_stall,1800
-drogue_rdoq,bench_idle_end_ns,4958
-drogue_rdoq,bench_idle_start_ns,1937
+drogue_rdoq,bench_idle_end_ns,4530
+drogue_rdoq,bench_idle_start_ns,1769
 drogue_rdoq,bench_lanes,4
 drogue_rdoq,bench_latency_cycles,537
-drogue_rdoq,bench_load_end_ns,10407
-drogue_rdoq,bench_load_start_ns,2206
-drogue_rdoq,cell_area_um2,10408.9
+drogue_rdoq,bench_load_end_ns,9508
+drogue_rdoq,bench_load_start_ns,2016
+drogue_rdoq,cell_area_um2,10635.8
 drogue_rdoq,core_area_um2,29505.3
 drogue_rdoq,die_area_um2,31054.2
 drogue_rdoq,excepted_endpoints,4
 drogue_rdoq,exceptions,4
-drogue_rdoq,hold_slack_ns,0.008359
+drogue_rdoq,hold_slack_ns,0.005014
 drogue_rdoq,latency_margin_cycles,23
 drogue_rdoq,max_delays_ns,1
-drogue_rdoq,period_ns,1.0416
-drogue_rdoq,power_mw,56.3802
-drogue_rdoq,setup_slack_ns,0.021495
-drogue_rdoq,synth_cells,57349
+drogue_rdoq,period_ns,0.9524
+drogue_rdoq,power_mw,59.2133
+drogue_rdoq,setup_slack_ns,0.024181
+drogue_rdoq,synth_cells,55626
 drogue_rdoq,throughput_margin_cycles,9
 drogue_rdoq,timed_endpoints,55249
-drogue_rdoq,wire_length_um,412760
+drogue_rdoq,wire_length_um,430206
