@@ -34,9 +34,11 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 # does. The stages that repair timing call read_modes with "repair" and
 # leave it free in the shift scenes, so that repair also sees the hold of
 # scan_en into the SE pins, which the interface's minimum input delay of
-# 0 asks for and the sign-off does not time. There scan_en is taken to
-# change SCAN_EN_HOLD_MARGIN ahead of the edge, since the repair's
-# estimate read that hold 11 ps better than the sign-off extraction did.
+# 0 asks for and the sign-off does not time. There scan_en and rst_n are
+# taken to change SHIFT_INPUT_HOLD_MARGIN ahead of the edge: the repair's
+# estimate read the hold of scan_en 11 ps better than the sign-off
+# extraction did, and rst_n, repaired to the common margin, kept 5.0 ps
+# in the sign-off timing and -4.8 ps in the widened shift model at SS.
 # The final stage writes the constraints of each mode as they are.
 proc read_modes {{purpose report}} {
     set_mode func
@@ -50,7 +52,7 @@ proc read_modes {{purpose report}} {
     read_checked_sdc $::SHIFT_SDC_FILE
     if {$purpose eq "repair"} {
         unset_case_analysis [get_ports scan_en]
-        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::SCAN_EN_HOLD_MARGIN}] [get_ports scan_en]
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::SHIFT_INPUT_HOLD_MARGIN}] [get_ports {scan_en rst_n}]
     }
     set_mode func
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
