@@ -34,12 +34,23 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 # does. The stages that repair timing call read_modes with "repair" and
 # leave it free in the shift scenes, so that repair also sees the hold of
 # scan_en into the SE pins, which the interface's minimum input delay of
-# 0 asks for and the sign-off does not time. There scan_en and rst_n are
-# taken to change SHIFT_INPUT_HOLD_MARGIN ahead of the edge: the repair's
-# estimate read the hold of scan_en 11 ps better than the sign-off
-# extraction did, and rst_n, repaired to the common margin, kept 5.0 ps
-# in the sign-off timing and -4.8 ps in the widened shift model at SS.
+# 0 asks for and the sign-off does not time. In the repair every timed
+# input is also taken to change INPUT_HOLD_MARGIN ahead of the edge, so
+# that the widened Liberty models, whose hold arcs lie up to 10 ps above
+# the block's own timing, keep positive hold slack at the encoder's top
+# with the interface's budgets. With the common margin alone, the models
+# of one layout read -4.8 ps for rst_n in shift mode at SS and of the
+# next -1.1 ps for in_valid at FF, and the repair's estimate read the
+# hold of scan_en 11 ps better than the sign-off extraction did.
 # The final stage writes the constraints of each mode as they are.
+proc hold_margin_at_inputs {untimed} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni $untimed} { lappend inputs $port }
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::INPUT_HOLD_MARGIN}] $inputs
+}
+
 proc read_modes {{purpose report}} {
     set_mode func
     read_checked_sdc $::SDC_FILE
@@ -52,7 +63,9 @@ proc read_modes {{purpose report}} {
     read_checked_sdc $::SHIFT_SDC_FILE
     if {$purpose eq "repair"} {
         unset_case_analysis [get_ports scan_en]
-        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::SHIFT_INPUT_HOLD_MARGIN}] [get_ports {scan_en rst_n}]
+        hold_margin_at_inputs {clk test_mode}
+        set_mode func
+        hold_margin_at_inputs {clk test_mode scan_en rst_n}
     }
     set_mode func
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -152,9 +152,9 @@ set CTS_NDR              half
 # them on scan paths within one clock leaf.
 set SETUP_MARGIN         0
 set HOLD_MARGIN          6
-# Extra hold that repair aims for on scan_en and rst_n in shift mode, in
-# ps (flow/corners.tcl)
-set SHIFT_INPUT_HOLD_MARGIN 20
+# Extra hold that repair aims for at every timed input, in ps
+# (flow/corners.tcl)
+set INPUT_HOLD_MARGIN    20
 
 # ------------------------------------------------------------------
 # routing and finishing
