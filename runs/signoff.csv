@@ -9,18 +9,18 @@ drogue_rdoq,bench_lanes,4
 drogue_rdoq,bench_latency_cycles,537
 drogue_rdoq,bench_load_end_ns,9508
 drogue_rdoq,bench_load_start_ns,2016
-drogue_rdoq,cell_area_um2,10635.8
+drogue_rdoq,cell_area_um2,10698.2
 drogue_rdoq,core_area_um2,29505.3
 drogue_rdoq,die_area_um2,31054.2
 drogue_rdoq,excepted_endpoints,4
 drogue_rdoq,exceptions,4
-drogue_rdoq,hold_slack_ns,0.005014
+drogue_rdoq,hold_slack_ns,0.009082
 drogue_rdoq,latency_margin_cycles,23
 drogue_rdoq,max_delays_ns,1
 drogue_rdoq,period_ns,0.9524
-drogue_rdoq,power_mw,59.2133
-drogue_rdoq,setup_slack_ns,0.024181
+drogue_rdoq,power_mw,59.3765
+drogue_rdoq,setup_slack_ns,0.032167
 drogue_rdoq,synth_cells,55626
 drogue_rdoq,throughput_margin_cycles,9
 drogue_rdoq,timed_endpoints,55249
-drogue_rdoq,wire_length_um,430206
+drogue_rdoq,wire_length_um,429331
