@@ -10,20 +10,24 @@ Drogue-RDOQ integration notes
 ==============
 
 Drogue-RDOQ is delivered as one flat hard macro, ``drogue_rdoq``, on
-ASAP7. It is built with four coefficient lanes and runs at 960 MHz. The
-encoder carries four instances of it. The instances are identical and
+ASAP7. It is built with four coefficient lanes and runs at 1.05 GHz in
+release 1.2, the encoder's faster speed grade, and at 960 MHz in release
+1.1. The encoder carries four instances of it. The instances are identical and
 independent, and no instance needs a signal from another. They may share
 the clock, the reset and the test inputs, and each has its own 16 scan
 chains. The function is given in the Drogue-RDOQ specification and the
 ports and handshakes in the Drogue-RDOQ interface.
 
-The figures in these notes come from run 17, the ``make signoff`` of a
-clean checkout of release 1.1 (the release commit), which ended SIGNOFF
-PASS. Release 1.1 has the function, outline, pins and port budgets of
-release 1.0.1 and a new layout with fewer cells. A few figures come from
-steps that were not repeated on this layout. Each of them names the run
-that it comes from, run 12 (release 1.0, the layout of commit 5af2edf).
-Section 9.5 lists what changed against release 1.0.1.
+These notes describe release 1.2. Their figures come from run 20, the
+``make signoff`` of a clean checkout of release 1.2 (commit 9626948),
+which ended SIGNOFF PASS at a period of 952.4 ps. Release 1.2 has the
+function, outline, pins and port budgets of release 1.1 and a new layout
+with spare cells. A few figures come from steps that were not repeated
+on this layout. Each of them names the run that it comes from, run 12
+(release 1.0, the layout of commit 5af2edf). Section 9.5 lists what
+changed against release 1.1. Release 1.1 (commit d5f4ae2, run 17)
+serves the 960 MHz grade, and its integration notes are those of that
+commit.
 
 2. Views
 ========
@@ -71,7 +75,7 @@ model has an arc on these two pins (section 9.4).
 
 The outline is computed from the four-lane netlist of release 1.0 at 53%
 utilization with the macros, as the specification, section 11.1, derives
-it, and release 1.1 keeps it. The sizes are listed below.
+it, and releases 1.1 and 1.2 keep it. The sizes are listed below.
 
 =================== =============================================
 Item                Size
@@ -79,10 +83,10 @@ Item                Size
 Die (LEF SIZE)      224.64 x 138.24 um, 31,054 um2
 Core                220.32 x 133.92 um (1.65:1)
 Core margin         2.16 um on each side
-Utilization         50.4% at the floorplan, 52.4% routed
+Utilization         50.3% at the floorplan, 53.3% routed
 =================== =============================================
 
-The area attribute of the Liberty models is 15,225 um2, which is less
+The area attribute of the Liberty models is 15,514 um2, which is less
 than the outline. The encoder's floorplan must take the size from the
 LEF.
 
@@ -121,16 +125,20 @@ The pin loads of the Liberty models are listed below.
 =============================== ============ ============
 Pins                            SS (fF)      FF (fF)
 =============================== ============ ============
-``clk``                         2.65         3.11
-``in_*``, ``out_ready``,        0.68 to 0.89 0.75 to 0.97
+``clk``                         3.10         3.56
+``in_valid``                    3.11         3.36
+``out_ready``                   1.37         1.62
+``in_data``, ``in_last``,       0.68 to 0.89 0.75 to 1.02
 ``rst_n``, ``scan_in``
-``scan_en``                     9.17         9.42
-``test_mode``                   16.25        16.64
-Outputs                         0.16 to 0.25 0.16 to 0.25
+``scan_en``                     1.63         1.82
+``test_mode``                   9.97         10.40
+Outputs                         0.16 to 0.32 0.16 to 0.32
 =============================== ============ ============
 
 Each input was timed with a ``BUFx2_ASAP7_75t_R`` driver and each
-output with a 5 fF load. ``test_mode`` has the largest load of any pin.
+output with a 5 fF load. ``test_mode`` has the largest load of any pin,
+and ``in_valid`` the largest of the stream inputs, since the repair put
+hold buffers behind both.
 
 5. Power
 ========
@@ -155,7 +163,7 @@ its horizontal mesh.
 5.2 Static IR drop
 ------------------
 
-The static IR drop of run 17 is 2.13% on VDD (14.9 mV) and 1.74% on VSS
+The static IR drop of run 20 is 2.21% on VDD (15.5 mV) and 1.74% on VSS
 (12.2 mV), against the limit of 3% per rail. It was computed with ideal
 supplies at 82 feed points, 0.25 um inside both ends of every strap, at
 0.70 V. The analysis took the power below.
@@ -163,15 +171,21 @@ supplies at 82 feed points, 0.25 um inside both ends of every strap, at
 =============================== ============ ==============================================
 Part                            Power        Basis
 =============================== ============ ==============================================
-Standard cells                  16.8 mW      gate-level activity of the ``test=workload``
-                                             load window on the routed netlist, TT, extracted
-Macros, typical views           13.6 mW      the kit's typical-only SRAM models
+Standard cells                  18.5 mW      gate-level activity of the ``test=workload``
+                                             load window on the routed netlist, TT, extracted,
+                                             at 1.05 GHz
+Macros, typical views           14.8 mW      the kit's typical-only SRAM models at 1.05 GHz
 Macros, specification           26.0 mW      4 mW for each fakeram_256x64 and 7 mW for each
-                                             fakeram_256x128
-Total                           56.4 mW
+                                             fakeram_256x128, the locked limits' figures for
+                                             960 MHz
+Total                           59.4 mW
 =============================== ============ ==============================================
 
-The macro figures are estimates, so the drop is one too. At the encoder
+The macro figures are estimates, so the drop is one too. At 1.05 GHz the
+macros would draw 9.4% more than the figures of the specification. The
+drop is linear in the currents, so 9.4% more macro current would raise
+it by at most 9.4%, to 2.42% on VDD, which leaves 0.58 points of the 3%;
+that case was not run, since the locked limits fix the macro power. At the encoder
 level the drop of the encoder's own grid up to the strap ends adds to the
 block's drop. The encoder must share its limit between its grid and the
 block, and count the block's drop at its full value.
@@ -180,49 +194,54 @@ block, and count the block's drop at its full value.
 --------------
 
 When no valid input arrives and the last block has left, all six root
-clock gates close and the SRAM chip enables are low. Only the root gates
-and the two flops of the reset synchroniser stay on the free-running
-clock. ``in_ready`` stays high, and the first beat after an idle period
-is accepted at once. The idle-to-load ratio of the standard cell power
-must be at most 12% (specification, section 10.2). Run 17 measured
-1.50%: 0.254 mW with the clock running and no valid input, against
-16.87 mW under the 32x32 workload. Both are standard-cell powers at the TT
-corner on the routed netlist with its extracted parasitics and
-the clock propagated through the tree. The activity is gate-level, from
-runs of the testbench on the routed netlist: the idle window of
-``test=idle`` (1,937 to 4,958 ns) and the load window of
-``test=workload`` (2,206 to 10,407 ns), with every pin annotated. The
-macros' power (0.64 mW idle, and 13.6 mW under load from their
-typical views) is not part of the ratio. The power of section 5.2 and
-the idle ratio both come from simulations without cell delays, so glitch
-power is left out.
+clock gates close and the SRAM chip enables are low. Only the root
+gates, the two flops of the reset synchroniser and the 112 spare
+flip-flops stay on the free-running clock. ``in_ready`` stays high, and
+the first beat after an idle period is accepted at once. The
+idle-to-load ratio of the standard cell power must be at most 12%
+(specification, section 10.2). Run 20 measured 3.94%: 0.735 mW with the
+clock running at 1.05 GHz and no valid input, against 18.66 mW under the
+32x32 workload. The spare flip-flops and the part of the tree that
+reaches them take about 0.47 mW of the idle power (run 19), and release
+1.1 measured 0.254 mW idle at 960 MHz. The figures are standard-cell
+powers at the TT corner on the routed netlist with its extracted
+parasitics and the clock propagated through the tree. The activity is
+gate-level, from runs of the testbench on the routed netlist: the idle
+window of ``test=idle`` (1,769 to 4,530 ns) and the load window of
+``test=workload`` (2,016 to 9,508 ns), with every pin annotated. The
+macros' power (0.64 mW idle, and 14.8 mW under load from their typical
+views) is not part of the ratio. The power of section 5.2 and the idle
+ratio both come from simulations without cell delays, so glitch power is
+left out.
 
 6. Clock
 ========
 
-``clk`` runs at 960 MHz (1041.6 ps) in functional mode and at 100 MHz in
-scan shift. It enters at the middle of the north edge, where the six
-root clock gates stand. The port budgets of the Drogue-RDOQ interface,
-section 4, count from the mean clock arrival at the block's registers,
-so the encoder must balance its tree to each ``clk`` pin with that
-insertion delay. The clock figures are listed below.
+``clk`` runs at 1.05 GHz (952.4 ps) in functional mode in release 1.2,
+at 960 MHz (1041.6 ps) in release 1.1, and at 100 MHz in scan shift. It
+enters at the middle of the north edge, where the six root clock gates
+stand. The port budgets of the Drogue-RDOQ interface, section 4, count
+from the mean clock arrival at the block's registers, so the encoder
+must balance its tree to each ``clk`` pin with that insertion delay. The
+clock figures are listed below.
 
 ======================================== ========== ========== ==========
 Figure                                   SS         TT         FF
 ======================================== ========== ========== ==========
-Mean register arrival (sign-off)         284.8 ps   211.9 ps   170.7 ps
-Port register skew from the mean         8.6 ps     6.7 ps     7.3 ps
-Liberty, latest clock tree path          295.2 ps              179.0 ps
-Liberty, earliest clock tree path        221.5 ps              131.2 ps
-Liberty, minimum period                  1027.3 ps             593.8 ps
+Mean register arrival (sign-off)         287.1 ps   213.7 ps   172.1 ps
+Port register skew from the mean         12.9 ps    8.5 ps     8.5 ps
+Liberty, latest clock tree path          297.1 ps              179.9 ps
+Liberty, earliest clock tree path        210.8 ps              122.3 ps
+Liberty, minimum period                  914.7 ps              519.8 ps
 ======================================== ========== ========== ==========
 
 The Liberty figures are the rising arcs at the clock slew of the
 sign-off run (25 ps at SS, 13 ps at FF). The sign-off run measures a
-clock skew of 21.7 ps at SS and a clock slew of 27.6 ps at TT, against a
+clock skew of 26.4 ps at SS and a clock slew of 28.3 ps at TT, against a
 limit of 60 ps. The port register skew is limited to 5% of the period,
-52.1 ps, and the sign-off command's port skew figure of run 17 is
-8.6 ps, the same in both modes at SS.
+47.6 ps, and the sign-off command's port skew figure of run 20 is
+12.9 ps, the same in both modes at SS. The tree has 904 buffers and
+13,483 clock pins, the 112 spare flip-flops among them.
 
 7. Reset
 ========
@@ -251,8 +270,10 @@ the output is cut off without ``out_last``, so the receivers of the
 output stream must be reset together with the block.
 
 In functional mode the path from ``rst_n`` into the synchroniser is
-bounded to 1 ns without clock latency and has no hold check. Run 17
-meets the bound with 44.5 ps to spare at SS. While ``test_mode`` is high
+bounded to 1 ns without clock latency and has no hold check. Run 20
+meets the bound with 32.2 ps to spare at SS; the bound does not change
+with the period, and the hold buffers that shift mode asks for on the
+same path take some of it. While ``test_mode`` is high
 the synchroniser is bypassed and the internal reset follows ``rst_n``
 directly.
 
@@ -261,7 +282,7 @@ directly.
 
 The block is full scan with 16 chains from ``scan_in[i]`` on the west
 edge to ``scan_out[i]`` on the east edge. Every flop except the two of
-the reset synchroniser is on a chain. The chain lengths of the routed
+the reset synchroniser and the 112 spare flip-flops is on a chain. The chain lengths of the routed
 netlist, from the project's scan shift check, are listed below.
 
 ================================= ============ ============
@@ -282,13 +303,15 @@ inside the units, so that the gated branches shift.
 controlled directly from ``rst_n``. In functional operation both must be
 held low.
 
-Shift mode is timed from the netlist with the shift-mode SDC. In run 17
-its worst setup slack is 5.08 ns, from ``rst_n`` to the enable of
-``u_gate_control``. Its worst hold slack is 15.8 ps at SS, on ``rst_n``
-into the first synchroniser stage, and 8.4 ps at FF, on a scan path from
-the configuration store into the read register of a cost RAM wrapper
-that also sets the functional hold figure. The hold slack of ``rst_n``
-into the first synchroniser stage is 9.9 ps at FF.
+Shift mode is timed from the netlist with the shift-mode SDC. In run 20
+its worst setup slack is 5.15 ns at SS. Its worst hold slack is 29.2 ps
+at SS, between two descriptor registers of the buffer control, and
+9.1 ps at FF, between two lambda table registers of the configuration
+store, the path that also sets the functional hold figure. The hold of
+``rst_n`` into the first synchroniser stage, which the notes of release
+1.1 gave as 9.9 ps at FF, is 29.3 ps at FF and 44.9 ps at SS in the
+block timed on the sign-off parasitics, since the repair now holds
+20 ps more at every input (section 9.5).
 
 9. Port timing
 ==============
@@ -326,7 +349,7 @@ block slack, or when a port or an arc can't be read on either side.
 
 The comparison writes its tables to ``model_timing.rst`` in the views
 folder, in the form used here, and the tables of sections 9.2 to 9.4 are
-copied from that file of run 17 (release 1.1). Each row of the tables
+copied from that file of the release layout (run 20, release 1.2). Each row of the tables
 below is the worst bit of its group: the model's arc at the slews of the
 comparison, the model slack of that bit and the worst block slack of the
 group. The main arcs of the functional models at SS are listed below.
@@ -334,19 +357,19 @@ group. The main arcs of the functional models at SS are listed below.
 ======================================== ======== =========== ===========
 SS, 0.63 V, 100 C                        Arc (ps) Model slack Block slack
 ======================================== ======== =========== ===========
-``in_data`` setup                        -73.8    379.7       389.9
-``in_data`` hold                         231.8    44.9        53.2
-``in_valid`` setup (control gate enable) 179.4    126.5       136.4
-``in_valid`` hold                        237.4    39.3        47.5
-``out_ready`` setup                      117.9    88.0        97.8
-``out_ready`` hold                       224.2    52.5        60.8
-``scan_in`` hold                         241.0    35.6        43.9
-``rst_n`` bound of 1 ns                  154.9    40.5        47.4
-``clk`` to ``in_ready``, latest          517.4    357.9       368.8
-``clk`` to ``in_ready``, earliest        397.0    104.3       117.2
-``clk`` to ``out_data``, latest          500.3    275.0       285.8
-``clk`` to ``out_data``, earliest        345.6    52.9        65.8
-``clk`` to ``status_error``, latest      554.6    220.6       231.5
+``in_data`` setup                        8.6      205.2       224.1
+``in_data`` hold                         206.1    73.6        81.8
+``in_valid`` setup (control gate enable) 115.6    98.2        107.8
+``in_valid`` hold                        190.1    89.5        104.0
+``out_ready`` setup                      88.4     25.3        41.3
+``out_ready`` hold                       215.0    64.6        74.2
+``scan_in`` hold                         208.4    71.3        79.4
+``rst_n`` bound of 1 ns                  175.2    17.2        32.4
+``clk`` to ``in_ready``, latest          559.1    229.9       255.7
+``clk`` to ``in_ready``, earliest        425.3    129.7       157.3
+``clk`` to ``out_data``, latest          502.2    186.8       212.1
+``clk`` to ``out_data``, earliest        334.5    38.9        65.9
+``clk`` to ``status_error``, latest      545.9    143.1       168.6
 ======================================== ======== =========== ===========
 
 The same arcs at FF are listed below.
@@ -354,37 +377,36 @@ The same arcs at FF are listed below.
 ======================================== ======== =========== ===========
 FF, 0.77 V, 0 C                          Arc (ps) Model slack Block slack
 ======================================== ======== =========== ===========
-``in_data`` setup                        -55.1    475.5       484.8
-``in_data`` hold                         153.8    8.4         16.3
-``in_valid`` setup (control gate enable) 96.6     323.7       333.1
-``in_valid`` hold                        153.4    8.8         16.7
-``out_ready`` setup                      61.1     259.3       268.6
-``out_ready`` hold                       143.9    18.4        26.4
-``scan_in`` hold                         154.3    7.9         15.9
-``rst_n`` bound of 1 ns                  87.3     222.4       229.1
-``clk`` to ``in_ready``, latest          296.4    464.4       473.3
-``clk`` to ``in_ready``, earliest        223.8    45.6        56.2
-``clk`` to ``out_data``, latest          287.5    373.4       382.2
-``clk`` to ``out_data``, earliest        199.0    20.8        31.2
-``clk`` to ``status_error``, latest      322.1    338.7       347.6
+``in_data`` setup                        -13.3    343.0       356.6
+``in_data`` hold                         137.3    26.5        34.6
+``in_valid`` setup (control gate enable) 71.1     258.6       268.7
+``in_valid`` hold                        123.6    40.2        51.4
+``out_ready`` setup                      48.9     180.7       192.9
+``out_ready`` hold                       135.9    27.9        37.0
+``scan_in`` hold                         134.5    29.3        37.4
+``rst_n`` bound of 1 ns                  102.8    205.4       216.4
+``clk`` to ``in_ready``, latest          310.5    362.7       370.4
+``clk`` to ``in_ready``, earliest        232.4    52.6        62.2
+``clk`` to ``out_data``, latest          289.7    283.4       291.1
+``clk`` to ``out_data``, earliest        191.1    11.3        20.6
+``clk`` to ``status_error``, latest      311.9    261.3       269.0
 ======================================== ======== =========== ===========
 
 The worst difference of model and block slack over all bits of each arc
 kind is listed below. It is negative for every kind, so no arc of the
 functional models is more optimistic than the block's timing. The shift
-models give the same worst figures, except for input setup, where
-``rst_n`` is among the input checks and gives -9.2 ps at SS and -9.0 ps
-at FF.
+models give the same worst figures, less the reset bound, which the
+shift constraints do not set.
 
-================ ======= ================== ======= ==================
+================ ======= ================== ======= ===================
 Arc kind         Bits SS Worst SS (ps)      Bits FF Worst FF (ps)
-================ ======= ================== ======= ==================
-Input setup      83      -9.6 (in_data[18]) 83      -9.1 (in_data[18])
-Input hold       83      -8.2 (scan_in[2])  83      -7.9 (in_data[42])
-Reset bound      1       -6.9 (rst_n)       1       -6.7 (rst_n)
-Output, latest   94      -6.5 (scan_out[1]) 94      -6.4 (scan_out[8])
-Output, earliest 94      -8.4 (scan_out[1]) 94      -7.9 (scan_out[8])
-================ ======= ================== ======= ==================
+================ ======= ================== ======= ===================
+Input setup      83      -9.6 (in_valid)    83      -10.2 (in_valid)
+Input hold       83      -7.9 (in_last)     83      -8.1 (in_data[40])
+Reset bound      1       -15.2 (rst_n)      1       -11.0 (rst_n)
+Output, latest   94      -7.3 (scan_out[8]) 94      -7.6 (out_data[52])
+Output, earliest 94      -9.2 (scan_out[5]) 94      -9.2 (scan_out[14])
+================ ======= ================== ======= ===================
 
 The sign-off command extracts the layout afresh, and its parasitics
 differ from the SPEF of the views. After each sign-off run, the build
@@ -393,22 +415,23 @@ the sign-off command's own parasitics (``make model-signoff``, which
 ``make signoff`` runs). It writes the same tables to
 ``model_signoff.rst`` in the views folder and fails on the same
 conditions. On the layout of release 1.1 the block slacks on these
-parasitics lie up to 7.2 ps below those of the views on input setup
+parasitics lay up to 7.2 ps below those of the views on input setup
 (``in_valid`` into the enable of the control gate), 5.5 ps on input hold,
 4.1 ps on the reset bound, 3.3 ps on the latest and 6.5 ps on the
-earliest outputs, and no model slack exceeds them. The worst
+earliest outputs, and on the first layout of release 1.2 up to 7.6,
+3.9, 0.9, 4.2 and 7.6 ps (run 19). No model slack exceeds them. The worst
 differences against them are listed below, and the shift models give the
 same figures.
 
-================ ======= ================== ======= ======================
-Arc kind         Bits SS Worst SS (ps)      Bits FF Worst FF (ps)
-================ ======= ================== ======= ======================
-Input setup      83      -2.7 (in_valid)    83      -6.3 (in_valid)
-Input hold       83      -2.8 (scan_in[13]) 83      -5.7 (scan_in[13])
-Reset bound      1       -2.8 (rst_n)       1       -5.0 (rst_n)
-Output, latest   94      -6.3 (scan_out[5]) 94      -5.6 (out_region_x[2])
-Output, earliest 94      -1.9 (scan_out[1]) 94      -5.9 (scan_out[1])
-================ ======= ================== ======= ======================
+================ ======= =================== ======= ===================
+Arc kind         Bits SS Worst SS (ps)       Bits FF Worst FF (ps)
+================ ======= =================== ======= ===================
+Input setup      83      -8.8 (in_valid)     83      -8.0 (in_valid)
+Input hold       83      -6.6 (scan_in[15])  83      -7.1 (scan_in[15])
+Reset bound      1       -16.3 (rst_n)       1       -10.8 (rst_n)
+Output, latest   94      -3.4 (out_data[19]) 94      -5.5 (out_data[19])
+Output, earliest 94      -6.7 (out_data[14]) 94      -7.9 (out_data[3])
+================ ======= =================== ======= ===================
 
 9.3 Margins
 -----------
@@ -422,19 +445,20 @@ corner.
 - The sign-off launches each input budget from the clock of one
   reference register near the mean, late for setup and early for hold,
   and captures each output budget with it, early for setup and late for
-  hold. The 5% derates put that clock 22.5 ps after or before the mean
-  at SS (13.1 ps at FF), while the budgets of section 9.1 put the
+  hold. The 5% derates put that clock 24.2 ps after or before the mean
+  at SS (13.2 ps at FF), while the budgets of section 9.1 put the
   encoder's edge at the mean. The output paths share part of their clock
   path with the reference register, and the sign-off credits at least
-  6.9 ps of it at SS (3.3 ps at FF).
+  7.0 ps of it at SS (3.3 ps at FF).
 - The mean of section 6 counts from the input of the
   ``BUFx2_ASAP7_75t_R`` that the constraints put on ``clk``, and the
-  model from the ``clk`` pin, 7.3 to 10.4 ps later at SS. The same
-  driver on each data input adds up to 3.5 ps to its budget.
+  model from the ``clk`` pin, 8.9 to 12.3 ps later at SS. The same
+  driver on each data input adds up to 12.6 ps to its budget, on
+  ``in_valid``, whose pin carries 3.1 fF.
 - The clock-to-output arcs are scaled by the late and early derates,
   1.05 and 0.95, before their margin is added.
 - The arc of the ``rst_n`` bound of section 7 takes off the capture
-  clock, 271.6 ps at SS, which the bound of 1 ns ignores.
+  clock, 265.9 ps at SS, which the bound of 1 ns ignores.
 
 The clock figures of the block's timing that the margins are derived
 from are listed below.
@@ -442,16 +466,16 @@ from are listed below.
 ====== ================================================ ======= =======
 Symbol Figure                                           SS (ps) FF (ps)
 ====== ================================================ ======= =======
-M      mean register arrival                            284.7   170.2
-Re     reference register's clock, early                262.2   157.2
-Rl     reference register's clock, late                 307.2   183.3
-Ce     clk port to its first cell, early                7.3     4.0
-Cl     clk port to its first cell, late                 10.4    5.5
+M      mean register arrival                            287.6   171.8
+Re     reference register's clock, early                263.4   158.5
+Rl     reference register's clock, late                 311.8   185.0
+Ce     clk port to its first cell, early                8.9     4.8
+Cl     clk port to its first cell, late                 12.3    6.3
 De     data port to its first cell, least               1.7     1.0
-Dl     data port to its first cell, most                3.5     1.7
-Pl     least common clock credit of an output, latest   6.9     3.3
-Pe     least common clock credit of an output, earliest 6.9     3.3
-L      clock of the bound's register, early             271.6   160.4
+Dl     data port to its first cell, most                12.6    6.4
+Pl     least common clock credit of an output, latest   7.0     3.3
+Pe     least common clock credit of an output, earliest 7.0     3.3
+L      clock of the bound's register, early             265.9   151.3
 ====== ================================================ ======= =======
 
 The margins are listed below. The applied margin is the derived one
@@ -459,10 +483,11 @@ rounded up to a whole picosecond, with 1 ps added for the interpolation
 of the model's tables, which left at most 0.3 ps on the layout of run
 12, and an allowance for the sign-off command's own extraction (section
 9.2). The allowance is set per arc kind from the largest difference
-between the two extractions on the layout of release 1.1, rounded up:
-8 ps for input setup, 6 ps for input hold, 5 ps for the reset bound,
-4 ps for the latest and 7 ps for the earliest outputs. Release 1.0.1
-allowed 4 ps on every arc kind. Figures and margins are
+between the two extractions on the layouts of releases 1.1 and 1.2,
+rounded up: 8 ps for input setup, 6 ps for input hold, 5 ps for the
+reset bound, 5 ps for the latest and 8 ps for the earliest outputs.
+Release 1.1 allowed 4 and 7 ps on the outputs, and release 1.0.1 4 ps
+on every arc kind. Figures and margins are
 derived again in every build, and the comment line of each Liberty file
 states the margins that it carries. The shift models take the same
 margins, less the reset bound, which the shift constraints do not set.
@@ -470,11 +495,11 @@ margins, less the reset bound, which the shift constraints do not set.
 ================ ==================== ========== ========== ========== ==========
 Arc kind         Margin               Derived SS Applied SS Derived FF Applied FF
 ================ ==================== ========== ========== ========== ==========
-Input setup      Rl - M - Ce + Dl     18.7       28         10.8       20
-Input hold       M - Re + Cl - De     31.2       39         17.6       25
-Reset bound      Rl - M - Ce + Dl + L 290.3      297        171.1      178
-Output, latest   M - Re + Cl - Pl     26.0       32         15.2       21
-Output, earliest Rl - M - Ce - Pe     8.3        17         5.7        14
+Input setup      Rl - M - Ce + Dl     27.9       37         14.8       24
+Input hold       M - Re + Cl - De     34.8       42         18.6       26
+Reset bound      Rl - M - Ce + Dl + L 293.8      300        166.1      173
+Output, latest   M - Re + Cl - Pl     29.5       36         16.3       23
+Output, earliest Rl - M - Ce - Pe     8.3        18         5.1        15
 ================ ==================== ========== ========== ========== ==========
 
 An encoder that derates its own launching clock at the top level counts
@@ -491,12 +516,12 @@ listed below at SS.
 ================================= ======== =========== ===========
 SS, 0.63 V, 100 C                 Arc (ps) Model slack Block slack
 ================================= ======== =========== ===========
-``scan_in`` setup                 -70.3    5754.6      5764.8
-``scan_in`` hold                  241.0    35.6        43.9
-``rst_n`` setup                   620.3    5064.0      5073.2
-``rst_n`` hold                    270.1    6.5         15.7
-``clk`` to ``scan_out``, latest   501.2    5752.5      5763.4
-``clk`` to ``scan_out``, earliest 342.8    50.1        59.3
+``scan_in`` setup                 -10.0    5691.4      5710.2
+``scan_in`` hold                  208.4    71.3        79.4
+``rst_n`` setup                   563.4    5118.0      5135.8
+``rst_n`` hold                    245.4    34.2        43.1
+``clk`` to ``scan_out``, latest   507.4    5749.2      5756.5
+``clk`` to ``scan_out``, earliest 365.2    69.6        84.2
 ================================= ======== =========== ===========
 
 The same arcs at FF are listed below.
@@ -504,18 +529,19 @@ The same arcs at FF are listed below.
 ================================= ======== =========== ===========
 FF, 0.77 V, 0 C                   Arc (ps) Model slack Block slack
 ================================= ======== =========== ===========
-``scan_in`` setup                 -52.5    5851.2      5860.6
-``scan_in`` hold                  154.3    7.9         15.9
-``rst_n`` setup                   340.8    5457.9      5467.0
-``rst_n`` hold                    160.8    1.5         9.7
-``clk`` to ``scan_out``, latest   289.2    5850.0      5859.0
-``clk`` to ``scan_out``, earliest 193.4    15.2        23.1
+``scan_in`` setup                 -23.9    5821.2      5834.9
+``scan_in`` hold                  134.5    29.3        37.4
+``rst_n`` setup                   319.5    5477.7      5491.0
+``rst_n`` hold                    142.4    21.4        29.8
+``clk`` to ``scan_out``, latest   293.0    5847.8      5858.2
+``clk`` to ``scan_out``, earliest 205.1    25.4        34.8
 ================================= ======== =========== ===========
 
-Setup has more than 5 ns to spare. The tightest arc is the hold of
-``rst_n`` at FF, with 1.5 ps in the model and 9.7 ps in the block's
-timing (6.5 ps in the model at SS). The earliest ``clk`` to ``scan_out``
-has 15.2 ps in the model at FF.
+Setup has more than 5 ns to spare. The tightest arcs are the hold of
+``rst_n`` at FF, with 21.2 ps in the model and 29.4 ps in the block's
+timing (35.2 ps in the model at SS), and the earliest ``clk`` to
+``scan_out`` at FF, with 26.0 ps in the model. In release 1.1 the hold
+of ``rst_n`` had 1.5 ps in the model at FF.
 
 ``scan_en`` and ``test_mode`` are held constant in each mode, so neither
 model has an arc on them, and the sign-off does not time their changes.
@@ -523,64 +549,80 @@ The encoder must change them only while the clock runs at the shift rate
 or is stopped. ``make scan-enable-timing`` times both as shift-mode
 inputs with the 4.0 ns budget of the north edge, on the routed layout
 with the sign-off command's parasitics at SS and FF. The results of
-run 17 are listed below. Setup is the worst at SS and hold the worst at
-FF, and the delays run from the port to the endpoints, late for setup.
+the release layout (run 20) are listed below. Setup is the worst at SS
+and hold the worst at FF, and the delays run from the port to the
+endpoints, late for setup.
 
 ========================= ====== ========== ========= ============= =============
 Endpoints                 Count  Setup (ns) Hold (ps) Delay SS (ps) Delay FF (ps)
 ========================= ====== ========== ========= ============= =============
-``scan_en`` to scan flop  13,367 4.95       23.5      142 to 911    79 to 513
+``scan_en`` to scan flop  13,367 4.77       37.9      151 to 1,091  77 to 610
 SE pins
-``scan_en`` to clock gate 308    5.08       113.8     232 to 718    126 to 392
+``scan_en`` to clock gate 308    4.76       102.4     220 to 1,026  118 to 589
 test enables
-``test_mode`` to flop D   2,700  5.20       24.5      178 to 702    101 to 396
+``test_mode`` to flop D   2,700  5.19       27.5      306 to 712    160 to 397
 pins (reset bypass)
-``test_mode`` to clock    45     5.11       146.4     296 to 555    177 to 302
+``test_mode`` to clock    45     5.15       135.8     313 to 517    176 to 294
 gate enables (reset)
 ========================= ====== ========== ========= ============= =============
 
 The worst hold of ``scan_en`` is at the SE pin of
-``u_level_ram0.read_data[40]``. ``test_mode`` drives no test enable of a
-clock gate. It reaches only the reset bypass, and through the internal
-reset the D pins of 2,700 flops and the enables of the 45 clock gates of
-the RTL, which the reset opens. On the layout of release 1.0.1 the same
-check gives ``scan_en`` 5.14 ns of setup and 14.3 ps of hold.
+``u_decision.wr_levels[54]``, 63.7 ps at SS and 37.9 ps at FF, and that
+of ``test_mode`` at the D pin of ``u_decoder.state[0]``, 61.5 and
+27.5 ps. ``test_mode`` drives no test enable of a clock gate. It reaches
+only the reset bypass, and through the internal reset the D pins of
+2,700 flops and the enables of the 45 clock gates of the RTL, which the
+reset opens. The spare flip-flops have their SE pins tied low, so
+``scan_en`` does not reach them. On the layout of release 1.1 the same
+check gave ``scan_en`` 4.95 ns of setup and 23.5 ps of hold; on the
+first layout at 952.4 ps it failed with -0.8 ps of hold at SS, which
+the repair of release 1.2 now prevents (section 9.5).
 
-9.5 Changes from release 1.0.1
-------------------------------
+9.5 Changes from release 1.1
+----------------------------
 
-Release 1.1 replaces release 1.0.1 without a change to the encoder's
-floorplan or constraints. The LEF is identical, with the same outline,
-183 pins and their shapes, and the same obstructions on every layer, and
-the port budgets of section 9.1 are unchanged. The Liberty models keep
-the 359 functional and 360 shift arcs, but nearly every table has
-changed with the new clock tree. The largest changes are listed below,
-as ``make compare-views`` reports them against the views of release
-1.0.1.
+Release 1.2 replaces release 1.1 in the encoder's faster speed grade,
+at 1.05 GHz, without a change to the encoder's floorplan or to the
+block's budgets in absolute time. The LEF is identical, with the same
+outline, 183 pins and their shapes, and the same obstructions on every
+layer. The Liberty models keep the 359 functional and 360 shift arcs,
+but nearly every table has changed with the new layout. The largest
+changes are listed below, as ``make compare-views`` reports them
+against the views of a clean build of release 1.1.
 
 =================================== ========================== ==========================
 Figure                              SS, 0.63 V, 100 C          FF, 0.77 V, 0 C
 =================================== ========================== ==========================
-Clock tree path arcs                +35 to +46 ps              +20 to +28 ps
-Input hold constraints, median      +56 to +58 ps, at most     +30 ps, at most +51 ps
-                                    +95 ps (``in_data[51]``)
-Input setup constraints, median     -46 to -48 ps, at most     -23 ps, at most -44 ps
-                                    -86 ps (-93 ps on
-                                    ``rst_n`` in shift)
-Clock to output, median             +32 ps                     +22 ps
-Minimum period                      1019.1 to 1027.3 ps        594.1 to 593.8 ps
-Load of ``test_mode``               21.82 to 16.25 fF          22.39 to 16.64 fF
-Load of ``scan_en``                 7.07 to 9.17 fF            7.57 to 9.42 fF
-Area attribute                      16,090 to 15,225 um2       the same
+Input setup constraints, median     +42 to +46 ps, at most     +24 ps, at most +47 ps
+                                    +89 ps
+Input hold constraints, median      -27 to -31 ps, at most     -17 ps, at most -38 ps
+                                    -70 ps
+Clock to output, median             +6 to +7 ps                -1 to 0 ps
+Clock to ``scan_out[4]`` at 92 fF   up to +145 ps              up to +73 ps
+Minimum period                      1027.3 to 914.7 ps         593.8 to 519.8 ps
+Clock tree path arcs                -16 to +2 ps               -9 to +1 ps
+Load of ``scan_en``                 9.17 to 1.63 fF            9.42 to 1.82 fF
+Load of ``test_mode``               16.25 to 9.97 fF           16.64 to 10.40 fF
+Load of ``in_valid``                0.68 to 3.11 fF            0.75 to 3.36 fF
+Area attribute                      15,225 to 15,514 um2       the same
 =================================== ========================== ==========================
 
-The mean register arrival of section 6 rises from 247.1 to 284.8 ps at SS
-and from 151.2 to 170.7 ps at FF, and the encoder must balance its tree
-to it. The encoder's top-level timing must be run again with the models
-of release 1.1, in both modes and at both corners. Hold at the block's
-inputs needs the closest look, because the hold constraints rose by 56
-to 58 ps at SS in the median, and in shift mode the hold of ``rst_n`` at
-FF has 1.5 ps in the model (section 9.4).
+The repair of release 1.2 holds 20 ps more hold at every timed input,
+in both modes, so that the widened models keep positive hold slack at
+the encoder's top with the budgets of section 9.1 (Drogue-RDOQ release
+notes, section 1.2). Each input's path to its first register is
+therefore longer: the input hold constraints fell and the setup
+constraints rose. At 952.4 ps the inputs have 89.2 ps less inside the
+block than at 1041.6 ps, since the budgets are fixed in absolute time.
+The closest functional input arcs at SS are ``out_ready`` into the
+readout, with 25.3 ps in the model and 44.5 ps in the block timed on the
+sign-off parasitics, and the ``rst_n`` bound, with 17.2 and 33.5 ps.
+``scan_out[4]`` is driven by a BUFx2 in place of a BUFx4, which halves
+its largest load in the model to 92.2 fF. The mean register arrival of
+section 6 moves from 284.8 to 287.1 ps at SS and from 170.7 to 172.1 ps
+at FF, and the encoder must balance its tree to it. The encoder's
+top-level timing must be run again with the models of release 1.2, in
+both modes and at both corners, at 952.4 ps.
 
 10. Placement
 =============
@@ -647,34 +689,32 @@ connections at the strap ends.
 The items below are outside what the checks of the sign-off command and
 the project's own checks judge, or rest on estimates.
 
-- The layout rule deck judged 207 of the die's 322 windows of 10 um over
-  the sign-off run and eight further seeds, with 89.5% of the signal
-  wiring, and found no violation (run 17, section 4). In the windows of
-  the sign-off run, 40,949 markers
-  lie in 13 rules that stock blocks also break, and they are not judged.
-  On release 1.0.1 nine runs judged 224 windows, which held 90.7% of the
-  signal wiring.
-- The sign-off command's register check of the RTL leaves 862 of its
-  40,701 compare points, products and sums of the datapath, to 20,000
-  random cycles. The project's own equivalence check proves the placed
-  and the routed netlist against the RTL in full, in functional mode with
-  the scan outputs removed.
-- The kit has no LVS deck. The GDS metal and vias were traced to the
-  cell pins, and no device was extracted.
-- The kit has no antenna rules, so no antenna check was made.
-- Every figure that rests on the SRAM views is an estimate, among them
-  the paths through the macros, the power and the IR drop.
-- The power and the idle ratio come from simulations without cell
-  delays, so glitch power is not counted.
-- The hand-off views are compared with the routed DEF, and the timing
-  models with the block's own timing and with the block timed on the
-  sign-off command's parasitics (section 9.2). They are not judged
-  otherwise. The SPEF of the views is the flow's extraction, not the
-  sign-off command's own, and the models' allowance for the difference
-  was derived from the layout of release 1.1 alone.
-- ``scan_en`` and ``test_mode`` are constant in each mode, so the
-  sign-off does not time a change of either. The project's own check
-  times them at the shift clock (section 9.4).
-- The LEF cut-outs were checked for their geometry and with one trial
-  route by OpenROAD's router on the layout of run 12, and not with the
-  encoder's router.
+- The layout rule deck judged 184 of the die's 322 windows of 10 um over
+  the sign-off run and four further seeds, with 80.4% of the signal
+  wiring, and found no violation (run 20, section 4). In the windows of
+  the sign-off run, 42,075 markers lie in 14 rules that stock blocks
+  also break, and they are not judged. On release 1.1 nine runs judged
+  207 windows, which held 89.5% of the signal wiring. - The sign-off
+  command's register check of the RTL leaves 1,342 of its 40,701 compare
+  points, products and sums of the datapath, to 20,000 random cycles.
+  The project's own equivalence check proves the placed and the routed
+  netlist against the RTL in full, in functional mode with the scan
+  outputs removed. - The kit has no LVS deck. The GDS metal and vias
+  were traced to the cell pins, and no device was extracted. - The kit
+  has no antenna rules, so no antenna check was made. - Every figure
+  that rests on the SRAM views is an estimate, among them the paths
+  through the macros, the power and the IR drop. - The power and the
+  idle ratio come from simulations without cell delays, so glitch power
+  is not counted. - The hand-off views are compared with the routed DEF,
+  and the timing models with the block's own timing and with the block
+  timed on the sign-off command's parasitics (section 9.2). They are not
+  judged otherwise. The SPEF of the views is the flow's extraction, not
+  the sign-off command's own, and the models' allowance for the
+  difference was derived from the layouts of releases 1.1 and 1.2. -
+  ``scan_en`` and ``test_mode`` are constant in each mode, so the sign-
+  off does not time a change of either. The project's own check times
+  them at the shift clock (section 9.4). - The spare cells are placed,
+  tied and counted, but no change has used them yet, so no metal-only
+  change has been routed or signed off. - The LEF cut-outs were checked
+  for their geometry and with one trial route by OpenROAD's router on
+  the layout of run 12, and not with the encoder's router.

@@ -1,15 +1,343 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : Drogue-RDOQ release notes, 1.1 and 1.0.1
+.. release.rst : Drogue-RDOQ release notes, 1.2, 1.1 and 1.0.1
 .. ----------------------------------------------------------------------------
 
 ==========================
 Drogue-RDOQ release notes
 ==========================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Content
+-----------
+
+Release 1.2 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
+1.05 GHz, the encoder's faster speed grade, with the function, outline,
+pins and port budgets of release 1.1. It is commit 9626948, whose
+sign-off run 20 records, and it drops into the encoder where release 1.1
+sits once the encoder's top-level timing has been run again with its
+models (section 1.5). Release 1.1 stays the release for 960 MHz. Release
+1.2 is new base layers, and it carries the spare cells that a later
+metal-only change will need (specification, section 11.4).
+
+The two releases serve the two clocks as below. The power figures are
+the standard cells under the workload at TT, by the project's power-ratio
+check, and the block with its macros by the sign-off command's power
+check, each at the release's own clock.
+
+============ ========== ============ ========= ================ ============
+Release      Commit     Clock        Period    Standard cells   With macros
+============ ========== ============ ========= ================ ============
+1.2 (run 20) 9626948    1.05 GHz     952.4 ps  18.66 mW         59.38 mW
+1.1 (run 17) d5f4ae2    960 MHz      1041.6 ps 16.87 mW         56.38 mW
+============ ========== ============ ========= ================ ============
+
+Per cycle the standard cells of release 1.2 take 17.77 pJ, against 17.57 pJ
+for release 1.1 (16.87 mW at 960 MHz), which the limit of 19.4 mW allows
+by 5%.
+
+1.2 Changes from release 1.1
+----------------------------
+
+Release 1.2 must meet setup at 952.4 ps at SS in the sign-off timing,
+with at most 35% SLVT cells, at most 64,400 placed and routed standard
+cells of the function with the spare cells counted apart, and at most
+19.4 mW of standard cell power under the workload at TT, and every
+target of release 1.1. Run 18 timed release 1.1 at the new period
+before anything was changed, and run 19 records the builds that led to
+release 1.2. The changes are listed below.
+
+=== ======================================== ========= ==============================================
+No. Change                                   Kind      What it moves
+=== ======================================== ========= ==============================================
+1   period 952.4 ps, set in one place of the SDC       every clocked path, 89.2 ps shorter
+    functional constraints
+2   stage 7 of the lanes built from the      RTL       lane rate class, 58% of the failing endpoints
+    bounds of its terms                                and 72% of the TNS of release 1.1 at 952.4 ps
+3   spare cells after the scan stitch        layout    1,598 cells in 67 groups, 1.90% of the area
+4   20 ps more hold at every timed input,    layout    ``scan_en`` hold at SS, -0.8 ps before; model
+    ``scan_en`` free in the repair's shift             hold of ``rst_n`` (shift, SS) and ``in_valid``
+    scenes                                             (FF), -4.8 and -1.1 ps before
+5   extraction allowance of the models       views     latest and earliest output arcs, 4.2 and 7.6
+    from the larger of two layouts                     ps on the layout of release 1.2
+=== ======================================== ========= ==============================================
+
+Change 1. At 952.4 ps release 1.1's layout missed setup by 68.0 ps on
+631 endpoints, with 24.0 ns of TNS, five path classes failing by 62 to
+68 ps with logic depth, not wire, as the cause (run 18). Synthesis at the
+new period mapped the lanes for delay with 2,846 more cells, and the
+block then held 66,108 routed cells and drew 19.65 mW, above both
+targets (run 19, build 1).
+
+Change 2. Stage 7 of each lane adds the rate of each context class to the
+three candidate costs, compares them and registers the winning level
+and its saving, clamped to 23 bits. The saving of level 0 is -rate_zero,
+or D - (2^32 - 1) where its cost saturates, which needs neither the
+34-bit subtraction nor the clamp; a nonzero level wins only below the
+cost of level 0, so only its upper clamp can act; and the comparison
+with level 0 needs only the 25-bit sum of D[23:0] and the rate. The
+registers take the values of the former logic for every input, which an
+equivalence proof of the former stage against the new one shows (run 19,
+section 3), and the full testbench, the mutant check and the project's
+proof of the routed netlist pass. Synthesis then gives 55,631 cells at
+952.4 ps, 4,569 fewer than the former RTL at that period.
+
+Change 3. The spare cells are added by a stage of the layout after the
+scan stitch and global placement, in groups over the region of every
+unit, with a mix of cells for each kind of unit, inputs tied at their
+lowest-leakage level and marked do-not-touch, and named
+``spare_<unit>_g<group>_<cell>_<index>``. The specification, section
+11.4, gives the mix, the groups and how synthesis, both equivalence
+proofs, scan, the clock tree and the power see them. The spare
+flip-flops are scan flops outside the chains, with their clock pins on
+the free-running clock, so that a change that uses one needs no clock
+wiring; they take about 0.45 mW under the workload and 0.47 mW in idle
+(run 19).
+
+Change 4. Both the flow's and the sign-off's shift constraints hold
+``scan_en`` at 1, so no repair had seen its hold into the SE pins, which
+the interface's minimum input delay of 0 asks for; the project's scan
+enable check found -0.8 ps at SS on the first layout at 952.4 ps. The
+repair now leaves ``scan_en`` free in its shift scenes and takes every
+timed input to change 20 ps ahead of the edge, so that the widened
+Liberty models also keep positive hold at the encoder's top (run 19,
+section 5). The hand-off constraints are unchanged.
+
+Change 5. The Liberty models carry an allowance for the difference
+between the flow's extraction and the sign-off command's. It was taken
+on the layout of release 1.1, and was measured again on the layout of
+release 1.2: the sign-off extraction came below the views' extraction by
+up to 7.6 ps (setup), 3.9 ps (hold), 4.2 ps (latest), 7.6 ps (earliest)
+and 0.9 ps (reset bound). The latest and earliest allowances rise from 4
+and 7 to 5 and 8 ps, so that the allowances cover both layouts.
+
+The record of each path class (``make timing-record``, run 18) was
+added with the release.
+
+1.3 Views
+---------
+
+The views are those of release 1.1 (section 2.3), built by ``make
+views`` or ``make signoff`` from a clean checkout of the release commit.
+
+1.4 Main figures
+----------------
+
+The main figures of run 20, the ``make signoff`` of a clean checkout of
+the release commit, are listed below beside those of run 17, the same run
+on release 1.1. A sign-off run with the release bars on the same build
+ended SIGNOFF PASS as well.
+
+=============================== ====================== ====================== ==============
+Figure                          Release 1.1            Release 1.2            Limit
+=============================== ====================== ====================== ==============
+Sign-off verdict                SIGNOFF PASS           SIGNOFF PASS           every check
+Period                          1041.6 ps              952.4 ps               1041.6 ps at
+                                                                              most
+Setup slack, SS func            +21.5 ps               +32.2 ps on the rst_n  0
+                                                       bound, +43.1 ps
+                                                       clocked
+Hold slack, worst               +8.4 ps (FF, func and  +9.1 ps (FF, func and  0
+                                shift)                 shift)
+Hold slack, SS                  +26.1 ps func, +15.8   +29.2 ps func and      0
+                                ps shift               shift
+rst_n bound, SS                 +44.5 ps               +32.2 ps               1 ns bound
+rst_n hold in shift, block at   15.7 and 9.7 ps        44.9 and 29.3 ps       0
+SS and FF                       (models 6.5 and 1.5    (models 34.2 and 21.4
+                                ps)                    ps)
+Mean clock arrival, SS and FF   284.8 and 170.7 ps     287.1 and 172.1 ps     reported
+Clock skew, SS                  21.7 ps                26.4 ps                reported
+Port register skew, SS          8.6 ps                 12.9 ps                5% of the
+                                                                              period
+Clock slew, TT                  27.6 ps                28.3 ps                60 ps
+Fanout                          at most 32             at most 32             32
+Static IR drop, VDD and VSS     2.13% and 1.74%        2.21% and 1.74%        3%
+                                (estimate)             (estimate)
+Standard cell power, workload,  16.87 mW at 960 MHz    18.66 mW at 1.05 GHz   19.4 mW
+TT                                                                            (release 1.2)
+Energy per cycle, standard      17.57 pJ               17.77 pJ               18.48 pJ
+cells
+Idle-to-load power              1.50% (0.254 mW)       3.94% (0.735 mW)       12%
+Power with the macros (sign-off 56.38 mW               59.38 mW               reported
+command)
+SLVT share                      12.39%                 11.80%                 35%
+Cells, synthesis                57,349                 55,626                 about 50,000
+Cells of the function, placed   61,728                 60,482                 64,400
+and routed
+Spare cells                     none                   1,598, 198.7 um2       about 2% of
+                                                       (1.89%)                the area
+Hold buffers                    1,194 (1.93%)          1,321 (2.18%)          aim under 3%
+Clock tree buffers              835                    904                    reported
+Registers                       13,369                 13,369, and 112 spare  reported
+                                                       flip-flops
+Standard cell area              10,409 um2             10,499.6 um2, and      reported
+                                                       198.7 um2 spare
+Utilization, floorplan and      50.4% and 52.4%        50.3% and 53.3%        53% start
+routed
+Signal wire length              412,760 um             429,331 um             reported
+Die                             224.64 x 138.24 um,    the same, LEF          31,060 um2
+                                31,054 um2             identical
+Scan                            16 chains of 835 or    the same
+                                836 flops
+Register check of the RTL,      862 of 40,701          1,342 of 40,701        reported
+points on random cycles
+Mutants, all and control        96.7% and 95.0%        96.7% and 95.0%        the check's
+                                                                              bars
+Cycles per 32x32 block          263                    263                    272
+First coefficient to level      537                    537                    560
+Cycles per 4:2:0 group          462                    462                    490
+=============================== ====================== ====================== ==============
+
+The standard cell power of the workload window splits into the groups
+below, as the power and area record gives them. The groups add up to the
+figure of the power-ratio check.
+
+=================================== ============= =============
+Group (mW, TT)                      Release 1.1   Release 1.2
+=================================== ============= =============
+Clock tree buffers                  4.09          4.34
+Flip-flops                          7.51          8.38
+Clock gates                         0.24          0.27
+Hold buffers                        0.09          0.10
+Other combinational cells           4.94          5.57
+Standard cells                      16.87         18.66
+=================================== ============= =============
+
+Per cycle, the flip-flops take about as much energy as in release 1.1
+(7.98 against 7.82 pJ), with the 112 spare flip-flops on the clock, and
+the logic slightly more. In the idle window the tree takes 0.39 mW of
+the 0.735 mW, against 0.254 mW for the whole block in release 1.1; the
+spare flip-flops and the tree that reaches them take about 0.47 mW
+there (run 19). The clock tree holds 904 buffers (386 BUFx8, 233
+BUFx16f, 207 BUFx4 and 78 BUFx12), against 835.
+
+The register check of the RTL hands 1,342 compare points to its random
+runs, against 862 in release 1.1, most of them products and sums of the
+lanes. The project's equivalence check proves the routed netlist against
+the RTL in full.
+
+1.5 Use in place of release 1.1
+-------------------------------
+
+The LEF of release 1.2 is identical to that of release 1.1: the outline,
+the 183 pins and their shapes, and the obstructions of every layer. The
+port budgets of the Drogue-RDOQ interface, section 4, are the same in
+absolute time, 420 ps outside the block on the west edge and 520 ps on
+the east edge, counted from the mean clock arrival, with shift at 100
+MHz and its budgets. The Liberty models keep the 359 functional and 360
+shift arcs, but nearly every table has changed with the new layout and
+the shorter period. The largest changes between the models of the two
+releases, as ``make compare-views`` reports them against the views of a
+clean build of release 1.1, are listed below.
+
+=================================== ========================== ==========================
+Figure                              SS, 0.63 V, 100 C          FF, 0.77 V, 0 C
+=================================== ========================== ==========================
+Input setup constraints, median     +42 to +46 ps, at most     +24 ps, at most +47 ps
+                                    +89 ps
+Input hold constraints, median      -27 to -31 ps, at most     -17 ps, at most -38 ps
+                                    -70 ps
+Clock to output, median             +6 to +7 ps                -1 to 0 ps
+Clock to ``scan_out[4]`` at 92 fF   up to +145 ps              up to +73 ps
+Minimum period                      1027.3 to 914.7 ps         593.8 to 519.8 ps
+Clock tree path arcs                -16 to +2 ps               -9 to +1 ps
+Load of ``scan_en``                 9.17 to 1.63 fF            9.42 to 1.82 fF
+Load of ``test_mode``               16.25 to 9.97 fF           16.64 to 10.40 fF
+Load of ``in_valid``                0.68 to 3.11 fF            0.75 to 3.36 fF
+Area attribute                      15,225 to 15,514 um2       the same
+=================================== ========================== ==========================
+
+The input setup constraints rose and the hold constraints fell because
+the repair now holds 20 ps more hold at every input (section 1.2,
+change 4): each input's path to its first register is longer, which
+leaves the encoder more hold margin and less setup margin at the block's
+pins. Every input arc of the models still meets the budgets with the
+slacks of the Drogue-RDOQ integration notes, section 9.2. ``scan_out[4]``
+is now driven by a BUFx2 hold buffer in place of a BUFx4, so its largest
+load in the model falls from 184.3 to 92.2 fF and its arcs at that load
+rise; at the 5 fF of the constraints the change is small. The comment
+line of each model states its margins: at SS they are +37, +42, +300,
++36 and -18 ps (input setup, input hold, reset bound, latest and
+earliest output), and at FF +24, +26, +173, +23 and -15 ps, against +28,
++39, +297, +32 and -17 ps and +20, +25, +178, +21 and -14 ps in release
+1.1. The mean clock arrival, from which the port budgets count, moves
+from 284.8 to 287.1 ps at SS and from 170.7 to 172.1 ps at FF.
+
+The encoder's top-level timing must be run again with the models of
+release 1.2, in both modes and at both corners, at 952.4 ps. The block's
+inputs have less setup margin than in release 1.1, since the budgets are
+fixed in absolute time while the period is 89.2 ps shorter; the closest
+input arcs at SS are ``out_ready`` into the readout (25.3 ps in the
+model) and the ``rst_n`` bound (17.2 ps in the model).
+
+1.6 Open items and known limitations
+------------------------------------
+
+No item is open. ``signoff/pending`` holds no row, and the release run
+of the sign-off command applies the release bars, under which an open
+item would fail. The limitations below are known from the run records.
+
+- The sign-off mutant check counts two survivors that change only the
+  clock gating, mutants 9 and 92 in run 20, as in run 17. The project's
+  gate checker, which ``make signoff`` runs, fails on both.
+- The sign-off command's register check of the RTL leaves 1,342 of
+  40,701 compare points, products and sums of the datapath, to its
+  random runs. The project's equivalence check proves the routed netlist
+  in full.
+- The layout-rule deck judged 184 of the die's 322 windows over the
+  sign-off run and four further seeds, with 80.4% of the signal
+  wiring and no violation (run 20, section 4).
+- The kit's SRAM macros have typical-only timing and power views and no
+  layout. Paths through them, the power and the IR drop are estimates,
+  and the GDS holds the macros as empty cells. The drop takes the macros'
+  power of the locked limits, set for 960 MHz. With 9.4% more macro
+  power the drop would rise by at most 9.4%, to 2.42% on VDD, within the
+  3%; that case was not run.
+- Power and the idle ratio come from simulations without cell delays, so
+  glitch power is left out.
+- The kit has no LVS deck and no antenna rules. The LVS check traces
+  metal and vias to the cell pins and extracts no device.
+- The spare flip-flops draw about 0.47 mW of clock power in idle and
+  0.45 mW under the workload (run 19), since their clock pins are on the
+  tree. Tied clock pins would leave unclocked registers, which the flow's
+  constraint check refuses.
+- The allowance of the Liberty models for the sign-off command's
+  extraction comes from two layouts, those of releases 1.1 and 1.2. The
+  build compares the models with the block timed on the sign-off
+  parasitics after each sign-off run and fails if the allowance falls
+  short.
+- The block has 55,626 cells after synthesis against the statement of
+  work's estimate of about 50,000, because four lanes are needed for the
+  4:2:0 rate (specification, section 14.1).
+- The 4:2:0 rate of 490 cycles holds while the sender offers a beat in
+  at least 90% of the cycles (Drogue-RDOQ interface, section 3.2).
+- Two lanes are legal in simulation only. The block is built and signed
+  off with four.
+
+1.7 Building releases 1.1 and 1.0.1
+-----------------------------------
+
+Releases 1.1 and 1.0.1 can still be built. Release 1.1 is commit
+d5f4ae2 and release 1.0.1 is commit 293b45c, and
+
+.. code-block:: text
+
+   make signoff
+
+in a clean checkout of either commit rebuilds that release and its views
+with the flow settings of that commit, on the tool versions that its
+tool notes (Tools of the build, section 1) list. Runs 17 and 14 record
+those runs. A clean clone of commit d5f4ae2 built in this way in run 19
+gave the routed layout of run 17 again, with 61,728 cells, 12.39% SLVT
+and 835 clock tree cells. A build at one commit uses that commit's
+constraints, so release 1.1 is timed at 1041.6 ps and release 1.2 at
+952.4 ps.
+
+2. Release 1.1
+==============
+
+2.1 Content
 -----------
 
 Release 1.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
@@ -20,9 +348,9 @@ commit d5f4ae2, whose sign-off run 17 records. The release holds the source,
 the constraints, the layout scripts and the sign-off configuration. The
 hand-off views are built from them and are not committed. Release 1.1
 takes the place of release 1.0.1 in the encoder, once the encoder's
-top-level timing has been run again with its models (section 1.5).
+top-level timing has been run again with its models (section 2.5).
 
-1.2 Changes from release 1.0.1
+2.2 Changes from release 1.0.1
 ------------------------------
 
 Release 1.1 must hold at most 64,400 placed and routed standard cells
@@ -100,7 +428,7 @@ The checks and scripts below were added with the release.
 - The count of the layout-rule windows gives the share of the signal
   wiring in the judged windows.
 
-1.3 Views
+2.3 Views
 ---------
 
 The views are built from a clean checkout with
@@ -130,7 +458,7 @@ SDC              ``drogue_rdoq_func.sdc``, ``drogue_rdoq_shift.sdc``
 ``make signoff`` builds the same views and then runs the whole sign-off
 and the project's own checks on the routed netlist.
 
-1.4 Main figures
+2.4 Main figures
 ----------------
 
 The main figures of run 17, the ``make signoff`` of a clean checkout of
@@ -202,7 +530,7 @@ The clock tree holds 835 buffers (399 BUFx8, 228 BUFx16f, 118 BUFx4 and
 90 BUFx12), against 551 in release 1.0.1, yet takes 2.13 mW less, since
 most of them sit behind gates that are closed for much of the window.
 
-1.5 Use in place of release 1.0.1
+2.5 Use in place of release 1.0.1
 ---------------------------------
 
 The LEF of release 1.1 is identical to that of release 1.0.1: the
@@ -241,7 +569,7 @@ the models of release 1.1, in both modes and at both corners. Hold at
 the block's inputs needs the closest look, since the hold constraints
 rose by about 56 ps at SS.
 
-1.6 Open items and known limitations
+2.6 Open items and known limitations
 ------------------------------------
 
 No item is open. ``signoff/pending`` holds no row, and the release run
@@ -277,7 +605,7 @@ item would fail. The limitations below are known from the run records.
 - Two lanes are legal in simulation only. The block is built and signed
   off with four.
 
-1.7 Building release 1.0.1
+2.7 Building release 1.0.1
 --------------------------
 
 Release 1.0.1 can still be built. It is commit 293b45c, and
@@ -290,18 +618,18 @@ in a clean checkout of that commit rebuilds it and its views with the
 flow settings of that commit, on the tool versions that its tool notes
 (Tools of the build, section 1) list. Run 14 records that run.
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
-2.1 Content
+3.1 Content
 -----------
 
 Release 1.0.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
 960 MHz, with the interleaved cost ring and per-block readout. Release
 1.0.1 is commit 293b45c (run 14). Its views are the files of section
-1.3. Release 1.0 was commit 2963532, signed off in runs 11 and 12.
+2.3. Release 1.0 was commit 2963532, signed off in runs 11 and 12.
 
-2.2 Changes from release 1.0
+3.2 Changes from release 1.0
 ----------------------------
 
 The changes below come from a review of release 1.0. Run 13 records
@@ -325,7 +653,7 @@ each of them.
   equivalence check within ``make signoff``.
 - The layout-rule deck was run with eight further seeds of windows.
 
-2.3 Main figures
+3.3 Main figures
 ----------------
 
 The main figures of run 14, the ``make signoff`` of a clean checkout of
@@ -358,14 +686,14 @@ First coefficient to level      537                              560
 Cycles per 4:2:0 group          462                              490
 =============================== ================================ ==============
 
-2.4 Open items
+3.4 Open items
 --------------
 
 No item was open. ``signoff/pending`` held no row, and the release run
 of the sign-off command applied the release bars, under which an open
 item would fail.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 The limitations below are known from the run records and the design

@@ -645,8 +645,8 @@ once the clock tree is built. The second stitch cuts the flops into 16
 horizontal bands of equal count and runs each band west to east one
 clock leaf at a time, so that neighbours on a chain share a leaf and need
 no hold buffer (run 09). The four-lane design has 16 chains of 834 or 835
-flops, 13,358 in all (run 10), and release 1.1 has 16 chains of 835 or
-836 flops, 13,367 in all (run 17). The scan ports stand in the RTL
+flops, 13,358 in all (run 10), and releases 1.1 and 1.2 have 16 chains
+of 835 or 836 flops, 13,367 in all (runs 17 and 20). The scan ports stand in the RTL
 with ``scan_out`` tied low and are connected by scan insertion. The
 spare flip-flops of section 11.4 are scan flops outside the chains.
 
@@ -877,14 +877,16 @@ Proof of the placed netlist         not seen, since the scan stitch netlist is
 Proof of the routed netlist         registers and gates that reach no compared
                                     point, and the proof passes
 Sign-off equivalence with synthesis the same, and the check passes
-Sign-off check against the RTL      the same registers without a counterpart, not
-                                    run on this layout
+Sign-off check against the RTL      the same registers without a counterpart, and
+                                    the check passes (run 20)
 Scan                                outside the chains, and not counted among the
                                     13,367 chained flip-flops
 Clock tree                          sinks of the tree of ``clk``, balanced with
                                     the rest
 Power                               counted in the power of the block, with their
-                                    clock pins on the free-running clock
+                                    clock pins on the free-running clock: about
+                                    0.45 mW under the workload and 0.47 mW in
+                                    idle (run 19)
 =================================== ==============================================
 
 12. Power grid
@@ -990,6 +992,12 @@ Nonzero count two groups back decision 2      terms that do not depend on the co
 SRAM read data                wrappers 1      registered at once (218 ps clock to output at
                                               the typical corner, before derate)
 Lambda and scale broadcast    decision 1      registered locally in each lane
+Choice and saving (lane       decision 1      the saving of level 0 is -rate_zero or, where its
+stage 7)                                      cost saturates, D - (2^32 - 1), with no clamp; a
+                                              nonzero level is chosen only below the cost of
+                                              level 0, so only its upper clamp is built; the
+                                              comparison with level 0 adds the rate to D[23:0]
+                                              alone, since D >= 2^24 exceeds every other cost
 ============================= ======== ====== ==================================================
 
 The first two loops are the ones that set the frequency (the customer's
@@ -1015,7 +1023,24 @@ Whole block, two lanes, placed     WNS -3.2 ps, TNS -3.2 ps         run 02
 Whole block, four lanes            +19 ps estimated by synthesis    run 07
 Whole block, four lanes, placed    WNS -8.6 ps, TNS -18.8 ps        run 08
 Whole block, four lanes, routed    +23.6 ps, TNS 0                  run 10
+Release 1.1 at 952.4 ps, routed    -68.0 ps, 631 failing            run 18
+Release 1.2, 952.4 ps, placed      WNS -41.8 ps, TNS -370 ps        run 19
+Release 1.2, 952.4 ps, routed      +32.2 ps, TNS 0                  run 20
 ================================== ================================ ========================
+
+The faster speed grade of release 1.2 shortens the period by 89.2 ps.
+Run 18 timed release 1.1 at the new period and found the lanes' choice
+and saving stage (stage 7) 68 ps short, 28 cells deep with little wire,
+and the lanes' distortion and quantizer stages, the context tracker's
+products and the search's row-cost loop 62 to 68 ps short. The stage 7
+construction of the table above took synthesis from 60,200 to 55,631
+cells at the new period, and the repair of the layout closed the other
+classes (run 19). On the routed layout of release 1.2 every clocked
+class has more than 40 ps to spare in the sign-off timing: the lanes'
+saturating square into ``s5_dist_zero`` (+43.1 ps) and the paths from
+``out_ready`` into the readout's output register (+45.9 ps) come
+closest, and the ``rst_n`` bound of 1 ns, which does not follow the
+period, has +32.2 ps (run 20).
 
 At four lanes every placed endpoint within 52 ps of the clock is inside a
 lane, apart from one pair in the buffer control at +29.2 ps (run 08). The
@@ -1064,7 +1089,9 @@ The planned size of the block is the four-lane count of 65,896 cells
 plus the macros. With the fanout limit of 32 that the constraints set
 since release 1.0.1, synthesis gives 66,710 cells (run 14). Release 1.1
 gives 57,349 cells (run 17), the count of run 16's synthesis of 57,354
-less the five macros. The clock gates of the configuration store
+less the five macros, and release 1.2 gives 55,626 at 952.4 ps (run
+20), after the lanes' stage 7 was built from the bounds of its terms
+(section 13.2). The clock gates of the configuration store
 (section 10.2) removed its hold multiplexers and their inverters, about
 4,850 cells, the gates of the lane rate copies added about 450, and
 synthesis at high effort with up to 32 flops behind an inferred gate
@@ -1206,7 +1233,7 @@ every root gate has had to close again, and gives the idle figure.
 The project's scripts cover the targets below, with the limits of
 the sections named. The sign-off command checks function, equivalence,
 timing, layout, the power grid and static IR drop. The results are those
-of run 17, the ``make signoff`` of a clean checkout of release 1.1 (the
+of run 20, the ``make signoff`` of a clean checkout of release 1.2 (the
 release commit). The power figures come from simulations without cell
 delays, so glitch power is not counted.
 
@@ -1217,12 +1244,12 @@ Scan shift               a pattern shifted through each chain of the   section 1
                          netlist                                                      or 836 flops
 Four-state reset         simulation of the netlist from unknown        no control     passes on the routed
                          state, reset, then no input                   output unknown netlist
-Utilization              placed standard cell and macro area over the  section 11.1   50.4% at the floorplan,
-                         core area                                                    52.4% routed
-SLVT share               SLVT cells over all cells                     section 13.2   12.39%
-Skew and insertion       clock arrival at every clock pin after the    reported       216.4 to 319.9 ps at SS,
+Utilization              placed standard cell and macro area over the  section 11.1   50.3% at the floorplan,
+                         core area                                                    53.3% routed
+SLVT share               SLVT cells over all cells                     section 13.2   11.80%
+Skew and insertion       clock arrival at every clock pin after the    reported       208.5 to 324.4 ps at SS,
                          clock tree                                                   SRAMs included
-Idle-to-load power ratio standard cell power, idle window of           section 10.2   1.50% at TT, routed and
+Idle-to-load power ratio standard cell power, idle window of           section 10.2   3.94% at TT, routed and
                          ``test=idle`` over the load window of                        extracted
                          ``test=workload``
 Root gates closed        ``test=idle`` with a probe on the six root    section 10.2   no gate edge in the idle
@@ -1248,7 +1275,7 @@ checker are own checks. The two mutants below change only the clock
 gating and show at no port, so they survive the sign-off mutant check.
 The gate checker fails every run of section 15.2 on either of them. The
 sign-off command draws the mutant numbers, and the second mutant was
-numbered 91 in run 14 and 92 in run 17.
+numbered 91 in run 14 and 92 in runs 17 and 20.
 
 ====== ============================ ==============================================================
 Mutant File                         Change

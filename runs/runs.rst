@@ -36,4 +36,6 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 16  65e2410    routed, 4 threads   +15.2       0          +9.2     0         0      n/a        16_power_area_recovery.rst
 17  d5f4ae2    release sign-off    +21.5       0          +8.4     0         0      15,325     17_release_1_1_signoff.rst
 18  d5f4ae2    record at 952.4 ps  -68.0       -23,990    n/a      n/a       n/a    15,325     18_speed_grade_record.rst
+19  61726a0    builds for 1.2      +32.2       0          +9.1     0         0      15,614     19_speed_grade_changes.rst
+20  9626948    release sign-off    +32.2       0          +9.1     0         0      15,614     20_release_1_2_signoff.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================

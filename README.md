@@ -5,92 +5,103 @@ selection of an AVS3 8K encoder. It takes transform blocks from 4x4 to
 32x32 as 16-bit coefficients in reverse zigzag order, chooses a level for
 every coefficient, searches every scan-region rectangle for the cheapest
 one and returns the levels with everything outside that region set to
-zero. It is one flat hard macro on ASAP7 at 960 MHz with four
-coefficient lanes, about 61,700 cells and five SRAM macros. The encoder
-carries four instances of it.
+zero. It is one flat hard macro on ASAP7 with four coefficient lanes,
+about 60,500 cells and five SRAM macros, clocked at 1.05 GHz in
+release 1.2 and at 960 MHz in release 1.1. The encoder carries four
+instances of it.
 
-![Routed layout of release 1.1: standard cells coloured by unit, the SRAM macros and the signal pins, drawn by make layout-picture. The orange cells inside the configuration store in the south-west are the weight multiplexers of all four lanes, placed beside the scale list registers that they read (run 15, section 8)](doc/images/layout_units.png)
+![Routed layout of release 1.2: standard cells coloured by unit, the spare cell groups in yellow, the SRAM macros and the signal pins, drawn by make layout-picture (run 20)](doc/images/layout_units.png)
 
-**Status: release 1.1, commit d5f4ae2, signed off in run 17.** `make
-signoff` from a clean checkout of that commit (38 minutes) ended SIGNOFF PASS with every
-applicable check of the sign-off command and every own check passed, and
-a second sign-off run with the release bars on the same build also ended
-SIGNOFF PASS. Nothing stands in `signoff/pending`. Release 1.1 keeps the
-function, outline, pins and port budgets of release 1.0.1 and takes its
-place in the encoder. Each beat of the configuration tables and each
-lane's rate copies now have a clock gate of their own, synthesis runs at
-high effort with up to 32 flops behind an inferred gate, and the clock
-tree and hold repair were set anew, which takes 13.8% off the routed
-standard cells and 19.6% off the workload power. The Liberty models
-change with the layout, so the encoder must time the block again with
-them. The release note is `doc/release.rst`.
+**Status: release 1.2, commit 9626948, signed off in run 20.** `make
+signoff` from a clean checkout of that commit (40 minutes) ended
+SIGNOFF PASS at a period of 952.4 ps, with every applicable check of the
+sign-off command and every own check passed, and a second sign-off run
+with the release bars on the same build also ended SIGNOFF PASS. Nothing
+stands in `signoff/pending`. Release 1.2 is the encoder's faster speed
+grade: it keeps the function, outline, pins and port budgets of release
+1.1 and drops into its place in the encoder, at 1.05 GHz instead of
+960 MHz. Stage 7 of the lanes is built from the bounds of its terms, the
+layout carries 1,598 spare cells for later metal-only changes, and the
+repair holds 20 ps more hold at every input. The Liberty models change
+with the layout, so the encoder must time the block again with them.
+The release note is `doc/release.rst`.
 
+Two releases serve two clocks. Release 1.2 (commit 9626948, run 20)
+serves the 1.05 GHz grade, with 18.66 mW of standard cell power under
+the workload at TT and 59.38 mW with the macros. Release 1.1 (commit
+d5f4ae2, run 17) stays the 960 MHz release, with 16.87 mW and 56.38 mW.
 Release 1.0.1 is commit 293b45c (run 14), and release 1.0 was commit
-2963532 (runs 11 and 12). Release 1.0.1 is built by checking out commit
-293b45c and running `make signoff`, which uses that commit's own flow
-settings and the tool versions listed in its `tools/README.rst`. The
-outline of both releases is that of commit 05bf150 (core 220.32 x 133.92
-um, die 224.64 x 138.24 um).
+2963532 (runs 11 and 12). Releases 1.1 and 1.0.1 are built by checking
+out their commit and running `make signoff`, which uses that commit's
+own flow settings and the tool versions listed in its
+`tools/README.rst`; a clean clone of commit d5f4ae2 built in this way
+gave the same routed cells, SLVT share and clock tree as run 17 (run
+19). The outline of all releases is that of commit 05bf150 (core
+220.32 x 133.92 um, die 224.64 x 138.24 um).
 
 The sign-off does not cover everything. The layout-rule deck judged the
-default windows and eight further seeds on the layout of release 1.1,
-207 of the die's 322 windows of 10 um (64.3%), which hold 89.5% of the
-signal wiring (run 17, section 4; on release
-1.0.1 nine runs judged 224 windows, which held 90.7% of the signal
-wiring). The kit has no LVS deck and no antenna rules, the SRAM macros
-have typical-only views (so paths through them, power and IR drop are
-estimates), power leaves out glitches, and the sign-off command's
-register check of the RTL leaves 862 of 40,701 compare points to random
-simulation (section below and run 13, section 4).
+default windows and four further seeds on the layout of release 1.2, 184 of
+the die's 322 windows of 10 um (57.1%), which hold 80.4% of the
+signal wiring (run 20, section 4; release 1.1: 207 windows and 89.5%
+over nine runs). The kit has no LVS deck and no antenna rules, the SRAM
+macros have typical-only views (so paths through them, power and IR
+drop are estimates), power leaves out glitches, and the sign-off
+command's register check of the RTL leaves 1,342 of 40,701 compare points to
+random simulation (section below and run 13, section 4).
 
 ## Targets
 
-The targets of the specification and the two targets of release 1.1 are
-listed against the measured figures below. Release 1.1 figures come from
-run 17, the clean-checkout sign-off of the release commit, and release
-1.0.1 figures from run 14, the clean-checkout sign-off of commit 293b45c.
+The targets of the specification, of release 1.1 and of release 1.2 are
+listed against the measured figures below. Release 1.2 figures come from
+run 20, the clean-checkout sign-off of the release commit, and release
+1.1 figures from run 17, the clean-checkout sign-off of commit d5f4ae2.
 `runs/runs.rst` lists every run.
 
-| Target | Limit | Release 1.1 (run 17) | Release 1.0.1 (run 14) | Status |
+| Target | Limit | Release 1.2 (run 20) | Release 1.1 (run 17) | Status |
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | 12 testbench runs pass on the RTL, the synthesized and the routed netlist | the same | met |
-| Equivalence | routed netlist equal to the RTL | proven in full by the project's equivalence check (functional mode, `scan_en` low, scan outputs removed): the placed netlist in CI, the routed one in `make signoff`; the sign-off command proves the routed netlist equal to the synthesized one in full, and to the RTL at 39,839 of 40,701 points, with 862 on 64 random runs of 20,000 cycles | the same proofs, with 858 of 40,674 points on random runs | met, see note |
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 1041.6 ps, 31 ps uncertainty | +21.5 ps routed, extracted | +31.1 ps | met |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +8.4 ps worst (FF, both modes), at SS +26.1 ps func and +15.8 ps shift | +12.5 ps (FF), +34.1 ps at SS | met |
-| `rst_n` into the synchroniser | 1 ns | +44.5 ps at SS | +53.4 ps | met |
-| Coefficient input, west | 420 ps outside | timed from the mean clock arrival (284.8 ps SS), port register skew 8.6 ps | 247.1 ps and 12.0 ps | met |
+| Equivalence | routed netlist equal to the RTL | proven in full by the project's equivalence check (functional mode, `scan_en` low, scan outputs removed): the placed netlist in CI, the routed one in `make signoff`; the sign-off command proves the routed netlist equal to the synthesized one in full, and to the RTL at 39,359 of 40,701 points, with 1,342 of 40,701 on 64 random runs of 20,000 cycles | the same proofs, with 862 of 40,701 points on random runs | met, see note |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 952.4 ps in release 1.2 and 1041.6 ps in release 1.1, 31 ps uncertainty, set in one place of the functional SDC | +32.2 ps routed, extracted, at 952.4 ps, on the `rst_n` bound of 1 ns; +43.1 ps on the worst clocked path (lane 2, saturating square into `s5_dist_zero`) | +21.5 ps at 1041.6 ps | met |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +9.1 ps worst (FF, both modes), at SS +29.2 ps in both modes | +8.4 ps worst (FF, both modes), at SS +26.1 ps func and +15.8 ps shift | met |
+| `rst_n` into the synchroniser | 1 ns | +32.2 ps at SS; in shift mode hold 44.9 ps at SS and 29.3 ps at FF in the block timed on the sign-off parasitics (34.2 and 21.4 ps in the models) | +44.5 ps at SS; in shift mode 15.8 ps at SS and 9.9 ps at FF | met |
+| Coefficient input, west | 420 ps outside | timed from the mean clock arrival (287.1 ps SS), port register skew 12.9 ps | 284.8 ps and 8.6 ps | met |
 | Level output, east | 520 ps outside | as above | as above | met |
-| Fanout | at most 32 sinks a net | 0 nets over 32 | 0 (617 at release 1.0) | met |
-| Liberty models | no arc more optimistic than the block's sign-off timing | 1,422 arcs of the func and shift models at SS and FF below the block's timing on both extractions, with the allowance for the sign-off extraction set per arc kind (setup 8, hold 6, bound 5, latest 4, earliest 7 ps) | 1,422 arcs, 4 ps on every arc | met |
-| Modes | func and shift, full scan, clock gating | both modes signed off; 16 chains of 835 or 836 flops shifted through; 6 root gates closed in the idle window; 45 clock gates of the RTL checked in every testbench run | 16 chains of 834 or 835 flops, 6 root gates | met |
-| Outline | die area at most 31,060 um2, about 1.6:1, 53% starting utilization | die 224.64 x 138.24 um, 31,054 um2 (1.65:1 core), filled by the smaller netlist to 50.4% at the floorplan and 52.4% routed | the same die, 53.1% and 55.3% | met, outline kept |
+| Fanout | at most 32 sinks a net | 0 nets over 32 | 0 | met |
+| Liberty models | no arc more optimistic than the block's sign-off timing | 1,422 arcs of the func and shift models at SS and FF below the block's timing on both extractions, with the allowance for the sign-off extraction measured on the layouts of releases 1.1 and 1.2 (setup 8, hold 6, bound 5, latest 5, earliest 8 ps); every input hold arc keeps 21.4 ps or more in the models | 1,422 arcs, allowance of 1.1's layout (latest 4, earliest 7 ps) | met |
+| Modes | func and shift, full scan, clock gating | both modes signed off; 16 chains of 835 or 836 flops shifted through; 6 root gates closed in the idle window; 45 clock gates of the RTL checked in every testbench run | the same | met |
+| Outline | die area at most 31,060 um2, about 1.6:1, 53% starting utilization | die 224.64 x 138.24 um, 31,054 um2 (1.65:1 core), LEF identical to release 1.1's; 50.3% at the floorplan and 53.3% routed | the same die, 50.4% and 52.4% | met, outline kept |
 | Layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | the same | met |
-| SLVT share | at most 35% of cells | 12.39% (7,649 cells) | 10.24% (7,332 cells) | met |
-| Static IR drop | at most 3% per rail | 2.13% VDD, 1.74% VSS (estimate: typical-only SRAM views plus 4 and 7 mW per macro, activity without cell delays) | 2.18% VDD, 1.70% VSS | met |
-| Idle power | at most 12% of full load | 1.50%: 0.254 mW idle against 16.87 mW load, standard cells at TT, gate-level activity of `test=idle` and `test=workload` on the routed, extracted netlist, without cell delays, so without glitches | 1.18%: 0.248 and 20.98 mW | met |
+| SLVT share | at most 35% of cells | 11.80% (7,139 cells) | 12.39% (7,649 cells) | met |
+| Static IR drop | at most 3% per rail | 2.21% VDD, 1.74% VSS (estimate: typical-only SRAM views plus 4 and 7 mW per macro at 960 MHz, activity without cell delays); with 9.4% more macro power at most 2.42% VDD by superposition (not run, since the locked limits fix the macro power) | 2.13% VDD, 1.74% VSS | met |
+| Idle power | at most 12% of full load | 3.94%: 0.735 mW idle against 18.66 mW load, standard cells at TT, gate-level activity of `test=idle` and `test=workload` on the routed, extracted netlist, without cell delays, so without glitches; the clocked spare flip-flops take about 0.47 mW of the idle power | 1.50%: 0.254 and 16.87 mW | met |
 | Throughput, 32x32 | 1024/LANES + 16 = 272 cycles | 263 cycles | 263 | met |
 | Latency, 32x32 | 2 x 272 + 16 = 560 cycles | 537 cycles | 537 | met |
-| 4:2:0 group rate | 490 cycles for 8K60 in one instance | 462 cycles over one CTU stage (`test=c420`); 1,800 under input gaps and `out_ready` low in 78% of the cycles (`test=c420_stall`), set by the receiver; 490 holds while the sender offers a beat in at least 90% of the cycles (interface, section 3.2) | the same (runs 13 and 14) | met |
-| Standard cells, routed | at most 64,400 (10% below 71,581) | 61,728 | 71,581 | met |
-| Workload power | at most 18.9 mW standard cells at TT | 16.87 mW (idle 0.254 mW, ratio 1.50%), and 56.38 mW with the macros by the sign-off command's power check | 20.98 mW, and 60.47 mW with the macros | met |
-| Hold buffers | (no limit; aim under 3% of cells) | 1,194 of 61,728 placed cells, 1.93% | 2,047 of 71,581, 2.86% | met |
-| Size | about 50,000 cells plus macros | 57,349 synthesized, 61,728 placed and routed | 66,710 and 71,581 | above the estimate |
-| Layout rules | no violation | 0 violations, router and deck; the deck judged 207 of 322 windows (64.3%), with 89.5% of the signal wiring, over nine runs | 0, on 224 of 322 windows (70%) over nine runs | met on the windows judged |
+| 4:2:0 group rate | 490 cycles for 8K60 in one instance | 462 cycles over one CTU stage (`test=c420`); 1,800 under input gaps and `out_ready` low in 78% of the cycles (`test=c420_stall`), set by the receiver; 490 holds while the sender offers a beat in at least 90% of the cycles (interface, section 3.2) | the same | met |
+| Standard cells, routed | at most 64,400 (release 1.1's target), spare cells apart | 60,482 of the function, and 1,598 spare cells | 61,728 | met |
+| Workload power | at most 18.9 mW (release 1.1) and 19.4 mW at 1.05 GHz (release 1.2), standard cells at TT | 18.66 mW at 1.05 GHz (idle 0.735 mW, ratio 3.94%), and 59.38 mW with the macros by the sign-off command's power check | 16.87 mW at 960 MHz, and 56.38 mW with the macros | met |
+| Spare cells | about 2% of the standard cell area, in every unit | 1,598 cells in 67 groups over all eleven unit regions, 198.7 um2, 1.90% of the routed function's area, 1.345 uW leakage at TT | none | met |
+| Hold buffers | (no limit; aim under 3% of cells) | 1,321 of 60,482 placed cells, 2.18% | 1,194 of 61,728, 1.93% | met |
+| Size | about 50,000 cells plus macros | 55,626 synthesized, 60,482 placed and routed | 57,349 and 61,728 | above the estimate |
+| Layout rules | no violation | 0 violations, router and deck; the deck judged 184 of 322 windows (57.1%), with 80.4% of the signal wiring, over five runs | 0, on 207 of 322 windows over nine runs | met on the windows judged |
 
 The size is above the statement of work's estimate of 50,000 cells. Four
 lanes are needed for the 4:2:0 rate, and the context tracker and the
 configuration store hold more state in flops than the estimate counted
 (specification, sections 2 and 14.1). Release 1.1 took 9,361 cells off
 synthesis with the function unchanged, through clock gating in the RTL
-and the settings of synthesis (run 16).
+and the settings of synthesis (run 16). At 952.4 ps synthesis needed
+2,846 more cells for the former stage 7 of the lanes, and the new stage 7
+takes 4,569 off that (run 19).
 
 The sign-off command's register check of the RTL decides most points by
-proof and hands 862 of them (858 in release 1.0.1), the products and sums
-of the lanes, the context tracker and the search, to ABC, which left 419
-of them open even after 25 minutes alone (run 13). Those points rest on
-its random runs in every sign-off run. The project's own equivalence
-check proves the whole routed netlist against the RTL. The sign-off
-excerpts of release 1.1 are in `runs/17_release_1_1_signoff.rst`.
+proof and hands 1,342 of them (862 in release 1.1), the
+products and sums of the lanes, the context tracker and the search, to
+ABC, which left 419 of them open even after 25 minutes alone (run 13).
+Those points rest on its random runs in every sign-off run. The
+project's own equivalence check proves the whole routed netlist against
+the RTL. The sign-off excerpts of release 1.2 are in
+`runs/20_release_1_2_signoff.rst`, and those of release 1.1 in
+`runs/17_release_1_1_signoff.rst`.
 
 ## Building and testing
 
@@ -145,6 +156,16 @@ times `scan_en` and `test_mode` to every endpoint at the 100 MHz shift
 clock, at SS and FF, on a routed build with the sign-off command's
 parasitics. It fails unless the SE pin of every scan flop and clock gate
 is timed from `scan_en` and every slack is positive.
+
+    make timing-record
+
+times a routed database at SS with the sign-off command's parasitics
+(or a placed one with `TIMING_SPEF=`), and sorts every setup endpoint
+below 100 ps into path classes (the lanes' quantizer, distortion and
+rate stages, the context tracker, the search loops, the SRAM paths, the
+configuration broadcast, clock gate enables and ports; run 18, section
+3), with the logic depth, cell and wire delay, clock skew and SLVT cells of
+the worst path of each class. It rebuilds nothing.
 
     make record
 
