@@ -33,9 +33,9 @@ Release      Commit     Clock        Period    Standard cells   With macros
 1.1 (run 17) d5f4ae2    960 MHz      1041.6 ps 16.87 mW         56.38 mW
 ============ ========== ============ ========= ================ ============
 
-Per cycle the standard cells of release 1.2 take 17.77 pJ, against 17.57 pJ
-for release 1.1 (16.87 mW at 960 MHz), which the limit of 19.4 mW allows
-by 5%.
+Per cycle the standard cells of release 1.2 take 17.77 pJ, against
+17.57 pJ for release 1.1 (16.87 mW at 960 MHz). The limit of 19.4 mW at
+1.05 GHz is 18.48 pJ a cycle, release 1.1's energy per cycle plus 5%.
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -55,7 +55,7 @@ No. Change                                   Kind      What it moves
     functional constraints
 2   stage 7 of the lanes built from the      RTL       lane rate class, 58% of the failing endpoints
     bounds of its terms                                and 72% of the TNS of release 1.1 at 952.4 ps
-3   spare cells after the scan stitch        layout    1,598 cells in 67 groups, 1.90% of the area
+3   spare cells after the scan stitch        layout    1,598 cells in 67 groups, 1.89% of the area
 4   20 ps more hold at every timed input,    layout    ``scan_en`` hold at SS, -0.8 ps before; model
     ``scan_en`` free in the repair's shift             hold of ``rst_n`` (shift, SS) and ``in_valid``
     scenes                                             (FF), -4.8 and -1.1 ps before
@@ -118,8 +118,9 @@ added with the release.
 1.3 Views
 ---------
 
-The views are those of release 1.1 (section 2.3), built by ``make
-views`` or ``make signoff`` from a clean checkout of the release commit.
+The views are the same files as in release 1.1 (section 2.3), with the
+contents of the new layout, built by ``make views`` or ``make signoff``
+from a clean checkout of the release commit.
 
 1.4 Main figures
 ----------------

@@ -30,10 +30,16 @@ netlist. The record check passed on all 27 figures of
 ``runs/signoff.csv``, which the sign-off command had written with
 ``--record`` from a build of commit 61726a0 (run 19, build 10). Both
 builds have the same routed DEF and netlist (SHA-256 c75d4e28... and
-a0a3a098...), so the layout-rule runs of section 4, made on that build,
-judge the layout of the release. The second run judged the same build
+a0a3a098...) and print the same figure line, so ``--record`` on the
+release build writes the same file, and the layout-rule runs of section
+4, made on that build, judge the layout of the release. The second run judged the same build
 with the release bars, under which an open item fails. Two layout-rule
-seeds ran beside the first run, and two more beside the second.
+seeds ran beside the first run, and two more beside the second. The
+continuous integration script (``.ci/run``) then ran in a clean clone of
+the commit that records these runs, with an empty HOME, and passed in
+9 minutes: the sign-off command on the lock, design, testbench, coverage
+and mutants, the placed netlist proved equal to the RTL, the early
+sign-off on the placed DEF and the floorplan check.
 
 2. Excerpts
 ===========

@@ -79,7 +79,7 @@ run 20, the clean-checkout sign-off of the release commit, and release
 | 4:2:0 group rate | 490 cycles for 8K60 in one instance | 462 cycles over one CTU stage (`test=c420`); 1,800 under input gaps and `out_ready` low in 78% of the cycles (`test=c420_stall`), set by the receiver; 490 holds while the sender offers a beat in at least 90% of the cycles (interface, section 3.2) | the same | met |
 | Standard cells, routed | at most 64,400 (release 1.1's target), spare cells apart | 60,482 of the function, and 1,598 spare cells | 61,728 | met |
 | Workload power | at most 18.9 mW (release 1.1) and 19.4 mW at 1.05 GHz (release 1.2), standard cells at TT | 18.66 mW at 1.05 GHz (idle 0.735 mW, ratio 3.94%), and 59.38 mW with the macros by the sign-off command's power check | 16.87 mW at 960 MHz, and 56.38 mW with the macros | met |
-| Spare cells | about 2% of the standard cell area, in every unit | 1,598 cells in 67 groups over all eleven unit regions, 198.7 um2, 1.90% of the routed function's area, 1.345 uW leakage at TT | none | met |
+| Spare cells | about 2% of the standard cell area, in every unit | 1,598 cells in 67 groups over all eleven unit regions, 198.7 um2, 1.89% of the routed function's area, 1.345 uW leakage at TT | none | met |
 | Hold buffers | (no limit; aim under 3% of cells) | 1,321 of 60,482 placed cells, 2.18% | 1,194 of 61,728, 1.93% | met |
 | Size | about 50,000 cells plus macros | 55,626 synthesized, 60,482 placed and routed | 57,349 and 61,728 | above the estimate |
 | Layout rules | no violation | 0 violations, router and deck; the deck judged 184 of 322 windows (57.1%), with 80.4% of the signal wiring, over five runs | 0, on 207 of 322 windows over nine runs | met on the windows judged |
