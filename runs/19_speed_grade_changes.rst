@@ -22,10 +22,10 @@ lanes' stage 7 held 58% of the failing endpoints and 72% of the TNS, and
 the lanes, the context tracker and the search sum loop failed by 62 to
 68 ps with logic depth, not wire, as the cause. This record lists the
 builds that led to release 1.2, in the order in which they were made,
-and what each moved. Builds 1 to 4 were made in an earlier working
-session whose build folders were not kept: their figures are those that
-the session read off the builds' reports, and they cannot be read again
-here. Builds 5 to 8 were made and read in this record's session.
+and what each moved. The build folders of builds 1 to 4 were not kept:
+their figures are those read off the builds' reports when they were
+made, and they cannot be read again. Builds 5 to 10 were made and
+read for this record.
 
 2. Builds
 =========
@@ -57,7 +57,7 @@ No. Change                    Synthesis    Routed   SLVT   Tree  Setup SS  Load 
 
 Setup marked (s) is the sign-off command's at SS; the others are the
 flow's own figure on its extraction. The build of release 1.1 was made
-again in a clean clone of commit d5f4ae2 in this session and gave the
+again in a clean clone of commit d5f4ae2 for this record and gave the
 same 61,728 cells, 12.39% SLVT and 835 tree cells as run 17.
 
 Build 1 is commit e9d6fe3, the period alone. Synthesis mapped for the
