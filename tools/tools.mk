@@ -79,3 +79,14 @@ define prove_equal
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	tail -3 $(1)/run.log
 endef
+
+# ------------------------------------------------------------------
+# metal-only changes
+# ------------------------------------------------------------------
+
+# $(call map_patch,PATCH,MASTERS,OUT,LOG): a patch module mapped onto the
+# listed cell masters only
+define map_patch
+	gatesyn tools/eco_map.tcl $(1) $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	grep -h 'FLOW-040' $(4)
+endef
