@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. design_review.rst : Drogue-RDOQ architecture review findings
+.. design_review.rst : Drogue-RDOQ design review findings
 .. ----------------------------------------------------------------------------
 
 ===========================
@@ -15,8 +15,12 @@ with a failing case worked through the architecture. Findings R1 to R10
 come from the review of the architecture plan, and S1 to S4 from a second
 review of the revised architecture. T1 to T5 come from a third review of
 the change to four lanes and the cost ring (specification, sections 9
-and 16), made before its RTL was written. Section numbers refer to the
-Drogue-RDOQ specification unless another document is named.
+and 16), made before its RTL was written. U1 comes from the review of
+release 1.2. E1 to E5 come from a review of the plan of the clear-error
+packet, the metal-only change of release 1.2 that makes release 1.3
+(Drogue-RDOQ clear-error packet, section 1), made before its RTL was
+written. Section numbers refer to the Drogue-RDOQ specification unless
+another document is named.
 
 The findings are listed below. The status names the run or commit that
 covers each finding and its result. The testbench runs are those of the
@@ -273,3 +277,77 @@ yet.
      - floorplan of the four-lane netlist
      - Passes. The outline of the four-lane netlist is 220.32 x 133.92 um
        at 53.0% (run 08), fixed at the new freeze (section 16).
+   * - U1
+     - Build 6 of run 19, the first layout at 952.4 ps. ``scan_en`` had
+       -0.8 ps of hold at SS at the SE pin of lane 1
+       ``s6_cost_upper[13]``, which ``make scan-enable-timing`` caught.
+       The sign-off command holds ``scan_en`` constant in each mode and
+       does not time its changes, and the check is not among the own
+       checks of ``make signoff``, so a layout with such a miss could
+       pass it.
+     - major
+     - ``make scan-enable-timing`` is added to the own checks of ``make
+       signoff``, for the build of release 1.2 and for that of the
+       change of release 1.3.
+     - ``make signoff`` with the check among its own checks, on both
+       builds
+     - to be run
+   * - E1
+     - The sign-off configuration of the change names the routed
+       database (.odb) of release 1.2 as ``[frozen] start``. The frozen
+       check opens its start with OpenROAD, which does not read the
+       router's database, so the check cannot run and fails.
+     - major
+     - The start is the routed DEF of release 1.2, rebuilt, whose
+       SHA-256 is compared with that of run 20 (clear-error packet,
+       section 10).
+     - a sign-off run of the change's configuration with the frozen
+       check judged
+     - to be run
+   * - E2
+     - The design's testbench already has the 12 runs that the sign-off
+       command allows, and the locked testbench fails on any fall of
+       ``status_error`` without reset. A testbench of the change's own is
+       an extra bench, which counts for coverage and mutants only and not
+       at a release, so no netlist would be simulated with a clear-error
+       packet.
+     - major
+     - The new testbench is an extra bench of the change's
+       configuration, and an own check of ``make signoff`` runs it on the
+       patched RTL, the patched netlist and the routed netlist of the
+       change. The release record says what the release run's mutant
+       draw held.
+     - the own check, seen to fail once on a netlist without the patch
+     - to be run
+   * - E3
+     - The sign-off command's record check fails on a configuration
+       without a row in ``runs/signoff.csv``, and the change's
+       configuration has none.
+     - major
+     - Its row is written with ``--record`` from an earlier build with
+       equal DEF and netlist hashes, before the runs in a clean
+       checkout.
+     - the record check in the release run, which must pass
+     - to be run
+   * - E4
+     - A type 0x7 header with ``in_last``, then a type 0x6 header with
+       ``in_last``, accepted at consecutive edges while the decoder holds
+       a block header. Had the clear acted at the port, the error would
+       rise only when the decoder takes the 0x7 beat, after the clear, and
+       the flag would end set where input order says clear.
+     - major
+     - The clear acts when the decoder takes the 0x6 header, after every
+       earlier packet, and the change's specification gives the cycle
+       counted from there (clear-error packet, sections 3 and 6).
+     - new cases of an error followed at once by a clear, with the
+       decoder's input FIFO full
+     - to be run
+   * - E5
+     - The interface's description of ``status_error`` and of concurrent
+       requests kept "only reset clears it" (Drogue-RDOQ interface,
+       sections 2 and 6).
+     - minor
+     - The change revises every such place and adds a row for a clear
+       against an error of an earlier packet.
+     - the change's documents read against the new cases
+     - to be run

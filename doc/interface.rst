@@ -13,8 +13,10 @@ Drogue-RDOQ has one input stream and one output stream, each with a
 valid/ready handshake, together with a clock, an active-low reset and the
 scan ports. Coefficients and configuration share the input stream as
 packets, whose formats are defined in the Drogue-RDOQ specification,
-section 3. Levels leave on the output stream with the scan-region bounds
-of their block, as defined in the specification, section 7.
+section 3. In release 1.3 the input also carries the clear-error packet
+(type 0x6), which clears ``status_error`` (section 6). Levels leave on
+the output stream with the scan-region bounds of their block, as defined
+in the specification, section 7.
 
 Each output comes straight from a flop. ``in_data``, ``in_last`` and
 ``in_valid`` go straight into the port flops, and ``in_valid`` also
@@ -29,9 +31,9 @@ port.
 The ports are listed below. The edge is the side of the outline on which
 the pin is placed, and the budgets are explained in section 4.
 
-============== ==== ===== ===== ========== ========== ==========================================
+============== ==== ===== ===== ========== ========== ==================================================
 Port           Dir  Width Edge  func       shift      Function
-============== ==== ===== ===== ========== ========== ==========================================
+============== ==== ===== ===== ========== ========== ==================================================
 clk            in   1     north 1.05 GHz   100 MHz    clock (960 MHz in release 1.1)
 rst_n          in   1     north 1.0 ns max 4.0 ns     reset, active low, synchronised inside
 in_valid       in   1     west  420 ps     4.0 ns     input beat valid
@@ -44,12 +46,16 @@ out_data       out  64    east  520 ps     4.0 ns     four levels
 out_last       out  1     east  520 ps     4.0 ns     last beat of a block
 out_region_x   out  5     east  520 ps     4.0 ns     region bound X, held for the whole block
 out_region_y   out  5     east  520 ps     4.0 ns     region bound Y, held for the whole block
-status_error   out  1     north 520 ps     4.0 ns     a malformed packet was seen since reset
+status_error   out  1     north 520 ps     4.0 ns     a malformed packet was seen since reset or a clear
 scan_en        in   1     north held at 0  4.0 ns     scan shift enable and clock gate test enable
 test_mode      in   1     north held at 0  held at 1  reset synchroniser bypass
 scan_in        in   16    west  520 ps     4.0 ns     scan chain inputs
 scan_out       out  16    east  520 ps     4.0 ns     scan chain outputs
-============== ==== ===== ===== ========== ========== ==========================================
+============== ==== ===== ===== ========== ========== ==================================================
+
+``status_error`` is set by a malformed packet (Drogue-RDOQ
+specification, section 8). In releases 1.1 and 1.2 only reset clears
+it. In release 1.3 reset or a clear-error packet clears it (section 6).
 
 The scan ports are connected by scan insertion. In functional mode the
 scan inputs reach no flop because ``scan_en`` is low. In functional mode
@@ -213,7 +219,8 @@ asserted.
 ``in_ready`` and ``out_valid`` follow the second synchroniser stage, one
 cycle ahead of the internal reset, which makes them fall at S3 together
 with it. ``status_error`` clears with the internal reset and falls one
-edge later, at S4.
+edge later, at S4. Reset is the only way to clear it in releases 1.1 and
+1.2, and release 1.3 adds the clear-error packet of section 6.
 
 While ``test_mode`` is high the synchroniser is bypassed and the internal
 reset follows ``rst_n`` directly. The handshake rules above do not apply
@@ -270,9 +277,23 @@ do not depend on it.
      - ``status_error`` rises one cycle after the packet decoder takes
        the beat that shows the error from its input FIFO. While earlier
        beats wait in the FIFO, that can be any number of cycles after the
-       beat was accepted. Further errors leave it high, and only reset
-       clears it. An error in a packet that reset cuts off does not set it
-       after R2.
+       beat was accepted. Further errors leave it high. In releases 1.1
+       and 1.2 only reset clears it, and in release 1.3 reset or a
+       clear-error packet does. An error in a packet that reset cuts off
+       does not set it after R2.
+   * - A clear-error packet (type 0x6 with ``in_last``, release 1.3)
+       against an error of an earlier packet
+     - ``status_error`` falls one cycle after the packet decoder takes the
+       clear-error header from its input FIFO, the same count as the rise
+       after an error. The decoder takes one beat a cycle, in input
+       order, and raises each error in the cycle in which it takes the
+       faulty beat, so the earlier packet's error is set before the clear
+       acts and the flag ends clear. This holds where the two packets are
+       one beat apart on the port or wait together in the FIFO. A
+       malformed packet after the clear sets the flag again, so it ends
+       set. The clear-error packet is taken with the same ``in_ready``
+       behaviour as a packet of unknown type, and touches neither the
+       configuration nor any block in flight.
    * - A malformed configuration packet followed by a block
      - The entries received are written (specification, section 8), and
        the block uses them.
@@ -293,3 +314,8 @@ Context states    24      6 bit  0x2              component and context
 Scale lists       128     8 bit  0x3              component and position
 Lambda table      64      16 bit 0x4              ``lambda_index``
 ================= ======= ====== ================ ======================
+
+The clear-error packet of release 1.3 (type 0x6) writes no
+configuration state. The packet types of release 1.3 are 0x1 to 0x4
+and 0x6, and those of releases 1.1 and 1.2 are 0x1 to 0x4. Any other
+type is an unknown type (specification, sections 3.1 and 8).

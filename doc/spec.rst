@@ -812,13 +812,10 @@ stands in for it, with the select on A2 and its complement on B2 from a
 spare inverter. The XOR2 and XNOR2 cells are x2 because the x2 cells of
 the kit are narrower than the x1 cells.
 
-The spare flip-flop is the scan flop of the functional registers. A
-flip-flop that a change puts to use can join a chain in metal, with its
-scan input from a neighbour on the chain and its scan enable on
-``scan_en``, so the block stays full scan (section 10.4). Until then
-the spare flip-flops stay out of the chains. The chain restitch, the
-floorplan check, the scan shift test and the scan enable timing check
-pass them over by name.
+The spare flip-flop is the scan flop of the functional registers. The
+spare flip-flops stay out of the chains until a change puts one to use
+(section 11.4.1). The chain restitch, the floorplan check, the scan
+shift test and the scan enable timing check pass them over by name.
 
 Every input is held by a tie cell of its group at the level that gives
 its cell the lowest leakage in the kit's TT tables. The flip-flop is
@@ -836,9 +833,8 @@ needs no clock wiring. In release 1.2 the tree has 13,478 sinks, with a
 latency of 299.7 to 322.9 ps at SS on the estimate of the tree builder.
 Their clock pins toggle in idle as well, and with the tree that reaches
 them they drew about 0.45 mW under the workload and 0.47 mW in idle at
-TT (run 19, builds 2 and 5). Clock pins tied low would save that, but
-leave 112 unclocked registers, which the flow's constraint check stops
-at (run 19, build 7).
+TT (run 19, builds 2 and 5). Section 11.4.1 gives what a new base
+could do to save that power.
 
 The groups of release 1.2 are listed below, with the area of each unit
 at the scan stitch, as the spare cell stage reports them.
@@ -888,6 +884,82 @@ Power                               counted in the power of the block, with thei
                                     0.45 mW under the workload and 0.47 mW in
                                     idle (run 19)
 =================================== ==============================================
+
+11.4.1 Use of a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change that needs a new register takes a spare flip-flop
+from a group in the region of the register's unit and rewires its pins
+in metal. The routed netlist of release 1.2 (run 20) holds 109 spare
+flip-flops, each an SDFHx1 with the pins CLK, D, SE, SI and QN. Its only
+output is QN, so the new logic takes the stored value inverted, or a
+spare inverter of the group restores it. The pins of a spare flip-flop
+as placed and once put to use are listed below.
+
+======= ===================================== ================================================
+Pin     As placed in release 1.2              Put to use by a metal change
+======= ===================================== ================================================
+CLK     a leaf of the free-running ``clk``    the same leaf, or a leaf net of the unit's gated
+        tree                                  branch
+D       tied low                              the next value, through a reset gate where the
+                                              register needs a reset
+SE      tied low                              tied low, or ``scan_en`` when stitched in
+SI      tied low                              tied low, or the QN net of the flop before it
+                                              on a chain
+QN      unconnected                           the new logic, and the SI of the flop after it
+                                              when stitched in
+======= ===================================== ================================================
+
+Clock. A flip-flop put to use keeps the leaf of ``clk`` that it hangs
+on, which the tree builder balanced with the rest of the tree, so it
+needs no clock wiring. It is then clocked in every cycle, and a register
+that must hold its value takes it back through a spare AO22 used as a
+multiplexer. Where the new register must gate with its unit, its CLK pin
+is moved in metal to a leaf net of the unit's gated branch near the
+group. That leaf must hang below a root gate, or below one of the RTL's
+gates of section 10.2, whose enables the reset forces on. A gate that
+synthesis inferred serves registers without a reset and need not open
+during reset, so a flip-flop below it could miss its synchronous reset.
+The leaf then carries one more load, and the flip-flop takes that leaf's
+clock arrival, so the timing of its paths and the skew of the leaf are
+checked again on the routed layout of the change.
+
+Scan. A flip-flop put to use can stay out of the chains, with SE and SI
+still tied low, and is then listed as unscanned in the change's record.
+The logic that feeds its D pin is then not observed by scan, and its
+output not controlled. It can also be stitched in by metal between two
+neighbours on a chain in its region, with its SI on the QN net of the
+flop before it, its QN on the SI pin of the flop after it, and its SE on
+``scan_en``. That changes the chain's order and length, so the test
+patterns are generated again. Its neighbours on the chain are in general
+on other clock leaves, so the scan paths into and out of it see the skew
+between the leaves, and a hold miss there can be mended only with spare
+buffers. The flip-flop must join one of the chains of 835 flops, so that
+the chains still differ by at most one flop (section 10.4). The checks
+that pass the spare flip-flops over by name must then count it as a
+chained flop, and the scan enable timing check covers the hold of
+``scan_en`` at its SE pin.
+
+Reset. The scan flops of the kit have no asynchronous reset, and the
+registers of the block that need a reset take it synchronously from
+``rst`` (section 10.3). A flip-flop put to use is reset in the same way, by a
+spare gate on D fed from the internal reset where it reaches the unit.
+The groups have no AND cell, so a NOR2 of ``rst`` and the complement of
+the next value gives a reset value of 0.
+
+A new base could save the clock power of the spare flip-flops given
+above. It could hang them behind a clock gate held off, a gated spare
+branch whose enable and test enable are tied low, so that neither the
+flip-flops nor the tree below the gate would toggle. The tree builder
+would balance that branch with the others, and a metal change would
+open the gate by tying its enable high or wiring it to the enable of
+the unit. A new base could instead tie their clock pins, which a metal
+change would then join to a nearby leaf of the tree. Flip-flops with
+tied clock pins are unclocked registers, which the flow's constraint
+check stopped at in run 19, build 7, so that choice would need an
+exception in the constraints with its reason. A flip-flop joined to a
+leaf in this way was not balanced by the tree builder, and its clock
+arrival would have to be timed with the change.
 
 12. Power grid
 ==============
@@ -1060,30 +1132,55 @@ about 294 ps at SS and the path carries two hold buffers for shift mode.
 14.1 Cells
 ----------
 
-The cell counts per unit come from synthesis of the full RTL at the SS
-corner with LVT and SLVT cells and the functional constraints. The
-four-lane counts below are from run 07, next to the plan's estimate and
-the two-lane count of run 01. The counts exclude the five macros.
+The cell counts per unit below are those of release 1.2 in the build of
+run 20. The synthesis column counts the synthesized netlist (SS corner,
+LVT and SLVT cells, functional constraints at 952.4 ps), and the routed
+column the routed netlist of the same build, whose DEF and netlist
+hashes are the ones that run 20 records. Both were counted with the
+project's cell record script, which assigns each cell to a unit by the
+hierarchical prefix of its instance name. The plan's estimate and the
+four-lane synthesis of run 07 are given beside them. The counts exclude
+the five macros.
 
-=========================== ===================== ========== ========== ==========
-Unit                        Module                Estimate   LANES = 4  LANES = 2
-                                                             (run 07)   (run 01)
-=========================== ===================== ========== ========== ==========
-Coefficient lanes           rdoq_lane             30,000     28,253     14,088
-Context tracker             rdoq_context          4,000      8,115      7,153
-Region search               rdoq_region_search    14,000     9,297      9,334
-Row and column banks (2)    rdoq_region_bank                 3,109      3,075
-Configuration store         rdoq_config           3,000      5,731      5,786
-Buffer control              rdoq_buffer_ctrl      1,000      3,376      2,347
-Packet decoder              rdoq_packet_decoder   1,000      1,610      1,610
-Scan order (3)              rdoq_scan_order       900        1,379      1,372
-Decision stage control      rdoq_decision                    1,592      1,421
-Readout                     rdoq_readout          1,000      1,213      1,204
-Top level and wrappers                            2,100      2,221      2,063
-Total cells                                       57,000     65,896     49,453
-Registers                                         11,000     13,360     11,178
-Area with macros (um2)                            14,016     14,562     12,311
-=========================== ===================== ========== ========== ==========
+============================= ===================== ========== ========== =========== ===========
+Unit                          Module                Estimate   Four lanes Release 1.2 Release 1.2
+                                                               (run 07)   synthesis   routed
+============================= ===================== ========== ========== =========== ===========
+Coefficient lanes (4)         rdoq_lane             30,000     28,253     22,852      22,417
+Context tracker               rdoq_context          4,000      8,115      7,858       7,707
+Region search                 rdoq_region_search    14,000     9,297      9,431       9,194
+Row and column banks (2)      rdoq_region_bank                 3,109      2,777       2,753
+Configuration store           rdoq_config           3,000      5,731      2,383       2,380
+Buffer control                rdoq_buffer_ctrl      1,000      3,376      3,200       3,170
+Packet decoder                rdoq_packet_decoder   1,000      1,610      1,580       1,509
+Scan order (3)                rdoq_scan_order       900        1,379      1,280       1,274
+Decision stage control        rdoq_decision                    1,592      1,594       1,568
+Readout                       rdoq_readout          1,000      1,213      1,369       1,341
+Top level and wrappers                              2,100      2,221      1,302       1,227
+Port buffers                                                                          177
+Repair buffers and inverters                                                          2,993
+Logic rebuilt by the repair                                                           547
+Hold buffers                                                                          1,321
+Clock tree buffers                                                                    904
+Total cells                                         57,000     65,896     55,626      60,482
+Registers                                           11,000     13,360     13,369      13,369
+Spare cells, not in the total                                                         1,598
+Area with macros (um2)                              14,016     14,562     13,772
+============================= ===================== ========== ========== =========== ===========
+
+The lanes of release 1.2 take 5,654 to 5,793 cells each in synthesis and
+5,538 to 5,677 routed. The top level holds the cells that synthesis
+leaves outside the units, the SRAM wrappers, the reset synchroniser and
+the six root gates. The area with macros is the one that synthesis
+reports.
+
+The layout adds the cells that carry names of the flow instead of a
+unit's prefix: the port buffers, the buffers and inverters of timing
+repair, the cells of logic that the repair after the clock tree
+rebuilt, the hold buffers and the clock tree. The repair also removed
+the buffers that synthesis had put inside the units, so each unit has
+fewer cells routed than synthesized. The spare cells of section 11.4
+are counted apart from the function.
 
 The planned size of the block is the four-lane count of 65,896 cells
 plus the macros. With the fanout limit of 32 that the constraints set
@@ -1098,18 +1195,20 @@ synthesis at high effort with up to 32 flops behind an inferred gate
 took off about 4,960 (run 16). The function is the same at either lane
 count and in either release, and no function was added or removed to
 move the count towards the statement of work's figure of about 50,000
-cells, which assumed smaller units than were built. Two units came out
-at about twice their estimates. The context tracker keeps two sets of
-weighted rates, one per block parity, and a copy of the rates for each
-lane, because the rates of the next block are formed while the lanes
-still use the current ones. That is 2,202 flops, and 2,211 in release
+cells, which assumed smaller units than were built. In the four-lane
+design of run 07, two units came out at about twice their estimates.
+The context tracker keeps two sets of weighted rates, one per block
+parity, and a copy of the rates for each lane, because the rates of the
+next block are formed while the lanes still use the current ones. That is 2,202 flops, and 2,211 in release
 1.1 with the lane selections that the copies' gates compare. The
 configuration store holds the 2,192 bits of scale lists, lambda table
 and context states in flops, because every lane reads a scale entry and
 the tracker reads all context states in the same cycle, which a macro
 could not serve. The store keeps these flops in release 1.1, each row or
 beat now behind a clock gate of its own. The estimates had counted
-neither. The buffer control grew by about 1,000 cells with the cost
+neither. Without its hold multiplexers the store is below its estimate
+in release 1.2, while the context tracker stays at about twice its
+estimate. The buffer control grew by about 1,000 cells with the cost
 ring, because every block descriptor and region result now carries its
 level buffer and base address.
 
