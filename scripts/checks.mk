@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 BUILD          ?= build
+DESIGN_JSON    ?= design.json
 TOP            ?= drogue_rdoq
 FLOW_DIR       ?= $(BUILD)/flow
 FLOW_HOME      ?= /opt/orfs/flow
@@ -12,9 +13,9 @@ CHECKS_NETLIST ?= $(FLOW_DIR)/4_detail_place.v
 CHECKS_DEF     ?= $(FLOW_DIR)/4_detail_place.def
 CHECKS_SPEF    ?=
 
-BENCH_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-PERIOD_NS      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+PERIOD_NS      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 MACRO_MODELS   := $(filter tb/models/fakeram%,$(BENCH_SOURCES))
 BENCH_TB       := $(filter-out tb/models/%,$(BENCH_SOURCES))
 
@@ -74,7 +75,7 @@ reset-x: $(CELL_LIST) $(CHECKS_NETLIST)
 # gate clock before its idle window and stay closed in it, on the RTL and
 # on the netlist. The simulator exits 0 on a testbench failure, so the
 # log is read.
-RTL_SOURCES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_SOURCES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 GATE_DIR       := $(CHECKS_DIR)/gates
 GATE_ARGS      := +define+RDOQ_GATE_PROBE +test=idle +lanes=4 +period_ns=$(PERIOD_NS)
 
@@ -119,9 +120,9 @@ MUTANT_SOURCES  = $(patsubst $(MUTANT_FILE),$(MUTANT_COPY),$(RTL_SOURCES))
 gate-checker: | $(TOOL_VERSIONS)
 	@rm -rf $(GATE_CHECK_DIR) && mkdir -p $(dir $(MUTANT_COPY))
 	@start=$$(date +%s); failed=""; runs=0; \
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 	    > $(GATE_CHECK_DIR)/runs.txt && test -s $(GATE_CHECK_DIR)/runs.txt \
-	    || { echo "gate-checker: FAIL, no bench runs read from design.json"; exit 1; }; \
+	    || { echo "gate-checker: FAIL, no bench runs read from $(DESIGN_JSON)"; exit 1; }; \
 	\
 	while read -r arguments <&3; do \
 	    runs=$$((runs + 1)); \
