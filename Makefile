@@ -284,14 +284,24 @@ model:
 
 # The own checks run on the routed netlist with its parasitics, after the
 # sign-off command, whose failure stops make only once both have run.
+# The metal-only change follows, with its own sign-off and checks.
 signoff: final gds views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) own-checks CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
+	$(MAKE) own-checks scan-enable-timing CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
 	$(MAKE) model-signoff || status=1; \
 	$(MAKE) equiv-final || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place equiv early
 	$(MAKE) check-floorplan
+
+# ------------------------------------------------------------------
+# metal-only changes
+# ------------------------------------------------------------------
+
+include eco/eco.mk
