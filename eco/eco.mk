@@ -139,7 +139,7 @@ $(ECO_FLOW)/7_2_eco_route.def: $(ECO_FLOW)/7_1_eco_netlist.odb flow/eco_route.tc
 	test -s $(ECO_FLOW)/7_2_eco_route.layer || { echo "eco route: no layer of $(ECO_TOP_LAYERS) routes the change"; exit 1; }; \
 	layer=$$(cat $(ECO_FLOW)/7_2_eco_route.layer); \
 	python3 scripts/eco_splice.py $(ECO_FLOW)/7_2_prune_$$layer.def $(ECO_FLOW)/7_2_route_$$layer.def \
-	    $(ECO_FLOW)/7_1_eco_netlist.pins $(ECO_FLOW)/7_2_prune_$$layer.joins $@ --lef $$lef
+	    $(ECO_FLOW)/7_1_eco_netlist.pins $(ECO_FLOW)/7_2_prune_$$layer.joins $@ --lef $$lef --top-layer $$layer
 
 $(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/7_2_eco_route.def flow/eco_finish.tcl $(TIMED_SETUP)
 	FLOW_IN=$(ECO_FLOW)/7_2_eco_route FLOW_OUT=$(ECO_FLOW)/7_eco FLOW_REPORTS=$(ECO_FLOW)/reports \
@@ -206,7 +206,7 @@ eco-checks:
 eco-equiv-final: $(ECO_EQUIV_DIR)/passed
 
 $(ECO_EQUIV_DIR)/passed: $(ECO_FINAL).odb $(ECO_COPY)/applied
-	$(call prove_equal,$(ECO_EQUIV_DIR),$(ECO_FINAL).v,$(SYNTH_DIR)/stages,$(SS_LIBS),$(ECO_RTL))
+	$(call prove_equal,$(ECO_EQUIV_DIR),$(ECO_FINAL).v,$(ECO_SYNTH)/stages,$(SS_LIBS),$(ECO_RTL))
 	touch $@
 
 # LEF and the models against the released ones

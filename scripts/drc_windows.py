@@ -582,6 +582,69 @@ def report_wiring(arguments, runs, union):
     print_cells(logic, physical, never)
     print_macros_and_pins(macros, pins, never, wires)
     print_areas(sorted(never), per_place, logic, macros, grid, arguments.top)
+    if arguments.changed:
+        print_changed(arguments.changed, arguments.def_file, grid, places)
+
+
+# ------------------------------------------------------------------
+# Wiring of a metal change
+# ------------------------------------------------------------------
+
+def net_entries(path):
+    """Each net's routing lines, by name, as written in the DEF."""
+    entries, name, inside = {}, None, False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                name = match.group(1)
+                entries[name] = []
+            if name is not None:
+                entries[name].append(line.strip().rstrip(";").strip())
+    return entries
+
+
+def print_changed(start_path, final_path, grid, places):
+    columns, rows, pitch_x, pitch_y = grid
+    scale = None
+    with open(final_path) as stream:
+        for line in stream:
+            if line.startswith("UNITS"):
+                scale = int(line.split()[3])
+                break
+    start, final = net_entries(start_path), net_entries(final_path)
+    changed = {}
+    for name, lines in final.items():
+        before = set(start.get(name, []))
+        for line in lines[1:]:
+            if line in before:
+                continue
+            last = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)", line):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                last = (x, y)
+                column = min(int(x / scale // pitch_x), columns - 1)
+                row = min(int(y / scale // pitch_y), rows - 1)
+                changed.setdefault(row * columns + column, set()).add(name)
+    removed = {name for name in start if name not in final}
+    print()
+    print(f"changed wiring: {sum(1 for name in final if set(final[name][1:]) != set(start.get(name, [])[1:]))} nets, "
+          f"{len(removed)} removed, in {len(changed)} windows")
+    for place in sorted(changed):
+        row, column = divmod(place, columns)
+        judged = "judged" if place in places else "NOT JUDGED"
+        print(f"  window ({column},{row}) at {column * pitch_x:.1f} {row * pitch_y:.1f} um: {judged}, "
+              f"{len(changed[place])} nets")
+    missing = [place for place in changed if place not in places]
+    print(f"changed wiring: {len(changed) - len(missing)} of {len(changed)} windows judged")
 
 
 def main():
@@ -592,9 +655,13 @@ def main():
     parser.add_argument("--def", dest="def_file", help="the layout's DEF")
     parser.add_argument("--lef", nargs="+", default=[], help="LEF files or folders for cell sizes")
     parser.add_argument("--top", type=int, default=10, help="rows in the lists of never-judged windows")
+    parser.add_argument("--changed", metavar="START_DEF",
+                        help="the layout before a metal change: list the windows that hold its changed wiring")
     arguments = parser.parse_args()
     if arguments.def_file and not arguments.lef:
         parser.error("--def needs --lef for the sizes of cells and macros")
+    if arguments.changed and not arguments.def_file:
+        parser.error("--changed needs --def, the layout after the change")
 
     runs = read_runs(arguments.folders)
     union = set()
