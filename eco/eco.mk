@@ -194,6 +194,7 @@ eco-checks:
 	$(MAKE) model-signoff FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-compare-views || status=1; \
 	$(MAKE) eco-spares || status=1; \
+	$(MAKE) eco-masks || status=1; \
 	$(MAKE) eco-model || status=1; \
 	$(MAKE) eco-locked-cases || status=1; \
 	$(MAKE) eco-clear-bench ECO_NETLIST=$(ECO_SYNTH)/$(TOP).v CLEAR_LOGS=$(ECO_BUILD)/checks/clear_bench_synth || status=1; \
@@ -219,3 +220,12 @@ eco-compare-views: $(ECO_VIEWS)/done
 eco-spares: $(ECO_FINAL).odb
 	python3 scripts/eco_spares.py $(ECO_FINAL).v > $(ECO_BUILD)/spares.txt || { cat $(ECO_BUILD)/spares.txt; exit 1; }
 	cat $(ECO_BUILD)/spares.txt
+
+# Wiring pieces removed and added by layer, the masks that the change
+# touches
+.PHONY: eco-masks
+
+eco-masks: $(ECO_FINAL).odb
+	python3 scripts/eco_masks.py $(ECO_START_DEF) $(ECO_FINAL).def --lef $(call setting,TECH_LEF) \
+	    > $(ECO_BUILD)/masks.txt || { cat $(ECO_BUILD)/masks.txt; exit 1; }
+	cat $(ECO_BUILD)/masks.txt

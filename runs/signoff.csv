@@ -24,3 +24,28 @@ drogue_rdoq,synth_cells,55626
 drogue_rdoq,throughput_margin_cycles,9
 drogue_rdoq,timed_endpoints,55249
 drogue_rdoq,wire_length_um,429331
+drogue_rdoq_clear_error,bench_block_cycles,263
+drogue_rdoq_clear_error,bench_group_cycles_32_4,385
+drogue_rdoq_clear_error,bench_group_cycles_420,462
+drogue_rdoq_clear_error,bench_group_cycles_420_stall,1800
+drogue_rdoq_clear_error,bench_idle_end_ns,4530
+drogue_rdoq_clear_error,bench_idle_start_ns,1769
+drogue_rdoq_clear_error,bench_lanes,4
+drogue_rdoq_clear_error,bench_latency_cycles,537
+drogue_rdoq_clear_error,bench_load_end_ns,9508
+drogue_rdoq_clear_error,bench_load_start_ns,2016
+drogue_rdoq_clear_error,cell_area_um2,10698.2
+drogue_rdoq_clear_error,core_area_um2,29505.3
+drogue_rdoq_clear_error,die_area_um2,31054.2
+drogue_rdoq_clear_error,excepted_endpoints,4
+drogue_rdoq_clear_error,exceptions,4
+drogue_rdoq_clear_error,hold_slack_ns,0.009079
+drogue_rdoq_clear_error,latency_margin_cycles,23
+drogue_rdoq_clear_error,max_delays_ns,1
+drogue_rdoq_clear_error,period_ns,0.9524
+drogue_rdoq_clear_error,power_mw,59.3775
+drogue_rdoq_clear_error,setup_slack_ns,0.0334
+drogue_rdoq_clear_error,synth_cells,55809
+drogue_rdoq_clear_error,throughput_margin_cycles,9
+drogue_rdoq_clear_error,timed_endpoints,55249
+drogue_rdoq_clear_error,wire_length_um,429830
