@@ -303,7 +303,9 @@ yet.
        section 10).
      - a sign-off run of the change's configuration with the frozen
        check judged
-     - to be run
+     - Passes. The frozen check judged 20 items, each with no change,
+       with release 1.2's rebuilt routed DEF as start (run 21, build 3;
+       run 22).
    * - E2
      - The design's testbench already has the 12 runs that the sign-off
        command allows, and the locked testbench fails on any fall of
@@ -318,7 +320,10 @@ yet.
        change. The release record says what the release run's mutant
        draw held.
      - the own check, seen to fail once on a netlist without the patch
-     - to be run
+     - Passes. ``make eco-clear-bench`` passes its nine runs on the
+       patched RTL, its synthesis and the routed netlist of the change,
+       and fails all nine on release 1.2's routed netlist (run 21). Run
+       22 says what the release run's mutant draw held.
    * - E3
      - The sign-off command's record check fails on a configuration
        without a row in ``runs/signoff.csv``, and the change's
@@ -341,7 +346,12 @@ yet.
        counted from there (clear-error packet, sections 3 and 6).
      - new cases of an error followed at once by a clear, with the
        decoder's input FIFO full
-     - to be run
+     - Passes. The cases ``error_then_clear`` and ``clear_queue`` hold
+       an error and a clear together in the full input FIFO, behind the
+       zero fill of a block header with ``in_last``, a configuration
+       header that waits for the decision stage and a block that waits
+       for a level buffer, and end with the flag low, on the RTL and
+       both netlists (run 21).
    * - E5
      - The interface's description of ``status_error`` and of concurrent
        requests kept "only reset clears it" (Drogue-RDOQ interface,
@@ -350,4 +360,6 @@ yet.
      - The change revises every such place and adds a row for a clear
        against an error of an earlier packet.
      - the change's documents read against the new cases
-     - to be run
+     - Done. The interface, sections 1, 2, 5 and 6, names the releases
+       in which only reset clears the flag and has the new row (commit
+       a3e9554).

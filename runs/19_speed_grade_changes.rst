@@ -79,7 +79,7 @@ complement in synthesis changed nothing, because the register policy
 keeps every register of the RTL as it is. None of the three is used.
 
 Build 5 added the spare cells of the specification, section 11.4, as
-the stage after the scan stitch (commit 774036a). The 112 spare
+the stage after the scan stitch (commit 774036a). The 109 spare
 flip-flops sit on the free-running clock, and the tree grew by 337
 cells to reach them. Against build 2 the spare cells added 0.45 mW under
 the workload and 0.47 mW in idle, nearly all of it the clock of the

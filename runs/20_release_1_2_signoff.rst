@@ -164,7 +164,7 @@ saturating square into ``s5_dist_zero`` of lane 2. The power of the
 standard cells and the idle ratio come from the project's power-ratio
 check on the routed, extracted netlist, at 1.05 GHz. The workload power
 with the macros comes from the sign-off command's power check. The idle
-power rose by 0.48 mW, nearly all of it the clock of the 112 spare
+power rose by 0.48 mW, nearly all of it the clock of the 109 spare
 flip-flops and the tree that reaches them (run 19).
 
 The record of each path class (``make timing-record``) on the routed

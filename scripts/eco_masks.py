@@ -48,6 +48,8 @@ for name in set(start) | set(final):
 
 layers = [layer for layer in technology.order if removed[layer] or added[layer]]
 print(f"masks: {len(nets)} nets with changed wiring")
+for name in sorted(nets):
+    print(f"net: {name}")
 print(f"{'Layer':8s}{'Removed':>9s}{'Added':>8s}")
 for layer in layers:
     print(f"{layer:8s}{removed[layer]:9d}{added[layer]:8d}")

@@ -207,8 +207,34 @@ least the following:
 ===============================
 
 Release 1.2 carries 1,598 spare cells in 67 groups (Drogue-RDOQ
-specification, section 11.4). The table of the spare cells that the
-change uses, and of those left by unit, is given by the change's run.
+specification, section 11.4), 1,407 logic cells and flip-flops and 191
+tie cells. The change uses nine of them, eight in the two groups of the
+packet decoder and one OAI21 of the first group of lane 2, because the
+decoder's groups hold two OAI21 cells and the mapped logic needs three.
+The cells left after the change are listed below by unit and kind, as
+``make eco-spares`` counts them in the routed netlist of release 1.3.
+Tie cells are not counted.
+
+========== ===== ===== === ==== === ==== ===== ===== ==== ==== ===== ===== ===== ==== ===== ====
+Unit       AOI21 AOI22 BUF Flop INV AO22 NAND2 NAND3 NOR2 NOR3 OAI21 OAI22 XNOR2 XOR2 Left  Used
+========== ===== ===== === ==== === ==== ===== ===== ==== ==== ===== ===== ===== ==== ===== ====
+buffer     6     6     6   12   24  6    12    12    12   6    6     6     6     6    126   0
+config     5     5     10  15   15  15   5     5     5    5    5     5     5     5    105   0
+context    9     9     18  27   27  27   9     9     9    9    9     9     9     9    189   0
+decision   2     2     2   4    8   2    4     4     4    2    2     2     2     2    42    0
+decoder    0     2     2   4    6   2    3     3     4    2    0     2     2     2    34    8
+lane0      12    6     6   6    18  12   6     6     6    6    12    6     12    12   126   0
+lane1      12    6     6   6    18  12   6     6     6    6    12    6     12    12   126   0
+lane2      12    6     6   6    18  12   6     6     6    6    11    6     12    12   125   1
+lane3      12    6     6   6    18  12   6     6     6    6    12    6     12    12   126   0
+readout    2     2     4   6    6   6    2     2     2    2    2     2     2     2    42    0
+search     34    17    17  17   51  34   17    17    17   17   34    17    34    34   357   0
+Total      106   67    83  109  209 140  76    76    77   67   105   67    108   108  1,398 9
+========== ===== ===== === ==== === ==== ===== ===== ==== ==== ===== ===== ===== ==== ===== ====
+
+The decoder's groups keep no AOI21 and no OAI21 after the change. A
+later change in the decoder that needs them takes the nearest groups of
+the decision stage or the buffer control.
 
 10. Limits
 ==========
@@ -229,8 +255,8 @@ nets_rerouted   recorded
 
 The frozen check compares the routed layout of the change with its
 start and must keep the base layers, the pins and the outline. The start
-is the routed DEF of release 1.2, rebuilt from commit 9626948, whose
-SHA-256 must equal that of run 20:
+is the routed DEF of release 1.2, rebuilt from the committed files,
+whose SHA-256 must equal that of run 20:
 
 .. code-block:: text
 
