@@ -84,7 +84,7 @@ PATCH_LIBS = $(SS_LIBS)
 
 eco-patch: $(ECO_PATCH)/plan.tsv
 
-$(ECO_BUILD)/patch.sha: FORCE
+$(ECO_BUILD)/patch.sha: $(ECO_SYNTH)/$(TOP).v FORCE
 	$(call stamp,$(ECO_START_NETLIST) $(ECO_SYNTH)/$(TOP).v scripts/eco_netlist.py scripts/eco_find_patch.py \
 	    scripts/eco_plan.py tools/eco_map.tcl $(ECO_SOURCE)/settings.mk)
 
