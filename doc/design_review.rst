@@ -291,7 +291,9 @@ yet.
        change of release 1.3.
      - ``make signoff`` with the check among its own checks, on both
        builds
-     - to be run
+     - Passes. ``make signoff`` ran the check on the build of release
+       1.2 and on that of the change, each at SS and FF, and it passed on
+       both (run 22).
    * - E1
      - The sign-off configuration of the change names the routed
        database (.odb) of release 1.2 as ``[frozen] start``. The frozen
@@ -304,8 +306,8 @@ yet.
      - a sign-off run of the change's configuration with the frozen
        check judged
      - Passes. The frozen check judged 20 items, each with no change,
-       with release 1.2's rebuilt routed DEF as start (run 21, build 3;
-       run 22).
+       with release 1.2's rebuilt routed DEF as start (run 21, build 3,
+       and both runs of run 22).
    * - E2
      - The design's testbench already has the 12 runs that the sign-off
        command allows, and the locked testbench fails on any fall of
@@ -322,8 +324,9 @@ yet.
      - the own check, seen to fail once on a netlist without the patch
      - Passes. ``make eco-clear-bench`` passes its nine runs on the
        patched RTL, its synthesis and the routed netlist of the change,
-       and fails all nine on release 1.2's routed netlist (run 21). Run
-       22 says what the release run's mutant draw held.
+       and fails all nine on release 1.2's routed netlist (run 21). The
+       release run's mutant draw held 17 mutants in the decoder, none on
+       the clear's own lines (run 22, section 3).
    * - E3
      - The sign-off command's record check fails on a configuration
        without a row in ``runs/signoff.csv``, and the change's
@@ -333,7 +336,9 @@ yet.
        equal DEF and netlist hashes, before the runs in a clean
        checkout.
      - the record check in the release run, which must pass
-     - to be run
+     - Passes. Run 21's build 3 wrote the row with ``--record``, and
+       the record check passed on all 27 figures in the ``make signoff``
+       run and in the run with the release bars (run 22).
    * - E4
      - A type 0x7 header with ``in_last``, then a type 0x6 header with
        ``in_last``, accepted at consecutive edges while the decoder holds

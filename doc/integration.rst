@@ -18,9 +18,12 @@ the clock, the reset and the test inputs, and each has its own 16 scan
 chains. The function is given in the Drogue-RDOQ specification and the
 ports and handshakes in the Drogue-RDOQ interface.
 
-These notes describe release 1.2. Their figures come from run 20, the
-``make signoff`` of a clean checkout of release 1.2 (commit 9626948),
-which ended SIGNOFF PASS at a period of 952.4 ps. Release 1.2 has the
+These notes describe release 1.2 and release 1.3, which is release 1.2
+with the clear-error packet, made as a metal-only change of its layout.
+Their figures come from run 20, the ``make signoff`` of a clean checkout
+of release 1.2 (commit 9626948), which ended SIGNOFF PASS at a period of
+952.4 ps, and hold for release 1.3 unless section 12 gives another
+figure. Section 13 gives the procedure of a metal-only change. Release 1.2 has the
 function, outline, pins and port budgets of release 1.1 and a new layout
 with spare cells. A few figures come from steps that were not repeated
 on this layout. Each of them names the run that it comes from, run 12
@@ -195,7 +198,7 @@ block, and count the block's drop at its full value.
 
 When no valid input arrives and the last block has left, all six root
 clock gates close and the SRAM chip enables are low. Only the root
-gates, the two flops of the reset synchroniser and the 112 spare
+gates, the two flops of the reset synchroniser and the 109 spare
 flip-flops stay on the free-running clock. ``in_ready`` stays high, and
 the first beat after an idle period is accepted at once. The
 idle-to-load ratio of the standard cell power must be at most 12%
@@ -241,7 +244,7 @@ clock skew of 26.4 ps at SS and a clock slew of 28.3 ps at TT, against a
 limit of 60 ps. The port register skew is limited to 5% of the period,
 47.6 ps, and the sign-off command's port skew figure of run 20 is
 12.9 ps, the same in both modes at SS. The tree has 904 buffers and
-13,483 clock pins, the 112 spare flip-flops among them.
+13,483 clock pins, the 109 spare flip-flops among them.
 
 7. Reset
 ========
@@ -282,7 +285,7 @@ directly.
 
 The block is full scan with 16 chains from ``scan_in[i]`` on the west
 edge to ``scan_out[i]`` on the east edge. Every flop except the two of
-the reset synchroniser and the 112 spare flip-flops is on a chain. The chain lengths of the routed
+the reset synchroniser and the 109 spare flip-flops is on a chain. The chain lengths of the routed
 netlist, from the project's scan shift check, are listed below.
 
 ================================= ============ ============
@@ -610,7 +613,7 @@ Area attribute                      15,225 to 15,514 um2       the same
 The repair of release 1.2 holds 20 ps more hold at every timed input,
 in both modes, so that the widened models keep positive hold slack at
 the encoder's top with the budgets of section 9.1 (Drogue-RDOQ release
-notes, section 1.2). Each input's path to its first register is
+notes, section 2.2). Each input's path to its first register is
 therefore longer: the input hold constraints fell and the setup
 constraints rose. At 952.4 ps the inputs have 89.2 ps less inside the
 block than at 1041.6 ps, since the budgets are fixed in absolute time.
@@ -689,32 +692,140 @@ connections at the strap ends.
 The items below are outside what the checks of the sign-off command and
 the project's own checks judge, or rest on estimates.
 
-- The layout rule deck judged 184 of the die's 322 windows of 10 um over
-  the sign-off run and four further seeds, with 80.4% of the signal
-  wiring, and found no violation (run 20, section 4). In the windows of
-  the sign-off run, 42,075 markers lie in 14 rules that stock blocks
-  also break, and they are not judged. On release 1.1 nine runs judged
-  207 windows, which held 89.5% of the signal wiring. - The sign-off
-  command's register check of the RTL leaves 1,342 of its 40,701 compare
-  points, products and sums of the datapath, to 20,000 random cycles.
-  The project's own equivalence check proves the placed and the routed
-  netlist against the RTL in full, in functional mode with the scan
-  outputs removed. - The kit has no LVS deck. The GDS metal and vias
-  were traced to the cell pins, and no device was extracted. - The kit
-  has no antenna rules, so no antenna check was made. - Every figure
-  that rests on the SRAM views is an estimate, among them the paths
-  through the macros, the power and the IR drop. - The power and the
-  idle ratio come from simulations without cell delays, so glitch power
-  is not counted. - The hand-off views are compared with the routed DEF,
-  and the timing models with the block's own timing and with the block
-  timed on the sign-off command's parasitics (section 9.2). They are not
-  judged otherwise. The SPEF of the views is the flow's extraction, not
-  the sign-off command's own, and the models' allowance for the
-  difference was derived from the layouts of releases 1.1 and 1.2. -
-  ``scan_en`` and ``test_mode`` are constant in each mode, so the sign-
-  off does not time a change of either. The project's own check times
-  them at the shift clock (section 9.4). - The spare cells are placed,
-  tied and counted, but no change has used them yet, so no metal-only
-  change has been routed or signed off. - The LEF cut-outs were checked
-  for their geometry and with one trial route by OpenROAD's router on
-  the layout of run 12, and not with the encoder's router.
+- The layout rule deck judged 184 of the die's 322 windows of 10 um on
+  release 1.2 over the sign-off run and four further seeds, with 80.4%
+  of the signal wiring, and found no violation (run 20, section 4). On
+  release 1.3 it judged 228 windows over its sign-off run and ten
+  further seeds, with 92.4% of the signal wiring, and found no violation
+  (run 22, section 4). Nine of the ten windows that hold the change's
+  wiring were judged. Window (1,7), from 9.8 to 19.5 um in x and 69.1 to
+  79.0 um in y, with 4 of the changed nets, was drawn by none of the
+  eleven runs. In the windows of each sign-off run, 42,075 markers lie
+  in 14 rules that stock blocks also break, and they are not judged. On
+  release 1.1 nine runs judged 207 windows, which held 89.5% of the
+  signal wiring.
+- The sign-off command's register check of the RTL leaves 1,342 of its
+  40,701 compare points on release 1.2, and 1,355 on release 1.3,
+  products and sums of the datapath, to 20,000 random cycles. The
+  project's own equivalence check proves the placed and the routed
+  netlist of release 1.2, and the routed netlist of release 1.3, against
+  their RTL in full, in functional mode with the scan outputs removed.
+- The kit has no LVS deck. The GDS metal and vias were traced to the
+  cell pins, and no device was extracted.
+- The kit has no antenna rules, so no antenna check was made. Release
+  1.3 keeps two short branches of released wiring on M3 and M4 that led
+  to pins the change took off their nets (section 13.2).
+- Every figure that rests on the SRAM views is an estimate, among them
+  the paths through the macros, the power and the IR drop.
+- The power and the idle ratio come from simulations without cell
+  delays, so glitch power is not counted.
+- The hand-off views are compared with the routed DEF, and the timing
+  models with the block's own timing and with the block timed on the
+  sign-off command's parasitics (section 9.2). They are not judged
+  otherwise. The SPEF of the views is the flow's extraction, not the
+  sign-off command's own, and the models' allowance for the difference
+  was derived from the layouts of releases 1.1 and 1.2.
+- ``scan_en`` and ``test_mode`` are constant in each mode, so the
+  sign-off does not time a change of either. The project's own check
+  times them at the shift clock (section 9.4).
+- The LEF cut-outs were checked for their geometry and with one trial
+  route by OpenROAD's router on the layout of run 12, and not with the
+  encoder's router.
+
+12. Release 1.3
+===============
+
+Release 1.3 (commit 91923db, run 22) keeps every base layer, the LEF,
+the pins, the port budgets and the clock of release 1.2, and drops into
+the encoder in its place. A type 0x6 header with ``in_last`` clears
+``status_error`` one cycle after the packet decoder takes it, in input
+order (Drogue-RDOQ clear-error packet, section 3). Releases 1.2 and 1.1
+take the same header as a packet of unknown type, which sets the flag,
+so the encoder's firmware must know which release it drives. The
+handshake of every packet, the configuration and the results are
+unchanged.
+
+The Liberty models of release 1.3 differ from those of release 1.2 by
+more than 1.2 ps only in the ``status_error`` clock-to-output arcs, up to
++7.9 ps at SS and +4.9 ps at FF, because the flag's net now also drives
+an input of the new logic, and in the shift-mode setup of ``rst_n``, up
+to +24.0 ps at SS, because the bypassed reset now also reaches the flag
+through the new logic (Drogue-RDOQ release notes, section 1.3). The encoder's top-level timing must be run again with
+them at 952.4 ps. The figures of release 1.3 that differ from those of
+the sections above are listed below, from run 22.
+
+=================================== ======================= =======================
+Figure                              Release 1.2 (run 20)    Release 1.3 (run 22)
+=================================== ======================= =======================
+``rst_n`` bound, SS                 +32.2 ps                +33.4 ps
+``status_error`` output, SS         +195.8 ps               +187.8 ps
+Standard cell power, workload, TT   18.6595 mW              18.6605 mW
+Signal wire length                  429,331 um              429,830 um
+Spare cells in use                  none                    9 of 1,598
+=================================== ======================= =======================
+
+13. Metal-only changes
+======================
+
+13.1 Procedure
+--------------
+
+A metal-only change keeps every base layer of a released layout and
+makes its logic from the spare cells already placed. The clear-error
+change of release 1.3 was made as below, and a later change follows the
+same steps with its own folder under ``eco/``.
+
+1. The change is written as patches against the frozen RTL and model
+   (``eco/NAME/rtl.patch``, ``model.patch``), with new cases and a
+   testbench of its own, a ``design.json`` that names the patched copy,
+   and ``settings.mk``: the unit whose spare groups come first, the top
+   routing layers to try and the names of the new nets. The frozen RTL
+   and layout scripts are never edited, so ``make`` still builds the
+   released database.
+2. ``make eco-start`` rebuilds the released layout from the committed
+   files and stops unless its routed DEF and netlist equal the released
+   ones by SHA-256 (``eco/NAME/start.sha256``).
+3. ``make eco-patch`` synthesizes the patched copy with the frozen
+   script and constraints, finds the registers whose next state changes
+   on random patterns, cuts their new logic where it meets nets of the
+   layout that depend on the same registers, and maps that logic onto
+   the masters of the free spare cells. ``find.log`` lists the changed
+   registers and the nets read, and ``plan.tsv`` the connections.
+4. ``make eco-layout`` wires the plan onto the free spares of the unit's
+   groups, nearest the changed registers, and onto the nearest other
+   groups where the unit has none of a master left. Logic left dead has
+   its inputs tied to spare tie nets. Only the nets whose pins change
+   are routed again, in a session in which every other net is frozen,
+   with the fewest top layers that route them. A changed net keeps its
+   wiring but for the branches of pins it lost, and its new branches are
+   joined to it at nodes. The final database, netlist, SPEF and SDC are
+   written with the flow's extraction.
+5. ``make eco-signoff`` writes the GDS and the views, runs the sign-off
+   command on the change's configuration, with a ``[frozen]`` table
+   whose start is the released DEF and whose layers are those the
+   change must not touch, and runs every own check on the change,
+   including the proof of the routed netlist against the patched RTL.
+   ``make eco-spares`` and ``make eco-masks`` list the spare cells used
+   and left, and the masks that the change touches.
+6. The change's row of ``runs/signoff.csv`` is written with ``--record``
+   from a build whose routed DEF and netlist equal the release build's,
+   before the clean-checkout runs.
+
+The scripts change the data inputs of existing registers. A change that
+needs a new register, a changed clock enable or an output that changes
+in the same cycle stops at step 3 with its reason. A new register takes
+a spare flip-flop as the Drogue-RDOQ specification, section 11.4.1,
+describes, and its plan is written by hand.
+
+13.2 Spare cells left
+---------------------
+
+Release 1.3 uses nine of the 1,407 spare logic cells and flip-flops,
+eight in the two groups of the packet decoder and one OAI21 in the
+first group of lane 2. The cells left, by unit and kind, are listed in
+the Drogue-RDOQ clear-error packet document, section 9. The decoder's
+groups keep no AOI21 and no OAI21. The change kept two branches of
+released wiring above M3, an M4 segment with its V3 vias and short M3
+wires on ``net3966`` and on ``u_decoder._1141_``, which led to pins that
+it took off those nets, so that V3 and the layers above stay as
+released. A later change that routes near them must allow for them.

@@ -1,15 +1,232 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : Drogue-RDOQ release notes, 1.2, 1.1 and 1.0.1
+.. release.rst : Drogue-RDOQ release notes, 1.3 to 1.0.1
 .. ----------------------------------------------------------------------------
 
 ==========================
 Drogue-RDOQ release notes
 ==========================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Content
+-----------
+
+Release 1.3 is release 1.2 with the clear-error packet, made as a
+metal-only change of release 1.2's routed layout. It is commit
+91923db, whose sign-off run 22 records. Every base layer of release
+1.2 stays: the same cells in the same places, the same pins, outline
+and clock tree. The new logic is wired onto nine of the spare cells
+that release 1.2 placed, and only the masks of M1, V1, M2, V2 and M3
+change. The packet is specified in the Drogue-RDOQ clear-error packet
+document, which replaces sections 3.1 and 8 of the specification for
+release 1.3.
+
+The releases serve the clocks and carry the packet as below. The power
+figures are the standard cells under the workload at TT, by the
+project's power-ratio check, and the block with its macros by the
+sign-off command's power check, each at the release's own clock.
+
+============ ========== ========= ========= ============ ================ ============
+Release      Commit     Clock     Period    Clear packet Standard cells   With macros
+============ ========== ========= ========= ============ ================ ============
+1.3 (run 22) 91923db    1.05 GHz  952.4 ps  yes          18.66 mW         59.38 mW
+1.2 (run 20) 9626948    1.05 GHz  952.4 ps  no           18.66 mW         59.38 mW
+1.1 (run 17) d5f4ae2    960 MHz   1041.6 ps no           16.87 mW         56.38 mW
+============ ========== ========= ========= ============ ================ ============
+
+1.2 Changes from release 1.2
+----------------------------
+
+A type 0x6 header with ``in_last`` clears ``status_error`` when the
+packet decoder takes it, after every earlier packet, so the encoder's
+firmware no longer has to reset and configure the block again after a
+malformed packet. In releases 1.2 and 1.1 the same header is a packet
+of unknown type, which sets the flag. Every other packet, the
+handshake, the configuration and the results of every block are
+unchanged.
+
+The change is a patch of the packet decoder in ``eco/clear_error``,
+which ``make`` applies to a copy of the frozen RTL and model. The
+frozen RTL and layout scripts are those of release 1.2, so ``make``
+still builds release 1.2's database, and the change starts only if the
+rebuilt routed DEF and netlist equal those of run 20 by SHA-256. The
+patched RTL was synthesized, the one register whose next state changes
+(``u_decoder.status_error``) was found, and its new logic was cut where
+it meets nets of the layout and mapped onto the free spare masters:
+2 AOI21, 3 OAI21, 1 NAND2, 1 NAND3 and 2 INV. Eight are spares of the
+packet decoder's two groups and one OAI21 comes from the first group of
+lane 2, because the decoder's groups hold only two. The register's old
+data input and the three cells that only fed it were left dead, with
+their inputs tied low to spare tie nets. No cell was added, removed,
+moved or resized.
+
+Only the 30 nets whose pins changed were routed again, nine of them
+new. The others keep their wiring exactly, and a changed net of
+release 1.2 keeps its own wiring but for the branches of the pins that
+it lost. The new branches were routed up to M3, the fewest layers that
+route them (M2 alone has no vertical tracks), in a session in which all
+other wiring was frozen. The wiring pieces removed and added by layer
+are listed below (``make eco-masks``). V3 and every layer above are
+unchanged, as the sign-off command's frozen check confirms.
+
+====== ======== =====
+Layer  Removed  Added
+====== ======== =====
+M1     39       45
+V1     39       45
+M2     133      581
+V2     36       323
+M3     55       499
+====== ======== =====
+
+A metal fix is priced by the masks it changes, and this one changes
+five: M1, V1, M2, V2 and M3. M1 and V1 change because the spare cells'
+pins are on M1 and each new connection lands a V1 via on one.
+
+1.3 Views
+---------
+
+The LEF is identical to that of release 1.2, and so to that of release
+1.1. The Liberty models keep the 359 functional and 360 shift arcs.
+Against release 1.2, ``make eco-compare-views`` finds two groups of arcs
+that moved by more than 1.2 ps, listed below. Every other table of the
+four models is within 1.2 ps of release 1.2's, most within 0.4 ps.
+
+=================================== ================= =================
+Arcs                                SS, 0.63 V, 100 C FF, 0.77 V, 0 C
+=================================== ================= =================
+Clock to ``status_error``, both     +6.6 to +7.9 ps   +2.8 to +4.9 ps
+modes
+``rst_n`` setup, shift mode         +13.1 to +24.0 ps +17.8 to +18.2 ps
+=================================== ================= =================
+
+The flag's output net now also drives an input of the new logic, which
+loads it. In shift mode ``test_mode`` bypasses the reset synchroniser,
+and ``rst_n`` now also reaches the flag's data input through the new
+logic, which reads the reset term (``_4039_``). That path is longer than
+the ones before, within the 4.0 ns budget of the shift clock. In
+functional mode ``rst_n`` reaches only the synchroniser, and its bound
+of 1 ns has 33.4 ps at SS.
+
+1.4 Main figures
+----------------
+
+The main figures of run 22, the ``make signoff`` of a clean checkout of
+the release commit, are listed below beside those of run 20, the same
+run on release 1.2. A sign-off run of the change with the release bars,
+on a second clean clone whose routed DEF and netlist of the change are
+the same, ended SIGNOFF PASS, 30 passed, with the record check on all
+27 figures. In the ``make signoff`` run the sign-off command of release
+1.2 was killed by the out-of-memory killer and was run again alone on
+the same build (run 22, section 1).
+
+=============================== ====================== ====================== ==============
+Figure                          Release 1.2            Release 1.3            Limit
+=============================== ====================== ====================== ==============
+Sign-off verdict                SIGNOFF PASS           SIGNOFF PASS, frozen   every check
+                                                       judged on 20 items
+Setup slack, SS func            +32.2 ps on the rst_n  +33.4 ps on the rst_n  0
+                                bound                  bound
+Changed paths, setup and hold   n/a                    +104.7 ps and +87.9 ps 0
+at SS, flow extraction                                 (SS), +39.6 ps hold
+                                                       (FF)
+``status_error`` output, SS     n/a                    +187.8 ps              0
+Hold slack, worst               +9.1 ps (FF)           +9.1 ps (FF)           0
+Hold slack, SS                  +29.2 ps               +29.2 ps               0
+Static IR drop, VDD and VSS     2.21% and 1.74%        2.21% and 1.74%        3%
+Standard cell power, workload,  18.66 mW               18.66 mW               19.4 mW
+TT
+Idle power and ratio            0.735 mW, 3.94%        0.735 mW, 3.94%        12%
+Power with the macros           59.38 mW               59.38 mW               reported
+SLVT share                      11.80%                 11.80%                 35%
+Cells, synthesis                55,626                 55,809 (patched RTL)   about 50,000
+Cells placed and routed         60,482 and 1,598       the same cells; 9      64,400
+                                spare                  spares in use
+Cells added, removed, moved,    n/a                    0, 0, 0, 0             0 each
+resized
+Nets routed again               n/a                    30                     recorded
+Signal wire length              429,331 um             429,830 um             reported
+Register check of the RTL,      1,342 of 40,701        1,355 of 40,701        reported
+points on random cycles
+Mutants, all and control        96.7% and 95.0%        96.7% and 95.0%        the check's
+                                                                              bars
+Cycles per 32x32 block, first   263, 537, 462          263, 537, 462          272, 560, 490
+level, 4:2:0 group
+=============================== ====================== ====================== ==============
+
+The changed paths run through the nine spare cells, at least 104.7 ps
+of setup slack at SS and 39.6 ps of hold slack at FF in the flow's
+extraction (``build/eco/clear_error/flow/7_eco.log``). The standard cell
+power under the workload rose by 0.001 mW.
+
+The register check of the RTL leaves 1,355 compare points to random
+cycles (1,342 in release 1.2), since its files.synth is the patched RTL
+synthesized again, which differs from release 1.2's synthesis outside
+the decoder too. The sign-off command proved the routed netlist equal to
+that synthesis in full, and the project's equivalence check proves the
+routed netlist equal to the patched RTL in full.
+
+The mutant check draws its mutants from the patched RTL. In run 22 the
+draw held 17 mutants in the packet decoder, three of them in the logic
+of ``status_error`` and none on the lines of the clear itself. The
+design's own testbench, which is what counts at a release, caught 16 of
+them, and the 17th was proved to change no output. The change's own
+testbench counts only outside a release. In a study of hand-made single
+mutations of the new logic it caught every one that can change an
+output. The two that survived change none: the priority of an error
+over a clear, which never meet in one cycle, and type compares that
+ignore bit 1 or bit 2, which only admit configuration types that never
+reach the clear.
+
+1.5 Use in place of release 1.2
+-------------------------------
+
+Release 1.3 drops into the encoder where release 1.2 sits, at 1.05 GHz,
+with the same LEF, pins and budgets. The encoder's top-level timing
+must be run again with the models of release 1.3, in which only the
+``status_error`` arcs and the shift-mode setup of ``rst_n`` changed by
+more than 1.2 ps. Firmware that never
+sends a type 0x6 header sees release 1.2's behaviour. A sender that
+does gets ``status_error`` cleared one cycle after the decoder takes the
+header.
+
+1.6 Open items and known limitations
+------------------------------------
+
+- The layout-rule deck judged 228 windows on the layout of release 1.3 over
+  its
+  sign-off run and ten further seeds, with 92.4% of the signal wiring,
+  and found no violation (run 22, section 4). Nine of the ten windows
+  that hold the change's wiring were judged. Window (1,7), from 9.8 to
+  19.5 um in x and 69.1 to 79.0 um in y, with 4 of the changed nets, was
+  drawn by none of the eleven runs.
+- Two branches of released wiring that led to pins the change took off
+  their nets were kept where they rose above M3, so that V3 and the
+  layers above stay unchanged: an M4 segment with two V3 vias and short
+  M3 wires on ``net3966`` and on ``u_decoder._1141_``. They are
+  connected to their nets and end open. The kit has no antenna rules, so
+  they are not judged.
+- The spare cells of the decoder's groups hold no AOI21 and no OAI21
+  after the change (change specification, section 9).
+- The change routed its new branches in a session in which the router
+  reported 303 violations between the frozen wiring of the joined nets
+  and their own pins, which that session left unconnected. They are not
+  in the layout, and the sign-off routing and layout-rule checks of the
+  spliced layout found none.
+
+1.7 Building releases 1.2 and 1.1
+---------------------------------
+
+``make`` in a checkout of release 1.3 builds release 1.2's database from
+the committed files, and ``make signoff`` signs off release 1.2 and then
+the change (``make eco-signoff`` alone). Release 1.1 is built by checking
+out commit d5f4ae2 and running ``make signoff`` there.
+
+2. Release 1.2
+==============
+
+2.1 Content
 -----------
 
 Release 1.2 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
@@ -17,7 +234,7 @@ Release 1.2 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
 pins and port budgets of release 1.1. It is commit 9626948, whose
 sign-off run 20 records, and it drops into the encoder where release 1.1
 sits once the encoder's top-level timing has been run again with its
-models (section 1.5). Release 1.1 stays the release for 960 MHz. Release
+models (section 2.5). Release 1.1 stays the release for 960 MHz. Release
 1.2 is new base layers, and it carries the spare cells that a later
 metal-only change will need (specification, section 11.4).
 
@@ -37,7 +254,7 @@ Per cycle the standard cells of release 1.2 take 17.77 pJ, against
 17.57 pJ for release 1.1 (16.87 mW at 960 MHz). The limit of 19.4 mW at
 1.05 GHz is 18.48 pJ a cycle, release 1.1's energy per cycle plus 5%.
 
-1.2 Changes from release 1.1
+2.2 Changes from release 1.1
 ----------------------------
 
 Release 1.2 must meet setup at 952.4 ps at SS in the sign-off timing,
@@ -115,14 +332,14 @@ and 7 to 5 and 8 ps, so that the allowances cover both layouts.
 The record of each path class (``make timing-record``, run 18) was
 added with the release.
 
-1.3 Views
+2.3 Views
 ---------
 
-The views are the same files as in release 1.1 (section 2.3), with the
+The views are the same files as in release 1.1 (section 3.3), with the
 contents of the new layout, built by ``make views`` or ``make signoff``
 from a clean checkout of the release commit.
 
-1.4 Main figures
+2.4 Main figures
 ----------------
 
 The main figures of run 20, the ``make signoff`` of a clean checkout of
@@ -170,7 +387,7 @@ Spare cells                     none                   1,598, 198.7 um2       ab
                                                        (1.89%)                the area
 Hold buffers                    1,194 (1.93%)          1,321 (2.18%)          aim under 3%
 Clock tree buffers              835                    904                    reported
-Registers                       13,369                 13,369, and 112 spare  reported
+Registers                       13,369                 13,369, and 109 spare  reported
                                                        flip-flops
 Standard cell area              10,409 um2             10,499.6 um2, and      reported
                                                        198.7 um2 spare
@@ -206,7 +423,7 @@ Standard cells                      16.87         18.66
 =================================== ============= =============
 
 Per cycle, the flip-flops take about as much energy as in release 1.1
-(7.98 against 7.82 pJ), with the 112 spare flip-flops on the clock, and
+(7.98 against 7.82 pJ), with the 109 spare flip-flops on the clock, and
 the logic slightly more. In the idle window the tree takes 0.39 mW of
 the 0.735 mW, against 0.254 mW for the whole block in release 1.1; the
 spare flip-flops and the tree that reaches them take about 0.47 mW
@@ -218,7 +435,7 @@ runs, against 862 in release 1.1, most of them products and sums of the
 lanes. The project's equivalence check proves the routed netlist against
 the RTL in full.
 
-1.5 Use in place of release 1.1
+2.5 Use in place of release 1.1
 -------------------------------
 
 The LEF of release 1.2 is identical to that of release 1.1: the outline,
@@ -250,7 +467,7 @@ Area attribute                      15,225 to 15,514 um2       the same
 =================================== ========================== ==========================
 
 The input setup constraints rose and the hold constraints fell because
-the repair now holds 20 ps more hold at every input (section 1.2,
+the repair now holds 20 ps more hold at every input (section 2.2,
 change 4): each input's path to its first register is longer, which
 leaves the encoder more hold margin and less setup margin at the block's
 pins. Every input arc of the models still meets the budgets with the
@@ -272,7 +489,7 @@ fixed in absolute time while the period is 89.2 ps shorter; the closest
 input arcs at SS are ``out_ready`` into the readout (25.3 ps in the
 model) and the ``rst_n`` bound (17.2 ps in the model).
 
-1.6 Open items and known limitations
+2.6 Open items and known limitations
 ------------------------------------
 
 No item is open. ``signoff/pending`` holds no row, and the release run
@@ -316,7 +533,7 @@ item would fail. The limitations below are known from the run records.
 - Two lanes are legal in simulation only. The block is built and signed
   off with four.
 
-1.7 Building releases 1.1 and 1.0.1
+2.7 Building releases 1.1 and 1.0.1
 -----------------------------------
 
 Releases 1.1 and 1.0.1 can still be built. Release 1.1 is commit
@@ -335,10 +552,10 @@ and 835 clock tree cells. A build at one commit uses that commit's
 constraints, so release 1.1 is timed at 1041.6 ps and release 1.2 at
 952.4 ps.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Content
+3.1 Content
 -----------
 
 Release 1.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
@@ -349,9 +566,9 @@ commit d5f4ae2, whose sign-off run 17 records. The release holds the source,
 the constraints, the layout scripts and the sign-off configuration. The
 hand-off views are built from them and are not committed. Release 1.1
 takes the place of release 1.0.1 in the encoder, once the encoder's
-top-level timing has been run again with its models (section 2.5).
+top-level timing has been run again with its models (section 3.5).
 
-2.2 Changes from release 1.0.1
+3.2 Changes from release 1.0.1
 ------------------------------
 
 Release 1.1 must hold at most 64,400 placed and routed standard cells
@@ -429,7 +646,7 @@ The checks and scripts below were added with the release.
 - The count of the layout-rule windows gives the share of the signal
   wiring in the judged windows.
 
-2.3 Views
+3.3 Views
 ---------
 
 The views are built from a clean checkout with
@@ -459,7 +676,7 @@ SDC              ``drogue_rdoq_func.sdc``, ``drogue_rdoq_shift.sdc``
 ``make signoff`` builds the same views and then runs the whole sign-off
 and the project's own checks on the routed netlist.
 
-2.4 Main figures
+3.4 Main figures
 ----------------
 
 The main figures of run 17, the ``make signoff`` of a clean checkout of
@@ -531,7 +748,7 @@ The clock tree holds 835 buffers (399 BUFx8, 228 BUFx16f, 118 BUFx4 and
 90 BUFx12), against 551 in release 1.0.1, yet takes 2.13 mW less, since
 most of them sit behind gates that are closed for much of the window.
 
-2.5 Use in place of release 1.0.1
+3.5 Use in place of release 1.0.1
 ---------------------------------
 
 The LEF of release 1.1 is identical to that of release 1.0.1: the
@@ -570,7 +787,7 @@ the models of release 1.1, in both modes and at both corners. Hold at
 the block's inputs needs the closest look, since the hold constraints
 rose by about 56 ps at SS.
 
-2.6 Open items and known limitations
+3.6 Open items and known limitations
 ------------------------------------
 
 No item is open. ``signoff/pending`` holds no row, and the release run
@@ -606,7 +823,7 @@ item would fail. The limitations below are known from the run records.
 - Two lanes are legal in simulation only. The block is built and signed
   off with four.
 
-2.7 Building release 1.0.1
+3.7 Building release 1.0.1
 --------------------------
 
 Release 1.0.1 can still be built. It is commit 293b45c, and
@@ -619,10 +836,10 @@ in a clean checkout of that commit rebuilds it and its views with the
 flow settings of that commit, on the tool versions that its tool notes
 (Tools of the build, section 1) list. Run 14 records that run.
 
-3. Release 1.0.1
+4. Release 1.0.1
 ================
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.0.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
@@ -630,7 +847,7 @@ Release 1.0.1 is the four-lane ``drogue_rdoq`` hard macro on ASAP7 at
 1.0.1 is commit 293b45c (run 14). Its views are the files of section
 2.3. Release 1.0 was commit 2963532, signed off in runs 11 and 12.
 
-3.2 Changes from release 1.0
+4.2 Changes from release 1.0
 ----------------------------
 
 The changes below come from a review of release 1.0. Run 13 records
@@ -654,7 +871,7 @@ each of them.
   equivalence check within ``make signoff``.
 - The layout-rule deck was run with eight further seeds of windows.
 
-3.3 Main figures
+4.3 Main figures
 ----------------
 
 The main figures of run 14, the ``make signoff`` of a clean checkout of
@@ -687,14 +904,14 @@ First coefficient to level      537                              560
 Cycles per 4:2:0 group          462                              490
 =============================== ================================ ==============
 
-3.4 Open items
+4.4 Open items
 --------------
 
 No item was open. ``signoff/pending`` held no row, and the release run
 of the sign-off command applied the release bars, under which an open
 item would fail.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 The limitations below are known from the run records and the design

@@ -303,7 +303,9 @@ and ``out_region_y`` = Y are held on every beat of the block.
 =========
 
 Malformed packets set ``status_error``, which stays set until reset. The
-outcomes are as follows.
+outcomes are as follows. Release 1.3 replaces this section and section
+3.1 with those of the Drogue-RDOQ clear-error packet document, in which
+a clear-error packet also clears the flag.
 
 =============================================== =============================================
 Packet                                          Outcome
@@ -1193,7 +1195,9 @@ less the five macros, and release 1.2 gives 55,626 at 952.4 ps (run
 4,850 cells, the gates of the lane rate copies added about 450, and
 synthesis at high effort with up to 32 flops behind an inferred gate
 took off about 4,960 (run 16). The function is the same at either lane
-count and in either release, and no function was added or removed to
+count and in releases 1.1 and 1.2, release 1.3 adds the clear-error
+packet on spare cells without a change of cell count, and no function
+was added or removed to
 move the count towards the statement of work's figure of about 50,000
 cells, which assumed smaller units than were built. In the four-lane
 design of run 07, two units came out at about twice their estimates.

@@ -140,9 +140,10 @@ ended as below (excerpt).
 Every item of the frozen check reported no change: base layers, pins,
 pin order, outline, ports, clock tree, and every layer from V3 to Pad.
 The 30 nets with changed wiring, as ``make eco-masks`` lists them, are
-below. Nine are new, ``u_decoder._1383_`` (the register's old data
-input) was removed, and ``net4026`` and ``u_decoder._1363_`` lost the
-inputs of the dead cells.
+below. Nine are new, and three were removed with the dead cells that
+drove them: ``u_decoder._1383_`` (the register's old data input),
+``net4026`` and ``u_decoder._1363_``. The other 18 kept their wiring but
+for the branches of lost pins, and gained new branches.
 
 .. code-block:: text
 

@@ -38,4 +38,6 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 18  d5f4ae2    record at 952.4 ps  -68.0       -23,990    n/a      n/a       n/a    15,325     18_speed_grade_record.rst
 19  61726a0    builds for 1.2      +32.2       0          +9.1     0         0      15,614     19_speed_grade_changes.rst
 20  9626948    release sign-off    +32.2       0          +9.1     0         0      15,614     20_release_1_2_signoff.rst
+21  15ea800    metal change, 3     +33.4       0          +9.1     0         0      15,614     21_clear_error_eco.rst
+22  91923db    release sign-off    +33.4       0          +9.1     0         0      15,614     22_release_1_3_signoff.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================

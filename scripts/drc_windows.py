@@ -624,10 +624,10 @@ def print_changed(start_path, final_path, grid, places):
     for name, lines in final.items():
         before = set(start.get(name, []))
         for line in lines[1:]:
-            if line in before:
+            if line in before or not re.match(r"(\+ ROUTED|NEW) ", line):
                 continue
             last = None
-            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)", line):
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)", re.sub(r"RECT \([^)]*\)", "", line)):
                 x = last[0] if x == "*" else int(x)
                 y = last[1] if y == "*" else int(y)
                 last = (x, y)

@@ -7,82 +7,101 @@ every coefficient, searches every scan-region rectangle for the cheapest
 one and returns the levels with everything outside that region set to
 zero. It is one flat hard macro on ASAP7 with four coefficient lanes,
 about 60,500 cells and five SRAM macros, clocked at 1.05 GHz in
-release 1.2 and at 960 MHz in release 1.1. The encoder carries four
-instances of it.
+releases 1.3 and 1.2 and at 960 MHz in release 1.1. The encoder carries
+four instances of it.
 
-![Routed layout of release 1.2: standard cells coloured by unit, the spare cell groups in yellow, the SRAM macros and the signal pins, drawn by make layout-picture (run 20)](doc/images/layout_units.png)
+![Routed layout of release 1.2, the base of release 1.3: standard cells coloured by unit, the spare cell groups in yellow, the SRAM macros and the signal pins, drawn by make layout-picture (run 20)](doc/images/layout_units.png)
 
-**Status: release 1.2, commit 9626948, signed off in run 20.** `make
-signoff` from a clean checkout of that commit (40 minutes) ended
-SIGNOFF PASS at a period of 952.4 ps, with every applicable check of the
-sign-off command and every own check passed, and a second sign-off run
-with the release bars on the same build also ended SIGNOFF PASS. Nothing
-stands in `signoff/pending`. Release 1.2 is the encoder's faster speed
-grade: it keeps the function, outline, pins and port budgets of release
-1.1 and drops into its place in the encoder, at 1.05 GHz instead of
-960 MHz. Stage 7 of the lanes is built from the bounds of its terms, the
-layout carries 1,598 spare cells for later metal-only changes, and the
-repair holds 20 ps more hold at every input. The Liberty models change
-with the layout, so the encoder must time the block again with them.
-The release note is `doc/release.rst`.
+**Status: release 1.3, commit 91923db, signed off in run 22.** `make
+signoff` from a clean checkout of that commit (75 minutes) rebuilt
+release 1.2's layout, found its routed DEF and netlist equal to run 20's,
+made the metal-only change on it and signed that off: the change's
+sign-off ended SIGNOFF PASS at a period of 952.4 ps (30 passed, record
+27 of 27), with the frozen check judged on 20 items and passed, and
+every own check of both releases passed. In the same run the sign-off
+command of release 1.2 was killed by the out-of-memory killer, since
+other runs shared the machine, so make exited with 2; run again alone
+on the same build it ended SIGNOFF PASS, 29 passed, with the record check on all 27 figures, in 29 minutes. A sign-off run of the change with
+the release bars, on a second clean clone with the same routed DEF and
+netlist, ended SIGNOFF PASS, 30 passed, with the record check on all 27
+figures. Nothing stands in `signoff/pending`.
+Release 1.3 adds the clear-error packet (type 0x6 with `in_last`), which
+clears `status_error` without a reset. It is a metal-only change of
+release 1.2: nine spare cells were wired in, 30 nets were routed again
+on M1 to M3, no cell was added, removed, moved or resized, and only the
+M1, V1, M2, V2 and M3 masks change. The LEF is identical to release
+1.2's, and of the Liberty models only the `status_error` clock-to-output
+arcs (up to +7.9 ps) and the shift-mode setup of `rst_n` (up to +24 ps,
+within the 4 ns shift budget) moved by more than 1.2 ps. The release note is `doc/release.rst`, and the
+change's specification `eco/clear_error/spec.rst`.
 
-Two releases serve two clocks. Release 1.2 (commit 9626948, run 20)
-serves the 1.05 GHz grade, with 18.66 mW of standard cell power under
-the workload at TT and 59.38 mW with the macros. Release 1.1 (commit
-d5f4ae2, run 17) stays the 960 MHz release, with 16.87 mW and 56.38 mW.
-Release 1.0.1 is commit 293b45c (run 14), and release 1.0 was commit
-2963532 (runs 11 and 12). Releases 1.1 and 1.0.1 are built by checking
-out their commit and running `make signoff`, which uses that commit's
-own flow settings and the tool versions listed in its
-`tools/README.rst`; a clean clone of commit d5f4ae2 built in this way
-gave the same routed cells, SLVT share and clock tree as run 17 (run
-19). The outline of all releases is that of commit 05bf150 (core
-220.32 x 133.92 um, die 224.64 x 138.24 um).
+Three releases serve two clocks. Release 1.3 (commit 91923db, run 22)
+serves the 1.05 GHz grade with the clear-error packet. Release 1.2
+(commit 9626948, run 20) serves the same grade without the packet, with
+18.66 mW of standard cell power under the workload at TT and 59.38 mW
+with the macros, as release 1.3 has. Release 1.1 (commit d5f4ae2, run
+17) stays the 960 MHz release, with 16.87 mW and 56.38 mW, and without
+the packet. Only release 1.3 carries the clear-error packet. Release 1.2
+is built from this checkout too, since the frozen RTL and layout scripts
+are its own (`make` builds its database, and `make signoff` signs it off
+before the change). Release 1.1 and release 1.0.1 (commit 293b45c, run
+14) are built by checking out their commit and running `make signoff`,
+which uses that commit's own flow settings and the tool versions listed
+in its `tools/README.rst`. Release 1.0 was commit 2963532 (runs 11 and
+12). The outline of all releases is that of commit 05bf150 (core 220.32
+x 133.92 um, die 224.64 x 138.24 um).
 
 The sign-off does not cover everything. The layout-rule deck judged the
-default windows and four further seeds on the layout of release 1.2, 184 of
-the die's 322 windows of 10 um (57.1%), which hold 80.4% of the
-signal wiring (run 20, section 4; release 1.1: 207 windows and 89.5%
-over nine runs). The kit has no LVS deck and no antenna rules, the SRAM
-macros have typical-only views (so paths through them, power and IR
-drop are estimates), power leaves out glitches, and the sign-off
-command's register check of the RTL leaves 1,342 of 40,701 compare points to
-random simulation (section below and run 13, section 4).
+default windows and ten further seeds on the layout of release 1.3, 228
+of the die's 322 windows of 10 um (70.8%), which hold 92.4% of the signal
+wiring (run 22, section 4; release 1.2: 184 windows and 80.4%; release
+1.1: 207 windows and 89.5%). Nine of the ten windows that hold the
+change's wiring were judged, and window (1,7), with 4 of the changed
+nets, was drawn by none of the runs.
+The kit has no LVS deck and no antenna rules, the SRAM macros have
+typical-only views (so paths through them, power and IR drop are
+estimates), power leaves out glitches, and the sign-off command's
+register check of the RTL leaves 1,355 of 40,701 compare points of
+release 1.3 (1,342 of release 1.2) to random simulation (section below
+and run 13, section 4).
 
 ## Targets
 
-The targets of the specification, of release 1.1 and of release 1.2 are
-listed against the measured figures below. Release 1.2 figures come from
-run 20, the clean-checkout sign-off of the release commit, and release
-1.1 figures from run 17, the clean-checkout sign-off of commit d5f4ae2.
-`runs/runs.rst` lists every run.
+The targets of the specification and of releases 1.2 and 1.3 are listed
+against the measured figures below. Release 1.3 figures come from run
+22, the clean-checkout sign-off of the release commit, and release 1.2
+figures from run 20. Release 1.1's figures (run 17) are in the release
+note. `runs/runs.rst` lists every run.
 
-| Target | Limit | Release 1.2 (run 20) | Release 1.1 (run 17) | Status |
+| Target | Limit | Release 1.3 (run 22) | Release 1.2 (run 20) | Status |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | 12 testbench runs pass on the RTL, the synthesized and the routed netlist | the same | met |
-| Equivalence | routed netlist equal to the RTL | proven in full by the project's equivalence check (functional mode, `scan_en` low, scan outputs removed): the placed netlist in CI, the routed one in `make signoff`; the sign-off command proves the routed netlist equal to the synthesized one in full, and to the RTL at 39,359 of 40,701 points, with 1,342 of 40,701 on 64 random runs of 20,000 cycles | the same proofs, with 862 of 40,701 points on random runs | met, see note |
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 952.4 ps in release 1.2 and 1041.6 ps in release 1.1, 31 ps uncertainty, set in one place of the functional SDC | +32.2 ps routed, extracted, at 952.4 ps, on the `rst_n` bound of 1 ns; +43.1 ps on the worst clocked path (lane 2, saturating square into `s5_dist_zero`) | +21.5 ps at 1041.6 ps | met |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +9.1 ps worst (FF, both modes), at SS +29.2 ps in both modes | +8.4 ps worst (FF, both modes), at SS +26.1 ps func and +15.8 ps shift | met |
-| `rst_n` into the synchroniser | 1 ns | +32.2 ps at SS; in shift mode hold 44.9 ps at SS and 29.3 ps at FF in the block timed on the sign-off parasitics (34.2 and 21.4 ps in the models) | +44.5 ps at SS; in shift mode 15.8 ps at SS and 9.9 ps at FF | met |
-| Coefficient input, west | 420 ps outside | timed from the mean clock arrival (287.1 ps SS), port register skew 12.9 ps | 284.8 ps and 8.6 ps | met |
+| Clear-error packet | release 1.3 only: a type 0x6 header with `in_last` clears `status_error` one cycle after the decoder takes it, in input order | the clear-error testbench passes on the patched RTL, its synthesis and the routed netlist; no locked case sends a type 0x6 header (`make eco-locked-cases`) | not carried (a type 0x6 header is an unknown type) | met |
+| Metal-only change | base layers of release 1.2 kept; no cell added, removed, moved or resized; only the changed nets routed again, never on M8 or M9 | frozen check passed on 20 items with V3 to M9 frozen; 0 cells added, removed, moved, resized; 30 nets routed again; masks M1, V1, M2, V2, M3 | n/a | met |
+| Start of the change | release 1.2's rebuilt routed DEF and netlist equal run 20's (SHA-256) | equal (`make eco-start`, which fails on a changed DEF) | n/a | met |
+| Function | bit-exact against the reference model | the 12 runs pass on the patched RTL, its synthesis and the routed netlist; the clear-error testbench (9 runs, 16 cases) passes on the same three | 12 testbench runs pass on the RTL, the synthesized and the routed netlist | met |
+| Equivalence | routed netlist equal to the RTL | the routed netlist proven equal to the patched RTL in full by the project's equivalence check; the sign-off command proves it equal to the patched RTL's synthesis in full, and to the RTL at 39,346 of 40,701 points, with 1,355 on random runs | proven in full by the project's equivalence check (functional mode, `scan_en` low, scan outputs removed): the placed netlist in CI, the routed one in `make signoff`; the sign-off command proves the routed netlist equal to the synthesized one in full, and to the RTL at 39,359 of 40,701 points, with 1,342 of 40,701 on 64 random runs of 20,000 cycles | met, see note |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 952.4 ps in releases 1.3 and 1.2 (1041.6 ps in release 1.1), 31 ps uncertainty, set in one place of the functional SDC | +33.4 ps on the `rst_n` bound; the changed paths through the spare cells +104.7 ps (flow extraction); `status_error` output +187.8 ps | +32.2 ps routed, extracted, at 952.4 ps, on the `rst_n` bound of 1 ns; +43.1 ps on the worst clocked path (lane 2, saturating square into `s5_dist_zero`) | met |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +9.1 ps worst (FF, both modes), +29.2 ps at SS; changed paths +39.6 ps at FF (flow extraction) | +9.1 ps worst (FF, both modes), at SS +29.2 ps in both modes | met |
+| `rst_n` into the synchroniser | 1 ns | +33.4 ps at SS | +32.2 ps at SS; in shift mode hold 44.9 ps at SS and 29.3 ps at FF in the block timed on the sign-off parasitics (34.2 and 21.4 ps in the models) | met |
+| Coefficient input, west | 420 ps outside | as release 1.2 (287.1 ps, port register skew 12.9 ps) | timed from the mean clock arrival (287.1 ps SS), port register skew 12.9 ps | met |
 | Level output, east | 520 ps outside | as above | as above | met |
-| Fanout | at most 32 sinks a net | 0 nets over 32 | 0 | met |
-| Liberty models | no arc more optimistic than the block's sign-off timing | 1,422 arcs of the func and shift models at SS and FF below the block's timing on both extractions, with the allowance for the sign-off extraction measured on the layouts of releases 1.1 and 1.2 (setup 8, hold 6, bound 5, latest 5, earliest 8 ps); every input hold arc keeps 21.4 ps or more in the models | 1,422 arcs, allowance of 1.1's layout (latest 4, earliest 7 ps) | met |
-| Modes | func and shift, full scan, clock gating | both modes signed off; 16 chains of 835 or 836 flops shifted through; 6 root gates closed in the idle window; 45 clock gates of the RTL checked in every testbench run | the same | met |
-| Outline | die area at most 31,060 um2, about 1.6:1, 53% starting utilization | die 224.64 x 138.24 um, 31,054 um2 (1.65:1 core), LEF identical to release 1.1's; 50.3% at the floorplan and 53.3% routed | the same die, 50.4% and 52.4% | met, outline kept |
-| Layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | the same | met |
-| SLVT share | at most 35% of cells | 11.80% (7,139 cells) | 12.39% (7,649 cells) | met |
-| Static IR drop | at most 3% per rail | 2.21% VDD, 1.74% VSS (estimate: typical-only SRAM views plus 4 and 7 mW per macro at 960 MHz, activity without cell delays); with 9.4% more macro power at most 2.42% VDD by superposition (not run, since the locked limits fix the macro power) | 2.13% VDD, 1.74% VSS | met |
-| Idle power | at most 12% of full load | 3.94%: 0.735 mW idle against 18.66 mW load, standard cells at TT, gate-level activity of `test=idle` and `test=workload` on the routed, extracted netlist, without cell delays, so without glitches; the clocked spare flip-flops take about 0.47 mW of the idle power | 1.50%: 0.254 and 16.87 mW | met |
-| Throughput, 32x32 | 1024/LANES + 16 = 272 cycles | 263 cycles | 263 | met |
-| Latency, 32x32 | 2 x 272 + 16 = 560 cycles | 537 cycles | 537 | met |
-| 4:2:0 group rate | 490 cycles for 8K60 in one instance | 462 cycles over one CTU stage (`test=c420`); 1,800 under input gaps and `out_ready` low in 78% of the cycles (`test=c420_stall`), set by the receiver; 490 holds while the sender offers a beat in at least 90% of the cycles (interface, section 3.2) | the same | met |
-| Standard cells, routed | at most 64,400 (release 1.1's target), spare cells apart | 60,482 of the function, and 1,598 spare cells | 61,728 | met |
-| Workload power | at most 18.9 mW (release 1.1) and 19.4 mW at 1.05 GHz (release 1.2), standard cells at TT | 18.66 mW at 1.05 GHz (idle 0.735 mW, ratio 3.94%), and 59.38 mW with the macros by the sign-off command's power check | 16.87 mW at 960 MHz, and 56.38 mW with the macros | met |
-| Spare cells | about 2% of the standard cell area, in every unit | 1,598 cells in 67 groups over all eleven unit regions, 198.7 um2, 1.89% of the routed function's area, 1.345 uW leakage at TT | none | met |
-| Hold buffers | (no limit; aim under 3% of cells) | 1,321 of 60,482 placed cells, 2.18% | 1,194 of 61,728, 1.93% | met |
-| Size | about 50,000 cells plus macros | 55,626 synthesized, 60,482 placed and routed | 57,349 and 61,728 | above the estimate |
-| Layout rules | no violation | 0 violations, router and deck; the deck judged 184 of 322 windows (57.1%), with 80.4% of the signal wiring, over five runs | 0, on 207 of 322 windows over nine runs | met on the windows judged |
+| Fanout | at most 32 sinks a net | 0 nets over 32 | 0 nets over 32 | met |
+| Liberty models | no arc more optimistic than the block's sign-off timing | 1,422 arcs of the func and shift models at SS and FF below the block's timing on both extractions, with the same allowances; only the `status_error` clock-to-output arcs (up to +7.9 ps) and the shift-mode setup of `rst_n` (up to +24 ps) moved by more than 1.2 ps against release 1.2 | 1,422 arcs of the func and shift models at SS and FF below the block's timing on both extractions, with the allowance for the sign-off extraction measured on the layouts of releases 1.1 and 1.2 (setup 8, hold 6, bound 5, latest 5, earliest 8 ps); every input hold arc keeps 21.4 ps or more in the models | met |
+| Modes | func and shift, full scan, clock gating | as release 1.2; 16 chains shifted through, 6 root gates closed idle, 45 clock gates checked in every run | both modes signed off; 16 chains of 835 or 836 flops shifted through; 6 root gates closed in the idle window; 45 clock gates of the RTL checked in every testbench run | met |
+| Outline | die area at most 31,060 um2, about 1.6:1, 53% starting utilization | LEF identical to release 1.2's; every base layer frozen and unchanged (frozen check, 20 items) | die 224.64 x 138.24 um, 31,054 um2 (1.65:1 core), LEF identical to release 1.1's; 50.3% at the floorplan and 53.3% routed | met, outline kept |
+| Layers | signals M1 to M7, M8 and M9 power | the change on M1 to M3 only; V3 and above unchanged | signals on M2 to M7, supply pins on M9 | met |
+| SLVT share | at most 35% of cells | 11.80% | 11.80% (7,139 cells) | met |
+| Static IR drop | at most 3% per rail | 2.21% VDD, 1.74% VSS (estimate) | 2.21% VDD, 1.74% VSS (estimate: typical-only SRAM views plus 4 and 7 mW per macro at 960 MHz, activity without cell delays); with 9.4% more macro power at most 2.42% VDD by superposition (not run, since the locked limits fix the macro power) | met |
+| Idle power | at most 12% of full load | 3.94%: 0.735 mW idle against 18.66 mW load | 3.94%: 0.735 mW idle against 18.66 mW load, standard cells at TT, gate-level activity of `test=idle` and `test=workload` on the routed, extracted netlist, without cell delays, so without glitches; the clocked spare flip-flops take about 0.47 mW of the idle power | met |
+| Throughput, 32x32 | 1024/LANES + 16 = 272 cycles | 263 cycles | 263 cycles | met |
+| Latency, 32x32 | 2 x 272 + 16 = 560 cycles | 537 cycles | 537 cycles | met |
+| 4:2:0 group rate | 490 cycles for 8K60 in one instance | 462 cycles | 462 cycles over one CTU stage (`test=c420`); 1,800 under input gaps and `out_ready` low in 78% of the cycles (`test=c420_stall`), set by the receiver; 490 holds while the sender offers a beat in at least 90% of the cycles (interface, section 3.2) | met |
+| Standard cells, routed | at most 64,400 (release 1.1's target), spare cells apart | the same 60,482 cells of the function and 1,598 spare cells, 9 spares in use | 60,482 of the function, and 1,598 spare cells | met |
+| Workload power | at most 18.9 mW (release 1.1) and 19.4 mW at 1.05 GHz (release 1.2), standard cells at TT | 18.66 mW (+0.001 mW), and 59.38 mW with the macros | 18.66 mW at 1.05 GHz (idle 0.735 mW, ratio 3.94%), and 59.38 mW with the macros by the sign-off command's power check | met |
+| Spare cells | about 2% of the standard cell area, in every unit | 1,398 logic cells and flip-flops left of 1,407, and 191 tie cells (change specification, section 9) | 1,598 cells in 67 groups over all eleven unit regions, 198.7 um2, 1.89% of the routed function's area, 1.345 uW leakage at TT | met |
+| Hold buffers | (no limit; aim under 3% of cells) | 1,321, unchanged | 1,321 of 60,482 placed cells, 2.18% | met |
+| Size | about 50,000 cells plus macros | 55,809 synthesized from the patched RTL, the layout's 60,482 | 55,626 synthesized, 60,482 placed and routed | above the estimate |
+| Layout rules | no violation | 0 violations, router and deck; the deck judged 228 of 322 windows (70.8%), with 92.4% of the signal wiring, over eleven runs, and 9 of the 10 windows that hold the change's wiring | 0 violations, router and deck; the deck judged 184 of 322 windows (57.1%), with 80.4% of the signal wiring, over five runs | met on the windows judged |
 
 The size is above the statement of work's estimate of 50,000 cells. Four
 lanes are needed for the 4:2:0 rate, and the context tracker and the
@@ -110,7 +129,8 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command on the lock, the design, the testbench,
-coverage and mutants, synthesizes and places the design, proves the
+coverage and mutants of release 1.2 and, on a patched copy of the RTL,
+of the clear-error change, synthesizes and places the design, proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed
 DEF and checks the floorplan and scan targets.
 
@@ -121,7 +141,24 @@ views, runs the whole sign-off and then the own checks: scan shift,
 four-state reset, gate probe, metrics and power ratio on the routed
 netlist, the gate checker on the RTL, the Liberty models against the
 block timed on the sign-off command's parasitics, and the equivalence
-proof of the routed netlist.
+proof of the routed netlist, and the scan enable timing. It then makes
+and signs off the clear-error change in the same way (`make
+eco-signoff`, which runs the change alone on release 1.2's layout).
+
+    make eco-signoff
+
+checks that the rebuilt routed DEF and netlist of release 1.2 equal run
+20's by SHA-256 (`make eco-start`), applies the change's patches in
+`eco/clear_error` to a copy of the RTL and model, synthesizes the copy,
+finds the logic that changes and maps it onto the free spare cells
+(`make eco-patch`), wires and routes it on release 1.2's database
+(`make eco-layout`), writes the GDS and views, runs the sign-off
+command on `signoff/drogue_rdoq_clear_error.toml` and then every own
+check on the change (`make eco-checks`): the checks above on the
+change's netlist, the clear-error testbench on the patched RTL, its
+synthesis and the routed netlist, the model and case comparison, the
+locked-case scan for type 0x6 headers, the comparison of the views with
+release 1.2's, and the spare cells and masks that the change uses.
 
     make gate-checker
 
@@ -190,6 +227,7 @@ judges the design. For the other tools and the step each one runs, see
 | `constraints/` | SDC by mode |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of release 1.2 and of the change, and locked limits |
+| `eco/` | metal-only changes: patches, cases, testbench, settings and make rules |
 | `runs/` | table of runs and their records |
 | `tools/` | tool commands, synthesis script and tool notes |
