@@ -695,12 +695,12 @@ the project's own checks judge, or rest on estimates.
 - The layout rule deck judged 184 of the die's 322 windows of 10 um on
   release 1.2 over the sign-off run and four further seeds, with 80.4%
   of the signal wiring, and found no violation (run 20, section 4). On
-  release 1.3 it judged 228 windows over its sign-off run and ten
-  further seeds, with 92.4% of the signal wiring, and found no violation
+  release 1.3 it judged 232 windows over its sign-off run and twelve
+  further seeds, with 93.1% of the signal wiring, and found no violation
   (run 22, section 4). Nine of the ten windows that hold the change's
   wiring were judged. Window (1,7), from 9.8 to 19.5 um in x and 69.1 to
   79.0 um in y, with 4 of the changed nets, was drawn by none of the
-  eleven runs. In the windows of each sign-off run, 42,075 markers lie
+  thirteen runs. In the windows of each sign-off run, 42,075 markers lie
   in 14 rules that stock blocks also break, and they are not judged. On
   release 1.1 nine runs judged 207 windows, which held 89.5% of the
   signal wiring.

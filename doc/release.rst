@@ -194,13 +194,12 @@ header.
 1.6 Open items and known limitations
 ------------------------------------
 
-- The layout-rule deck judged 228 windows on the layout of release 1.3 over
-  its
-  sign-off run and ten further seeds, with 92.4% of the signal wiring,
-  and found no violation (run 22, section 4). Nine of the ten windows
-  that hold the change's wiring were judged. Window (1,7), from 9.8 to
-  19.5 um in x and 69.1 to 79.0 um in y, with 4 of the changed nets, was
-  drawn by none of the eleven runs.
+- The layout-rule deck judged 232 windows on the layout of release 1.3
+  over its sign-off run and twelve further seeds, with 93.1% of the
+  signal wiring, and found no violation (run 22, section 4). Nine of the
+  ten windows that hold the change's wiring were judged. Window (1,7),
+  from 9.8 to 19.5 um in x and 69.1 to 79.0 um in y, with 4 of the
+  changed nets, was drawn by none of the thirteen runs.
 - Two branches of released wiring that led to pins the change took off
   their nets were kept where they rose above M3, so that V3 and the
   layers above stay unchanged: an M4 segment with two V3 vias and short

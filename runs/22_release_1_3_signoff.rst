@@ -179,7 +179,7 @@ testbench does not count at a release.
 The deck of the sign-off command judges 65 of the die's 322 windows in a
 run, drawn by the seed. On the layout of release 1.3 it ran with the
 default seed in the sign-off run of run 21's build 3, which has the same
-DEF and GDS as this release build, and with seeds 1 to 10, each with its
+DEF and GDS as this release build, and with seeds 1 to 12, each with its
 own output folder, two at a time. Every run passed with no violation.
 ``scripts/drc_windows.py`` counted the windows, the signal wiring in
 them and, with ``--changed``, the windows that hold the change's wiring.
@@ -199,27 +199,29 @@ Seed 7          65       4         30.6%
 Seed 8          65       6         32.9%
 Seed 9          65       5         30.4%
 Seed 10         65       7         30.3%
-All eleven      228      -         92.4%
+Seed 11         65       3         28.1%
+Seed 12         65       1         31.5%
+All thirteen    232      -         93.1%
 =============== ======== ========= ===============
 
-The eleven runs judged 228 of the 322 windows (70.8%), which hold 92.4%
-of the 429,830 um of signal wiring, against 184 windows and 80.4% on
-release 1.2 and 207 windows and 89.5% on release 1.1. The 94 windows
-never judged hold 32,862 um of signal wire (7.6%) and 2,164 cells
-(3.5%), and 52 of them lie over the SRAM macros.
+The thirteen runs judged 232 of the 322 windows (72.0%), which hold
+93.1% of the 429,830 um of signal wiring, against 184 windows and 80.4%
+on release 1.2 and 207 windows and 89.5% on release 1.1. The 90 windows
+never judged hold 29,512 um of signal wire (6.9%) and 1,804 cells
+(2.9%), and 49 of them lie over the SRAM macros.
 
 The change's wiring lies in ten windows, in the two columns from 9.8 to
 29.3 um in x and the rows from 49.4 to 98.7 um in y. Nine of them were
 judged. Window (1,7), from 9.8 to 19.5 um in x and 69.1 to 79.0 um in
-y, holds wiring of 4 changed nets and was drawn by none of the eleven
-runs. Seeds 11 and 12 were started and stopped unfinished, to free
-memory for the release runs (section 5).
+y, holds wiring of 4 changed nets and was drawn by none of the
+thirteen runs. Seeds 11 and 12 were first stopped unfinished, to free
+memory for the release runs, and ran again after them.
 
 5. Not checked and left alone
 =============================
 
 - Window (1,7) of the layout-rule deck, with wiring of 4 changed nets,
-  was judged by none of the eleven runs (section 4).
+  was judged by none of the thirteen runs (section 4).
 - The run with the release bars judged the change's layout of a second
   clean clone, not the build of the ``make signoff`` run. The two builds
   have the same routed DEF and netlist of the change by SHA-256.

@@ -52,9 +52,9 @@ in its `tools/README.rst`. Release 1.0 was commit 2963532 (runs 11 and
 x 133.92 um, die 224.64 x 138.24 um).
 
 The sign-off does not cover everything. The layout-rule deck judged the
-default windows and ten further seeds on the layout of release 1.3, 228
-of the die's 322 windows of 10 um (70.8%), which hold 92.4% of the signal
-wiring (run 22, section 4; release 1.2: 184 windows and 80.4%; release
+default windows and twelve further seeds on the layout of release 1.3,
+232 of the die's 322 windows of 10 um (72.0%), which hold 93.1% of the
+signal wiring (run 22, section 4; release 1.2: 184 windows and 80.4%; release
 1.1: 207 windows and 89.5%). Nine of the ten windows that hold the
 change's wiring were judged, and window (1,7), with 4 of the changed
 nets, was drawn by none of the runs.
@@ -101,7 +101,7 @@ note. `runs/runs.rst` lists every run.
 | Spare cells | about 2% of the standard cell area, in every unit | 1,398 logic cells and flip-flops left of 1,407, and 191 tie cells (change specification, section 9) | 1,598 cells in 67 groups over all eleven unit regions, 198.7 um2, 1.89% of the routed function's area, 1.345 uW leakage at TT | met |
 | Hold buffers | (no limit; aim under 3% of cells) | 1,321, unchanged | 1,321 of 60,482 placed cells, 2.18% | met |
 | Size | about 50,000 cells plus macros | 55,809 synthesized from the patched RTL, the layout's 60,482 | 55,626 synthesized, 60,482 placed and routed | above the estimate |
-| Layout rules | no violation | 0 violations, router and deck; the deck judged 228 of 322 windows (70.8%), with 92.4% of the signal wiring, over eleven runs, and 9 of the 10 windows that hold the change's wiring | 0 violations, router and deck; the deck judged 184 of 322 windows (57.1%), with 80.4% of the signal wiring, over five runs | met on the windows judged |
+| Layout rules | no violation | 0 violations, router and deck; the deck judged 232 of 322 windows (72.0%), with 93.1% of the signal wiring, over thirteen runs, and 9 of the 10 windows that hold the change's wiring | 0 violations, router and deck; the deck judged 184 of 322 windows (57.1%), with 80.4% of the signal wiring, over five runs | met on the windows judged |
 
 The size is above the statement of work's estimate of 50,000 cells. Four
 lanes are needed for the 4:2:0 rate, and the context tracker and the
