@@ -265,3 +265,16 @@ whose SHA-256 must equal that of run 20:
 The spare cells that the change uses are rewired in metal and keep
 their places and sizes. The number of nets rerouted is recorded and has
 no bound.
+
+11. Open items
+==============
+
+The layout-rule deck of the sign-off command judges 65 windows of 10 um
+in a run, drawn by its seed, and no window can be asked for. Ten
+windows hold the change's wiring. Nine of them were judged with no
+violation over the default seed and seeds 1 to 12 on the layout of
+release 1.3. Window (1,7), from 9.8 to 19.5 um in x and 69.1 to 79.0 um
+in y, holds wiring of four changed nets and was drawn by none of the
+thirteen runs, which together judged 232 of the 322 windows (run 22,
+section 4). The router of the change found no violation there, and the
+sign-off routing check, which reads the whole layout, passed.
