@@ -277,5 +277,6 @@ release 1.3. Window (1,7), from 9.8 to 19.5 um in x and 69.1 to 79.0 um
 in y, holds wiring of four changed nets and was drawn by none of the
 thirteen runs, which together judged 232 of the 322 windows (run 22,
 section 4). The routing session of the change reported no violation
-there beyond its own frozen wiring on pins it left unconnected, and the
-sign-off routing check, which reads the whole layout, passed.
+in the layout once the 303 markers between the joined nets' frozen
+wiring and their own unconnected pins were set aside, and the sign-off
+routing check, which reads the whole layout, passed.
