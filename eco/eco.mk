@@ -84,7 +84,7 @@ PATCH_LIBS = $(SS_LIBS)
 
 eco-patch: $(ECO_PATCH)/plan.tsv
 
-$(ECO_BUILD)/patch.sha: $(ECO_SYNTH)/$(TOP).v FORCE
+$(ECO_BUILD)/patch.sha: $(ECO_SYNTH)/$(TOP).v $(ECO_START).odb FORCE
 	$(call stamp,$(ECO_START_NETLIST) $(ECO_SYNTH)/$(TOP).v scripts/eco_netlist.py scripts/eco_find_patch.py \
 	    scripts/eco_plan.py tools/eco_map.tcl $(ECO_SOURCE)/settings.mk)
 
@@ -146,6 +146,22 @@ $(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/7_2_eco_route.def flow/eco_finish.tcl $(TIMED
 	    ECO_NETS=$(ECO_FLOW)/7_1_eco_netlist.nets $(call run_stage,flow/eco_finish.tcl,$(ECO_FLOW)/7_eco.log)
 	grep -E '^eco' $(ECO_FLOW)/7_eco.log
 
+# The rebuilt change must be the released one, byte for byte, once it
+# has been released.
+.PHONY: eco-release
+
+eco-release: $(ECO_FLOW)/7_eco.odb
+	@test -f $(ECO_RELEASE_SHA256) || { echo "eco-release: FAIL, no $(ECO_RELEASE_SHA256)"; exit 1; }
+	@test "$$(wc -l < $(ECO_RELEASE_SHA256))" = 2 || { echo "eco-release: FAIL, $(ECO_RELEASE_SHA256) must give two sums"; exit 1; }
+	@for file in $(ECO_FLOW)/7_eco.def $(ECO_FLOW)/7_eco.v; do \
+	    expected=$$(awk -v name=$$file '$$2 == name { print $$1 }' $(ECO_RELEASE_SHA256)); \
+	    found=$$(sha256sum $$file | cut -d' ' -f1); \
+	    echo "eco-release: $$file $$found"; \
+	    if [ "$${#expected}" != 64 ]; then echo "eco-release: FAIL, no full sum for $$file"; exit 1; fi; \
+	    if [ "$$found" != "$$expected" ]; then echo "eco-release: FAIL, $$file is not the released one ($$expected)"; exit 1; fi; \
+	done
+	@echo "eco-release: PASS, the rebuilt DEF and netlist of the change equal the released ones"
+
 eco-gds: $(ECO_FLOW)/7_eco.gds
 
 $(ECO_FLOW)/7_eco.gds: $(ECO_FLOW)/7_eco.odb flow/merge_gds.py
@@ -182,7 +198,7 @@ eco-views: $(ECO_FINAL).odb $(ECO_FINAL).gds
 # The change alone: its layout from the released one, the sign-off
 # command on its configuration, and every own check. make signoff runs
 # this after the released design's own sign-off.
-eco-signoff: eco-start eco-layout eco-gds eco-views
+eco-signoff: eco-start eco-layout eco-release eco-gds eco-views
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
@@ -190,6 +206,7 @@ eco-signoff: eco-start eco-layout eco-gds eco-views
 eco-checks:
 	@status=0; \
 	$(MAKE) eco-start || status=1; \
+	$(MAKE) eco-release || status=1; \
 	$(MAKE) own-checks scan-enable-timing $(ECO_CHECKS) || status=1; \
 	$(MAKE) model-signoff FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-compare-views || status=1; \

@@ -13,3 +13,6 @@ ECO_NET_PREFIX   := eco_clear_error_
 
 # routed DEF and netlist of release 1.2 (run 20)
 ECO_START_SHA256 := $(ECO_SOURCE)/start.sha256
+
+# routed DEF and netlist of release 1.3 (run 22)
+ECO_RELEASE_SHA256 := $(ECO_SOURCE)/release.sha256
