@@ -2,7 +2,8 @@
 # synth.tcl : gatesyn script for drogue_rdoq
 # ------------------------------------------------------------------
 
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
+# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES.., with the design's defines
+# in SYNTH_DEFINES as NAME=VALUE words
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 
@@ -46,7 +47,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 32
 # Cells stay grouped by the module they come from, for the per-unit
 # counts, while logic is optimised across the module borders.
 set_keep_hierarchy -all -across
-read_rtl -top $DESIGN_NAME {*}$rtl_files
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $DESIGN_NAME {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort high -stages $out_dir/stages

@@ -32,7 +32,7 @@ $(TOOL_VERSIONS): FORCE
 
 # $(call synthesize,OUT_DIR,SDC,RTL_FILES)
 define synthesize
-	gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	SYNTH_DEFINES='$(RTL_DEFINES)' gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log
 endef
 
@@ -56,7 +56,7 @@ run_stage = FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(THREADS) -no_splash -log 
 # runs in the real folder with its inputs one level down.
 define prove_equal
 	rm -rf $(1) && mkdir -p $(1)/in
-	gatesyn ref --top $(TOP) $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(foreach lib,$(4),--lib $(lib)) $(foreach define,$(RTL_DEFINES),-D $(define)) --remove-port scan_out \
 	    -o $(1)/in/ref.v --findings $(1)/in/ref.found $(5) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
 	python3 scripts/remove_port.py $(2) $(1)/in/net.v --top $(TOP) --port scan_out
 	cp -r $(3) $(1)/in/stages
