@@ -2,12 +2,25 @@
 # Makefile : synthesis, layout and checks of drogue_rdoq
 # ------------------------------------------------------------------
 
-TOP        := drogue_rdoq
-BUILD      := build
+TOP           := drogue_rdoq
+BUILD         := build
+CONFIG        := signoff/$(TOP).toml
+DESIGN_FILE   := design.json
+FUNC_SDC      := constraints/$(TOP)_func.sdc
+SHIFT_SDC     := constraints/$(TOP)_shift.sdc
+FLOW_SETTINGS :=
+
+# A derivative's make include, VARIANT=l2 for example, sets its own
+# build folder, configuration, design file, constraints and settings.
+VARIANT       ?=
+ifneq ($(VARIANT),)
+include $(VARIANT)/variant.mk
+endif
+export FLOW_SETTINGS
+
 SYNTH_DIR  := $(BUILD)/synth
 FLOW_DIR   := $(BUILD)/flow
 EQUIV_DIR  := $(BUILD)/equiv
-CONFIG     := signoff/$(TOP).toml
 
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
@@ -15,11 +28,11 @@ export FLOW_HOME
 comma      := ,
 space      := $(subst ,, )
 
-RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SS_LIBS    := $(shell echo 'source flow/settings.tcl; puts [concat $$SS_LIB_FILES $$MACRO_LIB_FILES]' | tclsh)
-FUNC_SDC   := constraints/$(TOP)_func.sdc
-SDC_FILES  := $(wildcard constraints/*.sdc)
-FLOW_SETUP := flow/settings.tcl flow/libraries.tcl flow/checks.tcl $(SDC_FILES)
+RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_FILE)")).get("defines") or {}).items()))')
+SS_LIBS     := $(shell echo 'source flow/settings.tcl; puts [concat $$SS_LIB_FILES $$MACRO_LIB_FILES]' | tclsh)
+SDC_FILES   := $(FUNC_SDC) $(SHIFT_SDC) constraints/drogue_rdoq.sdc
+FLOW_SETUP  := flow/settings.tcl flow/libraries.tcl flow/checks.tcl $(SDC_FILES) $(FLOW_SETTINGS)
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -51,8 +64,8 @@ endef
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha: FORCE | $(TOOL_VERSIONS)
-	$(call stamp,$(RTL) design.json tools/synth.tcl $(FLOW_SETUP) $(TOOL_VERSIONS))
+$(SYNTH_DIR)/inputs.sha: $(RTL) FORCE | $(TOOL_VERSIONS)
+	$(call stamp,$(RTL) $(DESIGN_FILE) tools/synth.tcl $(FLOW_SETUP) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -284,21 +297,35 @@ model:
 
 # The own checks run on the routed netlist with its parasitics, after the
 # sign-off command, whose failure stops make only once both have run.
-# The metal-only change follows, with its own sign-off and checks.
+# The metal-only change follows, with its own sign-off and checks, and
+# a derivative runs its own further checks instead.
+SIGNOFF_AFTER ?= eco-signoff
+
 signoff: final gds views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks scan-enable-timing CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
 	$(MAKE) model-signoff || status=1; \
 	$(MAKE) equiv-final || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) $(SIGNOFF_AFTER) || status=1; \
 	exit $$status
 
+ifeq ($(VARIANT),)
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place equiv early
 	$(MAKE) check-floorplan
+	$(MAKE) l2-ci
+endif
+
+# ------------------------------------------------------------------
+# derivatives
+# ------------------------------------------------------------------
+
+# make l2-TARGET runs TARGET for the two-lane derivative.
+l2-%:
+	$(MAKE) VARIANT=l2 $*
 
 # ------------------------------------------------------------------
 # metal-only changes

@@ -98,40 +98,63 @@ proc master_size {name} {
 lassign [master_size [lindex $cost_rams 0]]  cost_width cost_height
 lassign [master_size [lindex $level_rams 0]] level_width level_height
 
-# The two cost RAMs form one ring: in every cycle the lanes write one of
-# them while the search reads the other. They stand on the south edge and
-# face each other across one channel, which the lanes reach from the west
-# and the search from the east over a single macro width each.
-set cost_center [expr {$core_lx + round($COST_CHANNEL_CENTER * $core_width / $site_width) * $site_width}]
-set half_channel [expr {round($COST_CHANNEL / 2 / $site_width) * $site_width}]
-set cost0_x     [expr {$cost_center - $half_channel - $cost_width}]
-set cost1_x     [expr {$cost_center + $half_channel}]
-place_macro -macro_name [lindex $cost_rams 0] -orientation MY -location [list $cost0_x $core_ly]
-place_macro -macro_name [lindex $cost_rams 1] -orientation R0 -location [list $cost1_x $core_ly]
+if {$MACRO_ARRANGEMENT eq "row"} {
+    # All five macros stand in one row on the south edge, packed towards
+    # the east edge: the cost RAMs face each other across their channel,
+    # the east cost RAM and the first level RAM stand back to back with
+    # only their halos between them, and the level RAMs are paired as in
+    # the split arrangement below.
+    proc on_site {x} { expr {$::core_lx + round(($x - $::core_lx) / $::site_width) * $::site_width} }
+    set half_channel [expr {round($COST_CHANNEL / 2 / $site_width) * $site_width}]
+    set level2_x [on_site [expr {$core_ux - $LEVEL_RAMS_EAST_GAP - $level_width}]]
+    set level1_x [expr {$level2_x - $level_width}]
+    set level0_x [on_site [expr {$level1_x - $LEVEL_RAMS_CHANNEL - $level_width}]]
+    set cost1_x  [on_site [expr {$level0_x - 2 * $MACRO_ROWS_HALO_X - $cost_width}]]
+    set cost0_x  [expr {$cost1_x - 2 * $half_channel - $cost_width}]
+    if {$cost0_x - $MACRO_ROWS_HALO_X - $core_lx < $WEST_ZONE_MIN} {
+        error "floorplan: the macro row leaves [format %.1f [expr {$cost0_x - $core_lx}]] um west of it"
+    }
+    place_macro -macro_name [lindex $cost_rams 0]  -orientation MY -location [list $cost0_x $core_ly]
+    place_macro -macro_name [lindex $cost_rams 1]  -orientation R0 -location [list $cost1_x $core_ly]
+    place_macro -macro_name [lindex $level_rams 0] -orientation MY -location [list $level0_x $core_ly]
+    place_macro -macro_name [lindex $level_rams 1] -orientation R0 -location [list $level1_x $core_ly]
+    place_macro -macro_name [lindex $level_rams 2] -orientation MY -location [list $level2_x $core_ly]
+} else {
+    # The two cost RAMs form one ring: in every cycle the lanes write one of
+    # them while the search reads the other. They stand on the south edge and
+    # face each other across one channel, which the lanes reach from the west
+    # and the search from the east over a single macro width each.
+    set cost_center [expr {$core_lx + round($COST_CHANNEL_CENTER * $core_width / $site_width) * $site_width}]
+    set half_channel [expr {round($COST_CHANNEL / 2 / $site_width) * $site_width}]
+    set cost0_x     [expr {$cost_center - $half_channel - $cost_width}]
+    set cost1_x     [expr {$cost_center + $half_channel}]
+    place_macro -macro_name [lindex $cost_rams 0] -orientation MY -location [list $cost0_x $core_ly]
+    place_macro -macro_name [lindex $cost_rams 1] -orientation R0 -location [list $cost1_x $core_ly]
 
-# Level RAMs on the north edge of the east half, from the east: one facing
-# east, one back to back with it facing west, a channel, one facing east.
-set level_top  [expr {$core_uy - $level_height}]
-set level2_x   [expr {$core_ux - $LEVEL_RAMS_EAST_GAP - $level_width}]
-set level1_x   [expr {$level2_x - $level_width}]
-set level0_x   [expr {$level1_x - $LEVEL_RAMS_CHANNEL - $level_width}]
+    # Level RAMs on the north edge of the east half, from the east: one facing
+    # east, one back to back with it facing west, a channel, one facing east.
+    set level_top  [expr {$core_uy - $level_height}]
+    set level2_x   [expr {$core_ux - $LEVEL_RAMS_EAST_GAP - $level_width}]
+    set level1_x   [expr {$level2_x - $level_width}]
+    set level0_x   [expr {$level1_x - $LEVEL_RAMS_CHANNEL - $level_width}]
 
-# The root clock gates stand under the clk pin in the middle of the north
-# edge, so no level RAM or its halo may reach there.
-set middle_x [expr {($core_lx + $core_ux) / 2}]
-if {$level0_x - $MACRO_ROWS_HALO_X < $middle_x + $ROOT_GATE_CLEARANCE} {
-    error "floorplan: level RAMs reach the root gate row in the middle of the north edge"
+    # The root clock gates stand under the clk pin in the middle of the north
+    # edge, so no level RAM or its halo may reach there.
+    set middle_x [expr {($core_lx + $core_ux) / 2}]
+    if {$level0_x - $MACRO_ROWS_HALO_X < $middle_x + $ROOT_GATE_CLEARANCE} {
+        error "floorplan: level RAMs reach the root gate row in the middle of the north edge"
+    }
+
+    # Where a level RAM stands above a cost RAM, the band between their halos
+    # must hold rows, or they must not share any height.
+    set band [expr {$level_top - $core_ly - $cost_height - 2 * $MACRO_ROWS_HALO_Y}]
+    if {$band < 0 && $level0_x < $cost1_x + $cost_width + $MACRO_CHANNEL_MIN} {
+        error "floorplan: level RAMs reach over the east cost RAM"
+    }
+    place_macro -macro_name [lindex $level_rams 2] -orientation MY -location [list $level2_x $level_top]
+    place_macro -macro_name [lindex $level_rams 1] -orientation R0 -location [list $level1_x $level_top]
+    place_macro -macro_name [lindex $level_rams 0] -orientation MY -location [list $level0_x $level_top]
 }
-
-# Where a level RAM stands above a cost RAM, the band between their halos
-# must hold rows, or they must not share any height.
-set band [expr {$level_top - $core_ly - $cost_height - 2 * $MACRO_ROWS_HALO_Y}]
-if {$band < 0 && $level0_x < $cost1_x + $cost_width + $MACRO_CHANNEL_MIN} {
-    error "floorplan: level RAMs reach over the east cost RAM"
-}
-place_macro -macro_name [lindex $level_rams 2] -orientation MY -location [list $level2_x $level_top]
-place_macro -macro_name [lindex $level_rams 1] -orientation R0 -location [list $level1_x $level_top]
-place_macro -macro_name [lindex $level_rams 0] -orientation MY -location [list $level0_x $level_top]
 
 foreach name [concat $cost_rams $level_rams] {
     [$block findInst $name] setPlacementStatus FIRM

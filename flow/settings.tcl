@@ -66,6 +66,7 @@ set TAP_CELL_NAME        TAPCELL_ASAP7_75t_L
 set TAP_DISTANCE         25
 
 # Macro places, as a share of the core width or in um from its edges.
+set MACRO_ARRANGEMENT    split
 set COST_CHANNEL_CENTER  0.56
 set COST_CHANNEL         24.0
 set LEVEL_RAMS_EAST_GAP  18.0
@@ -112,6 +113,60 @@ set SCAN_FLOP_MAP {
     DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
     DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
 }
+
+# ------------------------------------------------------------------
+# spare cells
+# ------------------------------------------------------------------
+
+# A tie cell drives no more pins than the fanout limit of the constraints.
+set SPARE_AREA_SHARE     0.02
+set SPARE_GROUPS_MIN     2
+set SPARE_TIE_FANOUT     32
+set SPARE_GROUP_WIDTH    3.24
+
+# Unit, name pattern and group mix, first match wins
+set SPARE_UNITS {
+    lane0     {^u_decision\.g_lane\\?\[0\\?\]\.}  arithmetic
+    lane1     {^u_decision\.g_lane\\?\[1\\?\]\.}  arithmetic
+    lane2     {^u_decision\.g_lane\\?\[2\\?\]\.}  arithmetic
+    lane3     {^u_decision\.g_lane\\?\[3\\?\]\.}  arithmetic
+    context   {^u_decision\.u_context\.}          register
+    decision  {^u_decision\.}                     control
+    search    {^u_search\.}                       arithmetic
+    buffer    {^u_buffer_ctrl\.}                  control
+    readout   {^u_readout\.}                      register
+    decoder   {^u_decoder\.}                      control
+    config    {^u_config\.}                       register
+}
+
+# Each input is held at the level that gives its cell the lowest leakage
+# in the kit's TT tables. The scan flop is held low in functional mode.
+# The kit has no 2-to-1 multiplexer, so AO22 stands in with an inverted
+# select, and its XOR2 and XNOR2 cells are narrower at x2 than at x1.
+#   name   master                  tie   arithmetic control register
+set SPARE_CELLS {
+    inv    INVx1_ASAP7_75t_L       high  2          3       2
+    inv    INVx2_ASAP7_75t_L       high  1          1       1
+    buf    BUFx2_ASAP7_75t_L       low   1          1       2
+    nand2  NAND2x1_ASAP7_75t_L     low   1          2       1
+    nand3  NAND3x1_ASAP7_75t_L     low   1          2       1
+    nor2   NOR2x1_ASAP7_75t_L      high  1          2       1
+    nor3   NOR3x1_ASAP7_75t_L      high  1          1       1
+    aoi21  AOI21x1_ASAP7_75t_L     high  2          1       1
+    aoi22  AOI22x1_ASAP7_75t_L     high  1          1       1
+    oai21  OAI21x1_ASAP7_75t_L     low   2          1       1
+    oai22  OAI22x1_ASAP7_75t_L     high  1          1       1
+    xor2   XOR2x2_ASAP7_75t_L      high  2          1       1
+    xnor2  XNOR2x2_ASAP7_75t_L     high  2          1       1
+    mux2   AO22x1_ASAP7_75t_L      high  2          1       3
+    flop   SDFHx1_ASAP7_75t_L      low   1          2       3
+}
+set SPARE_KINDS {arithmetic control register}
+set TIE_MASTERS {low TIELOx1_ASAP7_75t_L high TIEHIx1_ASAP7_75t_L}
+
+# Clock of each unit's spare flip-flops: the root gate named here, or
+# the free-running clock for a unit not listed
+set SPARE_FLOP_GATES     {}
 
 # ------------------------------------------------------------------
 # placement
@@ -175,3 +230,13 @@ set SC_GDS               [lmap vt {L SL R} { subst $PLATFORM_DIR/gds/asap7sc7p5t
 
 # The kit ships no layout for these macros, so they stay empty cells.
 set EMPTY_LAYOUT_CELLS   {fakeram_.*}
+
+# ------------------------------------------------------------------
+# derivative
+# ------------------------------------------------------------------
+
+# A derivative's own settings, named by its make include, are read last
+# and override the values above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -11,56 +11,6 @@ set dbu   [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
 
 # ------------------------------------------------------------------
-# settings
-# ------------------------------------------------------------------
-
-# A tie cell drives no more pins than the fanout limit of the constraints.
-set SPARE_AREA_SHARE     0.02
-set SPARE_GROUPS_MIN     2
-set SPARE_TIE_FANOUT     32
-set SPARE_GROUP_WIDTH    3.24
-
-# Unit, name pattern and group mix, first match wins
-set SPARE_UNITS {
-    lane0     {^u_decision\.g_lane\\?\[0\\?\]\.}  arithmetic
-    lane1     {^u_decision\.g_lane\\?\[1\\?\]\.}  arithmetic
-    lane2     {^u_decision\.g_lane\\?\[2\\?\]\.}  arithmetic
-    lane3     {^u_decision\.g_lane\\?\[3\\?\]\.}  arithmetic
-    context   {^u_decision\.u_context\.}          register
-    decision  {^u_decision\.}                     control
-    search    {^u_search\.}                       arithmetic
-    buffer    {^u_buffer_ctrl\.}                  control
-    readout   {^u_readout\.}                      register
-    decoder   {^u_decoder\.}                      control
-    config    {^u_config\.}                       register
-}
-
-# Each input is held at the level that gives its cell the lowest leakage
-# in the kit's TT tables. The scan flop is held low in functional mode.
-# The kit has no 2-to-1 multiplexer, so AO22 stands in with an inverted
-# select, and its XOR2 and XNOR2 cells are narrower at x2 than at x1.
-#   name   master                  tie   arithmetic control register
-set SPARE_CELLS {
-    inv    INVx1_ASAP7_75t_L       high  2          3       2
-    inv    INVx2_ASAP7_75t_L       high  1          1       1
-    buf    BUFx2_ASAP7_75t_L       low   1          1       2
-    nand2  NAND2x1_ASAP7_75t_L     low   1          2       1
-    nand3  NAND3x1_ASAP7_75t_L     low   1          2       1
-    nor2   NOR2x1_ASAP7_75t_L      high  1          2       1
-    nor3   NOR3x1_ASAP7_75t_L      high  1          1       1
-    aoi21  AOI21x1_ASAP7_75t_L     high  2          1       1
-    aoi22  AOI22x1_ASAP7_75t_L     high  1          1       1
-    oai21  OAI21x1_ASAP7_75t_L     low   2          1       1
-    oai22  OAI22x1_ASAP7_75t_L     high  1          1       1
-    xor2   XOR2x2_ASAP7_75t_L      high  2          1       1
-    xnor2  XNOR2x2_ASAP7_75t_L     high  2          1       1
-    mux2   AO22x1_ASAP7_75t_L      high  2          1       3
-    flop   SDFHx1_ASAP7_75t_L      low   1          2       3
-}
-set SPARE_KINDS {arithmetic control register}
-set TIE_MASTERS {low TIELOx1_ASAP7_75t_L high TIEHIx1_ASAP7_75t_L}
-
-# ------------------------------------------------------------------
 # units in the placed design
 # ------------------------------------------------------------------
 
@@ -168,6 +118,18 @@ proc group_sites {points count} {
 # ------------------------------------------------------------------
 
 set clock_net  [[$block findBTerm clk] getNet]
+
+# gated clock of a unit's spare flip-flops
+proc gate_clock {gate} {
+    foreach iterm [$::clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]] || ![string match $gate.* [$inst getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { return [$output getNet] }
+        }
+    }
+    error "spare cells: no clock gate $gate on [$::clock_net getName]"
+}
 set core       [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -216,6 +178,10 @@ foreach {unit pattern kind} $SPARE_UNITS {
     set groups [expr {max($SPARE_GROUPS_MIN, round($SPARE_AREA_SHARE * $function_area * $share / [dict get $kind_area $kind]))}]
     set sites  [group_sites [dict get $unit_points $unit] $groups]
     set column [expr {3 + [lsearch $SPARE_KINDS $kind]}]
+    set unit_clock $clock_net
+    if {[dict exists $SPARE_FLOP_GATES $unit]} {
+        set unit_clock [gate_clock [dict get $SPARE_FLOP_GATES $unit]]
+    }
     set unit_cells 0
     set unit_spare_area 0.0
 
@@ -234,7 +200,7 @@ foreach {unit pattern kind} $SPARE_UNITS {
                     set mterm [$iterm getMTerm]
                     if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
                     if {[$mterm getSigType] eq "CLOCK"} {
-                        $iterm connect $clock_net
+                        $iterm connect $unit_clock
                     } else {
                         dict lappend tied $level $iterm
                     }
@@ -277,8 +243,8 @@ foreach {unit pattern kind} $SPARE_UNITS {
         lassign [lindex $sites $group] x y
         puts [format "spare cells: %s, %d cells at %.2f %.2f um" $prefix [llength $insts] [um $x] [um $y]]
     }
-    lappend summary [format "%-10s %-11s %6.1f %6d %6d %7.2f" $unit $kind [dict get $unit_area $unit] \
-                         $groups $unit_cells $unit_spare_area]
+    lappend summary [format "%-10s %-11s %6.1f %6d %6d %7.2f %s" $unit $kind [dict get $unit_area $unit] \
+                         $groups $unit_cells $unit_spare_area [$unit_clock getName]]
     incr spare_count $unit_cells
     set spare_area [expr {$spare_area + $unit_spare_area}]
 }
@@ -290,7 +256,7 @@ foreach {unit pattern kind} $SPARE_UNITS {
 read_checked_sdc $SDC_FILE
 check_constrained
 
-puts [format "%-10s %-11s %6s %6s %6s %7s" unit mix um2 groups cells spare]
+puts [format "%-10s %-11s %6s %6s %6s %7s %s" unit mix um2 groups cells spare clock]
 puts [join $summary \n]
 puts [format "spare cells: %d cells, %.2f um2, %.2f%% of the function's %.1f um2" \
           $spare_count $spare_area [expr {100.0 * $spare_area / $function_area}] $function_area]

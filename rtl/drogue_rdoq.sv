@@ -2,8 +2,14 @@
 // drogue_rdoq.sv : Drogue-RDOQ top level
 // ----------------------------------------------------------------------------
 
+// The lane count is 4 unless the design define RDOQ_LANES sets it; the
+// two-lane derivative drogue_rdoq_l2 sets 2 (its specification, section 2).
+`ifndef RDOQ_LANES
+`define RDOQ_LANES 4
+`endif
+
 module drogue_rdoq #(
-  parameter int LANES = 4
+  parameter int LANES = `RDOQ_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -19,6 +19,10 @@ PERIOD_NS      := $(shell python3 -c 'import json; print(json.load(open("$(DESIG
 MACRO_MODELS   := $(filter tb/models/fakeram%,$(BENCH_SOURCES))
 BENCH_TB       := $(filter-out tb/models/%,$(BENCH_SOURCES))
 
+# lanes of the testbench runs, and the design's defines for the simulator
+BENCH_LANES    ?= 4
+SIM_DEFINES    := $(foreach define,$(RTL_DEFINES),+define+$(define))
+
 include tools/checks.mk
 
 .PHONY: own-checks scan-shift reset-x gate-probe gate-checker metrics power-ratio record scan-enable-timing timing-record
@@ -77,7 +81,7 @@ reset-x: $(CELL_LIST) $(CHECKS_NETLIST)
 # log is read.
 RTL_SOURCES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 GATE_DIR       := $(CHECKS_DIR)/gates
-GATE_ARGS      := +define+RDOQ_GATE_PROBE +test=idle +lanes=4 +period_ns=$(PERIOD_NS)
+GATE_ARGS      := +define+RDOQ_GATE_PROBE $(SIM_DEFINES) +test=idle +lanes=$(BENCH_LANES) +period_ns=$(PERIOD_NS)
 
 define gate_result
 	grep -E '^clock gate|FAIL' $(1) || true
@@ -108,10 +112,10 @@ GATE_CHECK_DIR := $(CHECKS_DIR)/gate_checker
 GATE_CHECKER   := scripts/gate_checker.sv
 GATE_MESSAGE   := clock gate clocked [0-9]* cycles after the block was left empty
 
-# six root gates, 35 table beat gates and four lane copy gates
-GATE_CELLS     := 45
+# six root gates, 35 table beat gates and a copy gate for each lane
+GATE_CELLS     ?= 45
 
-MUTANT_FILE    := rtl/drogue_rdoq.sv
+MUTANT_FILE    ?= rtl/drogue_rdoq.sv
 MUTANT_FROM    := (rst | decision_busy |
 MUTANT_TO      := (1'b1 |
 MUTANT_COPY    := $(GATE_CHECK_DIR)/mutant/$(notdir $(MUTANT_FILE))
@@ -127,7 +131,7 @@ gate-checker: | $(TOOL_VERSIONS)
 	while read -r arguments <&3; do \
 	    runs=$$((runs + 1)); \
 	    log=$(GATE_CHECK_DIR)/$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-').log; \
-	    $(call simulate_rtl,$$log,$(BENCH_TOP),$(RTL_SOURCES) $(BENCH_SOURCES) $(GATE_CHECKER),$$arguments +period_ns=$(PERIOD_NS)); \
+	    $(call simulate_rtl,$$log,$(BENCH_TOP),$(RTL_SOURCES) $(BENCH_SOURCES) $(GATE_CHECKER),$$arguments $(SIM_DEFINES) +period_ns=$(PERIOD_NS)); \
 	    status=$$?; \
 	    bound=$$(grep -c '^gate checker ' $$log); \
 	    if [ $$status -ne 0 ] || [ "$$bound" != $(GATE_CELLS) ] || ! grep -q '^BENCH PASS' $$log \
@@ -147,7 +151,7 @@ gate-checker: | $(TOOL_VERSIONS)
 	elif [ -z "$$idle" ]; then \
 	    failed="$$failed, no +test=idle run"; \
 	else \
-	    $(call simulate_rtl,$(GATE_CHECK_DIR)/mutant_idle.log,$(BENCH_TOP),$(MUTANT_SOURCES) $(BENCH_SOURCES) $(GATE_CHECKER),$$idle +period_ns=$(PERIOD_NS)); \
+	    $(call simulate_rtl,$(GATE_CHECK_DIR)/mutant_idle.log,$(BENCH_TOP),$(MUTANT_SOURCES) $(BENCH_SOURCES) $(GATE_CHECKER),$$idle $(SIM_DEFINES) +period_ns=$(PERIOD_NS)); \
 	    caught=$$(grep -c '$(GATE_MESSAGE)' $(GATE_CHECK_DIR)/mutant_idle.log); \
 	    [ "$$caught" -gt 0 ] || { failed="$$failed, mutant 9 passed"; tail -3 $(GATE_CHECK_DIR)/mutant_idle.log; }; \
 	fi; \
@@ -227,7 +231,7 @@ CHECKS_LOAD_SAIF ?= $(POWER_DIR)/load_pins.saif
 CHECKS_POWER_LOG ?= $(POWER_DIR)/power.log
 RECORD_LIBS       = $(shell echo 'source flow/settings.tcl; puts [concat $$TT_LIB_FILES $$MACRO_LIB_FILES]' | tclsh)
 STAGE_FILES       = $(RTL_SOURCES) $(BENCH_SOURCES) scripts/stage_window.sv
-STAGE_ARGS        = +test=workload +lanes=4 +period_ns=$(PERIOD_NS) +vcd=$(RECORD_DIR)/workload.vcd
+STAGE_ARGS        = $(SIM_DEFINES) +test=workload +lanes=$(BENCH_LANES) +period_ns=$(PERIOD_NS) +vcd=$(RECORD_DIR)/workload.vcd
 
 record: $(CHECKS_NETLIST) $(CHECKS_DEF) $(CHECKS_SPEF) $(CHECKS_IDLE_SAIF) $(CHECKS_LOAD_SAIF) $(CHECKS_POWER_LOG) \
         scripts/cell_record.py scripts/power_groups.tcl scripts/stage_toggles.py scripts/stage_window.sv \

@@ -1,10 +1,6 @@
 # ------------------------------------------------------------------
-# drogue_rdoq.common.toml : sign-off settings shared by every release
+# drogue_rdoq.common.toml : sign-off settings of the four-lane releases
 # ------------------------------------------------------------------
-
-# also set in the constraints, and repaired to by the flow
-[timing]
-max_fanout = 32
 
 # 1.05 GHz speed grade, within the specification's longest period
 [[goal]]
@@ -22,18 +18,6 @@ sdc  = ["constraints/drogue_rdoq_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/drogue_rdoq_shift.sdc"]
-
-# ------------------------------------------------------------------
-# macros
-# ------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
 
 # ------------------------------------------------------------------
 # power and static drop
@@ -94,25 +78,3 @@ sources.VSS = [
     ["M9",  209.36,    2.40], ["M9",  209.36,  135.84],
     ["M9",  220.16,    2.40], ["M9",  220.16,  135.84],
 ]
-
-# ------------------------------------------------------------------
-# reset and scan
-# ------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "rst_n is asynchronous at the pin, and both of its edges pass the two-flop reset synchroniser"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in shift mode test_mode bypasses the synchroniser and the tester drives rst_n in step with clk"
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement, and scan_out is tied low in the RTL"

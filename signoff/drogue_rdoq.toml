@@ -2,7 +2,7 @@
 # drogue_rdoq.toml : sign-off configuration of release 1.2
 # ------------------------------------------------------------------
 
-include = ["signoff/drogue_rdoq.limits.toml", "signoff/drogue_rdoq.common.toml"]
+include = ["signoff/drogue_rdoq.limits.toml", "signoff/drogue_rdoq.shared.toml", "signoff/drogue_rdoq.common.toml"]
 design  = "design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # drogue_rdoq_clear_error.toml : sign-off of release 1.3, a metal-only change
 # ------------------------------------------------------------------
 
-include = ["signoff/drogue_rdoq.limits.toml", "signoff/drogue_rdoq.common.toml"]
+include = ["signoff/drogue_rdoq.limits.toml", "signoff/drogue_rdoq.shared.toml", "signoff/drogue_rdoq.common.toml"]
 design  = "eco/clear_error/design.json"
 
 [files]
