@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------
+# settings.tcl : flow settings of the two-lane derivative
+# ------------------------------------------------------------------
+
+# Read after flow/settings.tcl, whose values hold where none is given here.
+
+# ------------------------------------------------------------------
+# design
+# ------------------------------------------------------------------
+
+set SDC_FILE             constraints/drogue_rdoq_l2_func.sdc
+
+# ------------------------------------------------------------------
+# floorplan
+# ------------------------------------------------------------------
+
+# The outline follows from the two-lane netlist until its first floorplan
+# fixes it.
+unset -nocomplain CORE_WIDTH CORE_HEIGHT
+
+# The core is too low for a level RAM above a cost RAM, so all five
+# macros stand in one row on the south edge, packed east, with the
+# narrowest channels that the hold buffers at their pins allow. The logic
+# takes the west part and the band above the row.
+set MACRO_ARRANGEMENT    row
+set LEVEL_RAMS_EAST_GAP  15.0
+set LEVEL_RAMS_CHANNEL   15.0
+set WEST_ZONE_MIN        30.0
+
+# ------------------------------------------------------------------
+# spare cells
+# ------------------------------------------------------------------
+
+set SPARE_UNITS {
+    lane0     {^u_decision\.g_lane\\?\[0\\?\]\.}  arithmetic
+    lane1     {^u_decision\.g_lane\\?\[1\\?\]\.}  arithmetic
+    context   {^u_decision\.u_context\.}          register
+    decision  {^u_decision\.}                     control
+    search    {^u_search\.}                       arithmetic
+    buffer    {^u_buffer_ctrl\.}                  control
+    readout   {^u_readout\.}                      register
+    decoder   {^u_decoder\.}                      control
+    config    {^u_config\.}                       register
+}
+
+# The clear-error change of release 1.3 took 2 AOI21, 3 OAI21, 2 INV, a
+# NAND2 and a NAND3. Every mix now holds at least 2 OAI21 and a unit of
+# two groups at least 2 AOI21, so the smallest unit can take such a
+# change in its own groups.
+#   name   master                  tie   arithmetic control register
+set SPARE_CELLS {
+    inv    INVx1_ASAP7_75t_L       high  2          2       2
+    inv    INVx2_ASAP7_75t_L       high  1          1       1
+    buf    BUFx2_ASAP7_75t_L       low   1          1       1
+    nand2  NAND2x1_ASAP7_75t_L     low   1          2       1
+    nand3  NAND3x1_ASAP7_75t_L     low   1          1       1
+    nor2   NOR2x1_ASAP7_75t_L      high  1          2       1
+    nor3   NOR3x1_ASAP7_75t_L      high  1          1       1
+    aoi21  AOI21x1_ASAP7_75t_L     high  2          2       1
+    aoi22  AOI22x1_ASAP7_75t_L     high  1          1       1
+    oai21  OAI21x1_ASAP7_75t_L     low   2          2       2
+    oai22  OAI22x1_ASAP7_75t_L     high  1          1       1
+    xor2   XOR2x2_ASAP7_75t_L      high  2          1       1
+    xnor2  XNOR2x2_ASAP7_75t_L     high  2          1       1
+    mux2   AO22x1_ASAP7_75t_L      high  2          1       3
+    flop   SDFHx1_ASAP7_75t_L      low   1          2       3
+}
+
+# Each unit's spare flip-flops hang on the root gate of its registers, so
+# they stop with the unit in idle and the tree builder balances them
+# with its branch.
+set SPARE_FLOP_GATES {
+    lane0     u_gate_decision
+    lane1     u_gate_decision
+    context   u_gate_decision
+    decision  u_gate_decision
+    search    u_gate_search
+    buffer    u_gate_control
+    readout   u_gate_readout
+    decoder   u_gate_control
+    config    u_gate_config
+}

@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------
+# variant.mk : two-lane derivative drogue_rdoq_l2
+# ------------------------------------------------------------------
+
+BUILD         := build/l2
+CONFIG        := signoff/drogue_rdoq_l2.toml
+DESIGN_FILE   := l2/design.json
+DESIGN_JSON   := l2/design.json
+FUNC_SDC      := constraints/drogue_rdoq_l2_func.sdc
+FLOW_SETTINGS := l2/settings.tcl
+
+# own checks with two lanes: 43 clock gates, the copy gates of lanes 2
+# and 3 being absent
+BENCH_LANES   := 2
+GATE_CELLS    := 43
+MUTANT_FILE   := $(BUILD)/src/rtl/drogue_rdoq.sv
+
+# ------------------------------------------------------------------
+# RTL
+# ------------------------------------------------------------------
+
+# The derivative is the shared RTL with the clear-error patches of
+# release 1.3, applied to a copy, and two lanes set by its define.
+L2_COPY       := $(BUILD)/src
+L2_PATCHES    := $(sort $(wildcard eco/clear_error/*.patch))
+L2_BASE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(BUILD)/copy.sha: FORCE
+	$(call stamp,$(L2_BASE_RTL) $(wildcard model/*.py) $(L2_PATCHES))
+
+$(L2_COPY)/applied: $(BUILD)/copy.sha
+	rm -rf $(L2_COPY) && mkdir -p $(L2_COPY)
+	cp -r rtl model $(L2_COPY)/
+	for file in $(L2_PATCHES); do \
+	    patch -d $(L2_COPY) -p1 --no-backup-if-mismatch -s < $$file || exit 1; \
+	done
+	touch $@
+
+$(patsubst rtl/%,$(L2_COPY)/rtl/%,$(L2_BASE_RTL)): $(L2_COPY)/applied
+
+.PHONY: rtl-copy
+rtl-copy: $(L2_COPY)/applied
+
+# ------------------------------------------------------------------
+# checks
+# ------------------------------------------------------------------
+
+SIGNOFF_AFTER := derivative-checks
+
+ci: $(L2_COPY)/applied
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) place equiv early
+	$(MAKE) check-floorplan
