@@ -246,3 +246,15 @@ eco-masks: $(ECO_FINAL).odb
 	python3 scripts/eco_masks.py $(ECO_START_DEF) $(ECO_FINAL).def --lef $(call setting,TECH_LEF) \
 	    > $(ECO_BUILD)/masks.txt || { cat $(ECO_BUILD)/masks.txt; exit 1; }
 	cat $(ECO_BUILD)/masks.txt
+
+# Picture of the changed wiring, the spare cells used and the window
+# that no layout-rule seed drew (run 22, section 4)
+.PHONY: eco-picture
+
+ECO_PICTURE ?= $(ECO_BUILD)/eco_wiring.png
+
+eco-picture: $(ECO_FINAL).odb
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_START_DEF) $(ECO_FINAL).def $(ECO_PICTURE) \
+	    --tech-lef $(call setting,TECH_LEF) --lefs $(call setting,SC_LEF ADDITIONAL_LEFS) \
+	    --windows 322 --mark-window 1,7 > $(ECO_PICTURE:.png=.log) || { cat $(ECO_PICTURE:.png=.log); exit 1; }
+	cat $(ECO_PICTURE:.png=.log)
