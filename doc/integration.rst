@@ -699,7 +699,7 @@ the project's own checks judge, or rest on estimates.
   further seeds, with 93.1% of the signal wiring, and found no violation
   (run 22, section 4). Nine of the ten windows that hold the change's
   wiring were judged. Window (1,7), from 9.8 to 19.5 um in x and 69.1 to
-  79.0 um in y, with 4 of the changed nets, was drawn by none of the
+  79.0 um in y, with 5 of the changed nets, was drawn by none of the
   thirteen runs. In the windows of each sign-off run, 42,075 markers lie
   in 14 rules that stock blocks also break, and they are not judged. On
   release 1.1 nine runs judged 207 windows, which held 89.5% of the

@@ -198,7 +198,7 @@ header.
   over its sign-off run and twelve further seeds, with 93.1% of the
   signal wiring, and found no violation (run 22, section 4). Nine of the
   ten windows that hold the change's wiring were judged. Window (1,7),
-  from 9.8 to 19.5 um in x and 69.1 to 79.0 um in y, with 4 of the
+  from 9.8 to 19.5 um in x and 69.1 to 79.0 um in y, with 5 of the
   changed nets, was drawn by none of the thirteen runs.
 - Two branches of released wiring that led to pins the change took off
   their nets were kept where they rose above M3, so that V3 and the

@@ -214,7 +214,11 @@ The change's wiring lies in ten windows, in the two columns from 9.8 to
 29.3 um in x and the rows from 49.4 to 98.7 um in y. Nine of them were
 judged. Window (1,7), from 9.8 to 19.5 um in x and 69.1 to 79.0 um in
 y, holds wiring of 4 changed nets and was drawn by none of the
-thirteen runs. Seeds 11 and 12 were first stopped unfinished, to free
+thirteen runs. (Correction, after run 22: the count of 4 came from
+``scripts/drc_windows.py --changed``, which counts the ends of wire
+segments. Counted by the shapes that overlap the window, as the picture
+of the change's wiring shows, the window holds wiring of 5 changed nets,
+since ``eco_clear_error_02`` crosses it on M3 without ending there.) Seeds 11 and 12 were first stopped unfinished, to free
 memory for the release runs, and ran again after them.
 
 5. Not checked and left alone

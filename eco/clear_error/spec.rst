@@ -294,7 +294,7 @@ in a run, drawn by its seed, and no window can be asked for. Ten
 windows hold the change's wiring. Nine of them were judged with no
 violation over the default seed and seeds 1 to 12 on the layout of
 release 1.3. Window (1,7), from 9.8 to 19.5 um in x and 69.1 to 79.0 um
-in y, holds wiring of four changed nets and was drawn by none of the
+in y, holds wiring of five changed nets and was drawn by none of the
 thirteen runs, which together judged 232 of the 322 windows (run 22,
 section 4). The routing session of the change reported no violation
 in the layout once the 303 markers between the joined nets' frozen

@@ -56,7 +56,7 @@ default windows and twelve further seeds on the layout of release 1.3,
 232 of the die's 322 windows of 10 um (72.0%), which hold 93.1% of the
 signal wiring (run 22, section 4; release 1.2: 184 windows and 80.4%; release
 1.1: 207 windows and 89.5%). Nine of the ten windows that hold the
-change's wiring were judged, and window (1,7), with 4 of the changed
+change's wiring were judged, and window (1,7), with 5 of the changed
 nets, was drawn by none of the runs.
 The kit has no LVS deck and no antenna rules, the SRAM macros have
 typical-only views (so paths through them, power and IR drop are
