@@ -99,26 +99,22 @@ lassign [master_size [lindex $cost_rams 0]]  cost_width cost_height
 lassign [master_size [lindex $level_rams 0]] level_width level_height
 
 if {$MACRO_ARRANGEMENT eq "row"} {
-    # All five macros stand in one row on the south edge, packed towards
-    # the east edge: the cost RAMs face each other across their channel,
-    # the east cost RAM and the first level RAM stand back to back with
-    # only their halos between them, and the level RAMs are paired as in
-    # the split arrangement below.
-    proc on_site {x} { expr {$::core_lx + round(($x - $::core_lx) / $::site_width) * $::site_width} }
-    set half_channel [expr {round($COST_CHANNEL / 2 / $site_width) * $site_width}]
-    set level2_x [on_site [expr {$core_ux - $LEVEL_RAMS_EAST_GAP - $level_width}]]
-    set level1_x [expr {$level2_x - $level_width}]
-    set level0_x [on_site [expr {$level1_x - $LEVEL_RAMS_CHANNEL - $level_width}]]
-    set cost1_x  [on_site [expr {$level0_x - 2 * $MACRO_ROWS_HALO_X - $cost_width}]]
-    set cost0_x  [expr {$cost1_x - 2 * $half_channel - $cost_width}]
-    if {$cost0_x - $MACRO_ROWS_HALO_X - $core_lx < $WEST_ZONE_MIN} {
-        error "floorplan: the macro row leaves [format %.1f [expr {$cost0_x - $core_lx}]] um west of it"
+    # All five macros stand in one row on the south edge, in the order
+    # and orientations of MACRO_ROW from the west, each after its gap,
+    # with the row's east end MACRO_ROW_EAST_GAP from the east edge.
+    set row_width $MACRO_ROW_EAST_GAP
+    foreach {wrapper orientation gap} $MACRO_ROW {
+        set row_width [expr {$row_width + $gap + [lindex [master_size $wrapper.u_macro] 0]}]
     }
-    place_macro -macro_name [lindex $cost_rams 0]  -orientation MY -location [list $cost0_x $core_ly]
-    place_macro -macro_name [lindex $cost_rams 1]  -orientation R0 -location [list $cost1_x $core_ly]
-    place_macro -macro_name [lindex $level_rams 0] -orientation MY -location [list $level0_x $core_ly]
-    place_macro -macro_name [lindex $level_rams 1] -orientation R0 -location [list $level1_x $core_ly]
-    place_macro -macro_name [lindex $level_rams 2] -orientation MY -location [list $level2_x $core_ly]
+    set x [expr {$core_ux - round($row_width / $site_width) * $site_width}]
+    if {$x - $MACRO_ROWS_HALO_X - $core_lx < $WEST_ZONE_MIN} {
+        error "floorplan: the macro row leaves [format %.1f [expr {$x - $core_lx}]] um west of it"
+    }
+    foreach {wrapper orientation gap} $MACRO_ROW {
+        set x [expr {$x + round($gap / $site_width) * $site_width}]
+        place_macro -macro_name $wrapper.u_macro -orientation $orientation -location [list $x $core_ly]
+        set x [expr {$x + [lindex [master_size $wrapper.u_macro] 0]}]
+    }
 } else {
     # The two cost RAMs form one ring: in every cycle the lanes write one of
     # them while the search reads the other. They stand on the south edge and

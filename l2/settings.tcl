@@ -14,17 +14,27 @@ set SDC_FILE             constraints/drogue_rdoq_l2_func.sdc
 # floorplan
 # ------------------------------------------------------------------
 
-# The outline follows from the two-lane netlist until its first floorplan
-# fixes it.
-unset -nocomplain CORE_WIDTH CORE_HEIGHT
+# Outline fixed at the derivative's first floorplan: 53.0% of its
+# netlist with the macros, 1.55:1
+set CORE_WIDTH           194.022
+set CORE_HEIGHT          125.280
 
 # The core is too low for a level RAM above a cost RAM, so all five
-# macros stand in one row on the south edge, packed east, with the
-# narrowest channels that the hold buffers at their pins allow. The logic
-# takes the west part and the band above the row.
+# macros stand in one row on the south edge. The lanes write the level
+# RAMs from the west, the search reads the cost RAMs from the east, and
+# macros back to back abut. Each channel holds rows at least 14 um wide
+# between the halos, so that they get tap cells, as in the four-lane
+# floorplan.
+#   wrapper       orientation  gap from the macro to the west (um)
 set MACRO_ARRANGEMENT    row
-set LEVEL_RAMS_EAST_GAP  15.0
-set LEVEL_RAMS_CHANNEL   15.0
+set MACRO_ROW {
+    u_level_ram0  R0           0
+    u_level_ram1  MY           0
+    u_level_ram2  R0           19.0
+    u_cost_ram0   MY           0
+    u_cost_ram1   R0           24.0
+}
+set MACRO_ROW_EAST_GAP   18.0
 set WEST_ZONE_MIN        30.0
 
 # ------------------------------------------------------------------

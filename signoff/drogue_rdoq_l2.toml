@@ -11,6 +11,15 @@ def   = "build/l2/flow/6_final.def"
 gds   = "build/l2/flow/6_final.gds"
 
 # ------------------------------------------------------------------
+# outline, fixed at the first floorplan
+# ------------------------------------------------------------------
+
+# die 198.342 x 129.6 um (core 194.022 x 125.28 um, 1.55:1)
+[[goal]]
+figure = "die_area_um2"
+max    = 25706
+
+# ------------------------------------------------------------------
 # modes
 # ------------------------------------------------------------------
 
@@ -33,9 +42,47 @@ mode     = "func"
 workload = "+test=workload +lanes=2"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+# Feed points at both ends of every M9 strap, written by
+# scripts/power_sources.py from build/l2/flow/1_floorplan.def
 sources.VDD = [
+    ["M9",    7.16,    2.40], ["M9",    7.16,  127.20],
+    ["M9",   17.96,    2.40], ["M9",   17.96,  127.20],
+    ["M9",   28.76,    2.40], ["M9",   28.76,  127.20],
+    ["M9",   39.56,    2.40], ["M9",   39.56,  127.20],
+    ["M9",   50.36,    2.40], ["M9",   50.36,  127.20],
+    ["M9",   61.16,    2.40], ["M9",   61.16,  127.20],
+    ["M9",   71.96,    2.40], ["M9",   71.96,  127.20],
+    ["M9",   82.76,    2.40], ["M9",   82.76,  127.20],
+    ["M9",   93.56,    2.40], ["M9",   93.56,  127.20],
+    ["M9",  104.36,    2.40], ["M9",  104.36,  127.20],
+    ["M9",  115.16,    2.40], ["M9",  115.16,  127.20],
+    ["M9",  125.96,    2.40], ["M9",  125.96,  127.20],
+    ["M9",  136.76,    2.40], ["M9",  136.76,  127.20],
+    ["M9",  147.56,    2.40], ["M9",  147.56,  127.20],
+    ["M9",  158.36,    2.40], ["M9",  158.36,  127.20],
+    ["M9",  169.16,    2.40], ["M9",  169.16,  127.20],
+    ["M9",  179.96,    2.40], ["M9",  179.96,  127.20],
+    ["M9",  190.76,    2.40], ["M9",  190.76,  127.20],
 ]
 sources.VSS = [
+    ["M9",    4.16,    2.40], ["M9",    4.16,  127.20],
+    ["M9",   14.96,    2.40], ["M9",   14.96,  127.20],
+    ["M9",   25.76,    2.40], ["M9",   25.76,  127.20],
+    ["M9",   36.56,    2.40], ["M9",   36.56,  127.20],
+    ["M9",   47.36,    2.40], ["M9",   47.36,  127.20],
+    ["M9",   58.16,    2.40], ["M9",   58.16,  127.20],
+    ["M9",   68.96,    2.40], ["M9",   68.96,  127.20],
+    ["M9",   79.76,    2.40], ["M9",   79.76,  127.20],
+    ["M9",   90.56,    2.40], ["M9",   90.56,  127.20],
+    ["M9",  101.36,    2.40], ["M9",  101.36,  127.20],
+    ["M9",  112.16,    2.40], ["M9",  112.16,  127.20],
+    ["M9",  122.96,    2.40], ["M9",  122.96,  127.20],
+    ["M9",  133.76,    2.40], ["M9",  133.76,  127.20],
+    ["M9",  144.56,    2.40], ["M9",  144.56,  127.20],
+    ["M9",  155.36,    2.40], ["M9",  155.36,  127.20],
+    ["M9",  166.16,    2.40], ["M9",  166.16,  127.20],
+    ["M9",  176.96,    2.40], ["M9",  176.96,  127.20],
+    ["M9",  187.76,    2.40], ["M9",  187.76,  127.20],
 ]
 
 # ------------------------------------------------------------------
