@@ -266,7 +266,7 @@ check-floorplan: $(FLOW_DIR)/4_detail_place.odb
 pictures: $(FLOW_DIR)/4_detail_place.odb
 	FLOW_DEF=$(FLOW_DIR)/4_detail_place.def FLOW_REPORTS=$(FLOW_DIR)/reports QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/pictures.tcl > $(FLOW_DIR)/pictures.log 2>&1 || { tail $(FLOW_DIR)/pictures.log; exit 1; }
-	python3 scripts/unit_picture.py $(FLOW_DIR)/4_detail_place.def $(FLOW_DIR)/reports/4_detail_place_units.png \
+	python3 scripts/unit_picture.py $(FLOW_DIR)/4_detail_place.def $(FLOW_DIR)/reports/4_detail_place_units.png --lanes $(BENCH_LANES) \
 	    $(call setting,SC_LEF ADDITIONAL_LEFS) > $(FLOW_DIR)/unit_picture.log
 
 # The README's picture, doc/images/layout_units.png, is the first file:
@@ -275,7 +275,7 @@ pictures: $(FLOW_DIR)/4_detail_place.odb
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 layout-picture: $(FINAL).odb
-	$(KLAYOUT_PYTHON) scripts/layout_units.py $(FINAL).def $(FLOW_DIR)/reports/6_final_units.png \
+	$(KLAYOUT_PYTHON) scripts/layout_units.py $(FINAL).def $(FLOW_DIR)/reports/6_final_units.png --lanes $(BENCH_LANES) \
 	    $(call setting,SC_LEF ADDITIONAL_LEFS) > $(FLOW_DIR)/layout_units.log || { cat $(FLOW_DIR)/layout_units.log; exit 1; }
 	FLOW_DEF=$(FINAL).def FLOW_PICTURE=$(FLOW_DIR)/reports/6_final_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 \
@@ -332,3 +332,8 @@ l2-%:
 # ------------------------------------------------------------------
 
 include eco/eco.mk
+
+# a derivative's own checks, which need the targets above
+ifneq ($(VARIANT),)
+include $(VARIANT)/checks.mk
+endif

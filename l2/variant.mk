@@ -40,14 +40,3 @@ $(patsubst rtl/%,$(L2_COPY)/rtl/%,$(L2_BASE_RTL)): $(L2_COPY)/applied
 
 .PHONY: rtl-copy
 rtl-copy: $(L2_COPY)/applied
-
-# ------------------------------------------------------------------
-# checks
-# ------------------------------------------------------------------
-
-SIGNOFF_AFTER := derivative-checks
-
-ci: $(L2_COPY)/applied
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) place equiv early
-	$(MAKE) check-floorplan

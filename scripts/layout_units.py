@@ -59,7 +59,12 @@ def main():
     parser.add_argument("picture")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--lanes", type=int, default=4)
     arguments = parser.parse_args()
+    units = UNITS
+    if arguments.lanes == 2:
+        units = [("lane 0", r"u_decision\.g_lane\[0\]\.", units[0][2]),
+                 ("lane 1", r"u_decision\.g_lane\[1\]\.", units[1][2])] + units[2:]
 
     text = open(arguments.def_file).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -69,18 +74,18 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("drogue_rdoq")
-    unit_layers = [layout.layer(10 + index, 0) for index in range(len(UNITS))]
+    unit_layers = [layout.layer(10 + index, 0) for index in range(len(units))]
     macro_layer = layout.layer(30, 0)
     pin_layers = [layout.layer(40 + index, 0) for index in range(len(PIN_GROUPS))]
     text_layer = layout.layer(50, 0)
     die_layer = layout.layer(60, 0)
-    patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
+    patterns = [re.compile(pattern) for _, pattern, _ in units]
 
     top.shapes(die_layer).insert(db.Box(*die))
 
     # Cells
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    counts = [0] * len(UNITS)
+    counts = [0] * len(units)
     unknown = set()
     for found in re.finditer(r"^\s+- (\S+) (\S+)(.*?);", components, re.S | re.M):
         name, master, rest = found.groups()
@@ -109,7 +114,7 @@ def main():
         sys.exit(f"layout picture: no LEF size for {', '.join(sorted(unknown))}")
     if not all(counts[:-1]):
         sys.exit("layout picture: a unit has no cells: " +
-                 ", ".join(label for (label, _, _), count in zip(UNITS, counts) if not count))
+                 ", ".join(label for (label, _, _), count in zip(units, counts) if not count))
 
     # Signal pins, drawn larger than they are so that they show
     pins = text[text.index("\nPINS"):text.index("END PINS")]
@@ -132,7 +137,7 @@ def main():
     # Legend to the east of the die
     left = die[2] + 8 * dbu
     row = die[3] - 6 * dbu
-    entries = [(label, unit_layers[index]) for index, (label, _, _) in enumerate(UNITS)]
+    entries = [(label, unit_layers[index]) for index, (label, _, _) in enumerate(units)]
     entries += [("SRAM macro", macro_layer)]
     entries += [("pins " + label, pin_layers[index]) for index, (label, _, _) in enumerate(PIN_GROUPS)]
     for label, layer in entries:
@@ -155,7 +160,7 @@ def main():
     view.set_config("grid-visible", "false")
     view.load_layout(path, False)
     view.clear_layers()
-    colours = [(unit_layers[index], colour) for index, (_, _, colour) in enumerate(UNITS)]
+    colours = [(unit_layers[index], colour) for index, (_, _, colour) in enumerate(units)]
     colours += [(macro_layer, MACRO_COLOUR)]
     colours += [(pin_layers[index], colour) for index, (_, _, colour) in enumerate(PIN_GROUPS)]
     for layer, colour in colours:
@@ -179,7 +184,7 @@ def main():
     height = int(arguments.width * (die[3] - die[1] + 20 * dbu) / (die[2] - die[0] + 85 * dbu))
     view.save_image(arguments.picture, arguments.width, height)
     os.remove(path)
-    for (label, _, colour), count in zip(UNITS, counts):
+    for (label, _, colour), count in zip(units, counts):
         print(f"layout picture: {label:16s} #{colour:06x} {count} cells")
     print(f"layout picture: {pin_count} signal pins")
 

@@ -61,7 +61,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("picture")
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--lanes", type=int, default=4)
     arguments = parser.parse_args()
+    units = [unit for unit in UNITS if not unit[0].startswith("lane ") or int(unit[0].split()[1]) < arguments.lanes]
 
     text = open(arguments.def_file).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -70,10 +72,10 @@ def main():
     height = int(int(die.group(4)) / dbu * PIXELS_PER_UM) + 1
     pixels = bytearray(BACKGROUND * (width * height))
     sizes = cell_sizes(arguments.lefs)
-    patterns = [(label, re.compile(pattern), colour) for label, pattern, colour in UNITS]
+    patterns = [(label, re.compile(pattern), colour) for label, pattern, colour in units]
 
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    counts = {label: 0 for label, _, _ in UNITS}
+    counts = {label: 0 for label, _, _ in units}
     unknown = set()
     for found in re.finditer(r"^\s+- (\S+) (\S+)(.*?);", components, re.S | re.M):
         name, master, rest = found.groups()
@@ -107,7 +109,7 @@ def main():
     if not all(counts.values()):
         sys.exit(f"unit picture: no cells of {', '.join(label for label, count in counts.items() if not count)}")
     write_png(arguments.picture, width, height, pixels)
-    for label, _, colour in UNITS:
+    for label, _, colour in units:
         print(f"unit picture: {label:15s} rgb{colour} {counts[label]} cells")
 
 
