@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------
+# checks.mk : own checks of the two-lane derivative
+# ------------------------------------------------------------------
+
+SIGNOFF_AFTER := derivative-checks
+
+.PHONY: ci clear-bench derivative-checks
+
+ci: $(L2_COPY)/applied
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) place equiv early
+	$(MAKE) check-floorplan
+
+# ------------------------------------------------------------------
+# clear-error testbench
+# ------------------------------------------------------------------
+
+# Every run of the clear-error testbench on the RTL, the synthesized and
+# the routed netlist
+clear-bench: CLEAR_LOGS := $(BUILD)/checks/clear_bench
+
+clear-bench: $(L2_COPY)/applied $(CELL_LIST) $(SYNTH_DIR)/$(TOP).v $(FINAL).odb | $(TOOL_VERSIONS)
+	@rm -rf $(CLEAR_LOGS) && mkdir -p $(CLEAR_LOGS)
+	$(call clear_runs,rtl,simulate_rtl,$(SIM_DEFINES) $(RTL) $(BENCH_MODELS) $(CLEAR_BENCH))
+	$(call clear_runs,synth,simulate_netlist,$(MACRO_MODELS) $(SYNTH_DIR)/$(TOP).v $(CLEAR_BENCH))
+	$(call clear_runs,final,simulate_netlist,$(MACRO_MODELS) $(FINAL).v $(CLEAR_BENCH))
+	@if [ -s $(CLEAR_LOGS)/failed.txt ]; then \
+	    echo "clear-bench: FAIL, $$(wc -l < $(CLEAR_LOGS)/failed.txt) runs failed: $$(paste -sd, $(CLEAR_LOGS)/failed.txt)"; \
+	    exit 1; \
+	fi
+	@echo "clear-bench: PASS, $(words $(CLEAR_RUNS)) runs on the RTL, $(SYNTH_DIR)/$(TOP).v and $(FINAL).v"
+
+# ------------------------------------------------------------------
+# spare flip-flop clocks
+# ------------------------------------------------------------------
+
+# Each spare flip-flop of the routed netlist must reach, through clock
+# buffers alone, the root gate that the settings give its unit.
+SPARE_GATES = $(shell echo 'source flow/settings.tcl; puts $$SPARE_FLOP_GATES' | tclsh)
+
+.PHONY: spare-clocks
+
+spare-clocks: $(FINAL).odb
+	python3 scripts/spare_clocks.py $(FINAL).v $(foreach pair,$(shell echo '$(SPARE_GATES)' | \
+	    awk '{ for (i = 1; i < NF; i += 2) print $$i "=" $$(i + 1) }'),--gate $(pair))
+
+# Idle and workload power of the derivative against a build of the same
+# netlist whose spare flip-flops hang on clk, each on its routed netlist
+# with the flow's parasitics
+FREE_SPARES := $(BUILD)/free_spares
+FREE_MAKE    = $(MAKE) VARIANT=l2 BUILD=$(FREE_SPARES) FLOW_SETTINGS=l2/free_spares.tcl
+
+.PHONY: spare-clock-power
+
+spare-clock-power: $(FINAL).odb
+	$(FREE_MAKE) final
+	$(MAKE) power-ratio CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef
+	$(FREE_MAKE) power-ratio CHECKS_NETLIST=$(FREE_SPARES)/flow/6_final.v CHECKS_DEF=$(FREE_SPARES)/flow/6_final.def \
+	    CHECKS_SPEF=$(FREE_SPARES)/flow/6_final.spef
+	@for file in $(CHECKS_DIR)/power/power.log $(FREE_SPARES)/checks/power/power.log; do \
+	    grep -q '^POWER' $$file || { echo "spare-clock-power: FAIL, no result in $$file"; exit 1; }; \
+	done
+	@gated_idle=$$(sed -n 's/^METRIC idle_std_cell_power_mw //p' $(CHECKS_DIR)/power/power.log); \
+	free_idle=$$(sed -n 's/^METRIC idle_std_cell_power_mw //p' $(FREE_SPARES)/checks/power/power.log); \
+	gated_load=$$(sed -n 's/^METRIC load_std_cell_power_mw //p' $(CHECKS_DIR)/power/power.log); \
+	free_load=$$(sed -n 's/^METRIC load_std_cell_power_mw //p' $(FREE_SPARES)/checks/power/power.log); \
+	echo "spare-clock-power: idle $$gated_idle mW with gated spare flip-flops, $$free_idle mW on clk"; \
+	echo "spare-clock-power: load $$gated_load mW with gated spare flip-flops, $$free_load mW on clk"
+
+# ------------------------------------------------------------------
+# views under the derivative's cell name
+# ------------------------------------------------------------------
+
+# The signed-off views of module drogue_rdoq, written again under the
+# cell name drogue_rdoq_l2 and compared with them
+NEW_CELL      := drogue_rdoq_l2
+SIGNED_VIEWS  := $(VIEWS_DIR)
+RENAMED_VIEWS := $(BUILD)/views_l2
+
+include scripts/rename.mk
+
+# ------------------------------------------------------------------
+# after the sign-off command
+# ------------------------------------------------------------------
+
+derivative-checks:
+	@status=0; \
+	$(MAKE) clear-bench || status=1; \
+	$(MAKE) spare-clocks || status=1; \
+	{ $(MAKE) rename-views && $(MAKE) compare-renamed; } || status=1; \
+	if [ $$status -eq 0 ]; then echo "derivative-checks: PASS"; else echo "derivative-checks: FAIL"; fi; \
+	exit $$status
