@@ -192,6 +192,10 @@ compare-views:
 # port slack above the block's. MODEL_DIR=$(VIEWS_DIR)/timing checks the
 # models as written instead.
 MODES       := func shift
+
+# allowances for the sign-off extraction that a configuration sets
+# itself, as --extraction KIND=PS
+MODEL_EXTRACTION ?=
 MODEL_DIR   ?= $(VIEWS_DIR)
 model_file   = $(TOP)$$(test $$mode = shift && echo _shift)_$$suffix.lib
 
@@ -202,7 +206,7 @@ model-timing:
 	    corner=$${pair%:*}; suffix=$${pair#*:}; \
 	    FLOW_SIDE=block FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_VIEWS=$(VIEWS_DIR) \
 	    $(call run_stage,flow/port_timing.tcl,$(VIEWS_DIR)/timing/block_$${mode}_$$suffix.log) || exit 1; \
-	    python3 scripts/model_timing.py widen $(VIEWS_DIR)/timing/$(model_file) \
+	    python3 scripts/model_timing.py widen $(VIEWS_DIR)/timing/$(model_file) $(MODEL_EXTRACTION) \
 	        $(VIEWS_DIR)/timing/block_$${mode}_$$suffix.tsv $(VIEWS_DIR)/$(model_file) || exit 1; \
 	done; done
 	$(MAKE) model-check
@@ -214,12 +218,12 @@ model-check:
 	    FLOW_MODEL=$(MODEL_DIR)/$(model_file) \
 	    $(call run_stage,flow/port_timing.tcl,$(VIEWS_DIR)/timing/model_$${mode}_$$suffix.log) || exit 1; \
 	done; done
-	python3 scripts/model_timing.py compare $(VIEWS_DIR) --modes $(MODES)
+	python3 scripts/model_timing.py compare $(VIEWS_DIR) --modes $(MODES) $(MODEL_EXTRACTION)
 
 # The margins take an allowance for the sign-off command's own extraction. After
 # a sign-off run the block is timed again with that extraction, and the
 # widened models must stay below it too.
-SIGNOFF_DIR      := $(BUILD)/signoff/$(TOP)
+SIGNOFF_DIR      ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_TIMING   := $(VIEWS_DIR)/signoff_timing
 
 .PHONY: model-signoff
@@ -233,7 +237,7 @@ model-signoff: $(VIEWS_DIR)/done
 	    FLOW_SPEF=$$spef FLOW_TIMING=$(SIGNOFF_TIMING) \
 	    $(call run_stage,flow/port_timing.tcl,$(SIGNOFF_TIMING)/block_$${mode}_$$corner.log) || exit 1; \
 	done; done
-	python3 scripts/model_timing.py compare $(VIEWS_DIR) --modes $(MODES) --block-dir $(SIGNOFF_TIMING) \
+	python3 scripts/model_timing.py compare $(VIEWS_DIR) --modes $(MODES) $(MODEL_EXTRACTION) --block-dir $(SIGNOFF_TIMING) \
 	    --out $(VIEWS_DIR)/model_signoff.rst > $(SIGNOFF_TIMING)/compare.log \
 	    || { grep 'MODEL TIMING' $(SIGNOFF_TIMING)/compare.log | head -20; exit 1; }
 	grep 'MODEL TIMING' $(SIGNOFF_TIMING)/compare.log

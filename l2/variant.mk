@@ -15,6 +15,17 @@ BENCH_LANES   := 2
 GATE_CELLS    := 43
 MUTANT_FILE   := $(BUILD)/src/rtl/drogue_rdoq.sv
 
+# the sign-off command's folder, named after the configuration
+SIGNOFF_DIR         := build/signoff/drogue_rdoq_l2
+SCAN_ENABLE_SS_SPEF := $(SIGNOFF_DIR)/parasitics/SS.spef
+SCAN_ENABLE_FF_SPEF := $(SIGNOFF_DIR)/parasitics/FF.spef
+TIMING_SPEF         := $(SIGNOFF_DIR)/parasitics/SS.spef
+
+# With the four-lane allowances, run 23's widened models gave the
+# earliest clock-to-output of out_data[62] 0.6 ps more slack at SS than
+# the block has on the sign-off extraction.
+MODEL_EXTRACTION    := --extraction earliest=9
+
 # ------------------------------------------------------------------
 # RTL
 # ------------------------------------------------------------------

@@ -77,6 +77,8 @@ FORMULAS = {
 # (setup, in_valid), 3.9 ps (hold, scan_in), 4.2 ps (latest, scan_out),
 # 7.6 ps (earliest, scan_out) and 0.9 ps (rst_n bound) on the layout of
 # release 1.2. The larger of the two, rounded up, is taken here.
+# A layout of another configuration gives its own allowances with
+# --extraction KIND=PS, measured in the same way.
 GUARD_PS = 1.0
 EXTRACTION_PS = {"setup": 8.0, "hold": 6.0, "bound": 5.0, "latest": 5.0, "earliest": 8.0}
 
@@ -341,7 +343,14 @@ def main():
     compare_command.add_argument("--modes", nargs="+", default=["func", "shift"])
     compare_command.add_argument("--block-dir")
     compare_command.add_argument("--out")
+    for command in (widen_command, compare_command):
+        command.add_argument("--extraction", action="append", default=[], metavar="KIND=PS")
     arguments = parser.parse_args()
+    for entry in arguments.extraction:
+        kind, _, value = entry.partition("=")
+        if kind not in EXTRACTION_PS:
+            fail(f"--extraction {entry}: no arc kind {kind}")
+        EXTRACTION_PS[kind] = float(value)
     if arguments.command == "widen":
         widen(arguments.raw, arguments.block, arguments.out)
     else:
