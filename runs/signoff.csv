@@ -49,3 +49,28 @@ drogue_rdoq_clear_error,synth_cells,55809
 drogue_rdoq_clear_error,throughput_margin_cycles,9
 drogue_rdoq_clear_error,timed_endpoints,55249
 drogue_rdoq_clear_error,wire_length_um,429830
+drogue_rdoq_l2,bench_block_cycles,515
+drogue_rdoq_l2,bench_group_cycles_32_4,604
+drogue_rdoq_l2,bench_group_cycles_420,769
+drogue_rdoq_l2,bench_group_cycles_420_stall,1691
+drogue_rdoq_l2,bench_idle_end_ns,5225
+drogue_rdoq_l2,bench_idle_start_ns,2203
+drogue_rdoq_l2,bench_lanes,2
+drogue_rdoq_l2,bench_latency_cycles,1045
+drogue_rdoq_l2,bench_load_end_ns,20151
+drogue_rdoq_l2,bench_load_start_ns,4052
+drogue_rdoq_l2,cell_area_um2,8625.82
+drogue_rdoq_l2,core_area_um2,24307.1
+drogue_rdoq_l2,die_area_um2,25705.1
+drogue_rdoq_l2,excepted_endpoints,4
+drogue_rdoq_l2,exceptions,4
+drogue_rdoq_l2,hold_slack_ns,0.008039
+drogue_rdoq_l2,latency_margin_cycles,27
+drogue_rdoq_l2,max_delays_ns,1
+drogue_rdoq_l2,period_ns,1.0416
+drogue_rdoq_l2,power_mw,52.5476
+drogue_rdoq_l2,setup_slack_ns,0.018093
+drogue_rdoq_l2,synth_cells,43575
+drogue_rdoq_l2,throughput_margin_cycles,13
+drogue_rdoq_l2,timed_endpoints,49391
+drogue_rdoq_l2,wire_length_um,354036
