@@ -19,7 +19,9 @@ and 16), made before its RTL was written. U1 comes from the review of
 release 1.2. E1 to E5 come from a review of the plan of the clear-error
 packet, the metal-only change of release 1.2 that makes release 1.3
 (Drogue-RDOQ clear-error packet, section 1), made before its RTL was
-written. Section numbers refer to the Drogue-RDOQ specification unless
+written. F1 to F5 come from a review of the plan of the two-lane
+derivative (Drogue-RDOQ two-lane derivative, section 1), made before
+its work began. Section numbers refer to the Drogue-RDOQ specification unless
 another document is named.
 
 The findings are listed below. The status names the run or commit that
@@ -368,3 +370,83 @@ yet.
      - Done. The interface, sections 1, 2, 5 and 6, names the releases
        in which only reset clears the flag and has the new row (commit
        a3e9554).
+   * - F1
+     - A derivative build whose lane define never reaches synthesis or
+       the testbench is a four-lane block, since ``LANES`` defaults to 4.
+       ``bench_lanes`` only echoes ``+lanes``, and four lanes meet every
+       upper bound on cycles, so that build passes every locked limit.
+       No limit holds the outline until a record row exists.
+     - major
+     - The derivative's locked limits add a lower bound of 512 cycles
+       on a 32x32 block, and the outline joins them as a goal on the
+       die area once the first floorplan fixes it.
+     - a bench run of the derivative's configuration with the block
+       cycles at 512 or more; the sign-off run of the first full pass
+       with the die area recorded
+     - Passes. The bench and the sign-off run of run 23 gave 515 cycles
+       a block (4 lanes give 263), and the run with ``--record`` wrote
+       the die area, 25,705.1 um2, to ``runs/signoff.csv``. The
+       derivative's configuration holds it as a goal until the locked
+       limits do.
+   * - F2
+     - A spare clock gate with its enables tied low passes no edge in
+       static timing, so the constraint checks stop on unclocked
+       flip-flops and the tree builder balances none of them. The spare
+       cell stage listed ``lane0`` to ``lane3`` and stopped on a unit
+       that matches no cell.
+     - major
+     - Each unit's spare flip-flops hang on the unit's own root gate,
+       which is closed in idle, timed and balanced. The units, mixes and
+       flip-flop clocks move into each configuration's settings, and
+       release 1.2's DEF hash shows that the shared stage still gives
+       release 1.2 its layout.
+     - the spare stage and the constraint check on the derivative; idle
+       power against clocked spares; release 1.2's hash check
+     - Passes. On run 23 the spare stage placed 1,262 cells in nine
+       units, the flow's and the sign-off command's constraint checks
+       passed (19 of 19), ``make l2-spare-clocks`` traced all 93 spare
+       flip-flops to their units' root gates, and idle power fell from
+       0.527 to 0.195 mW against clocked spares. Release 1.2's routed
+       DEF and netlist and release 1.3's came out equal to their
+       released sums after the change (commit 4f4cad8).
+   * - F3
+     - Run 22 records only the first eight hex digits of release 1.3's
+       routed DEF and netlist, so sums taken from a later rebuild would
+       accept a layout already changed by an edit to a shared script.
+     - major
+     - Release 1.3 is rebuilt first, the prefixes confirmed, and the
+       full sums committed beside release 1.2's and compared in full.
+     - the hash check of release 1.3, seen to fail once on a changed
+       input
+     - Passes. A clean clone of 48cb220 rebuilt both releases and gave
+       the prefixes of run 22; ``make eco-release`` compares all 64
+       digits and failed on the change's DEF with one line appended
+       (commit 54f2fee).
+   * - F4
+     - ``signoff lock`` needs a copy of every locked file, so the
+       derivative's new locked limits fail the lock step of CI on every
+       landing until the project holds its copy.
+     - major
+     - The first landing copies the limits, with the derivative's
+       configuration.
+     - ``signoff lock`` and CI passing at the first landing
+     - Passes. The lock check passed in run 23 (3 of 3) and CI ran the
+       derivative's lock step (run 23, section 5).
+   * - F5
+     - The locked testbench instantiates ``drogue_rdoq``, so the
+       derivative's netlist module, LEF macro, Liberty cell and GDS top
+       cell carry the four-lane block's name with another size and
+       timing. Both cannot sit in one library or netlist, and views
+       renamed after sign-off were not the ones judged.
+     - major
+     - The derivative is signed off as ``drogue_rdoq``, its views are
+       also written as ``drogue_rdoq_l2`` by a script that changes the
+       name alone, and a view and layout comparison shows that nothing
+       else differs. The integration notes say which set to take.
+     - the comparison of the renamed set with the signed-off set, seen
+       to fail once on a view with another change
+     - Passes. On run 23's views the comparison passed on eleven views
+       and 42 layers, and failed on each of five copies with one planted
+       fault (Drogue-RDOQ two-lane derivative, section 7). The
+       integration notes, section 14.2, name the set to take.
+

@@ -829,3 +829,71 @@ released wiring above M3, an M4 segment with its V3 vias and short M3
 wires on ``net3966`` and on ``u_decoder._1141_``, which led to pins that
 it took off those nets, so that V3 and the layers above stay as
 released. A later change that routes near them must allow for them.
+14. Two-lane derivative
+=======================
+
+14.1 Content
+------------
+
+The two-lane derivative is a hard macro of its own for the encoder's
+8K30 and 4K120 4:2:0 product line (Drogue-RDOQ two-lane derivative).
+It has the ports, packets, handshakes and results of release 1.3,
+clear-error packet included, takes two coefficients a cycle and runs at
+960 MHz (1041.6 ps). It has its own outline, floorplan, layout and
+views. Its first full pass is run 23, and it is not yet released.
+
+14.2 Cell name and views
+------------------------
+
+The derivative is signed off, like the four-lane block, as the module
+``drogue_rdoq``, which the locked testbench instantiates, and its views
+are written under that name into ``build/l2/views``. The same views are
+also written under the cell name ``drogue_rdoq_l2`` into
+``build/l2/views_l2`` by a script that changes nothing but the name,
+and a comparison shows that the two sets differ in the name alone
+(section 14.4).
+
+An integrator takes the ``drogue_rdoq_l2`` set: GDS, LEF, the four
+Liberty models, the netlist, the SPEF files and the constraints. The
+four-lane and the two-lane blocks can then sit in one library and one
+netlist, each under its own name. Their views under the shared name
+``drogue_rdoq`` can't: the LEF macros, Liberty cells, GDS top cells and
+netlist modules would collide, with different sizes, pins and timing
+behind one name. The ``drogue_rdoq`` set of the derivative serves only
+for a flow that knows a single one of the two blocks.
+
+14.3 Outline, pins and power
+----------------------------
+
+The derivative's die is 198.342 x 129.6 um (core 194.022 x 125.28 um),
+83% of the four-lane die. Its pins stand on the same edges and in the
+same order as those of the four-lane block, over an edge of its own
+length, so an encoder that places both must route to each by its own
+LEF. The supply pins are its 18 VDD and 18 VSS straps on M9, fed at both
+ends, as section 5.1 gives for the four-lane block. The figures of its
+first full pass are listed below (run 23).
+
+=================================== ===========================
+Figure                              Run 23
+=================================== ===========================
+Clock                               960 MHz, 1041.6 ps
+Setup and hold slack                +18.1 ps (SS), +8.0 ps (FF)
+Power, workload at TT               52.55 mW with the macros
+Standard cell power, idle at TT     0.195 mW
+Static drop                         1.97% VDD, 1.78% VSS
+Cycles a 32x32 block, latency       515, 1,045
+Cycles a 4:2:0 group                769
+=================================== ===========================
+
+14.4 Name comparison
+--------------------
+
+``make l2-compare-renamed`` compares the renamed set with the
+signed-off one. The text views must be equal once the signed-off name
+is changed at the places that the rename may change (the top module,
+the LEF macro, the Liberty library and cell, ``*DESIGN`` of the SPEF
+and ``current_design`` of the SDC). The GDS files must have the same
+cells, instance counts, database unit and library name, no difference
+cell by cell, and an empty XOR on every layer of the flattened top
+cell. On run 23's views it passed, and it failed on each of five copies
+with a planted fault (Drogue-RDOQ two-lane derivative, section 7).

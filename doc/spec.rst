@@ -46,7 +46,10 @@ LANES     4       Coefficient lanes. The decision stage elaborates with 2 or 4
 The block is built and signed off with LANES = 4. The 960 MHz clock is
 derived from the 4:2:0 group rate (section 10.1), and at two lanes a
 32x32 block alone needs 512 decision cycles, more than the 490 cycles of a
-group. Two lanes remain legal for simulation. With LANES = 3 a group of
+group. The design define ``RDOQ_LANES`` sets the parameter's default, and
+the two-lane derivative ``drogue_rdoq_l2``, which serves half that rate,
+is built with ``RDOQ_LANES=2`` (Drogue-RDOQ two-lane derivative,
+section 1). With LANES = 3 a group of
 four coefficients would straddle two cycles and the context loop of
 section 5.4 would get one cycle for every third group, so that value is
 rejected.
@@ -828,8 +831,9 @@ one or two TIEHI cells. The spare cells and their tie nets are marked
 do-not-touch in the database, so that repair, resizing and buffer
 removal leave them alone.
 
-The clock pins of the spare flip-flops are on ``clk``, the free-running
-clock, beside the root gates. The clock tree builder balances them
+In release 1.2 the clock pins of the spare flip-flops are on ``clk``,
+the free-running clock, beside the root gates (section 11.4.1 gives the
+arrangement of the two-lane derivative). The clock tree builder balances them
 against the branches behind the root gates, so a flip-flop put to use
 needs no clock wiring. In release 1.2 the tree has 13,478 sinks, with a
 latency of 299.7 to 322.9 ps at SS on the estimate of the tree builder.
@@ -949,19 +953,28 @@ spare gate on D fed from the internal reset where it reaches the unit.
 The groups have no AND cell, so a NOR2 of ``rst`` and the complement of
 the next value gives a reset value of 0.
 
-A new base could save the clock power of the spare flip-flops given
-above. It could hang them behind a clock gate held off, a gated spare
-branch whose enable and test enable are tied low, so that neither the
-flip-flops nor the tree below the gate would toggle. The tree builder
-would balance that branch with the others, and a metal change would
-open the gate by tying its enable high or wiring it to the enable of
-the unit. A new base could instead tie their clock pins, which a metal
-change would then join to a nearby leaf of the tree. Flip-flops with
-tied clock pins are unclocked registers, which the flow's constraint
-check stopped at in run 19, build 7, so that choice would need an
-exception in the constraints with its reason. A flip-flop joined to a
-leaf in this way was not balanced by the tree builder, and its clock
-arrival would have to be timed with the change.
+A new base can save the clock power of the spare flip-flops given
+above, and the two-lane derivative, the first new base after release
+1.2, does so (Drogue-RDOQ two-lane derivative, section 5). It hangs each
+unit's spare flip-flops on the root gate that clocks the unit's own
+registers, listed by unit in its flow settings. The gate passes the
+clock in functional mode and closes in idle with its unit, so the tree
+builder balances the spare flip-flops with the branch, static timing
+times them like the unit's registers, the constraint checks see no
+unclocked register, and in idle neither they nor the tree below the
+gate toggle. On the derivative this took 0.332 mW off 0.527 mW of idle
+standard cell power at TT, against the same netlist with its spare
+flip-flops on ``clk`` (run 23). A flip-flop put to use on that base
+keeps its clock pin and gates with its unit. Where it must run while
+its unit is idle, its clock pin is moved to ``clk`` in metal and its
+clock arrival checked on the change's layout.
+
+A clock gate held off by tied enables was not taken. It passes no edge
+in static timing, so the flow's constraint check stops at its
+flip-flops as unclocked registers, and the tree builder would not
+balance them. Tied clock pins fail the same check (run 19, build 7).
+Release 1.2 and the releases built on it keep their spare flip-flops on
+``clk``.
 
 12. Power grid
 ==============

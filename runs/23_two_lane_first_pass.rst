@@ -1,0 +1,167 @@
+.. ----------------------------------------------------------------------------
+.. 23_two_lane_first_pass.rst : first full pass of the two-lane derivative
+.. ----------------------------------------------------------------------------
+
+==========================================
+Run 23: two-lane derivative, first pass
+==========================================
+
+1. Builds
+=========
+
+Run 23 takes the two-lane derivative ``drogue_rdoq_l2`` (Drogue-RDOQ
+two-lane derivative) from its first synthesis to a signed-off layout in
+one working tree, with ``make l2-TARGET``, which builds into
+``build/l2``. The layout that was signed off was built from the files of
+commit 5926d57, whose flow inputs the later commits of the run leave
+unchanged, and its views again after commit 4db8a1d. The steps are
+listed below.
+
+=========================== ==============================================================
+Step                        Result
+=========================== ==============================================================
+Estimate by unit            41,950 cells (commit 8058802, before synthesis)
+Synthesis                   43,580 cells, 11,903 registers, 1041.6 ps missed by 1 ps by
+                            the estimate
+Floorplan 1                 cost RAMs west of the level RAMs in one south row: search
+                            placed west, lanes east (placed WNS -20.8 ps)
+Floorplan 2                 level RAMs west, cost RAMs east, channels of 15 um: units in
+                            data-flow order, floorplan check failed on rows of 11 and 13 um
+Floorplan 3                 level channel 19 um, east gap 18 um: floorplan check 6 of 6
+Clock tree to GDS           setup +13.0 ps, hold +8.6 ps (flow extraction), 0 router
+                            violations
+Sign-off with ``--record``  SIGNOFF PASS, 28 passed, in 31 minutes
+Own checks                  every one passed, after two folder fixes (section 3)
+=========================== ==============================================================
+
+2. Sign-off
+===========
+
+``make l2-signoff SIGNOFF_FLAGS=--record`` ran the sign-off command on
+``signoff/drogue_rdoq_l2.toml`` and wrote the derivative's row of
+``runs/signoff.csv``. The verdicts were as below (excerpt, in the order
+printed).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  placement    4 of 4 items passed, 103 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  coverage     3 of 3 items passed, 161 s
+   PASS  crossings    4 of 4 items passed, 217 s
+   PASS  equiv        6 of 6 items passed, 318 s
+   PASS  slack        36 of 36 items passed, 425 s
+   PASS  mutants      2 of 2 items passed, 490 s
+   PASS  gatesim      24 of 24 items passed, 1077 s
+   PASS  constrained  19 of 19 items passed, 1204 s
+   PASS  clocks       10 of 10 items passed, 1204 s
+   PASS  drc          3 of 3 items passed, 1358 s
+   PASS  ir           2 of 2 items passed, 1647 s
+   PASS  rtl          7 of 7 items passed, 1820 s
+           note: not a full proof: 587 of 36303 compare points rest on
+           20000 random cycles
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS drogue_rdoq_l2: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS runs inside lane 1, from ``s2_scale[11]`` to
+``s3_product_high[22]``, with +18.1 ps. Hold is +8.0 ps at FF, between
+two registers of the decision stage on a scan path. The goals held the
+two bench lanes, 515 cycles a block (at least 512), margins of 13 and
+27 cycles, 769 cycles a 4:2:0 group (at most 980) and the die area of
+25,705 um2. The layout-rule deck ran on its default 52 of the die's 260
+windows and found no violation. The mutant check caught 29 of 30 and 19
+of 20. The survivor is mutant 9, the decision gate's enable held at 1,
+which the gate checker catches (section 3).
+
+3. Own checks
+=============
+
+The own checks of the four-lane block ran on the routed netlist and
+parasitics of the derivative, with two bench lanes, 43 clock gates (the
+copy gates of lanes 2 and 3 are not built) and the define
+``RDOQ_LANES=2`` for the simulator. They are listed below.
+
+=========================== ================================================================
+Check                       Result
+=========================== ================================================================
+Scan shift                  16 chains of 743 or 744 flops, 11,901 flops, every bit through
+Four-state reset            every root gate held closed until edge 3, outputs known by edge 4
+Gate probe                  6 root gates clock before the idle window and stay closed in it,
+                            RTL and routed netlist
+Gate checker                12 runs clean on 43 gates, mutant 9 caught (6,443 errors)
+Metrics                     utilization 56.1%, 844 clock tree cells
+Power ratio                 1.52%, 0.195 mW idle against 12.84 mW under load
+Scan enable timing          ``scan_en`` and ``test_mode`` at SS and FF, every slack positive
+                            (hold 45.6 and 18.2 ps at FF)
+Model timing                1,422 arcs at SS and FF below the block's timing, on the views'
+                            and on the sign-off extraction
+Proof, routed netlist       equivalent to the RTL (``RDOQ_LANES=2``), ``scan_en`` low
+Clear-error testbench       9 runs on the RTL, the synthesized and the routed netlist
+Spare clocks                93 of 93 spare flip-flops on their units' root gates
+Renamed views               11 views and 42 layers differ in the cell name alone
+=========================== ================================================================
+
+In the first ``make l2-signoff`` the scan enable timing and the model
+check on the sign-off parasitics failed, since they looked for the
+sign-off command's SPEF in ``build/l2/signoff/drogue_rdoq`` rather than
+in ``build/signoff/drogue_rdoq_l2``, where the command writes it. With
+the folder named in the variant (commit 4db8a1d) the scan enable timing
+passed. The model check then failed on two outputs at SS, in both
+modes.
+
+.. code-block:: text
+
+   MODEL TIMING FAIL func ss: out_data[23] earliest model slack 185.7 ps
+   exceeds block slack 185.3 ps by 0.4 ps
+   MODEL TIMING FAIL func ss: out_data[62] earliest model slack 183.0 ps
+   exceeds block slack 182.4 ps by 0.6 ps
+
+The widened models use allowances for the gap between the views'
+extraction and the sign-off command's, measured on the four-lane
+layouts. On this layout the earliest clock-to-output arcs need 0.6 ps
+more than the 8 ps measured there. The derivative now takes 9 ps for
+them (``MODEL_EXTRACTION``), the four-lane models keep theirs, and with
+the views written again the model check passed on all 1,422 arcs.
+
+The spare clock check was seen to fail on the build of the same netlist
+whose spare flip-flops hang on ``clk`` (93 of 93 on another clock). The
+comparison of the renamed views was seen to fail on each of five copies
+with one planted fault, a Liberty value, a LEF pin, a netlist
+connection, a GDS shape and the name in one more place, on the planted
+fault alone (``make l2-rename-views-selftest``, 7 minutes).
+
+4. Spare flip-flop clocks
+=========================
+
+The derivative hangs each unit's spare flip-flops on the root gate of
+the unit. ``make l2-spare-clock-power`` built the same netlist with them
+on ``clk`` in ``build/l2/free_spares`` and ran the power ratio check on
+both routed netlists with the flow's parasitics. The results are listed
+below.
+
+=========================== ================ ================
+Standard cell power (TT)    Spares on clk    Spares gated
+=========================== ================ ================
+Idle                        0.5269 mW        0.1949 mW
+Workload                    12.9362 mW       12.8356 mW
+Idle to workload            4.07%            1.52%
+Setup at SS, flow           +12.2 ps         +13.0 ps
+Hold at FF, flow            +10.0 ps         +8.6 ps
+=========================== ================ ================
+
+5. Not checked and left alone
+=============================
+
+- The placed WNS at SS before repair was -66.7 ps, 6.4% of the period,
+  against the aim of about 5%, on a path inside lane 1 (Drogue-RDOQ
+  two-lane derivative, section 6). The tree stage's repair closed it
+  (+21.0 ps).
+- The layout-rule deck judged its default 52 of 260 windows, and no
+  further seeds were run on this layout.
+- The sign-off command's register check left 587 of 36,303 compare
+  points to random runs. The project's proof of the routed netlist
+  covers the whole netlist.
+- The flow's global route reported an overflow of one track on one
+  gcell edge before detailed routing, which then ended with no
+  violation.

@@ -24,7 +24,8 @@ other runs shared the machine, so make exited with 2; run again alone
 on the same build it ended SIGNOFF PASS, 29 passed, with the record check on all 27 figures, in 29 minutes. A sign-off run of the change with
 the release bars, on a second clean clone with the same routed DEF and
 netlist, ended SIGNOFF PASS, 30 passed, with the record check on all 27
-figures. Nothing stands in `signoff/pending`.
+figures. `signoff/pending` holds only a row of the two-lane
+derivative's own (section below).
 Release 1.3 adds the clear-error packet (type 0x6 with `in_last`), which
 clears `status_error` without a reset. It is a metal-only change of
 release 1.2: nine spare cells were wired in, 30 nets were routed again
@@ -122,6 +123,36 @@ the RTL. The sign-off excerpts of release 1.2 are in
 `runs/20_release_1_2_signoff.rst`, and those of release 1.1 in
 `runs/17_release_1_1_signoff.rst`.
 
+## Two-lane derivative
+
+The two-lane derivative `drogue_rdoq_l2` serves the encoder's 8K30 and
+4K120 4:2:0 line with two coefficients a cycle at 960 MHz, on a die of
+198.342 x 129.6 um. It is release 1.3's function, clear-error packet
+included, built from the same RTL with `RDOQ_LANES=2`, with its own
+floorplan: the five macros in one row on the south edge, the level RAMs
+beside the lanes and the cost RAMs under the search. Its first full
+pass is run 23, which ended SIGNOFF PASS (28 passed) with every own
+check passed. It is not yet released. Its specification is
+`l2/spec.rst`, and the integration notes, section 14, say which views
+to take.
+
+![Routed layout of the two-lane derivative, standard cells coloured by unit, drawn by make l2-layout-picture (run 23)](doc/images/l2_layout_units.png)
+
+The derivative's locked limits against run 23 are listed below.
+
+| Target | Limit | Run 23 | Status |
+|---|---|---|---|
+| Lanes, 32x32 block | 2 lanes, 512 to 528 cycles | 515 cycles (margin 13) | met |
+| Latency | at most 1,072 cycles | 1,045 cycles | met |
+| 4:2:0 group | at most 980 cycles | 769 cycles | met |
+| Clock, setup at SS | 1041.6 ps, 31 ps uncertainty | +18.1 ps | met |
+| Hold | 8 ps uncertainty | +8.0 ps at FF | met |
+| Static IR drop | at most 3% | 1.97% VDD, 1.78% VSS (estimate) | met |
+| Cells | at most 82,000 | 43,575 synthesized | met |
+| Outline | about 1.6:1 at 53% | core 194.022 x 125.28 um (1.55:1), 53.0% at the floorplan, 56.1% routed | fixed |
+| Idle power | at most 12% of the load | 1.52%, 0.195 mW (0.527 mW with the spare flip-flops on `clk`) | met |
+| Placed timing | about 5% of the period before routing | -66.7 ps before repair, +21.0 ps after the tree stage | missed before repair, in `signoff/pending` |
+
 ## Building and testing
 
 The test command, which continuous integration runs, is
@@ -132,7 +163,8 @@ It runs the sign-off command on the lock, the design, the testbench,
 coverage and mutants of release 1.2 and, on a patched copy of the RTL,
 of the clear-error change, synthesizes and places the design, proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed
-DEF and checks the floorplan and scan targets.
+DEF and checks the floorplan and scan targets. It then does the same for
+the two-lane derivative (`make l2-ci`).
 
     make signoff
 
@@ -159,6 +191,15 @@ change's netlist, the clear-error testbench on the patched RTL, its
 synthesis and the routed netlist, the model and case comparison, the
 locked-case scan for type 0x6 headers, the comparison of the views with
 release 1.2's, and the spare cells and masks that the change uses.
+
+    make l2-signoff
+
+builds the two-lane derivative in `build/l2`, runs the sign-off command
+on `signoff/drogue_rdoq_l2.toml` and the same own checks, and then the
+clear-error testbench on its RTL and both netlists, the check that every
+spare flip-flop hangs on its unit's root gate, and the views under the
+cell name `drogue_rdoq_l2` with their comparison (`make l2-TARGET` runs
+any target of this file for the derivative).
 
     make gate-checker
 
@@ -227,7 +268,8 @@ judges the design. For the other tools and the step each one runs, see
 | `constraints/` | SDC by mode |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of release 1.2 and of the change, and locked limits |
+| `signoff/` | sign-off configurations of release 1.2, of the change and of the derivative, and locked limits |
 | `eco/` | metal-only changes: patches, cases, testbench, settings and make rules |
+| `l2/` | two-lane derivative: specification, design file, flow settings and make rules |
 | `runs/` | table of runs and their records |
 | `tools/` | tool commands, synthesis script and tool notes |
