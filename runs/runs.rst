@@ -40,4 +40,6 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 20  9626948    release sign-off    +32.2       0          +9.1     0         0      15,614     20_release_1_2_signoff.rst
 21  15ea800    metal change, 3     +33.4       0          +9.1     0         0      15,614     21_clear_error_eco.rst
 22  91923db    release sign-off    +33.4       0          +9.1     0         0      15,614     22_release_1_3_signoff.rst
+23  5926d57    L2 placement        -66.7       -277.5     n/a      n/a       n/a    13,304     23_two_lane_first_pass.rst
+23  4db8a1d    L2 sign-off         +18.1       0          +8.0     0         0      13,542     23_two_lane_first_pass.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================
