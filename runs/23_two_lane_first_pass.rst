@@ -131,6 +131,15 @@ with one planted fault, a Liberty value, a LEF pin, a netlist
 connection, a GDS shape and the name in one more place, on the planted
 fault alone (``make l2-rename-views-selftest``, 7 minutes).
 
+The global route ended with no overflow, with 19.3% of the routing
+resource in use (M3 24.0%, M4 23.7%), and the detailed route with no
+violation. The routed layout is shown below.
+
+.. figure:: ../doc/images/l2_layout_units.png
+   :width: 100%
+
+   Routed layout of run 23 by unit, drawn by ``make l2-layout-picture``.
+
 4. Spare flip-flop clocks
 =========================
 
@@ -162,6 +171,3 @@ Hold at FF, flow            +10.0 ps         +8.6 ps
 - The sign-off command's register check left 587 of 36,303 compare
   points to random runs. The project's proof of the routed netlist
   covers the whole netlist.
-- The flow's global route reported an overflow of one track on one
-  gcell edge before detailed routing, which then ended with no
-  violation.
