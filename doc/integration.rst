@@ -23,7 +23,8 @@ with the clear-error packet, made as a metal-only change of its layout.
 Their figures come from run 20, the ``make signoff`` of a clean checkout
 of release 1.2 (commit 9626948), which ended SIGNOFF PASS at a period of
 952.4 ps, and hold for release 1.3 unless section 12 gives another
-figure. Section 13 gives the procedure of a metal-only change. Release 1.2 has the
+figure. Section 13 gives the procedure of a metal-only change, and
+section 14 the two-lane derivative, a block of its own. Release 1.2 has the
 function, outline, pins and port budgets of release 1.1 and a new layout
 with spare cells. A few figures come from steps that were not repeated
 on this layout. Each of them names the run that it comes from, run 12
