@@ -34,6 +34,10 @@ Sign-off with ``--record``  SIGNOFF PASS, 28 passed, in 31 minutes
 Own checks                  every one passed, after two folder fixes (section 3)
 =========================== ==============================================================
 
+``make l2-final`` in a clean clone of commit 38d9d65 rebuilt the same
+layout in 9 minutes: its routed DEF and netlist have the SHA-256 of the
+signed-off ones, faf95a14...68e68 and 1d66dc34...64986.
+
 2. Sign-off
 ===========
 
