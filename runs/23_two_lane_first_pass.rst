@@ -163,9 +163,26 @@ Setup at SS, flow           +12.2 ps         +13.0 ps
 Hold at FF, flow            +10.0 ps         +8.6 ps
 =========================== ================ ================
 
-5. Not checked and left alone
+5. Continuous integration
+=========================
+
+``.ci/run`` ran in a clean clone of commit 38d9d65 with an empty HOME
+and passed in 26 minutes 48 seconds, while the clean-checkout sign-off
+of the four-lane releases and a rebuild of this layout shared the
+machine. The derivative's part (``make l2-ci``: lock, design, bench,
+coverage and mutants, synthesis and placement, the proof of the placed
+netlist, the early check and the floorplan check) took about 11 minutes
+of it, judged by the proofs' time stamps, and its placed DEF had the
+SHA-256 of this run's (e0367c47...). The run is over the aim of 20
+minutes, and its time on a quiet machine was not measured. The
+lock step found no locked folder beside that clone and was not
+applicable there, while the lock check of the sign-off run passed.
+
+6. Not checked and left alone
 =============================
 
+- CI took longer than the aim of 20 minutes on a busy machine, and was
+  not timed on a quiet one (section 5).
 - The placed WNS at SS before repair was -66.7 ps, 6.4% of the period,
   against the aim of about 5%, on a path inside lane 1 (Drogue-RDOQ
   two-lane derivative, section 6). The tree stage's repair closed it
