@@ -408,7 +408,9 @@ yet.
        flip-flops to their units' root gates, and idle power fell from
        0.527 to 0.195 mW against clocked spares. Release 1.2's routed
        DEF and netlist and release 1.3's came out equal to their
-       released sums after the change (commit 4f4cad8).
+       released sums after the change (commit 4f4cad8), and again in
+       ``make signoff`` of a clean clone of 38d9d65, which signed off
+       both releases (run 23, section 6).
    * - F3
      - Run 22 records only the first eight hex digits of release 1.3's
        routed DEF and netlist, so sums taken from a later rebuild would

@@ -178,7 +178,32 @@ minutes, and its time on a quiet machine was not measured. The
 lock step found no locked folder beside that clone and was not
 applicable there, while the lock check of the sign-off run passed.
 
-6. Not checked and left alone
+6. Releases 1.2 and 1.3
+=======================
+
+Before any change for the derivative, ``make final`` and ``make
+eco-layout`` in a clean clone of commit 48cb220 rebuilt release 1.2 with
+run 20's sums and the change with run 22's prefixes, whose full sums
+now stand in ``eco/clear_error/release.sha256``. After the shared
+changes, ``make signoff`` in a clean clone of commit 38d9d65 rebuilt
+both releases and signed them off in 72 minutes 33 seconds, with make
+exit 0, as listed below.
+
+=================================== ==========================================
+Step                                Result
+=================================== ==========================================
+Release 1.2 routed DEF, netlist     c75d4e28..., a0a3a098... (``make eco-start``)
+Release 1.2 sign-off                SIGNOFF PASS, 29 passed, record 27 of 27
+Release 1.2 own checks              every one passed
+Release 1.2 views                   Liberty, LEF, netlist and GDS byte-equal
+                                    to those of the clean build of 91923db
+Release 1.3 routed DEF, netlist     f6e08341...a7101c, 1c233b13...0713c6,
+                                    all 64 digits (``make eco-release``)
+Release 1.3 sign-off                SIGNOFF PASS, 30 passed
+Release 1.3 own checks              every one passed (``eco-checks: PASS``)
+=================================== ==========================================
+
+7. Not checked and left alone
 =============================
 
 - CI took longer than the aim of 20 minutes on a busy machine, and was

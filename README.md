@@ -24,8 +24,13 @@ other runs shared the machine, so make exited with 2; run again alone
 on the same build it ended SIGNOFF PASS, 29 passed, with the record check on all 27 figures, in 29 minutes. A sign-off run of the change with
 the release bars, on a second clean clone with the same routed DEF and
 netlist, ended SIGNOFF PASS, 30 passed, with the record check on all 27
-figures. `signoff/pending` holds only a row of the two-lane
-derivative's own (section below).
+figures. `make signoff` in a clean clone of commit 38d9d65, after the
+changes for the two-lane derivative, rebuilt both releases with the
+same routed DEF and netlist sums, all 64 digits of each, and signed
+both off with make exit 0 in 73 minutes (release 1.2 SIGNOFF PASS, 29
+passed; release 1.3 SIGNOFF PASS, 30 passed; run 23, section 6).
+`signoff/pending` holds only a row of the two-lane derivative's own
+(section below).
 Release 1.3 adds the clear-error packet (type 0x6 with `in_last`), which
 clears `status_error` without a reset. It is a metal-only change of
 release 1.2: nine spare cells were wired in, 30 nets were routed again
