@@ -173,10 +173,13 @@ machine. The derivative's part (``make l2-ci``: lock, design, bench,
 coverage and mutants, synthesis and placement, the proof of the placed
 netlist, the early check and the floorplan check) took about 11 minutes
 of it, judged by the proofs' time stamps, and its placed DEF had the
-SHA-256 of this run's (e0367c47...). The run is over the aim of 20
-minutes, and its time on a quiet machine was not measured. The
-lock step found no locked folder beside that clone and was not
-applicable there, while the lock check of the sign-off run passed.
+SHA-256 of this run's (e0367c47...). In a clean clone of commit 9b65ac8
+with nothing else running, ``.ci/run`` passed in 16 minutes 59 seconds
+and printed ``ci: make ci took 1018 s, against an aim of 1200 s``; the
+derivative's part took about 7 minutes of it, by the file times of its
+RTL copy and its proof. The lock step found no locked folder beside
+either clone and was not applicable there, while the lock check of the
+sign-off run passed.
 
 6. Releases 1.2 and 1.3
 =======================
@@ -206,8 +209,8 @@ Release 1.3 own checks              every one passed (``eco-checks: PASS``)
 7. Not checked and left alone
 =============================
 
-- CI took longer than the aim of 20 minutes on a busy machine, and was
-  not timed on a quiet one (section 5).
+- CI took longer than the aim of 20 minutes on a busy machine, 26
+  minutes 48 seconds, and 17 minutes alone (section 5).
 - The placed WNS at SS before repair was -66.7 ps, 6.4% of the period,
   against the aim of about 5%, on a path inside lane 1 (Drogue-RDOQ
   two-lane derivative, section 6). The tree stage's repair closed it

@@ -169,11 +169,11 @@ coverage and mutants of release 1.2 and, on a patched copy of the RTL,
 of the clear-error change, synthesizes and places the design, proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed
 DEF and checks the floorplan and scan targets. It then does the same for
-the two-lane derivative (`make l2-ci`). On a clean clone with an empty
-HOME, `.ci/run` took 26 minutes 48 seconds while a sign-off run and a
-layout build shared the machine, about 11 of them for the derivative,
-which is over the aim of 20 minutes (run 23, section 5). It prints the
-time that `make ci` took.
+the two-lane derivative (`make l2-ci`). On a clean clone of commit
+9b65ac8 with an empty HOME and nothing else running, `.ci/run` took 17
+minutes (`make ci` 1,018 s, about 7 minutes of it for the derivative),
+within the aim of 20 minutes, and 26 minutes 48 seconds on a busy
+machine (run 23, section 5). It prints the time that `make ci` took.
 
     make signoff
 
