@@ -74,7 +74,22 @@ two registers of the decision stage on a scan path. The goals held the
 two bench lanes, 515 cycles a block (at least 512), margins of 13 and
 27 cycles, 769 cycles a 4:2:0 group (at most 980) and the die area of
 25,705 um2. The layout-rule deck ran on its default 52 of the die's 260
-windows and found no violation. The mutant check caught 29 of 30 and 19
+windows and found no violation. Seeds 1 to 6 of the deck alone (``signoff run
+signoff/drogue_rdoq_l2.toml --only drc --seed N``, two at a time, 9 to
+11 minutes each) passed too. ``scripts/drc_windows.py`` counted the
+windows judged by the seven runs, as below (excerpt).
+
+.. code-block:: text
+
+   all: 161 of 260 windows (61.9% of the die)
+   layer         die um   judged um   judged    never um   never
+   M2           51169.8     46639.3    91.1%      4530.5    8.9%
+   M3          108458.7     98878.3    91.2%      9580.3    8.8%
+   M6           40128.1     27931.5    69.6%     12196.5   30.4%
+   all         354036.5    310172.3    87.6%     43864.1   12.4%
+   never judged: 99 of 260 windows (38.1%), 48 of them over macros
+
+The mutant check caught 29 of 30 and 19
 of 20. The survivor is mutant 9, the decision gate's enable held at 1,
 which the gate checker catches (section 3).
 
@@ -215,8 +230,9 @@ Release 1.3 own checks              every one passed (``eco-checks: PASS``)
   against the aim of about 5%, on a path inside lane 1 (Drogue-RDOQ
   two-lane derivative, section 6). The tree stage's repair closed it
   (+21.0 ps).
-- The layout-rule deck judged its default 52 of 260 windows, and no
-  further seeds were run on this layout.
+- The layout-rule deck judged 161 of the 260 windows over seven runs
+  (section 2), and 99 windows, 48 of them over macros, with 12.4% of
+  the signal wiring, were never judged.
 - The sign-off command's register check left 587 of 36,303 compare
   points to random runs. The project's proof of the routed netlist
   covers the whole netlist.

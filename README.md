@@ -156,6 +156,7 @@ The derivative's locked limits against run 23 are listed below.
 | Cells | at most 82,000 | 43,575 synthesized | met |
 | Outline | about 1.6:1 at 53% | core 194.022 x 125.28 um (1.55:1), 53.0% at the floorplan, 56.1% routed | fixed |
 | Idle power | at most 12% of the load | 1.52%, 0.195 mW (0.527 mW with the spare flip-flops on `clk`) | met |
+| Layout rules | no violation | 0 violations, router and deck; the deck judged 161 of 260 windows over seven runs, with 87.6% of the signal wiring | met on the windows judged |
 | Placed timing | about 5% of the period before routing | -66.7 ps before repair, +21.0 ps after the tree stage | missed before repair, in `signoff/pending` |
 
 ## Building and testing
