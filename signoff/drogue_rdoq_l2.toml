@@ -10,14 +10,8 @@ synth = "build/l2/synth/drogue_rdoq.v"
 def   = "build/l2/flow/6_final.def"
 gds   = "build/l2/flow/6_final.gds"
 
-# ------------------------------------------------------------------
-# outline, fixed at the first floorplan
-# ------------------------------------------------------------------
-
-# die 198.342 x 129.6 um (core 194.022 x 125.28 um, 1.55:1)
-[[goal]]
-figure = "die_area_um2"
-max    = 25706
+# The outline (die at most 25,706 um2) is a locked limit of the
+# derivative, held in the limits file included above.
 
 # ------------------------------------------------------------------
 # modes
