@@ -179,6 +179,10 @@ set MIN_CLK_ROUTING_LAYER M4
 set GRT_LAYER_ADJUSTMENT 0.25
 set GPL_TIMING_DRIVEN    1
 set GPL_ROUTABILITY_DRIVEN 1
+# Placement regions: name, cell name pattern (a regular expression), and
+# the region's box in um of the die {x1 y1 x2 y2}. The four-lane block
+# has none.
+set PLACE_REGIONS        {}
 
 # ------------------------------------------------------------------
 # clock tree

@@ -38,6 +38,31 @@ set MACRO_ROW_EAST_GAP   18.0
 set WEST_ZONE_MIN        30.0
 
 # ------------------------------------------------------------------
+# placement regions
+# ------------------------------------------------------------------
+
+# Without regions the placer pulled each lane apart: stages 1 to 3 of
+# both lanes into one heap in the south-west, where the decision unit's
+# 512 weight nets, the coefficient beat and the scan positions reach both
+# lanes at once, and stages 5 to 7 north-east to the context tracker's
+# rates. Stage 4 was left to span the gap, and the worst placed path
+# (s4_p8 to s5_dist_zero) ran 78 um in one cycle (run 23).
+#
+# Each lane now has a band of its own over the level RAMs, along its
+# data flow: stage 1 at the west end beside the configuration store and
+# the decoder, the choice at the east end below the context tracker and
+# beside the level channel. The bands reach from x = 34 um to the west
+# edge of level RAM 2 (104.02 um), and from the top of the level RAMs'
+# halos (46.16 um) to the top of the cost RAMs (86.16 um), 20 um each;
+# each lane fills its band of 1,400 um2 to about 57%. Lane 1 lies next
+# to the context tracker, lane 0 next to the level RAMs.
+#   region        cells                                  box {x1 y1 x2 y2} in um of the die
+set PLACE_REGIONS {
+    lane0_region  {^u_decision\.g_lane\\?\[0\\?\]\.}  {34.0 46.16 104.02 66.16}
+    lane1_region  {^u_decision\.g_lane\\?\[1\\?\]\.}  {34.0 66.16 104.02 86.16}
+}
+
+# ------------------------------------------------------------------
 # spare cells
 # ------------------------------------------------------------------
 
