@@ -301,16 +301,17 @@ model:
 
 # The own checks run on the routed netlist with its parasitics, after the
 # sign-off command, whose failure stops make only once both have run.
-# The metal-only change follows, with its own sign-off and checks, and
-# a derivative runs its own further checks instead.
-SIGNOFF_AFTER ?= eco-signoff
+# The metal-only change follows, with its own sign-off and checks, then
+# the two-lane derivative with its own; a derivative runs only its own
+# further checks. Each follows even where one before it failed.
+SIGNOFF_AFTER ?= eco-signoff l2-signoff
 
 signoff: final gds views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks scan-enable-timing CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
 	$(MAKE) model-signoff || status=1; \
 	$(MAKE) equiv-final || status=1; \
-	$(MAKE) $(SIGNOFF_AFTER) || status=1; \
+	for target in $(SIGNOFF_AFTER); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 ifeq ($(VARIANT),)
