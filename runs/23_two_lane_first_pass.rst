@@ -21,8 +21,9 @@ listed below.
 Step                        Result
 =========================== ==============================================================
 Estimate by unit            41,950 cells (commit 8058802, before synthesis)
-Synthesis                   43,580 cells, 11,903 registers, 1041.6 ps missed by 1 ps by
-                            the estimate
+Synthesis                   43,575 standard cells (the sign-off record; the synthesis log
+                            counts 43,580 with the five macros), 11,903 registers,
+                            1041.6 ps missed by 1 ps by the estimate
 Floorplan 1                 cost RAMs west of the level RAMs in one south row: search
                             placed west, lanes east (placed WNS -20.8 ps)
 Floorplan 2                 level RAMs west, cost RAMs east, channels of 15 um: units in
