@@ -20,6 +20,7 @@ SIGNOFF_DIR         := build/signoff/drogue_rdoq_l2
 SCAN_ENABLE_SS_SPEF := $(SIGNOFF_DIR)/parasitics/SS.spef
 SCAN_ENABLE_FF_SPEF := $(SIGNOFF_DIR)/parasitics/FF.spef
 TIMING_SPEF         := $(SIGNOFF_DIR)/parasitics/SS.spef
+CLOCK_SPEF_DIR      := $(SIGNOFF_DIR)/parasitics
 
 # With the four-lane allowances, run 23's widened models gave the
 # earliest clock-to-output of out_data[62] 0.6 ps more slack at SS than

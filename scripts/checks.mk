@@ -176,6 +176,26 @@ metrics: $(CHECKS_DEF) | $(TOOL_VERSIONS)
 	grep -E '^METRIC|^clock' $(METRICS_LOG)
 	grep -q '^METRICS PASS' $(METRICS_LOG)
 
+# Clock insertion delay at SS and at FF, one corner a session, on the
+# sign-off command's extraction of each corner, and the spare cells by
+# unit. CLOCK_SPEF_DIR names the folder of SS.spef and FF.spef.
+CLOCK_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+FIGURES_DIR    := $(CHECKS_DIR)/figures
+
+.PHONY: layout-figures
+layout-figures: $(CHECKS_DEF) | $(TOOL_VERSIONS)
+	@mkdir -p $(FIGURES_DIR)
+	for pair in slow:SS fast:FF; do \
+	    corner=$${pair%:*}; spef=$(CLOCK_SPEF_DIR)/$${pair#*:}.spef; \
+	    CHECKS_DEF=$(CHECKS_DEF) CHECKS_SPEF=$$spef CHECKS_CORNER=$$corner \
+	        $(call run_layout_script,scripts/clock_figures.tcl,$(FIGURES_DIR)/clock_$$corner.log) \
+	        || { grep -E 'rror' $(FIGURES_DIR)/clock_$$corner.log | tail -5; exit 1; }; \
+	    grep -q '^CLOCK FIGURES DONE' $(FIGURES_DIR)/clock_$$corner.log || exit 1; \
+	    grep -E '^clock figures|^METRIC' $(FIGURES_DIR)/clock_$$corner.log; \
+	done
+	python3 scripts/spare_units.py $(CHECKS_DEF) > $(FIGURES_DIR)/spare_units.txt || { cat $(FIGURES_DIR)/spare_units.txt; exit 1; }
+	cat $(FIGURES_DIR)/spare_units.txt
+
 # ------------------------------------------------------------------
 # idle to workload power
 # ------------------------------------------------------------------
