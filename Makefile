@@ -152,7 +152,7 @@ views: $(VIEWS_DIR)/done
 # Each timing model is written in a session of its own mode and corner,
 # into $(VIEWS_DIR)/timing, and widened into $(VIEWS_DIR) below.
 $(VIEWS_DIR)/done: $(FINAL).odb $(FINAL).gds flow/views.tcl flow/port_timing.tcl scripts/model_timing.py \
-                   scripts/check_views.py $(SDC_FILES)
+                   scripts/check_views.py $(SDC_FILES) $(wildcard $(VARIANT)/variant.mk)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/timing
 	for mode in $(MODES); do for corner in slow fast; do \
 	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_VIEWS=$(VIEWS_DIR) FLOW_IN=$(FINAL) \

@@ -22,10 +22,14 @@ SCAN_ENABLE_FF_SPEF := $(SIGNOFF_DIR)/parasitics/FF.spef
 TIMING_SPEF         := $(SIGNOFF_DIR)/parasitics/SS.spef
 CLOCK_SPEF_DIR      := $(SIGNOFF_DIR)/parasitics
 
-# With the four-lane allowances, run 23's widened models gave the
-# earliest clock-to-output of out_data[62] 0.6 ps more slack at SS than
-# the block has on the sign-off extraction.
-MODEL_EXTRACTION    := --extraction earliest=9
+# The widened models take allowances for the gap between the views'
+# extraction and the sign-off command's. Measured on the release layout
+# of the derivative (run 24), the sign-off extraction gave out_data[10]
+# 13.1 ps less earliest slack and out_data[3] 8.2 ps less latest slack
+# at SS than the views' extraction, more than the four-lane allowances
+# of 8 and 5 ps; setup (1.0 ps), hold (4.7 ps) and the rst_n bound stay
+# within theirs. Rounded up, the derivative takes 14 and 9 ps.
+MODEL_EXTRACTION    := --extraction earliest=14 --extraction latest=9
 
 # ------------------------------------------------------------------
 # RTL
