@@ -267,7 +267,7 @@ record: $(CHECKS_NETLIST) $(CHECKS_DEF) $(CHECKS_SPEF) $(CHECKS_IDLE_SAIF) $(CHE
 	$(call simulate_rtl,$(RECORD_DIR)/stage_run.log,stage_window,$(STAGE_FILES),$(STAGE_ARGS)) \
 	    || { tail -20 $(RECORD_DIR)/stage_run.log; exit 1; }
 	grep -q '^BENCH PASS' $(RECORD_DIR)/stage_run.log || { tail -5 $(RECORD_DIR)/stage_run.log; exit 1; }
-	python3 scripts/stage_toggles.py $(RECORD_DIR)/workload.vcd --dut stage_window.bench.dut \
+	python3 scripts/stage_toggles.py $(RECORD_DIR)/workload.vcd --dut stage_window.bench.dut --lanes $(BENCH_LANES) \
 	    --from-ns $$(sed -n 's/^FIGURE load_start_ns //p' $(RECORD_DIR)/stage_run.log) \
 	    --to-ns $$(sed -n 's/^FIGURE load_end_ns //p' $(RECORD_DIR)/stage_run.log) > $(RECORD_DIR)/stages.txt
 	rm $(RECORD_DIR)/workload.vcd

@@ -2,6 +2,12 @@
 // stage_window.sv : testbench run that dumps the lanes and the search
 // ----------------------------------------------------------------------------
 
+`ifdef RDOQ_LANES
+`define STAGE_WINDOW_LANES `RDOQ_LANES
+`else
+`define STAGE_WINDOW_LANES 4
+`endif
+
 module stage_window;
 
   timeunit 1ns;
@@ -17,11 +23,12 @@ module stage_window;
     $dumpfile(vcd_file);
     $dumpvars(1, bench.dut);
     $dumpvars(1, bench.dut.u_decision);
-    $dumpvars(1, bench.dut.u_decision.g_lane[0].u_lane);
-    $dumpvars(1, bench.dut.u_decision.g_lane[1].u_lane);
-    $dumpvars(1, bench.dut.u_decision.g_lane[2].u_lane);
-    $dumpvars(1, bench.dut.u_decision.g_lane[3].u_lane);
     $dumpvars(1, bench.dut.u_search);
+  end
+
+  // every lane that the design's define builds (four by default)
+  for (genvar lane = 0; lane < `STAGE_WINDOW_LANES; lane++) begin : g_dump
+    initial $dumpvars(1, bench.dut.u_decision.g_lane[lane].u_lane);
   end
 
 endmodule
