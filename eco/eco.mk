@@ -184,7 +184,7 @@ ECO_EQUIV_DIR   := $(ECO_BUILD)/equiv_final
 # The own checks of the frozen design, run on the change's RTL, netlist
 # and parasitics
 ECO_CHECKS = DESIGN_JSON=$(ECO_SOURCE)/design.json CHECKS_DIR=$(ECO_BUILD)/checks \
-             MUTANT_FILE=$(ECO_COPY)/rtl/$(TOP).sv \
+             MUTANT_FILE=$(ECO_COPY)/rtl/$(TOP).sv MUTANT92_FILE=$(ECO_COPY)/rtl/rdoq_buffer_ctrl.sv \
              CHECKS_NETLIST=$(ECO_FINAL).v CHECKS_DEF=$(ECO_FINAL).def CHECKS_SPEF=$(ECO_FINAL).spef \
              SCAN_ENABLE_DEF=$(ECO_FINAL).def \
              SCAN_ENABLE_SS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \

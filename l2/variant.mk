@@ -14,6 +14,7 @@ FLOW_SETTINGS := l2/settings.tcl
 BENCH_LANES   := 2
 GATE_CELLS    := 43
 MUTANT_FILE   := $(BUILD)/src/rtl/drogue_rdoq.sv
+MUTANT92_FILE := $(BUILD)/src/rtl/rdoq_buffer_ctrl.sv
 
 # the sign-off command's folder, named after the configuration
 SIGNOFF_DIR         := build/signoff/drogue_rdoq_l2

@@ -106,8 +106,10 @@ gate-probe: $(CELL_LIST) $(CHECKS_NETLIST)
 
 # The checker is bound into the clock gate cells, which the sign-off
 # bench may not do, so every bench run of design.json is repeated here on
-# the RTL with it. Mutant 9, the decision gate's enable stuck high, must
-# then fail test=idle with the checker's message.
+# the RTL with it. Mutant 9, the decision gate's enable stuck high, and
+# mutant 92, the buffer control's first busy term inverted, which both
+# survive the sign-off mutant check, must then fail test=idle with the
+# checker's message.
 GATE_CHECK_DIR := $(CHECKS_DIR)/gate_checker
 GATE_CHECKER   := scripts/gate_checker.sv
 GATE_MESSAGE   := clock gate clocked [0-9]* cycles after the block was left empty
@@ -121,8 +123,14 @@ MUTANT_TO      := (1'b1 |
 MUTANT_COPY    := $(GATE_CHECK_DIR)/mutant/$(notdir $(MUTANT_FILE))
 MUTANT_SOURCES  = $(patsubst $(MUTANT_FILE),$(MUTANT_COPY),$(RTL_SOURCES))
 
+MUTANT92_FILE    ?= rtl/rdoq_buffer_ctrl.sv
+MUTANT92_FROM    := assign busy = (write_count != 4'd0) | (desc_count != 6'd0) | (written_count != 6'd0) |
+MUTANT92_TO      := assign busy = ~((write_count != 4'd0) | (desc_count != 6'd0) | (written_count != 6'd0)) |
+MUTANT92_COPY    := $(GATE_CHECK_DIR)/mutant92/$(notdir $(MUTANT92_FILE))
+MUTANT92_SOURCES  = $(patsubst $(MUTANT92_FILE),$(MUTANT92_COPY),$(RTL_SOURCES))
+
 gate-checker: | $(TOOL_VERSIONS)
-	@rm -rf $(GATE_CHECK_DIR) && mkdir -p $(dir $(MUTANT_COPY))
+	@rm -rf $(GATE_CHECK_DIR) && mkdir -p $(dir $(MUTANT_COPY)) $(dir $(MUTANT92_COPY))
 	@start=$$(date +%s); failed=""; runs=0; \
 	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 	    > $(GATE_CHECK_DIR)/runs.txt && test -s $(GATE_CHECK_DIR)/runs.txt \
@@ -156,9 +164,20 @@ gate-checker: | $(TOOL_VERSIONS)
 	    [ "$$caught" -gt 0 ] || { failed="$$failed, mutant 9 passed"; tail -3 $(GATE_CHECK_DIR)/mutant_idle.log; }; \
 	fi; \
 	\
+	caught92=0; \
+	sed "s/$(MUTANT92_FROM)/$(MUTANT92_TO)/" $(MUTANT92_FILE) > $(MUTANT92_COPY); \
+	if [ "$$(grep -c -F "$(MUTANT92_FROM)" $(MUTANT92_FILE))" != 1 ] || cmp -s $(MUTANT92_FILE) $(MUTANT92_COPY); then \
+	    failed="$$failed, mutant 92 not applied"; \
+	    echo "gate-checker: '$(MUTANT92_FROM)' is not found exactly once in $(MUTANT92_FILE)"; \
+	elif [ -n "$$idle" ]; then \
+	    $(call simulate_rtl,$(GATE_CHECK_DIR)/mutant92_idle.log,$(BENCH_TOP),$(MUTANT92_SOURCES) $(BENCH_SOURCES) $(GATE_CHECKER),$$idle $(SIM_DEFINES) +period_ns=$(PERIOD_NS)); \
+	    caught92=$$(grep -c '$(GATE_MESSAGE)' $(GATE_CHECK_DIR)/mutant92_idle.log); \
+	    [ "$$caught92" -gt 0 ] || { failed="$$failed, mutant 92 passed"; tail -3 $(GATE_CHECK_DIR)/mutant92_idle.log; }; \
+	fi; \
+	\
 	seconds=$$(($$(date +%s) - start)); \
 	if [ -z "$$failed" ]; then \
-	    echo "gate-checker: PASS, $$runs bench runs clean on $(GATE_CELLS) clock gates, mutant 9 caught in $$idle ($$caught errors), $$seconds s"; \
+	    echo "gate-checker: PASS, $$runs bench runs clean on $(GATE_CELLS) clock gates, mutant 9 caught in $$idle ($$caught errors), mutant 92 caught ($$caught92 errors), $$seconds s"; \
 	else \
 	    echo "gate-checker: FAIL$$failed, $$seconds s"; exit 1; \
 	fi

@@ -131,7 +131,7 @@ puts [format "METRIC clock_tree_cells %d" $tree_cells]
 if {$tree_cells == 0} {
     puts "clock tree: none in $::env(CHECKS_DEF), so skew and insertion delay are not measured"
 } else {
-    read_sdc constraints/drogue_rdoq_func.sdc
+    read_sdc $SDC_FILE
     set_propagated_clock [all_clocks]
     if {[info exists ::env(CHECKS_SPEF)] && $::env(CHECKS_SPEF) ne ""} {
         read_spef $::env(CHECKS_SPEF)
@@ -174,7 +174,7 @@ if {$tree_cells == 0} {
 set leakage 0.0
 set reported 0
 if {$count(spare)} {
-    if {$tree_cells == 0} { read_sdc constraints/drogue_rdoq_func.sdc }
+    if {$tree_cells == 0} { read_sdc $SDC_FILE }
     with_output_to_variable power { report_power -corner typical -instances [get_cells spare_*] -digits 6 }
     foreach line [split $power \n] {
         if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(spare_\S+)\s*$} $line -> internal switching cell_leakage total name]} continue

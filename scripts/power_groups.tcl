@@ -27,7 +27,7 @@ foreach lib [concat $TT_LIB_FILES $MACRO_LIB_FILES] {
     read_liberty $lib
 }
 read_def $::env(CHECKS_DEF)
-read_sdc constraints/drogue_rdoq_func.sdc
+read_sdc $SDC_FILE
 
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
@@ -433,7 +433,7 @@ lassign [window_groups load $::env(CHECKS_LOAD_SAIF)] load_watts
 # against the power-ratio log
 # ------------------------------------------------------------------
 
-puts "\nparasitics: $parasitics, corner TT, constraints constraints/drogue_rdoq_func.sdc"
+puts "\nparasitics: $parasitics, corner TT, constraints $SDC_FILE"
 if {[info exists ::env(CHECKS_POWER_LOG)] && $::env(CHECKS_POWER_LOG) ne ""} {
     set handle [open $::env(CHECKS_POWER_LOG)]
     set text [read $handle]

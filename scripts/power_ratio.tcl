@@ -28,7 +28,7 @@ foreach lib [concat $TT_LIB_FILES $MACRO_LIB_FILES] {
     read_liberty $lib
 }
 read_def $::env(CHECKS_DEF)
-read_sdc constraints/drogue_rdoq_func.sdc
+read_sdc $SDC_FILE
 
 # Before the clock tree the clk net holds hundreds of clock pins, and
 # propagated slews on it would lie far beyond the tables. The clocks
@@ -135,7 +135,7 @@ lassign [window_power load $::env(CHECKS_LOAD_SAIF)] load_watts load_annotated l
 # ------------------------------------------------------------------
 
 puts "\nactivity: $::env(CHECKS_SOURCE)"
-puts "parasitics: $parasitics, clocks $clocks, corner TT, constraints constraints/drogue_rdoq_func.sdc"
+puts "parasitics: $parasitics, clocks $clocks, corner TT, constraints $SDC_FILE"
 # annotation and limit
 set faults {}
 foreach label {idle load} annotated [list $idle_annotated $load_annotated] unannotated [list $idle_unannotated $load_unannotated] {
