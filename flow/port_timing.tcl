@@ -64,8 +64,14 @@ if {$side eq "block"} {
     set ::clock_tree_built 1
     read_checked_sdc [dict get [list func $SDC_FILE shift $SHIFT_SDC_FILE] $mode]
 } else {
+    # FLOW_TOP names another top netlist, one that instantiates the
+    # model under another cell name.
+    set top_netlist $timing/top.v
+    if {[info exists ::env(FLOW_TOP)]} {
+        set top_netlist $::env(FLOW_TOP)
+    }
     read_liberty $::env(FLOW_MODEL)
-    read_verilog $timing/top.v
+    read_verilog $top_netlist
     link_design ${DESIGN_NAME}_top
     read_checked_sdc $timing/top_$name.sdc
 }

@@ -89,7 +89,7 @@ derivative-checks:
 	@status=0; \
 	$(MAKE) clear-bench || status=1; \
 	$(MAKE) spare-clocks || status=1; \
-	{ $(MAKE) rename-views && $(MAKE) compare-renamed; } || status=1; \
+	{ $(MAKE) rename-views && $(MAKE) compare-renamed && $(MAKE) model-check-renamed; } || status=1; \
 	$(MAKE) layout-figures CHECKS_DEF=$(FINAL).def || status=1; \
 	python3 scripts/lane_stages.py $(FLOW_DIR)/4_detail_place.def --lanes $(BENCH_LANES) | grep -E '^lane [0-9]|DONE' || status=1; \
 	$(MAKE) record CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \

@@ -15,7 +15,7 @@ RENAME_DIR     := $(BUILD)/rename
 RENAME_SKIP    := done timing signoff_timing views_*.log *.rst compare.txt
 RENAME_ARGS     = --old $(OLD_CELL) --new $(NEW_CELL) $(foreach pattern,$(RENAME_SKIP),--skip '$(pattern)')
 
-.PHONY: rename-views compare-renamed rename-views-selftest
+.PHONY: rename-views compare-renamed rename-views-selftest model-check-renamed
 
 # ------------------------------------------------------------------
 # renamed views
@@ -34,6 +34,37 @@ compare-renamed:
 	$(KLAYOUT_PYTHON) scripts/compare_renamed.py $(SIGNED_VIEWS) $(RENAMED_VIEWS) $(RENAME_ARGS) \
 	    > $(RENAME_DIR)/compare.txt || { cat $(RENAME_DIR)/compare.txt; exit 1; }
 	cat $(RENAME_DIR)/compare.txt
+
+# ------------------------------------------------------------------
+# model timing of the renamed set
+# ------------------------------------------------------------------
+
+# Each renamed model is timed in the model's top, which instantiates it
+# under NEW_CELL, with the top constraints of the signed-off views. Its
+# port timing must equal that of the signed-off model line for line, and
+# stay below the block's timing on the views' extraction and on the
+# sign-off command's, as model-check and model-signoff require of the
+# signed-off set.
+RENAMED_TIMING := $(RENAME_DIR)/model
+
+model-check-renamed:
+	rm -rf $(RENAMED_TIMING) && mkdir -p $(RENAMED_TIMING)/timing
+	sed 's/^  $(OLD_CELL) u_block /  $(NEW_CELL) u_block /' $(SIGNED_VIEWS)/timing/top.v > $(RENAMED_TIMING)/timing/top.v
+	grep -q '^  $(NEW_CELL) u_block ' $(RENAMED_TIMING)/timing/top.v || { echo "$@: the top holds no $(OLD_CELL) u_block"; exit 1; }
+	for mode in $(MODES); do for pair in slow:ss fast:ff; do \
+	    corner=$${pair%:*}; suffix=$${pair#*:}; \
+	    model=$(NEW_CELL)$$(test $$mode = shift && echo _shift)_$$suffix.lib; \
+	    cp $(SIGNED_VIEWS)/timing/top_$${mode}_$$suffix.sdc $(SIGNED_VIEWS)/timing/block_$${mode}_$$suffix.tsv $(RENAMED_TIMING)/timing/ || exit 1; \
+	    FLOW_SIDE=model FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_VIEWS=$(RENAMED_TIMING) \
+	    FLOW_MODEL=$(RENAMED_VIEWS)/$$model FLOW_TOP=$(RENAMED_TIMING)/timing/top.v \
+	    $(call run_stage,flow/port_timing.tcl,$(RENAMED_TIMING)/model_$${mode}_$$suffix.log) || exit 1; \
+	    cmp $(RENAMED_TIMING)/timing/model_$${mode}_$$suffix.tsv $(SIGNED_VIEWS)/timing/model_$${mode}_$$suffix.tsv \
+	        || { echo "$@: $$model times otherwise than the signed-off model"; exit 1; }; \
+	done; done
+	python3 scripts/model_timing.py compare $(RENAMED_TIMING) --modes $(MODES) $(MODEL_EXTRACTION)
+	python3 scripts/model_timing.py compare $(RENAMED_TIMING) --modes $(MODES) $(MODEL_EXTRACTION) \
+	    --block-dir $(SIGNED_VIEWS)/signoff_timing
+	@echo "RENAMED MODELS PASS: the $(NEW_CELL) models time as the signed-off ones, below the block on both extractions"
 
 # ------------------------------------------------------------------
 # self-test of the comparison
