@@ -79,7 +79,7 @@ def grid_shape(total, width, height):
     return min(shapes, key=lambda shape: abs(math.log((width / shape[0]) / (height / shape[1]))))
 
 
-def axis_place(spans, pitch, count, what):
+def axis_place(spans, pitch, count, what, cuts=()):
     votes = [0.0] * count
     for low, high in spans:
         if high - low > pitch + 2 * REACH_UM:
@@ -87,6 +87,14 @@ def axis_place(spans, pitch, count, what):
         for index in range(count):
             if low >= index * pitch - REACH_UM and high <= (index + 1) * pitch + REACH_UM:
                 votes[index] += high - low + 0.001
+    # A cut is far smaller than the reach, so the cuts of a window lie
+    # within its reach: a place that leaves a cut outside is no place of
+    # the window. Cells and wires that touch a window are kept whole, and
+    # on their own may vote for the neighbouring place.
+    for low, high in cuts:
+        for index in range(count):
+            if low < index * pitch - REACH_UM or high > (index + 1) * pitch + REACH_UM:
+                votes[index] = 0.0
     ranked = sorted(range(count), key=lambda index: -votes[index])
     best, second = votes[ranked[0]], votes[ranked[1]] if count > 1 else 0.0
     if best == 0.0 or best < VOTE_MARGIN * second:
@@ -94,12 +102,17 @@ def axis_place(spans, pitch, count, what):
     return ranked[0]
 
 
+# GDS layers of the kit's cuts, V1 to V9
+CUT_LAYERS = {21, 25, 35, 45, 55, 65, 75, 85, 95}
+
+
 def window_place(signature, grid, what):
     columns, rows, pitch_x, pitch_y = grid
+    cuts = [entry for entry in signature if entry[0] in CUT_LAYERS and entry[1] == 0]
     column = axis_place([(left, right) for _, _, left, _, right, _ in signature], pitch_x, columns,
-                        f"{what} in x")
+                        f"{what} in x", [(left, right) for _, _, left, _, right, _ in cuts])
     row = axis_place([(bottom, top) for _, _, _, bottom, _, top in signature], pitch_y, rows,
-                     f"{what} in y")
+                     f"{what} in y", [(bottom, top) for _, _, _, bottom, _, top in cuts])
     return row * columns + column
 
 
