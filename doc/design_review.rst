@@ -21,7 +21,8 @@ packet, the metal-only change of release 1.2 that makes release 1.3
 (Drogue-RDOQ clear-error packet, section 1), made before its RTL was
 written. F1 to F5 come from a review of the plan of the two-lane
 derivative (Drogue-RDOQ two-lane derivative, section 1), made before
-its work began. Section numbers refer to the Drogue-RDOQ specification unless
+its work began. L1 to L5 come from the review of the derivative's first
+full pass (run 23). Section numbers refer to the Drogue-RDOQ specification unless
 another document is named.
 
 The findings are listed below. The status names the run or commit that
@@ -451,4 +452,67 @@ yet.
        and 42 layers, and failed on each of five copies with one planted
        fault (Drogue-RDOQ two-lane derivative, section 7). The
        integration notes, section 14.2, name the set to take.
-
+   * - L1
+     - The placer split each lane: stages 1 to 3 of both lanes lay in
+       one heap in the south-west and stages 5 to 7 by the context
+       tracker, and the placed WNS before repair, -66.7 ps (6.4% of the
+       period), lay inside lane 1 (``s4_p8`` to ``s5_dist_zero``, 77.7 um
+       in one cycle).
+     - major
+     - Found from the placement: the shared weight, beat and position
+       nets pull stage 1 of both lanes together, the context tracker's
+       rates pull stages 5 to 7 away, and stage 4 spans the gap
+       (Drogue-RDOQ two-lane derivative, section 4.4). Each lane now has
+       a placement region of its own, a band over the level RAMs along
+       its data flow, set in the derivative's flow settings; the RTL is
+       unchanged.
+     - placed WNS at SS with scan flops, clock gates, OCV and
+       uncertainty, judged at placement with the picture and the worst
+       paths over three arrangements
+     - Passes. Placed WNS -13.4 ps (1.3%), stage paths 63.0 and 54.4 um
+       against 115.5 and 138.2 um; bands 8 um higher gave -37.9 ps in
+       the search (run 24). The pending row is gone. Releases 1.2 and
+       1.3 rebuilt with their full sums (run 24, section 6).
+   * - L2
+     - The derivative's specification gave 43,580 synthesized cells in
+       one section and 43,575 in another.
+     - minor
+     - One figure, 43,575 standard cells, from the sign-off record
+       (``synth_cells``); the synthesis log's 43,580 counts the five
+       macros too.
+     - the documents read against ``runs/signoff.csv``
+     - Done (commit 4f555cb).
+   * - L3
+     - Seven layout-rule runs judged 161 of 260 windows, 87.6% of the
+       signal wiring, against 93.1% on the four-lane release.
+     - major
+     - Further seeds on the release layout, two at a time, until at
+       least 90% of the signal wiring is judged; the windows never
+       judged are listed with their share of the wiring by layer.
+     - the deck's runs on the release layout, counted by
+       ``scripts/drc_windows.py``
+     - Passes. The default run and seeds 1 to 8 on the release layout
+       judged 176 of 260 windows, 90.5% of the signal wiring, with no
+       violation; the 84 windows never judged (48 over macros) hold
+       9.5%, 29.4% of M6 and 5.6% to 8.3% of the other layers (run 24,
+       section 7).
+   * - L4
+     - The derivative's energy per block was not given, though it
+       takes 515 cycles a block against 263 and its search, context
+       tracker and buffers run for the whole block.
+     - minor
+     - Standard-cell power and energy per 32x32 block and per 4:2:0
+       group of the derivative beside release 1.1's at 960 MHz,
+       measured the same way, by unit (``scripts/energy_by_unit.py``).
+     - the power records by unit of both routed netlists
+     - Done. 7.03 nJ a block against 4.61 nJ; the lanes take the same
+       energy, the search and the clock tree nearly double (integration
+       notes, section 14.3; run 24).
+   * - L5
+     - ``signoff run --release`` had not been run on the derivative.
+     - major
+     - Run on the release build after the record run.
+     - ``signoff run signoff/drogue_rdoq_l2.toml --release``
+     - Passes. SIGNOFF PASS, 29 passed, record 27 of 27; not
+       applicable: frozen, antenna, rebuilt, levels and faults, for the
+       reasons the command gives (run 24, section 2).

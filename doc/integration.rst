@@ -833,15 +833,37 @@ released. A later change that routes near them must allow for them.
 14. Two-lane derivative
 =======================
 
-14.1 Content
-------------
+14.1 Content and choice of release
+----------------------------------
 
 The two-lane derivative is a hard macro of its own for the encoder's
 8K30 and 4K120 4:2:0 product line (Drogue-RDOQ two-lane derivative).
 It has the ports, packets, handshakes and results of release 1.3,
 clear-error packet included, takes two coefficients a cycle and runs at
 960 MHz (1041.6 ps). It has its own outline, floorplan, layout and
-views. Its first full pass is run 23, and it is not yet released.
+views. Release L2 1.0 is its first release, signed off in run 24 (run
+23 was its first full pass).
+
+The releases serve the encoders and clocks listed below. Each is built
+from a clean checkout of its commit with the command given.
+
+============= ======== ========== ============ =========== =========================
+Release       Commit   Lanes      Clock        Encoder     Built by
+============= ======== ========== ============ =========== =========================
+1.3 (run 22)  91923db  4          1.05 GHz     8K60        ``make signoff`` (release
+                                                           1.2, then the change)
+1.2 (run 20)  9626948  4          1.05 GHz     8K60        ``make signoff``, without
+                                                           the clear-error packet
+1.1 (run 17)  d5f4ae2  4          960 MHz      8K60        ``make signoff`` of that
+                                                           commit
+L2 1.0 (run   see the  2          960 MHz      8K30, 4K120 ``make l2-signoff``
+24)           README                                       (``make signoff`` builds
+                                                           it after 1.2 and 1.3)
+============= ======== ========== ============ =========== =========================
+
+The four-lane releases serve 8K60 (490 cycles a 4:2:0 group, 462 met).
+The derivative takes 769 cycles a 4:2:0 group, within the 980 of 8K30
+and 4K120, and 515 cycles a 32x32 block; it does not serve 8K60.
 
 14.2 Cell name and views
 ------------------------
@@ -867,24 +889,73 @@ for a flow that knows a single one of the two blocks.
 ----------------------------
 
 The derivative's die is 198.342 x 129.6 um (core 194.022 x 125.28 um),
-83% of the four-lane die. Its pins stand on the same edges and in the
-same order as those of the four-lane block, over an edge of its own
-length, so an encoder that places both must route to each by its own
-LEF. The supply pins are its 18 VDD and 18 VSS straps on M9, fed at both
-ends, as section 5.1 gives for the four-lane block. The figures of its
-first full pass are listed below (run 23).
+83% of the four-lane die, and a locked limit (at most 25,706 um2). Its
+pins stand on the same edges and in the same order as those of the
+four-lane block, over an edge of its own length, so an encoder that
+places both must route to each by its own LEF. The supply pins are its
+18 VDD and 18 VSS straps on M9, fed at both ends, as section 5.1 gives
+for the four-lane block. The figures of release L2 1.0 are listed below
+(run 24).
 
 =================================== ===========================
-Figure                              Run 23
+Figure                              Release L2 1.0 (run 24)
 =================================== ===========================
 Clock                               960 MHz, 1041.6 ps
-Setup and hold slack                +18.1 ps (SS), +8.0 ps (FF)
-Power, workload at TT               52.55 mW with the macros
-Standard cell power, idle at TT     0.195 mW
-Static drop                         1.97% VDD, 1.78% VSS
+Setup and hold slack                +31.3 ps (SS), +7.2 ps (FF)
+Power, workload at TT               52.83 mW with the macros
+Standard cell power, load and idle  13.11 mW and 0.207 mW,
+at TT                               1.58%
+Static drop                         1.96% VDD, 1.95% VSS
 Cycles a 32x32 block, latency       515, 1,045
 Cycles a 4:2:0 group                769
+Clock insertion, registers          233.8 to 321.0 ps (SS),
+                                    137.1 to 195.5 ps (FF)
 =================================== ===========================
+
+The idle-to-load ratio, 1.58%, is that of the project's power-ratio
+check: standard cells at TT on the routed netlist of run 24 with the
+flow's extraction of it, clocks propagated through the tree, and
+gate-level activity of the testbench on that netlist with two lanes,
+the idle window of ``test=idle`` (2,203 to 5,225 ns) and the load window
+of ``test=workload`` (4,052 to 20,151 ns, the 30 blocks from the end of
+block 5 to the end of block 35), every pin annotated. The macros are
+not part of it, and the runs have no cell delays, so glitch power is
+left out. As on the four-lane block, the spare flip-flops hang on their
+units' root gates and stop in idle.
+
+The energy of the standard cells per block, measured the same way on
+release 1.1 (the four-lane block at the same 960 MHz, rebuilt from its
+commit, where it gave its 16.87 mW again), is listed below by unit
+(``scripts/energy_by_unit.py`` on the power records by unit of both
+builds). The energy per 4:2:0 group is the workload's power over the
+group's cycles; no 4:2:0 stream was measured.
+
+======================= =========== =========== =========== ===========
+Unit                    1.1, mW     1.1, nJ a   L2 1.0, mW  L2 1.0, nJ
+                                    block                   a block
+======================= =========== =========== =========== ===========
+lanes                   4.46        1.220       2.16        1.158
+region search           4.95        1.353       4.70        2.524
+clock tree              4.09        1.119       3.49        1.875
+decision, context       0.79        0.217       0.59        0.315
+buffers, readout,       1.18        0.322       0.90        0.483
+decoder, config
+RAM wrappers            0.60        0.164       0.47        0.252
+repair, hold, ports,    0.79        0.217       0.80        0.428
+gates, top
+all                     16.87       4.612       13.11       7.034
+======================= =========== =========== =========== ===========
+
+A 32x32 block takes 4.61 nJ of standard-cell energy on release 1.1
+(262 cycles) and 7.03 nJ on the derivative (515 cycles), 52% more; a
+4:2:0 group 8.12 nJ (462 cycles) and 10.50 nJ (769 cycles). The lanes
+do the same work per coefficient, and two lanes over twice the cycles
+take the energy of four (1.16 against 1.22 nJ). The search, the clock
+tree, the decision and context logic, the buffers and the rest run for
+every cycle of a block whatever the lane count, at about the same power
+per cycle, so their energy per block nearly doubles: the search from
+1.35 to 2.52 nJ and the tree from 1.12 to 1.87 nJ. The macros' energy
+is not in these figures.
 
 14.4 Name comparison
 --------------------
@@ -896,5 +967,9 @@ the LEF macro, the Liberty library and cell, ``*DESIGN`` of the SPEF
 and ``current_design`` of the SDC). The GDS files must have the same
 cells, instance counts, database unit and library name, no difference
 cell by cell, and an empty XOR on every layer of the flattened top
-cell. On run 23's views it passed, and it failed on each of five copies
-with a planted fault (Drogue-RDOQ two-lane derivative, section 7).
+cell. On the views of run 23 and of release L2 1.0 (run 24) it passed,
+and it failed on each of five copies with a planted fault (Drogue-RDOQ
+two-lane derivative, section 7). ``make l2-model-check-renamed`` times
+the renamed Liberty models under their own cell name: on release L2
+1.0 they give the signed-off models' port timing line for line, below
+the block's timing on both extractions.

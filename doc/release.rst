@@ -1,10 +1,14 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : Drogue-RDOQ release notes, 1.3 to 1.0.1
+.. release.rst : Drogue-RDOQ release notes, 1.3 to 1.0.1 and L2 1.0
 .. ----------------------------------------------------------------------------
 
 ==========================
 Drogue-RDOQ release notes
 ==========================
+
+Sections 1 to 4 are the releases of the four-lane block, the newest
+first. Section 5 is release L2 1.0 of the two-lane derivative
+``drogue_rdoq_l2``, a block of its own.
 
 1. Release 1.3
 ==============
@@ -941,3 +945,123 @@ review.
   at least 90% of the cycles (Drogue-RDOQ interface, section 3.2).
 - Two lanes are legal in simulation only. The block is built and signed
   off with four.
+
+5. Release L2 1.0
+=================
+
+5.1 Content
+-----------
+
+Release L2 1.0 is the first release of the two-lane derivative
+``drogue_rdoq_l2`` (Drogue-RDOQ two-lane derivative), signed off in
+run 24; the README names its commit. It serves the encoder's 8K30 and
+4K120 4:2:0 line at 960 MHz (1041.6 ps); the four-lane releases serve
+8K60. It has release 1.3's function, ports, packets and handshakes,
+clear-error packet included, and takes two coefficients a cycle: 515
+cycles a 32x32 block, 1,045 cycles of latency and 769 cycles a 4:2:0
+group. Its die is 198.342 x 129.6 um (25,705.1 um2), its five SRAM
+macros stand in one row on the south edge, and its pins lie on the
+edges of the four-lane block in the same order.
+
+5.2 Changes from the first pass
+-------------------------------
+
+Run 23 was the derivative's first full pass. Release L2 1.0 keeps its
+RTL, synthesis, outline, pins and macro row, and changes the following.
+
+- Each lane is placed in a band of its own over the level RAMs, along
+  its data flow (derivative specification, section 4.4). The placed WNS
+  at SS before repair went from -66.7 to -13.4 ps, 1.3% of the period;
+  the signed-off signal wire grew 5.0%, and setup at SS from +18.1 to
+  +31.3 ps.
+- The timing models take the derivative's own allowance for the gap
+  between the views' extraction and the sign-off command's, 14 ps on
+  the earliest and 9 ps on the latest clock-to-output arcs, measured on
+  this layout (derivative specification, section 7).
+- The die area is a locked limit (at most 25,706 um2).
+- The gate checker now also runs mutant 92, the second survivor of the
+  sign-off mutant check, on all three builds.
+
+5.3 Views
+---------
+
+The views are written from the routed layout under the signed-off
+module name ``drogue_rdoq`` into ``build/l2/views``, and under the cell
+name ``drogue_rdoq_l2`` into ``build/l2/views_l2`` by a script that
+changes the name alone: GDS, LEF, the functional and shift Liberty
+models at SS and FF, the netlist, SS and FF SPEF and the SDC of each
+mode. ``make l2-compare-renamed`` passed on all eleven views and 43
+layers. An integrator takes the ``drogue_rdoq_l2`` set, so that the
+derivative and a four-lane block can share a library and a netlist
+(integration notes, section 14.2). The 1,422 arcs of the four models
+lie below the block's own timing on the views' extraction and on the
+sign-off command's, in both sets: the renamed models, timed under their
+own cell name, give the same port timing line for line.
+
+5.4 Main figures
+----------------
+
+=================================== ========================== ==========================
+Figure                              Release L2 1.0 (run 24)    Limit or aim
+=================================== ========================== ==========================
+Setup slack, SS                     +31.3 ps (``rst_n`` bound) 0 at 1041.6 ps
+Hold slack, FF                      +7.2 ps                    0
+Placed WNS at SS, before repair     -13.4 ps                   about 5% (52 ps)
+Cycles a 32x32 block                515                        512 to 528
+Latency                             1,045 cycles               at most 1,072
+Cycles a 4:2:0 group                769                        at most 980
+Synthesized cells                   43,575                     at most 82,000
+Placed cells, spare cells           50,496, of them 1,262      about 2% spares
+                                    spares (1.96%)
+Die area                            25,705.1 um2               at most 25,706 um2
+Utilization, routed                 56.5%                      47.7% to 60%
+SLVT share                          9.83%                      at most 35%
+Static drop                         1.96% VDD, 1.95% VSS       at most 3%
+Power, workload at TT               52.83 mW, of it 39.64 mW   no limit
+                                    macros
+Standard cells, load and idle, TT   13.11 mW, 0.207 mW (1.58%) idle at most 12%
+Standard-cell energy                7.03 nJ a 32x32 block,     no limit
+                                    10.50 nJ a 4:2:0 group
+Mutants, all and control            29 of 30, 19 of 20         85%, 70%
+Coverage, the design's own bench    99.8% of lines, 99.8% of   90%
+                                    branches
+Layout rules                        0 violations; 176 of 260
+                                    windows, 90.5% of the
+                                    signal wiring               no violation
+=================================== ========================== ==========================
+
+5.5 Open items and known limitations
+------------------------------------
+
+- The layout-rule deck judged 176 of the 260 windows over the default
+  run and seeds 1 to 8, with 90.5% of the signal wiring, and found no
+  violation. The 84 windows never judged, 48 of them over macros, hold
+  9.5% of the signal wiring (run 24, section 7).
+- ``signoff run --release`` passed with nothing open. Not applicable
+  there: frozen (the configuration freezes nothing), antenna (the kit
+  has no antenna rules), rebuilt (no committed view is listed), levels
+  (no macro is a hardened block) and faults (no fault of the project's
+  own is listed).
+- The sign-off command's register check left 588 of 36,303 compare
+  points to random runs; the project's proof of the routed netlist
+  against the RTL covers the whole netlist.
+- The SRAM macros have typical-only views, so paths through them, power
+  and static drop are estimates; power leaves out glitches.
+- The sign-off mutant check leaves mutants 9 and 92, which change only
+  the clock gating; the gate checker catches both (6,443 and 4,507
+  errors in ``test=idle``).
+- The release bars count the coverage of the locked testbench alone:
+  lines 297 and 298 of the packet decoder, reached by the clear-error
+  testbench, are not reached by it.
+- The tree builder made 1,386 clock buffers where a trial placement
+  0.2 um different got 842 (derivative specification, section 6); not
+  traced further.
+
+5.6 Building
+------------
+
+``make l2-signoff`` in a checkout of the release commit builds the
+derivative from the committed files into ``build/l2``, signs it off and
+runs its own checks; ``make signoff`` signs off release 1.2, release
+1.3 and the derivative in turn.
+

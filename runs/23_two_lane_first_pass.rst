@@ -155,7 +155,7 @@ The global route ended with no overflow, with 19.3% of the routing
 resource in use (M3 24.0%, M4 23.7%), and the detailed route with no
 violation. The routed layout is shown below.
 
-.. figure:: ../doc/images/l2_layout_units.png
+.. figure:: ../doc/images/l2_run23_layout_units.png
    :width: 100%
 
    Routed layout of run 23 by unit, drawn by ``make l2-layout-picture``.

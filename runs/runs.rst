@@ -42,4 +42,8 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 22  91923db    release sign-off    +33.4       0          +9.1     0         0      15,614     22_release_1_3_signoff.rst
 23  5926d57    L2 placement        -66.7       -277.5     n/a      n/a       n/a    13,304     23_two_lane_first_pass.rst
 23  4db8a1d    L2 sign-off         +18.1       0          +8.0     0         0      13,542     23_two_lane_first_pass.rst
+24  2a76bbd    L2 bands, trial A   -12.9       -17.8      n/a      n/a       n/a    13,311     24_two_lane_release.rst
+24  2a76bbd    L2 bands, trial B   -37.9       -141.6     n/a      n/a       n/a    13,321     24_two_lane_release.rst
+24  e29770b    L2 placement        -13.4       -57.9      n/a      n/a       n/a    13,311     24_two_lane_release.rst
+24  b993e6b    L2 release sign-off +31.3       0          +7.2     0         0      13,643     24_two_lane_release.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================

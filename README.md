@@ -29,8 +29,9 @@ changes for the two-lane derivative, rebuilt both releases with the
 same routed DEF and netlist sums, all 64 digits of each, and signed
 both off with make exit 0 in 73 minutes (release 1.2 SIGNOFF PASS, 29
 passed; release 1.3 SIGNOFF PASS, 30 passed; run 23, section 6).
-`signoff/pending` holds only a row of the two-lane derivative's own
-(section below).
+**Release L2 1.0 of the two-lane derivative, signed off in run 24**
+(section below). `signoff/pending` is empty: every locked
+limit of all three configurations is met.
 Release 1.3 adds the clear-error packet (type 0x6 with `in_last`), which
 clears `status_error` without a reset. It is a metal-only change of
 release 1.2: nine spare cells were wired in, 30 nets were routed again
@@ -130,34 +131,43 @@ the RTL. The sign-off excerpts of release 1.2 are in
 
 ## Two-lane derivative
 
-The two-lane derivative `drogue_rdoq_l2` serves the encoder's 8K30 and
+**Release L2 1.0, signed off in run 24.** The
+two-lane derivative `drogue_rdoq_l2` serves the encoder's 8K30 and
 4K120 4:2:0 line with two coefficients a cycle at 960 MHz, on a die of
-198.342 x 129.6 um. It is release 1.3's function, clear-error packet
-included, built from the same RTL with `RDOQ_LANES=2`, with its own
-floorplan: the five macros in one row on the south edge, the level RAMs
-beside the lanes and the cost RAMs under the search. Its first full
-pass is run 23, which ended SIGNOFF PASS (28 passed) with every own
-check passed. It is not yet released. Its specification is
-`l2/spec.rst`, and the integration notes, section 14, say which views
-to take.
+198.342 x 129.6 um; the four-lane releases serve 8K60. It is release
+1.3's function, clear-error packet included, built from the same RTL
+with `RDOQ_LANES=2`, with its own floorplan: the five macros in one row
+on the south edge, the level RAMs beside the lanes and the cost RAMs
+under the search, and each lane in a placement band of its own over the
+level RAMs. `make l2-signoff` builds and signs it off; run 24 ended
+SIGNOFF PASS with `--record` (28 passed) and again with `--release`
+(29 passed, nothing open), with every own check passed; the model check
+first failed on the sign-off extraction and passed once the models took
+the derivative's own allowance (run 24, section 5). Its specification is
+`l2/spec.rst`, its release note `doc/release.rst`, section 5, and the
+integration notes, section 14, say which views to take (the set named
+`drogue_rdoq_l2`), which release serves which encoder, and its idle
+ratio and energy per block.
 
-![Routed layout of the two-lane derivative, standard cells coloured by unit, drawn by make l2-layout-picture (run 23)](doc/images/l2_layout_units.png)
+![Routed layout of release L2 1.0, standard cells coloured by unit, the two lanes in their bands over the level RAMs, drawn by make l2-layout-picture (run 24)](doc/images/l2_layout_units.png)
 
-The derivative's locked limits against run 23 are listed below.
+The derivative's locked limits against release L2 1.0 are listed below,
+beside the four-lane block's limits and release 1.3.
 
-| Target | Limit | Run 23 | Status |
-|---|---|---|---|
-| Lanes, 32x32 block | 2 lanes, 512 to 528 cycles | 515 cycles (margin 13) | met |
-| Latency | at most 1,072 cycles | 1,045 cycles | met |
-| 4:2:0 group | at most 980 cycles | 769 cycles | met |
-| Clock, setup at SS | 1041.6 ps, 31 ps uncertainty | +18.1 ps | met |
-| Hold | 8 ps uncertainty | +8.0 ps at FF | met |
-| Static IR drop | at most 3% | 1.97% VDD, 1.78% VSS (estimate) | met |
-| Cells | at most 82,000 | 43,575 synthesized | met |
-| Outline | about 1.6:1 at 53% | core 194.022 x 125.28 um (1.55:1), 53.0% at the floorplan, 56.1% routed | fixed |
-| Idle power | at most 12% of the load | 1.52%, 0.195 mW (0.527 mW with the spare flip-flops on `clk`) | met |
-| Layout rules | no violation | 0 violations, router and deck; the deck judged 161 of 260 windows over seven runs, with 87.6% of the signal wiring | met on the windows judged |
-| Placed timing | about 5% of the period before routing | -66.7 ps before repair, +21.0 ps after the tree stage | missed before repair, in `signoff/pending` |
+| Target | Four-lane limit | Release 1.3 (run 22) | Derivative limit | Release L2 1.0 (run 24) | Status |
+|---|---|---|---|---|---|
+| Lanes, cycles a 32x32 block | 4 lanes, at most 272 | 263 | 2 lanes, 512 to 528 | 515 (margin 13) | met |
+| Latency | at most 560 cycles | 537 | at most 1,072 cycles | 1,045 | met |
+| 4:2:0 group | at most 490 cycles (8K60) | 462 | at most 980 cycles (8K30, 4K120) | 769 | met |
+| Clock, setup at SS | 952.4 ps | +33.4 ps | 1041.6 ps, 31 ps uncertainty | +31.3 ps on the `rst_n` bound, +36.7 ps clocked (lane 1, stage 7) | met |
+| Hold | 8 ps uncertainty | +9.1 ps at FF | 8 ps uncertainty | +7.2 ps at FF (decision stage into level RAM 2) | met |
+| Static IR drop | at most 3% | 2.21% VDD, 1.74% VSS | at most 3% | 1.96% VDD, 1.95% VSS (estimate) | met |
+| Cells | about 50,000 | 55,809 synthesized | at most 82,000 | 43,575 synthesized, 50,496 placed | met |
+| Outline | at most 31,060 um2 | 31,054 um2 | at most 25,706 um2 | 25,705.1 um2, core 194.022 x 125.28 um, 56.5% routed | met |
+| Idle power | at most 12% of the load | 3.94% | at most 12% of the load | 1.58%, 0.207 mW against 13.11 mW | met |
+| Placed timing | about 5% of the period (aim) | n/a | about 5% (52 ps) (aim) | -13.4 ps at SS before repair (1.3%) | met |
+| Layout rules | no violation | 0; 93.1% of the wiring judged | no violation | 0 violations, router and deck; the deck judged 176 of 260 windows over nine runs, with 90.5% of the signal wiring | met on the windows judged |
+| Standard-cell energy | no limit | 4.61 nJ a 32x32 block (release 1.1, 960 MHz) | no limit | 7.03 nJ a 32x32 block, 10.50 nJ a 4:2:0 group | reported |
 
 ## Building and testing
 
@@ -185,7 +195,9 @@ netlist, the gate checker on the RTL, the Liberty models against the
 block timed on the sign-off command's parasitics, and the equivalence
 proof of the routed netlist, and the scan enable timing. It then makes
 and signs off the clear-error change in the same way (`make
-eco-signoff`, which runs the change alone on release 1.2's layout).
+eco-signoff`, which runs the change alone on release 1.2's layout), and
+then the two-lane derivative (`make l2-signoff`). Each follows even
+where one before it failed, and make then exits non-zero.
 
     make eco-signoff
 
@@ -207,9 +219,12 @@ release 1.2's, and the spare cells and masks that the change uses.
 builds the two-lane derivative in `build/l2`, runs the sign-off command
 on `signoff/drogue_rdoq_l2.toml` and the same own checks, and then the
 clear-error testbench on its RTL and both netlists, the check that every
-spare flip-flop hangs on its unit's root gate, and the views under the
-cell name `drogue_rdoq_l2` with their comparison (`make l2-TARGET` runs
-any target of this file for the derivative).
+spare flip-flop hangs on its unit's root gate, the views under the
+cell name `drogue_rdoq_l2` with their comparison, the clock insertion
+at SS and FF and the spare cells by unit (`make l2-layout-figures`),
+where each lane's stages stand (`scripts/lane_stages.py`) and the power
+record by unit (`make l2-record`). `make l2-TARGET` runs any target of
+this file for the derivative.
 
     make gate-checker
 
@@ -221,8 +236,10 @@ The sign-off command's testbench may not reach inside the block, because
 its design check rejects a bind, so the two mutants that change only the
 clock gating survive the sign-off mutant check. They are mutant 9, the
 decision gate's enable held at 1, and mutant 92 (91 in run 14), the
-buffer control's busy term inverted. This check fails on both. It needs
-no layout and takes about 7 seconds.
+buffer control's busy term inverted. This check applies both to copies
+of the RTL, runs `test=idle` on each and fails unless the checker fires
+(8,379 and 4,507 errors on the four-lane RTL, 6,443 and 4,507 on the
+derivative's). It needs no layout and takes about 11 seconds.
 
     make views
 
