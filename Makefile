@@ -314,14 +314,27 @@ signoff: final gds views
 	for target in $(SIGNOFF_AFTER); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
+# The four-lane block with its change and the two-lane derivative build
+# in folders of their own, so their checks run side by side; each
+# writes its log, which is printed once both have ended.
 ifeq ($(VARIANT),)
+.PHONY: ci-four
 ci:
+	@mkdir -p $(BUILD)
+	@status=0; \
+	$(MAKE) ci-four > $(BUILD)/ci_four.log 2>&1 & four=$$!; \
+	$(MAKE) l2-ci > $(BUILD)/ci_l2.log 2>&1 & two=$$!; \
+	wait $$four || { status=1; echo "ci: the four-lane checks failed"; }; \
+	wait $$two || { status=1; echo "ci: the derivative's checks failed"; }; \
+	cat $(BUILD)/ci_four.log $(BUILD)/ci_l2.log; \
+	exit $$status
+
+ci-four:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place equiv early
 	$(MAKE) check-floorplan
-	$(MAKE) l2-ci
 endif
 
 # ------------------------------------------------------------------
