@@ -856,8 +856,8 @@ Release       Commit   Lanes      Clock        Encoder     Built by
                                                            the clear-error packet
 1.1 (run 17)  d5f4ae2  4          960 MHz      8K60        ``make signoff`` of that
                                                            commit
-L2 1.0 (run   see the  2          960 MHz      8K30, 4K120 ``make l2-signoff``
-24)           README                                       (``make signoff`` builds
+L2 1.0 (run   c1e6bfc  2          960 MHz      8K30, 4K120 ``make l2-signoff``
+24)                                                        (``make signoff`` builds
                                                            it after 1.2 and 1.3)
 ============= ======== ========== ============ =========== =========================
 

@@ -953,8 +953,8 @@ review.
 -----------
 
 Release L2 1.0 is the first release of the two-lane derivative
-``drogue_rdoq_l2`` (Drogue-RDOQ two-lane derivative), signed off in
-run 24; the README names its commit. It serves the encoder's 8K30 and
+``drogue_rdoq_l2`` (Drogue-RDOQ two-lane derivative), commit c1e6bfc,
+signed off in run 24. It serves the encoder's 8K30 and
 4K120 4:2:0 line at 960 MHz (1041.6 ps); the four-lane releases serve
 8K60. It has release 1.3's function, ports, packets and handshakes,
 clear-error packet included, and takes two coefficients a cycle: 515

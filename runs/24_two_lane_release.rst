@@ -377,8 +377,17 @@ DEF and netlist with the full sums of ``eco/clear_error/start.sha256``:
 9. Continuous integration
 =========================
 
-``.ci/run`` in a clean clone of the release commit with an empty HOME
-and nothing else running: @CIRESULT@
+``.ci/run`` ran in a clean clone of the release commit c1e6bfc with an
+empty HOME and nothing else running, and passed, but ``make ci`` took
+1,290 s, over the aim of 1,200 s: the four-lane checks took about 13.5
+minutes (the sign-off command's checks of release 1.2 and of the
+change 3 minutes each, the early run 5) and the derivative's about 9,
+one after the other. Commit c7db5a0 runs the two chains side by side,
+each in its own build folders and into its own log. In a clean clone of
+that commit, again alone on the machine, ``.ci/run`` passed and printed
+``ci: make ci took 728 s, against an aim of 1200 s``. In both clones the
+lock step was not applicable (no locked folder beside a clone in
+``/tmp``); the lock check passed in the sign-off runs.
 
 10. Not checked and left alone
 ==============================

@@ -29,8 +29,9 @@ changes for the two-lane derivative, rebuilt both releases with the
 same routed DEF and netlist sums, all 64 digits of each, and signed
 both off with make exit 0 in 73 minutes (release 1.2 SIGNOFF PASS, 29
 passed; release 1.3 SIGNOFF PASS, 30 passed; run 23, section 6).
-**Release L2 1.0 of the two-lane derivative, signed off in run 24**
-(section below). `signoff/pending` is empty: every locked
+**Release L2 1.0 of the two-lane derivative, commit c1e6bfc, signed off
+in run 24** (section below; the later commits change CI and the
+records only). `signoff/pending` is empty: every locked
 limit of all three configurations is met.
 Release 1.3 adds the clear-error packet (type 0x6 with `in_last`), which
 clears `status_error` without a reset. It is a metal-only change of
@@ -131,7 +132,7 @@ the RTL. The sign-off excerpts of release 1.2 are in
 
 ## Two-lane derivative
 
-**Release L2 1.0, signed off in run 24.** The
+**Release L2 1.0, commit c1e6bfc, signed off in run 24.** The
 two-lane derivative `drogue_rdoq_l2` serves the encoder's 8K30 and
 4K120 4:2:0 line with two coefficients a cycle at 960 MHz, on a die of
 198.342 x 129.6 um; the four-lane releases serve 8K60. It is release
@@ -179,12 +180,13 @@ It runs the sign-off command on the lock, the design, the testbench,
 coverage and mutants of release 1.2 and, on a patched copy of the RTL,
 of the clear-error change, synthesizes and places the design, proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed
-DEF and checks the floorplan and scan targets. It then does the same for
-the two-lane derivative (`make l2-ci`). On a clean clone of commit
-9b65ac8 with an empty HOME and nothing else running, `.ci/run` took 17
-minutes (`make ci` 1,018 s, about 7 minutes of it for the derivative),
-within the aim of 20 minutes, and 26 minutes 48 seconds on a busy
-machine (run 23, section 5). It prints the time that `make ci` took.
+DEF and checks the floorplan and scan targets. It does the same for
+the two-lane derivative (`make l2-ci`), side by side with the four-lane
+checks, each into a log that is printed when both have ended. On a
+clean clone of commit c7db5a0 with an empty HOME and nothing else
+running, `make ci` took 728 s (12 minutes), within the aim of 20
+minutes; run one after the other, as up to commit c1e6bfc, it took
+1,290 s (run 24, section 9). It prints the time that `make ci` took.
 
     make signoff
 
