@@ -472,7 +472,8 @@ yet.
      - Passes. Placed WNS -13.4 ps (1.3%), stage paths 63.0 and 54.4 um
        against 115.5 and 138.2 um; bands 8 um higher gave -37.9 ps in
        the search (run 24). The pending row is gone. Releases 1.2 and
-       1.3 rebuilt with their full sums (run 24, section 6).
+       1.3 rebuilt with their full sums and signed off in the
+       clean-checkout ``make signoff`` (run 24, section 8).
    * - L2
      - The derivative's specification gave 43,580 synthesized cells in
        one section and 43,575 in another.

@@ -1063,5 +1063,8 @@ Layout rules                        0 violations; 176 of 260
 ``make l2-signoff`` in a checkout of the release commit builds the
 derivative from the committed files into ``build/l2``, signs it off and
 runs its own checks; ``make signoff`` signs off release 1.2, release
-1.3 and the derivative in turn.
+1.3 and the derivative in turn. In a clean clone, alone on the machine,
+it did so with exit 0 in 90 minutes 34 seconds, and rebuilt the
+derivative's signed-off routed DEF and netlist byte for byte (run 24,
+section 8).
 

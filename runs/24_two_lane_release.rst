@@ -31,6 +31,10 @@ Sign-off with ``--release``     SIGNOFF PASS, 29 passed, record 27 of 27, nothin
                                 23 minutes
 Layout-rule seeds               seeds 1 to 8 of the deck beside the sign-off run's default: 0
                                 violations, 176 of 260 windows and 90.5% of the signal wiring
+Clean checkout                  ``make signoff`` signed off releases 1.2, 1.3 and L2 1.0 in
+                                turn, exit 0 in 90 minutes 34 seconds (section 8)
+CI                              728 s with the four-lane and derivative checks side by side
+                                (section 9)
 =============================== ==================================================================
 
 2. Placement
@@ -42,7 +46,7 @@ Layout-rule seeds               seeds 1 to 8 of the deck beside the sign-off run
 ``scripts/lane_stages.py`` prints where the stage registers of each
 lane stand in a DEF. On run 23's placed DEF the stages of each lane
 spread over the die as below (um of the die; the stage path is the sum
-of the distances between the centroids of consecutive stages).
+of the distances between the centroids of consecutive stages; excerpt).
 
 .. code-block:: text
 
@@ -364,15 +368,39 @@ the first seven runs stayed the same.
 8. Releases 1.2 and 1.3, and make signoff
 =========================================
 
-``make signoff`` in a clean checkout of the release commit, with
-nothing else running, is to sign off release 1.2, release 1.3 and the
-derivative in turn; its result is added here when it has run. Before
-it, ``make eco-start`` in a clean clone of commit ed8bec9, after the
-shared changes of this run (the region code of the global placement,
-the settings, the port timing script), rebuilt release 1.2's routed
-DEF and netlist with the full sums of ``eco/clear_error/start.sha256``:
-``eco-start: PASS, the rebuilt DEF and netlist equal the released ones``
-(c75d4e28...1c13 and a0a3a098...bd6bd).
+``make eco-start`` in a clean clone of commit ed8bec9, after the shared
+changes of this run (the region code of the global placement, the
+settings, the port timing script), first rebuilt release 1.2's routed
+DEF and netlist with the full sums of ``eco/clear_error/start.sha256``.
+
+``make signoff`` then ran in a clean clone of commit c7db5a0 (the
+release commit with the side-by-side CI; no build input differs), with
+``build`` a link to an empty cache folder and nothing else running on
+the machine. It ended with exit 0 after 5,434 s (90 minutes 34 seconds),
+having signed off the three builds in turn, as listed below.
+
+=================================== ==========================================
+Step                                Result
+=================================== ==========================================
+Release 1.2 routed DEF, netlist     c75d4e28...1c13, a0a3a098...bd6bd, all 64
+                                    digits (``make eco-start``: PASS)
+Release 1.2 sign-off                SIGNOFF PASS, 28 passed, record 27 of 27
+Release 1.2 own checks              every one passed (power ratio 3.94%, gate
+                                    checker with mutants 9 and 92, models)
+Release 1.3 routed DEF, netlist     f6e08341...a7101c, 1c233b13...0713c6, all
+                                    64 digits (``make eco-release``: PASS)
+Release 1.3 sign-off                SIGNOFF PASS, 29 passed
+Release 1.3 own checks              ``eco-checks: PASS``
+Release L2 1.0 routed DEF, netlist  c0073ec5...a550, 34fb888a...06d9, equal to
+                                    those signed off in this run
+Release L2 1.0 sign-off             SIGNOFF PASS, 28 passed, record 27 of 27
+Release L2 1.0 own checks           every one passed (power ratio 1.58%, models
+                                    on both extractions, proof of the routed
+                                    netlist), ``derivative-checks: PASS``
+=================================== ==========================================
+
+The lock check was not applicable in this clone, which has no locked
+folder beside it; it passed in the record and release runs of section 3.
 
 9. Continuous integration
 =========================

@@ -31,7 +31,13 @@ both off with make exit 0 in 73 minutes (release 1.2 SIGNOFF PASS, 29
 passed; release 1.3 SIGNOFF PASS, 30 passed; run 23, section 6).
 **Release L2 1.0 of the two-lane derivative, commit c1e6bfc, signed off
 in run 24** (section below; the later commits change CI and the
-records only). `signoff/pending` is empty: every locked
+records only). `make signoff` in a clean clone of commit c7db5a0, with
+nothing else running, signed off release 1.2 (its routed DEF and
+netlist equal to the committed full sums; SIGNOFF PASS, 28 passed),
+release 1.3 (full sums equal; SIGNOFF PASS, 29 passed) and release L2
+1.0 (the signed-off DEF and netlist; SIGNOFF PASS, 28 passed) in turn,
+with every own check passed, and ended with exit 0 in 90 minutes 34
+seconds (run 24, section 8). `signoff/pending` is empty: every locked
 limit of all three configurations is met.
 Release 1.3 adds the clear-error packet (type 0x6 with `in_last`), which
 clears `status_error` without a reset. It is a metal-only change of
