@@ -95,3 +95,29 @@ derivative-checks:
 	$(MAKE) record CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
 	if [ $$status -eq 0 ]; then echo "derivative-checks: PASS"; else echo "derivative-checks: FAIL"; fi; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# release L2 1.0
+# ------------------------------------------------------------------
+
+# Release L2 1.0 is rebuilt from its own commit, c1e6bfc, in a clone of
+# its own with make l2-final. BASE_BUILD names that clone's build/l2, and
+# its routed DEF and netlist must give the released sums.
+BASE_SHA256 := l2/release_1_0.sha256
+BASE_BUILD  ?=
+
+.PHONY: base-check
+
+base-check:
+	@test -n "$(BASE_BUILD)" || { echo "base-check: give the rebuilt release's folder as BASE_BUILD=DIR"; exit 1; }
+	@test "$$(grep -c . $(BASE_SHA256))" = 2 || { echo "base-check: FAIL, $(BASE_SHA256) does not give two sums"; exit 1; }
+	@status=0; \
+	while read -r expected path; do \
+	    file=$(BASE_BUILD)/flow/$$(basename $$path); \
+	    test -f $$file || { echo "base-check: FAIL, $$file is missing"; status=1; continue; }; \
+	    found=$$(sha256sum $$file | cut -d' ' -f1); \
+	    echo "base-check: $$file $$found"; \
+	    test "$$found" = "$$expected" || { echo "base-check: FAIL, expected $$expected"; status=1; }; \
+	done < $(BASE_SHA256); \
+	test $$status = 0 && echo "base-check: PASS, the rebuilt DEF and netlist are release L2 1.0's"; \
+	exit $$status

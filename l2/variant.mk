@@ -37,9 +37,10 @@ MODEL_EXTRACTION    := --extraction earliest=14 --extraction latest=9
 # ------------------------------------------------------------------
 
 # The derivative is the shared RTL with the clear-error patches of
-# release 1.3, applied to a copy, and two lanes set by its define.
+# release 1.3 and then its own, applied to a copy, and two lanes set by
+# its define.
 L2_COPY       := $(BUILD)/src
-L2_PATCHES    := $(sort $(wildcard eco/clear_error/*.patch))
+L2_PATCHES    := $(sort $(wildcard eco/clear_error/*.patch)) $(sort $(wildcard l2/*.patch))
 L2_BASE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 $(BUILD)/copy.sha: FORCE
