@@ -263,24 +263,27 @@ power-ratio: $(CELL_LIST) $(CHECKS_NETLIST) $(CHECKS_DEF)
 
 # The record reads the activity of the last power-ratio run and redoes
 # neither the layout nor the netlist simulations. The stage toggles come
-# from a run of the RTL, which takes seconds.
+# from a run of the RTL, which takes seconds. A derivative's design file
+# names its RTL copy in the default build folder, so the copy of this
+# build is taken instead.
 RECORD_DIR       := $(CHECKS_DIR)/record
 CHECKS_IDLE_SAIF ?= $(POWER_DIR)/idle_pins.saif
 CHECKS_LOAD_SAIF ?= $(POWER_DIR)/load_pins.saif
 CHECKS_POWER_LOG ?= $(POWER_DIR)/power.log
 RECORD_LIBS       = $(shell echo 'source flow/settings.tcl; puts [concat $$TT_LIB_FILES $$MACRO_LIB_FILES]' | tclsh)
-STAGE_FILES       = $(RTL_SOURCES) $(BENCH_SOURCES) scripts/stage_window.sv
+RECORD_SOURCES    = $(if $(L2_COPY),$(addprefix $(L2_COPY)/rtl/,$(notdir $(RTL_SOURCES))),$(RTL_SOURCES))
+STAGE_FILES       = $(RECORD_SOURCES) $(BENCH_SOURCES) scripts/stage_window.sv
 STAGE_ARGS        = $(SIM_DEFINES) +test=workload +lanes=$(BENCH_LANES) +period_ns=$(PERIOD_NS) +vcd=$(RECORD_DIR)/workload.vcd
 
 record: $(CHECKS_NETLIST) $(CHECKS_DEF) $(CHECKS_SPEF) $(CHECKS_IDLE_SAIF) $(CHECKS_LOAD_SAIF) $(CHECKS_POWER_LOG) \
-        scripts/cell_record.py scripts/power_groups.tcl scripts/stage_toggles.py scripts/stage_window.sv \
+        $(RECORD_SOURCES) scripts/cell_record.py scripts/power_groups.tcl scripts/stage_toggles.py scripts/stage_window.sv \
         | $(TOOL_VERSIONS)
 	rm -rf $(RECORD_DIR) && mkdir -p $(RECORD_DIR)
 	python3 scripts/cell_record.py $(CHECKS_NETLIST) --liberty $(RECORD_LIBS) --def $(CHECKS_DEF) \
 	    --hold-list $(RECORD_DIR)/hold_buffers.txt > $(RECORD_DIR)/cells.txt
 	CHECKS_DEF=$(CHECKS_DEF) CHECKS_SPEF=$(CHECKS_SPEF) \
 	CHECKS_IDLE_SAIF=$(CHECKS_IDLE_SAIF) CHECKS_LOAD_SAIF=$(CHECKS_LOAD_SAIF) \
-	CHECKS_SCOPE=power_window/bench/dut CHECKS_POWER_LOG=$(CHECKS_POWER_LOG) \
+	CHECKS_SCOPE=power_window/bench/dut CHECKS_POWER_LOG=$(CHECKS_POWER_LOG) CHECKS_HOLD_LIST=$(RECORD_DIR)/hold_buffers.txt \
 	    $(call run_layout_script,scripts/power_groups.tcl,$(RECORD_DIR)/power.txt) \
 	    || { grep -E 'FAIL|rror' $(RECORD_DIR)/power.txt | tail -10; exit 1; }
 	$(call simulate_rtl,$(RECORD_DIR)/stage_run.log,stage_window,$(STAGE_FILES),$(STAGE_ARGS)) \
@@ -295,6 +298,81 @@ record: $(CHECKS_NETLIST) $(CHECKS_DEF) $(CHECKS_SPEF) $(CHECKS_IDLE_SAIF) $(CHE
 	grep -q '^POWER GROUPS DONE' $(RECORD_DIR)/power.txt
 	grep -q '^STAGE TOGGLES DONE' $(RECORD_DIR)/stages.txt
 	@echo "record: $(RECORD_DIR)/cells.txt, power.txt, stages.txt and hold_buffers.txt"
+
+# ------------------------------------------------------------------
+# clock tree record
+# ------------------------------------------------------------------
+
+# The tree of a routed DEF with its SPEF, or of a clock tree stage DEF
+# with wires estimated as that stage does (TREE_SPEF=). The record is
+# named after the DEF, such as 6_final.txt and 5_1_cts.txt.
+TREE_DIR       ?= $(CHECKS_DIR)/tree
+TREE_DEF       ?= $(FLOW_DIR)/6_final.def
+TREE_SPEF      ?= $(FLOW_DIR)/6_final.spef
+TREE_NAME       = $(basename $(notdir $(TREE_DEF)))
+
+.PHONY: tree-record
+
+tree-record: | $(TOOL_VERSIONS)
+	@for file in $(TREE_DEF) $(TREE_SPEF); do \
+	    test -f $$file || { echo "tree-record: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(TREE_DIR)
+	CHECKS_DEF=$(TREE_DEF) CHECKS_SPEF=$(TREE_SPEF) \
+	    $(call run_layout_script,scripts/tree_record.tcl,$(TREE_DIR)/$(TREE_NAME).txt) \
+	    || { grep -E 'tree record|rror' $(TREE_DIR)/$(TREE_NAME).txt | tail -5; echo "tree-record: FAIL"; exit 1; }
+	grep -q '^TREE RECORD DONE' $(TREE_DIR)/$(TREE_NAME).txt
+	sed -n '/^Totals/,/^TREE RECORD DONE/p' $(TREE_DIR)/$(TREE_NAME).txt
+
+# ------------------------------------------------------------------
+# power at the clock tree stage
+# ------------------------------------------------------------------
+
+# A clock tree stage database (CTS_DB, of this build or any other) is
+# written as DEF and netlist, the netlist is run in the windows of the
+# power-ratio check, and the power record and the tree record are made
+# at TT with wires estimated as that stage does. CTS_REFERENCE may name
+# the power.txt of a routed record, which the groups are set against.
+CTS_DB          ?= $(FLOW_DIR)/5_1_cts.odb
+CTS_REFERENCE   ?=
+CTS_POWER_DIR   := $(CHECKS_DIR)/cts_power
+CTS_STAGE        = $(CTS_POWER_DIR)/$(basename $(notdir $(CTS_DB)))
+CTS_WIRE_LAYER   = $(shell echo 'source flow/settings.tcl; puts $$CTS_WIRE_LAYER' | tclsh)
+
+.PHONY: cts-power
+
+cts-power: override POWER_DIR = $(CTS_POWER_DIR)
+cts-power: override CHECKS_NETLIST = $(CTS_STAGE).v
+
+cts-power: $(CELL_LIST) scripts/write_stage.tcl scripts/power_groups.tcl scripts/tree_record.tcl | $(TOOL_VERSIONS)
+	@for file in $(CTS_DB) $(CTS_REFERENCE); do \
+	    test -f $$file || { echo "cts-power: FAIL, $$file is missing"; exit 1; }; \
+	done
+	rm -rf $(CTS_POWER_DIR) && mkdir -p $(CTS_POWER_DIR)
+	CHECKS_DB=$(CTS_DB) CHECKS_OUT=$(CTS_STAGE) $(call run_layout_script,scripts/write_stage.tcl,$(CTS_POWER_DIR)/write.log) \
+	    || { grep -E 'write stage|rror' $(CTS_POWER_DIR)/write.log | tail -5; exit 1; }
+	$(call power_window,idle,idle,idle_start_ns,idle_end_ns)
+	$(call power_window,load,workload,load_start_ns,load_end_ns)
+	python3 scripts/cell_record.py $(CTS_STAGE).v --liberty $(RECORD_LIBS) --def $(CTS_STAGE).def \
+	    --hold-list $(CTS_POWER_DIR)/hold_buffers.txt > $(CTS_POWER_DIR)/cells.txt
+	grep -q '^CELL RECORD DONE' $(CTS_POWER_DIR)/cells.txt
+	CHECKS_DEF=$(CTS_STAGE).def CHECKS_SPEF= CHECKS_CLOCK_WIRE_LAYER=$(CTS_WIRE_LAYER) \
+	CHECKS_IDLE_SAIF=$(CTS_POWER_DIR)/idle_pins.saif CHECKS_LOAD_SAIF=$(CTS_POWER_DIR)/load_pins.saif \
+	CHECKS_SCOPE=power_window/bench/dut CHECKS_POWER_LOG= CHECKS_HOLD_LIST=$(CTS_POWER_DIR)/hold_buffers.txt \
+	    $(call run_layout_script,scripts/power_groups.tcl,$(CTS_POWER_DIR)/power.txt) \
+	    || { grep -E 'FAIL|rror' $(CTS_POWER_DIR)/power.txt | tail -10; exit 1; }
+	grep -q '^POWER GROUPS DONE' $(CTS_POWER_DIR)/power.txt
+	CHECKS_DEF=$(CTS_STAGE).def CHECKS_SPEF= \
+	    $(call run_layout_script,scripts/tree_record.tcl,$(CTS_POWER_DIR)/tree.txt) \
+	    || { grep -E 'tree record|rror' $(CTS_POWER_DIR)/tree.txt | tail -5; exit 1; }
+	grep -q '^TREE RECORD DONE' $(CTS_POWER_DIR)/tree.txt
+	@echo "cts-power: $(CTS_DB), $$(cat $(CTS_POWER_DIR)/load_window.txt)"
+	@grep -E '^METRIC (idle|load)_(std_cell_power|flop_clock_pins)_mw|^parasitics' $(CTS_POWER_DIR)/power.txt
+	@if [ -n "$(CTS_REFERENCE)" ]; then \
+	    python3 scripts/power_compare.py $(CTS_REFERENCE) $(CTS_POWER_DIR)/power.txt --labels routed,cts \
+	        > $(CTS_POWER_DIR)/compare.txt || { cat $(CTS_POWER_DIR)/compare.txt; exit 1; }; \
+	    sed -n '/^load window/,/^POWER COMPARE DONE/p' $(CTS_POWER_DIR)/compare.txt; \
+	fi
 
 # ------------------------------------------------------------------
 # scan_en and test_mode in shift mode
@@ -353,3 +431,41 @@ timing-record: | $(TOOL_VERSIONS)
 	python3 scripts/timing_classes.py $(TIMING_DIR)/$(TIMING_NAME).tsv --label $(TIMING_NAME) \
 	    > $(TIMING_DIR)/$(TIMING_NAME).txt || { cat $(TIMING_DIR)/$(TIMING_NAME).txt; exit 1; }
 	sed -n '1,3p;/^by path class/,/^all/p' $(TIMING_DIR)/$(TIMING_NAME).txt
+
+# ------------------------------------------------------------------
+# root clock gate open cycles
+# ------------------------------------------------------------------
+
+# A run of the RTL dumps the top level, the search and the buffer
+# control, and each root gate's open cycles from the end of block 5 to
+# the end of block 35 are counted by enable term. The derivative's design
+# file names its RTL copy in the default build folder, so the copy of
+# this build is taken instead, file by file.
+GATE_OPEN_DIR     := $(CHECKS_DIR)/gate_open
+GATE_OPEN_BLOCKS  := 30
+GATE_OPEN_SOURCES  = $(if $(L2_COPY),$(addprefix $(L2_COPY)/rtl/,$(notdir $(RTL_SOURCES))),$(RTL_SOURCES))
+GATE_OPEN_FILES    = $(GATE_OPEN_SOURCES) $(BENCH_SOURCES) scripts/gate_window.sv
+GATE_OPEN_ARGS     = $(SIM_DEFINES) +test=workload +lanes=$(BENCH_LANES) +period_ns=$(PERIOD_NS) \
+                     +vcd=$(GATE_OPEN_DIR)/workload.vcd
+
+.PHONY: gate-open
+
+gate-open: $(GATE_OPEN_SOURCES) scripts/gate_window.sv scripts/gate_open.py | $(TOOL_VERSIONS)
+	rm -rf $(GATE_OPEN_DIR) && mkdir -p $(GATE_OPEN_DIR)
+	$(call simulate_rtl,$(GATE_OPEN_DIR)/run.log,gate_window,$(GATE_OPEN_FILES),$(GATE_OPEN_ARGS)) \
+	    || { tail -20 $(GATE_OPEN_DIR)/run.log; rm -f $(GATE_OPEN_DIR)/workload.vcd; exit 1; }
+	@start=$$(sed -n 's/^FIGURE load_start_ns //p' $(GATE_OPEN_DIR)/run.log); \
+	end=$$(sed -n 's/^FIGURE load_end_ns //p' $(GATE_OPEN_DIR)/run.log); \
+	if ! grep -q '^BENCH PASS' $(GATE_OPEN_DIR)/run.log || grep -q 'BENCH FAIL' $(GATE_OPEN_DIR)/run.log \
+	    || [ -z "$$start" ] || [ -z "$$end" ]; then \
+	    echo "gate-open: FAIL, +test=workload failed or printed no load window"; tail -5 $(GATE_OPEN_DIR)/run.log; \
+	    rm -f $(GATE_OPEN_DIR)/workload.vcd; exit 1; \
+	fi; \
+	python3 scripts/gate_open.py $(GATE_OPEN_DIR)/workload.vcd --dut gate_window.bench.dut \
+	    --from-ns $$start --to-ns $$end --blocks $(GATE_OPEN_BLOCKS) > $(GATE_OPEN_DIR)/gates.txt 2>&1; \
+	status=$$?; \
+	rm -f $(GATE_OPEN_DIR)/workload.vcd; \
+	cat $(GATE_OPEN_DIR)/gates.txt; \
+	[ $$status -eq 0 ] && grep -q '^GATE OPEN DONE' $(GATE_OPEN_DIR)/gates.txt \
+	    || { echo "gate-open: FAIL, see $(GATE_OPEN_DIR)/gates.txt"; exit 1; }
+	@echo "gate-open: $(GATE_OPEN_DIR)/gates.txt on $(firstword $(GATE_OPEN_SOURCES)) and the rest of its RTL"

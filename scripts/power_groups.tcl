@@ -44,8 +44,15 @@ if {[info exists ::env(CHECKS_SPEF)] && $::env(CHECKS_SPEF) ne ""} {
     set parasitics "extracted ($::env(CHECKS_SPEF))"
 } else {
     source $PLATFORM_DIR/setRC.tcl
-    estimate_parasitics -placement
     set parasitics "estimated from placement"
+
+    # At the clock tree stage clock wires are estimated on the layer that
+    # the tree builder takes, as flow/cts.tcl does.
+    if {[info exists ::env(CHECKS_CLOCK_WIRE_LAYER)] && $::env(CHECKS_CLOCK_WIRE_LAYER) ne ""} {
+        set_wire_rc -clock -layer $::env(CHECKS_CLOCK_WIRE_LAYER)
+        append parasitics ", clock wires as $::env(CHECKS_CLOCK_WIRE_LAYER)"
+    }
+    estimate_parasitics -placement
 }
 
 set supply ""
@@ -79,6 +86,7 @@ set period_s [expr {[get_property [lindex [all_clocks] 0] period] * $seconds_per
 # tree keeps the root gate of its branch.
 set tree [dict create]
 set branch_of [dict create]
+set root_gates [dict create]
 set frontier [list [list $clock_net free]]
 while {[llength $frontier]} {
     set frontier [lassign $frontier entry]
@@ -93,12 +101,38 @@ while {[llength $frontier]} {
         if {[regexp {^(BUF|INV|HB)} $master]} {
             dict set tree [$inst getName] $root
         } elseif {[string match ICG* $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
-            if {[string match u_gate_* [$inst getName]]} { set next [lindex [split [$inst getName] .] 0] }
+            if {[string match u_gate_* [$inst getName]]} {
+                set next [lindex [split [$inst getName] .] 0]
+                dict set root_gates [$inst getName] $next
+            }
         } else {
             continue
         }
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend frontier [list [$out getNet] $next] }
+        }
+    }
+}
+
+if {[dict size $root_gates] != $ROOT_GATE_COUNT} {
+    error "power groups: [dict size $root_gates] root gates on the tree of clk, expected $ROOT_GATE_COUNT"
+}
+
+# Buffers of the free part that lead to a root gate form the trunk. The
+# others clock the free-running registers.
+set trunk [dict create]
+foreach gate [dict keys $root_gates] {
+    set net [[[$block findInst $gate] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![dict exists $tree [$driver getName]]} break
+        dict set trunk [$driver getName] 1
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
         }
     }
 }
@@ -181,6 +215,58 @@ proc detail_of {inst} {
     return ""
 }
 
+# The record's hold buffer list, where one is given, names the hold
+# buffers of the table by clock branch.
+set hold_buffers [dict create]
+if {[info exists ::env(CHECKS_HOLD_LIST)] && $::env(CHECKS_HOLD_LIST) ne ""} {
+    if {![file readable $::env(CHECKS_HOLD_LIST)]} {
+        error "power groups: hold buffer list $::env(CHECKS_HOLD_LIST) cannot be read"
+    }
+    set handle [open $::env(CHECKS_HOLD_LIST)]
+    set lines [split [read $handle] \n]
+    close $handle
+    if {![string match "# buffer*" [lindex $lines 0]]} {
+        error "power groups: $::env(CHECKS_HOLD_LIST) does not begin with the hold list's header"
+    }
+    foreach line [lrange $lines 1 end] {
+        if {[string trim $line] eq ""} continue
+        set name [lindex [split $line \t] 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [cell_group $inst] ni {hold logic}} {
+            error "power groups: hold buffer list names $name, which is no buffer of the layout"
+        }
+        dict set hold_buffers $name 1
+    }
+    set hold_source "[dict size $hold_buffers] hold buffers of $::env(CHECKS_HOLD_LIST)"
+} else {
+    set hold_source "hold buffers by their names hold<N>"
+}
+
+proc part_of {inst group branch} {
+    set name [$inst getName]
+    if {[dict size $::hold_buffers]} {
+        if {[dict exists $::hold_buffers $name]} { return hold }
+        if {$group eq "hold"} { return logic }
+    }
+    switch -- $group {
+        tree {
+            if {$branch ne "free"} { return "tree $branch" }
+            if {[dict exists $::trunk $name]} { return trunk }
+            return free
+        }
+        gate {
+            if {[dict exists $::root_gates $name]} { return root }
+            return inner
+        }
+        logic {
+            if {[regexp {^spare_} $name] || [string match TIE* [[$inst getMaster] getName]]} { return rest }
+            return logic
+        }
+        physical { return rest }
+        default { return $group }
+    }
+}
+
 set cells {}
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
@@ -201,7 +287,8 @@ foreach cell [get_cells *] {
         set branch [dict get $tree $name]
     }
     set detail [expr {$group eq "logic" ? [detail_of $inst] : ""}]
-    lappend cells [list $cell $name $group [unit_of $name] [subunit_of $name] $qn $branch $detail]
+    set part [expr {$group eq "macro" ? "" : [part_of $inst $group $branch]}]
+    lappend cells [list $cell $name $group [unit_of $name] [subunit_of $name] $qn $branch $detail $part]
 }
 
 # ------------------------------------------------------------------
@@ -273,10 +360,17 @@ proc window_groups {label saif} {
 
     # per instance
     set scene [sta::cmd_scene]
-    foreach key {by_group by_unit by_subunit by_branch by_detail register toggles flops} { array unset $key }
+    foreach key {by_group by_unit by_subunit by_branch by_detail by_part register toggles flops} { array unset $key }
+    set flop_cells {}
     foreach entry $cells {
-        lassign $entry cell name kind unit subunit qn branch detail
+        lassign $entry cell name kind unit subunit qn branch detail part
         lassign [sta::instance_power $cell $scene] internal switching leakage total
+        if {$part ne ""} {
+            foreach item {count internal switching leakage} value [list 1 $internal $switching $leakage] {
+                accumulate by_part "$part|$item" $value
+            }
+        }
+        if {$kind eq "flop"} { lappend flop_cells $cell }
         foreach {key index} [list by_group $kind by_unit "$unit|$kind" by_subunit "$subunit|$kind"] {
             foreach part {internal switching leakage total} value [list $internal $switching $leakage $total] {
                 accumulate $key "$index|$part" $value
@@ -416,6 +510,100 @@ proc window_groups {label saif} {
     print_table "Registers of the $label window by flip-flop power (mW)" \
         {Register Bits Power {QN toggles per bit and cycle}} $rows \
         "Power of the flip-flops themselves, with their clock pins and QN nets."
+
+    # The flip-flops are timed again with every pin but the clock held
+    # still, each at its own duty so that the weights of the state tables
+    # stay. What internal power is left is that of the clock pins. Holding
+    # the clock instead would also drop the output's internal power, whose
+    # tables are related to the clock pin. The activity of the window is
+    # read again afterwards.
+    set by_duty [dict create]
+    foreach cell $flop_cells {
+        set clock_pins 0
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                incr clock_pins
+                continue
+            }
+            dict lappend by_duty [lindex [get_property $pin activity] 1] $pin
+        }
+        if {$clock_pins != 1} { error "power groups: flip-flop [get_full_name $cell] has no CLK pin" }
+    }
+    dict for {duty pins} $by_duty {
+        set_power_activity -pins $pins -density 0 -duty $duty
+    }
+    set still {0.0 0.0 0.0}
+    foreach cell $flop_cells {
+        lassign [sta::instance_power $cell $scene] internal switching leakage
+        set still [lmap sum $still value [list $internal $switching $leakage] { expr {$sum + $value} }]
+    }
+    read_saif -scope $::env(CHECKS_SCOPE) $saif
+    lassign $still clock_internal still_switching still_leakage
+
+    # The duties are read back with three decimals, which moves leakage a little.
+    if {$still_switching != 0.0 || abs($still_leakage - $by_part(flop|leakage)) > 1e-3 * $by_part(flop|leakage)} {
+        error [format "power groups: with their data pins held still the flip-flops switch %.4g W and leak %.4g W, not 0 and %.4g W" \
+            $still_switching $still_leakage $by_part(flop|leakage)]
+    }
+    if {$clock_internal > $by_part(flop|internal)} {
+        error "power groups: the flip-flops' clock pins take more internal power than the flip-flops"
+    }
+    set by_part(clock_pins|count) $by_part(flop|count)
+    set by_part(clock_pins|internal) $clock_internal
+    set by_part(clock_pins|switching) 0.0
+    set by_part(clock_pins|leakage) 0.0
+    set by_part(flop|internal) [expr {$by_part(flop|internal) - $clock_internal}]
+
+    # clock branches and cell groups
+    set rows {}
+    set parts_sum $port_watts
+    set part_names [list trunk "trunk buffers, clk port to the root gates" \
+                         free  "buffers of the free-running registers"]
+    foreach branch [lsort -unique [dict values $::root_gates]] {
+        lappend part_names "tree $branch" "tree below $branch"
+    }
+    lappend part_names root        "root clock gates" \
+                       inner       "register-level clock gates" \
+                       clock_pins  "flip-flops, clock pins" \
+                       flop        "flip-flops, data, outputs and leakage" \
+                       logic       "combinational cells" \
+                       hold        "hold buffers" \
+                       rest        "spare and tie cells, fill, decap and tap"
+    set known [dict keys $part_names]
+    foreach index [array names by_part *|count] {
+        set part [lindex [split $index |] 0]
+        if {$part ni $known} { error "power groups: cells of part '$part' have no row" }
+    }
+    lappend rows [list "clock port net" - - [mw $port_watts] - [mw $port_watts] \
+        [format %.1f%% [expr {100.0 * $port_watts / $reference}]]]
+    foreach {part title} $part_names {
+        set row [list $title]
+        set sum 0.0
+        foreach item {count internal switching leakage} {
+            set value [expr {[info exists by_part($part|$item)] ? $by_part($part|$item) : 0}]
+            if {$item eq "count"} {
+                lappend row $value
+            } else {
+                lappend row [mw $value]
+                set sum [expr {$sum + $value}]
+            }
+        }
+        set parts_sum [expr {$parts_sum + $sum}]
+        lappend row [mw $sum] [format %.1f%% [expr {100.0 * $sum / $reference}]]
+        lappend rows $row
+    }
+    lappend rows [list "sum of the groups" - - - - [mw $parts_sum] \
+        [format %.1f%% [expr {100.0 * $parts_sum / $reference}]]]
+    lappend rows [list "standard cells, as the power-ratio check" - - - - [mw $reference] 100.0%]
+    print_table "Power of the $label window by clock branch and cell group (mW)" \
+        {Group Cells Internal Switching Leakage Total Share} $rows \
+        "A tree row holds the buffers below that root gate. The flip-flops' clock pins are their internal\
+ power with every other\npin held still. Hold buffers: $::hold_source."
+    if {abs($parts_sum - $reference) > 1e-3 * $reference} {
+        error [format "power groups: the groups by clock branch add up to %.4f mW, the power-ratio figure is %.4f mW" \
+            [expr {$parts_sum * 1e3}] [expr {$reference * 1e3}]]
+    }
+    puts [format "METRIC %s_flop_clock_pins_mw %.4f" $label [expr {$by_part(clock_pins|internal) * 1e3}]]
 
     if {abs($cells_sum - $reference) > 1e-3 * $reference} {
         error [format "power groups: the groups add up to %.4f mW, the power-ratio figure is %.4f mW" \
