@@ -121,3 +121,43 @@ base-check:
 	done < $(BASE_SHA256); \
 	test $$status = 0 && echo "base-check: PASS, the rebuilt DEF and netlist are release L2 1.0's"; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# drop-in check against release L2 1.0
+# ------------------------------------------------------------------
+
+# A new release must drop in where L2 1.0 sits. Its views (NEW_VIEWS,
+# these views unless given) are held to the bounds of dropin_check.py
+# against OLD_VIEWS, and the mean register clock arrival of its routed
+# layout to that of OLD_DEF. Both layouts are timed by the same script
+# at SS and FF on the flow's extraction, unless OLD_SPEF and NEW_SPEF
+# name others. Nothing is built: views and layouts are read as they are.
+OLD_VIEWS  := $(or $(OLD_VIEWS),$(if $(BASE_BUILD),$(BASE_BUILD)/views))
+OLD_DEF    ?= $(if $(BASE_BUILD),$(BASE_BUILD)/flow/6_final.def)
+OLD_SPEF   ?= $(if $(BASE_BUILD),$(BASE_BUILD)/flow/6_final.spef)
+NEW_DEF    ?= $(FINAL).def
+NEW_SPEF   ?= $(FINAL).spef
+DROPIN_DIR := $(CHECKS_DIR)/dropin
+
+# $(call dropin_clock,SIDE,DEF,SPEF); a failed session leaves its log
+# without a result, which the check then reports.
+define dropin_clock
+	@for corner in slow fast; do \
+	    CHECKS_DEF=$(2) CHECKS_SPEF=$(3) CHECKS_CORNER=$$corner \
+	        $(call run_layout_script,scripts/clock_figures.tcl,$(DROPIN_DIR)/$(1)_$$corner.log) \
+	        || grep -E 'rror' $(DROPIN_DIR)/$(1)_$$corner.log | tail -5; \
+	done
+endef
+
+.PHONY: dropin-check
+
+dropin-check: | $(TOOL_VERSIONS)
+	@test -n "$(OLD_VIEWS)" -a -n "$(OLD_DEF)" -a -n "$(OLD_SPEF)" || \
+	    { echo "dropin-check: FAIL, give the rebuilt release's folder as BASE_BUILD=DIR, or OLD_VIEWS, OLD_DEF and OLD_SPEF"; exit 1; }
+	@rm -rf $(DROPIN_DIR) && mkdir -p $(DROPIN_DIR)
+	$(call dropin_clock,old,$(OLD_DEF),$(OLD_SPEF))
+	$(call dropin_clock,new,$(NEW_DEF),$(NEW_SPEF))
+	@python3 scripts/dropin_check.py $(OLD_VIEWS) $(NEW_VIEWS) --top $(TOP) \
+	    --old-clock $(DROPIN_DIR)/old_slow.log $(DROPIN_DIR)/old_fast.log \
+	    --new-clock $(DROPIN_DIR)/new_slow.log $(DROPIN_DIR)/new_fast.log > $(DROPIN_DIR)/dropin.txt; \
+	status=$$?; cat $(DROPIN_DIR)/dropin.txt; exit $$status

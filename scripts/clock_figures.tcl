@@ -11,7 +11,9 @@
 # the spread of the registers' arrivals, which is the skew between the
 # block's earliest and latest register. The timer's own skew report is
 # left out: it takes a clock gate's clock pin for a register. Rising
-# edges only: every register of the block takes the rising edge.
+# edges only: every register of the block takes the rising edge. The
+# mean insertion averages the late arrivals of all those registers, with
+# the late derate of the constraints, as the latest arrival does.
 
 source flow/settings.tcl
 
@@ -53,6 +55,7 @@ if {![regexp -line {^\s*time\s+1ps\s*$} $units]} {
 # arrivals at the register clock pins, macros apart
 set earliest {}
 set latest {}
+set arrival_sum 0.0
 set registers 0
 set macros 0
 foreach pin [get_pins -hierarchical */CLK] {
@@ -62,6 +65,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     set early   [get_property $pin arrival_min_rise]
     if {$arrival eq "" || $early eq ""} continue
     incr registers
+    set arrival_sum [expr {$arrival_sum + $arrival}]
     if {$earliest eq "" || $early < $earliest} { set earliest $early }
     if {$latest eq "" || $arrival > $latest} { set latest $arrival }
 }
@@ -84,6 +88,7 @@ puts [format "METRIC clock_registers %d" $registers]
 puts [format "METRIC clock_insertion_min_ps %.1f" $earliest]
 puts [format "METRIC clock_insertion_max_ps %.1f" $latest]
 puts [format "METRIC clock_arrival_spread_ps %.1f" [expr {$latest - $earliest}]]
+puts [format "METRIC clock_insertion_mean_ps %.2f" [expr {$arrival_sum / $registers}]]
 if {$macros > 0} {
     puts [format "METRIC clock_macros %d" $macros]
     puts [format "METRIC clock_macro_insertion_min_ps %.1f" $macro_earliest]
