@@ -77,8 +77,47 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# leaf clustering and buffer spacing, where the settings give them
+set tree_options {}
+foreach {name flag} {
+    CTS_CLUSTER_SIZE      -sink_clustering_size
+    CTS_CLUSTER_DIAMETER  -sink_clustering_max_diameter
+    CTS_CLUSTER_BUFFER    -sink_clustering_buffer
+    CTS_BUF_DISTANCE      -distance_between_buffers
+    CTS_SINK_CAP_DERATE   -sink_buffer_max_cap_derate
+} {
+    if {[info exists $name]} { lappend tree_options $flag [set $name] }
+}
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -apply_ndr $CTS_NDR \
-    {*}[tool_options clock_tree_synthesis]
+    {*}$tree_options {*}[tool_options clock_tree_synthesis]
+
+# A block that is dropped in where an earlier layout sat must keep that
+# layout's insertion delay. The cells of CTS_ROOT_DELAY go between the
+# clock port and the tree's root buffer, in that order, where they delay
+# every sink alike for the power of one small net each. They are kept
+# from the timing repair, which would take them out again.
+if {[info exists CTS_ROOT_DELAY]} {
+    set port_net [[$block findBTerm clk] getNet]
+    set index 0
+    foreach master [lreverse $CTS_ROOT_DELAY] {
+        if {[$db findMaster $master] eq "NULL"} { error "cts: no cell $master for the root delay" }
+        set buffer [odb::dbInst_create $block [$db findMaster $master] clkbuf_root_delay_$index]
+        set delay_net [odb::dbNet_create $block clknet_root_delay_$index]
+        $delay_net setSigType CLOCK
+        foreach iterm [$port_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $delay_net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $delay_net
+        $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] $row_y
+        $buffer setPlacementStatus PLACED
+        puts "cts: [$buffer getName] ($master) between the clock port and the tree"
+        incr index
+    }
+    set_dont_touch [get_cells clkbuf_root_delay_*]
+}
 
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from
 # the trunk of the branch whose leaf clocks most of its wrapper's
