@@ -242,6 +242,13 @@ model-signoff: $(VIEWS_DIR)/done
 	    || { grep 'MODEL TIMING' $(SIGNOFF_TIMING)/compare.log | head -20; exit 1; }
 	grep 'MODEL TIMING' $(SIGNOFF_TIMING)/compare.log
 
+# The gap between the views' extraction and the sign-off command's, arc
+# by arc, from which a configuration sets its MODEL_EXTRACTION
+.PHONY: extraction-gap
+
+extraction-gap:
+	python3 scripts/extraction_gap.py $(VIEWS_DIR)/timing $(SIGNOFF_TIMING) --modes $(MODES)
+
 # ------------------------------------------------------------------
 # checks
 # ------------------------------------------------------------------
@@ -306,6 +313,9 @@ model:
 # further checks. Each follows even where one before it failed.
 SIGNOFF_AFTER ?= eco-signoff l2-signoff
 
+# A derivative that is signed off as a change on its release gives its
+# own rule.
+ifndef VARIANT_SIGNOFF
 signoff: final gds views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks scan-enable-timing CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
@@ -313,6 +323,7 @@ signoff: final gds views
 	$(MAKE) equiv-final || status=1; \
 	for target in $(SIGNOFF_AFTER); do $(MAKE) $$target || status=1; done; \
 	exit $$status
+endif
 
 # The four-lane block with its change and the two-lane derivative build
 # in folders of their own, so their checks run side by side; each

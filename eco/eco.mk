@@ -2,12 +2,14 @@
 # eco.mk : metal-only changes on the released layout
 # ------------------------------------------------------------------
 
+# A derivative's make include may name a change of its own, with its
+# folder, patches, configuration and sign-off folder.
 ECO            ?= clear_error
-ECO_SOURCE     := eco/$(ECO)
+ECO_SOURCE     ?= eco/$(ECO)
 ECO_BUILD      := $(BUILD)/eco/$(ECO)
 ECO_COPY       := $(ECO_BUILD)/src
-ECO_RTL        := $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(RTL))
-ECO_PATCHES    := $(sort $(wildcard $(ECO_SOURCE)/*.patch))
+ECO_RTL        ?= $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(RTL))
+ECO_PATCHES    ?= $(sort $(wildcard $(ECO_SOURCE)/*.patch))
 
 .PHONY: eco-copy
 
@@ -19,8 +21,10 @@ ECO_PATCHES    := $(sort $(wildcard $(ECO_SOURCE)/*.patch))
 # applied to a copy of them, which every later step of the change reads.
 eco-copy: $(ECO_COPY)/applied
 
+ECO_BASE_RTL   ?= $(RTL)
+
 $(ECO_BUILD)/copy.sha: FORCE
-	$(call stamp,$(RTL) $(wildcard model/*.py) $(ECO_PATCHES))
+	$(call stamp,$(ECO_BASE_RTL) $(wildcard model/*.py) $(ECO_PATCHES))
 
 $(ECO_COPY)/applied: $(ECO_BUILD)/copy.sha
 	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
@@ -62,8 +66,8 @@ ECO_START_NETLIST ?= $(ECO_START).v
 # The change starts from the released layout rebuilt from the committed
 # files, and only if it is the released one, byte for byte.
 eco-start: $(ECO_START).odb
-	@expected_def=$$(awk '$$2 == "build/flow/6_final.def" { print $$1 }' $(ECO_START_SHA256)); \
-	expected_netlist=$$(awk '$$2 == "build/flow/6_final.v" { print $$1 }' $(ECO_START_SHA256)); \
+	@expected_def=$$(awk '$$2 == "$(ECO_START_DEF)" { print $$1 }' $(ECO_START_SHA256)); \
+	expected_netlist=$$(awk '$$2 == "$(ECO_START_NETLIST)" { print $$1 }' $(ECO_START_SHA256)); \
 	found_def=$$(sha256sum $(ECO_START_DEF) | cut -d' ' -f1); \
 	found_netlist=$$(sha256sum $(ECO_START_NETLIST) | cut -d' ' -f1); \
 	echo "eco-start: $(ECO_START_DEF) $$found_def"; \
@@ -71,7 +75,7 @@ eco-start: $(ECO_START).odb
 	if [ -z "$$expected_def" ] || [ -z "$$expected_netlist" ]; then \
 	    echo "eco-start: FAIL, $(ECO_START_SHA256) does not give both sums"; exit 1; \
 	elif [ "$$found_def" != "$$expected_def" ] || [ "$$found_netlist" != "$$expected_netlist" ]; then \
-	    echo "eco-start: FAIL, the rebuilt layout is not release 1.2's (expected $$expected_def and $$expected_netlist)"; exit 1; \
+	    echo "eco-start: FAIL, the rebuilt layout is not the released start of the change (expected $$expected_def and $$expected_netlist)"; exit 1; \
 	fi; \
 	echo "eco-start: PASS, the rebuilt DEF and netlist equal the released ones"
 
@@ -86,13 +90,17 @@ eco-patch: $(ECO_PATCH)/plan.tsv
 
 $(ECO_BUILD)/patch.sha: $(ECO_SYNTH)/$(TOP).v $(ECO_START).odb FORCE
 	$(call stamp,$(ECO_START_NETLIST) $(ECO_SYNTH)/$(TOP).v scripts/eco_netlist.py scripts/eco_find_patch.py \
-	    scripts/eco_plan.py tools/eco_map.tcl $(ECO_SOURCE)/settings.mk)
+	    scripts/eco_plan.py tools/eco_map.tcl $(ECO_SOURCE)/settings.mk $(if $(ECO_HAND_PATCH),$(ECO_HAND_PATCH)/patch.v $(ECO_HAND_PATCH)/patch.json))
 
 $(ECO_PATCH)/plan.tsv: $(ECO_BUILD)/patch.sha $(ECO_SYNTH)/$(TOP).v | eco-start
 	rm -rf $(ECO_PATCH) && mkdir -p $(ECO_PATCH)
 	python3 scripts/eco_find_patch.py --old $(ECO_START_NETLIST) --new $(ECO_SYNTH)/$(TOP).v --top $(TOP) \
 	    $(foreach lib,$(PATCH_LIBS),--lib $(lib)) $(foreach macro,$(call setting,MACRO_NAMES),--macro $(macro)) \
 	    --hold scan_en=0 --inserted 'scan_out*' --out $(ECO_PATCH) | tee $(ECO_PATCH)/find.log
+ifneq ($(ECO_HAND_PATCH),)
+	cp $(ECO_HAND_PATCH)/patch.v $(ECO_HAND_PATCH)/patch.json $(ECO_PATCH)/
+	echo "patch: the patch written in $(ECO_HAND_PATCH) takes the place of the one found" | tee -a $(ECO_PATCH)/find.log
+endif
 	$(call map_patch,$(ECO_PATCH)/patch.v,$(ECO_PATCH)/spare_masters.txt,$(ECO_PATCH)/mapped.v,$(ECO_PATCH)/map.log)
 	python3 scripts/eco_plan.py $(ECO_PATCH)/patch.json $(ECO_PATCH)/mapped.v $@.new --prefix $(ECO_NET_PREFIX)
 	mv $@.new $@
@@ -141,7 +149,8 @@ $(ECO_FLOW)/7_2_eco_route.def: $(ECO_FLOW)/7_1_eco_netlist.odb flow/eco_route.tc
 	python3 scripts/eco_splice.py $(ECO_FLOW)/7_2_prune_$$layer.def $(ECO_FLOW)/7_2_route_$$layer.def \
 	    $(ECO_FLOW)/7_1_eco_netlist.pins $(ECO_FLOW)/7_2_prune_$$layer.joins $@ --lef $$lef --top-layer $$layer
 
-$(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/7_2_eco_route.def flow/eco_finish.tcl $(TIMED_SETUP)
+$(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/7_2_eco_route.def flow/eco_finish.tcl $(ECO_SOURCE)/settings.mk $(TIMED_SETUP)
+	ECO_FLOP_SLACK=$(ECO_FLOP_SLACK) ECO_FLOP_HOLD=$(ECO_FLOP_HOLD) ECO_RESET_WINDOW=$(ECO_RESET_WINDOW) \
 	FLOW_IN=$(ECO_FLOW)/7_2_eco_route FLOW_OUT=$(ECO_FLOW)/7_eco FLOW_REPORTS=$(ECO_FLOW)/reports \
 	    ECO_NETS=$(ECO_FLOW)/7_1_eco_netlist.nets $(call run_stage,flow/eco_finish.tcl,$(ECO_FLOW)/7_eco.log)
 	grep -E '^eco' $(ECO_FLOW)/7_eco.log
@@ -175,8 +184,8 @@ $(ECO_FLOW)/7_eco.gds: $(ECO_FLOW)/7_eco.odb flow/merge_gds.py
 # views and sign-off
 # ------------------------------------------------------------------
 
-ECO_CONFIG      := signoff/drogue_rdoq_$(ECO).toml
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/drogue_rdoq_$(ECO)
+ECO_CONFIG      ?= signoff/drogue_rdoq_$(ECO).toml
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/drogue_rdoq_$(ECO)
 ECO_FINAL       := $(ECO_FLOW)/7_eco
 ECO_VIEWS       := $(ECO_BUILD)/views
 ECO_EQUIV_DIR   := $(ECO_BUILD)/equiv_final

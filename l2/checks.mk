@@ -6,7 +6,7 @@ SIGNOFF_AFTER := derivative-checks
 
 .PHONY: ci clear-bench derivative-checks
 
-ci: $(L2_COPY)/applied
+ci: $(L2_COPY)/applied $(ECO_COPY)/applied
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place equiv early
 	$(MAKE) check-floorplan
@@ -87,13 +87,41 @@ include scripts/rename.mk
 # that make signoff has just run on the routed netlist.
 derivative-checks:
 	@status=0; \
-	$(MAKE) clear-bench || status=1; \
-	$(MAKE) spare-clocks || status=1; \
-	{ $(MAKE) rename-views && $(MAKE) compare-renamed && $(MAKE) model-check-renamed; } || status=1; \
-	$(MAKE) layout-figures CHECKS_DEF=$(FINAL).def || status=1; \
+	$(MAKE) eco-release || status=1; \
+	$(MAKE) dropin-check BASE_BUILD=$(BUILD) NEW_VIEWS=$(ECO_VIEWS) NEW_DEF=$(ECO_FINAL).def NEW_SPEF=$(ECO_FINAL).spef \
+	    CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) eco-clear-bench ECO_NETLIST=$(ECO_SYNTH)/$(TOP).v CLEAR_LOGS=$(ECO_BUILD)/checks/clear_bench_synth || status=1; \
+	$(MAKE) eco-clear-bench ECO_NETLIST=$(ECO_FINAL).v CLEAR_LOGS=$(ECO_BUILD)/checks/clear_bench_final || status=1; \
+	$(MAKE) spare-clocks FINAL=$(ECO_FINAL) || status=1; \
+	{ $(MAKE) rename-views $(RELEASE_VIEWS) && $(MAKE) compare-renamed $(RELEASE_VIEWS) && \
+	  $(MAKE) model-check-renamed $(RELEASE_VIEWS); } || status=1; \
+	$(MAKE) layout-figures CHECKS_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
 	python3 scripts/lane_stages.py $(FLOW_DIR)/4_detail_place.def --lanes $(BENCH_LANES) | grep -E '^lane [0-9]|DONE' || status=1; \
-	$(MAKE) record CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
+	$(MAKE) record CHECKS_NETLIST=$(ECO_FINAL).v CHECKS_DEF=$(ECO_FINAL).def CHECKS_SPEF=$(ECO_FINAL).spef \
+	    CHECKS_DIR=$(ECO_BUILD)/checks RTL_COPY=$(ECO_COPY) || status=1; \
+	$(MAKE) search-gate-check || status=1; \
+	$(MAKE) eco-spares || status=1; \
+	$(MAKE) eco-masks || status=1; \
 	if [ $$status -eq 0 ]; then echo "derivative-checks: PASS"; else echo "derivative-checks: FAIL"; fi; \
+	exit $$status
+
+# The signed-off views of release L2 1.1 under the derivative's cell name
+RELEASE_VIEWS = SIGNED_VIEWS=$(ECO_VIEWS) RENAMED_VIEWS=$(ECO_BUILD)/views_l2 RENAME_DIR=$(ECO_BUILD)/rename
+
+# ------------------------------------------------------------------
+# sign-off of release L2 1.1
+# ------------------------------------------------------------------
+
+# Release L2 1.0 is rebuilt and held to its sums, and its views stay
+# beside the change as the drop-in check's reference. The change is laid
+# out on it and signed off with the own checks of the released design.
+signoff: final gds views
+	$(MAKE) eco-start eco-layout eco-gds eco-views
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) own-checks scan-enable-timing $(ECO_CHECKS) || status=1; \
+	$(MAKE) model-signoff FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) eco-equiv-final || status=1; \
+	for target in $(SIGNOFF_AFTER); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -161,3 +189,38 @@ dropin-check: | $(TOOL_VERSIONS)
 	    --old-clock $(DROPIN_DIR)/old_slow.log $(DROPIN_DIR)/old_fast.log \
 	    --new-clock $(DROPIN_DIR)/new_slow.log $(DROPIN_DIR)/new_fast.log > $(DROPIN_DIR)/dropin.txt; \
 	status=$$?; cat $(DROPIN_DIR)/dropin.txt; exit $$status
+
+# ------------------------------------------------------------------
+# search gate
+# ------------------------------------------------------------------
+
+# The search gate of release L2 1.1 opens for a word, for a block's last
+# word in the pipeline and for a result, in at most SEARCH_GATE_MAX
+# percent of the workload's load window. Mutant 108 of the sign-off
+# mutant check holds last3 at 1 in the drain term. It opens the gate in
+# more cycles and changes no output, so the testbench cannot see it, and
+# this check must fail on it.
+SEARCH_GATE_MAX  := 52
+MUTANT108_FROM   := (valid3 && last3)
+MUTANT108_TO     := (valid3 && 1'b1)
+MUTANT108_COPY   := $(ECO_BUILD)/checks/mutant108
+
+.PHONY: search-gate-check
+
+search-gate-check: $(ECO_COPY)/applied
+	$(MAKE) gate-open CHECKS_DIR=$(ECO_BUILD)/checks RTL_COPY=$(ECO_COPY) \
+	    GATE_OPEN_FLAGS="--max-open u_gate_search=$(SEARCH_GATE_MAX)"
+	rm -rf $(MUTANT108_COPY) && mkdir -p $(MUTANT108_COPY)/rtl
+	cp $(ECO_COPY)/rtl/*.sv $(MUTANT108_COPY)/rtl/
+	python3 -c 'import sys; p = sys.argv[1]; t = open(p).read(); open(p, "w").write(t.replace(sys.argv[2], sys.argv[3], 1))' \
+	    $(MUTANT108_COPY)/rtl/rdoq_region_search.sv "$(MUTANT108_FROM)" "$(MUTANT108_TO)"
+	@test "$$(diff $(ECO_COPY)/rtl/rdoq_region_search.sv $(MUTANT108_COPY)/rtl/rdoq_region_search.sv | grep -c '^>')" = 1 \
+	    || { echo "search-gate-check: FAIL, mutant 108 is not applied exactly once"; exit 1; }
+	@if $(MAKE) gate-open CHECKS_DIR=$(MUTANT108_COPY)/checks RTL_COPY=$(MUTANT108_COPY) \
+	        GATE_OPEN_FLAGS="--max-open u_gate_search=$(SEARCH_GATE_MAX)" > $(MUTANT108_COPY)/gate_open.log 2>&1; then \
+	    echo "search-gate-check: FAIL, mutant 108 keeps the search gate within $(SEARCH_GATE_MAX)%"; exit 1; \
+	fi
+	@grep -h 'gate open: FAIL u_gate_search' $(MUTANT108_COPY)/checks/gate_open/gates.txt \
+	    || { echo "search-gate-check: FAIL, the run of mutant 108 failed for another reason"; tail -5 $(MUTANT108_COPY)/gate_open.log; exit 1; }
+	@echo "search-gate-check: PASS, the search gate stays within $(SEARCH_GATE_MAX)% and mutant 108 is caught"
+

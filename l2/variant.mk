@@ -37,10 +37,10 @@ MODEL_EXTRACTION    := --extraction earliest=14 --extraction latest=9
 # ------------------------------------------------------------------
 
 # The derivative is the shared RTL with the clear-error patches of
-# release 1.3 and then its own, applied to a copy, and two lanes set by
-# its define.
+# release 1.3, applied to a copy, and two lanes set by its define. This
+# copy builds release L2 1.0.
 L2_COPY       := $(BUILD)/src
-L2_PATCHES    := $(sort $(wildcard eco/clear_error/*.patch)) $(sort $(wildcard l2/*.patch))
+L2_PATCHES    := $(sort $(wildcard eco/clear_error/*.patch))
 L2_BASE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 $(BUILD)/copy.sha: FORCE
@@ -58,3 +58,20 @@ $(patsubst rtl/%,$(L2_COPY)/rtl/%,$(L2_BASE_RTL)): $(L2_COPY)/applied
 
 .PHONY: rtl-copy
 rtl-copy: $(L2_COPY)/applied
+
+# ------------------------------------------------------------------
+# release L2 1.1
+# ------------------------------------------------------------------
+
+# Release L2 1.1 is a metal-only change on the layout of release L2 1.0,
+# rebuilt from the copy above and held to its sums. Its own patches in
+# l2/energy follow the clear-error patches in a copy of their own, and
+# the sign-off configuration names that change's files.
+ECO             := energy
+ECO_SOURCE      := l2/energy
+ECO_PATCHES      = $(L2_PATCHES) $(sort $(wildcard l2/energy/*.patch))
+ECO_RTL          = $(patsubst $(L2_COPY)/rtl/%,$(BUILD)/eco/energy/src/rtl/%,$(RTL))
+ECO_BASE_RTL     = $(L2_BASE_RTL)
+ECO_CONFIG      := $(CONFIG)
+ECO_SIGNOFF_DIR := $(SIGNOFF_DIR)
+VARIANT_SIGNOFF := 1

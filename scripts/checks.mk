@@ -271,7 +271,8 @@ CHECKS_IDLE_SAIF ?= $(POWER_DIR)/idle_pins.saif
 CHECKS_LOAD_SAIF ?= $(POWER_DIR)/load_pins.saif
 CHECKS_POWER_LOG ?= $(POWER_DIR)/power.log
 RECORD_LIBS       = $(shell echo 'source flow/settings.tcl; puts [concat $$TT_LIB_FILES $$MACRO_LIB_FILES]' | tclsh)
-RECORD_SOURCES    = $(if $(L2_COPY),$(addprefix $(L2_COPY)/rtl/,$(notdir $(RTL_SOURCES))),$(RTL_SOURCES))
+RTL_COPY         ?= $(L2_COPY)
+RECORD_SOURCES    = $(if $(RTL_COPY),$(addprefix $(RTL_COPY)/rtl/,$(notdir $(RTL_SOURCES))),$(RTL_SOURCES))
 STAGE_FILES       = $(RECORD_SOURCES) $(BENCH_SOURCES) scripts/stage_window.sv
 STAGE_ARGS        = $(SIM_DEFINES) +test=workload +lanes=$(BENCH_LANES) +period_ns=$(PERIOD_NS) +vcd=$(RECORD_DIR)/workload.vcd
 
@@ -443,7 +444,8 @@ timing-record: | $(TOOL_VERSIONS)
 # this build is taken instead, file by file.
 GATE_OPEN_DIR     := $(CHECKS_DIR)/gate_open
 GATE_OPEN_BLOCKS  := 30
-GATE_OPEN_SOURCES  = $(if $(L2_COPY),$(addprefix $(L2_COPY)/rtl/,$(notdir $(RTL_SOURCES))),$(RTL_SOURCES))
+GATE_OPEN_FLAGS   ?=
+GATE_OPEN_SOURCES  = $(if $(RTL_COPY),$(addprefix $(RTL_COPY)/rtl/,$(notdir $(RTL_SOURCES))),$(RTL_SOURCES))
 GATE_OPEN_FILES    = $(GATE_OPEN_SOURCES) $(BENCH_SOURCES) scripts/gate_window.sv
 GATE_OPEN_ARGS     = $(SIM_DEFINES) +test=workload +lanes=$(BENCH_LANES) +period_ns=$(PERIOD_NS) \
                      +vcd=$(GATE_OPEN_DIR)/workload.vcd
@@ -462,7 +464,7 @@ gate-open: $(GATE_OPEN_SOURCES) scripts/gate_window.sv scripts/gate_open.py | $(
 	    rm -f $(GATE_OPEN_DIR)/workload.vcd; exit 1; \
 	fi; \
 	python3 scripts/gate_open.py $(GATE_OPEN_DIR)/workload.vcd --dut gate_window.bench.dut \
-	    --from-ns $$start --to-ns $$end --blocks $(GATE_OPEN_BLOCKS) > $(GATE_OPEN_DIR)/gates.txt 2>&1; \
+	    --from-ns $$start --to-ns $$end --blocks $(GATE_OPEN_BLOCKS) $(GATE_OPEN_FLAGS) > $(GATE_OPEN_DIR)/gates.txt 2>&1; \
 	status=$$?; \
 	rm -f $(GATE_OPEN_DIR)/workload.vcd; \
 	cat $(GATE_OPEN_DIR)/gates.txt; \

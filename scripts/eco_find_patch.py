@@ -3,11 +3,12 @@
 # eco_find_patch.py : logic that a functional change adds to a layout
 # ------------------------------------------------------------------
 """Compares the routed netlist of a release with a synthesis of the
-changed RTL. Registers whose next state differs are found on random
-patterns; the cone of each, in the new netlist, is cut where its nets
-equal nets of the routed netlist, and the rest is written as a module
-over those nets for mapping onto spare cells. The equivalence proof of
-the patched layout decides the result, not these patterns."""
+changed RTL. Registers whose data input differs, and clock gates whose
+enable differs, are found on random patterns; the cone of each, in the
+new netlist, is cut where its nets equal nets of the routed netlist, and
+the rest is written as a module over those nets for mapping onto spare
+cells. The equivalence proof of the patched layout decides the result,
+not these patterns."""
 
 import argparse
 import fnmatch
@@ -59,13 +60,60 @@ if missing:
 if set(new.outputs) != set(old.outputs) or set(new.inputs) != set(old.inputs):
     sys.exit("patch: the ports differ")
 
+# Clock gates of both netlists by name, with their enable pins
+def clock_gates(netlist):
+    found = {}
+    for inst in netlist.instances.values():
+        cell = cells.get(inst.master)
+        if cell is not None and cell.gate is not None:
+            found[inst.name] = (inst, cell.gate["enable"])
+    return found
+
+
+old_gates = clock_gates(old)
+new_gates = clock_gates(new)
+if set(new_gates) - set(old_gates):
+    sys.exit(f"patch: clock gates {sorted(set(new_gates) - set(old_gates))[:5]} are not in the layout")
+
+
+def loaded(signature, inst):
+    """A register's next state with its clock on, from its data inputs"""
+    cell = signature.cells[inst.master]
+    names = {pin: signature.value(inst.pins[pin]) if pin in inst.pins else 0 for pin in cell.inputs}
+    names["ONES"] = signature.ones
+    stored = signature.state(inst)
+    names[cell.state[0]] = stored
+    names[cell.state[1]] = ~stored & signature.ones
+    return eval(cell.next_state, {}, names) & signature.ones
+
+
+# Without a changed clock gate, a register changes where its next state
+# does; with one, where its data input does, and its enable may change
+# only behind that gate.
 changed = {}
+gates_changed = {}
+enables_changed = set()
 outputs = set()
 for round_index in range(args.rounds):
     if round_index:
         old_sig, new_sig = signatures(round_index + 1)
+    for name, (inst, pin) in new_gates.items():
+        old_inst, old_pin = old_gates[name]
+        difference = new_sig.value(inst.pins[pin]) ^ old_sig.value(old_inst.pins[old_pin])
+        if difference:
+            gates_changed[name] = gates_changed.get(name, 0) + bin(difference).count("1")
+old_sig, new_sig = signatures(1)
+for round_index in range(args.rounds):
+    if round_index:
+        old_sig, new_sig = signatures(round_index + 1)
     for name, inst in new_sig.registers.items():
-        difference = new_sig.next_state(inst) ^ old_sig.next_state(old_sig.registers[name])
+        old_inst = old_sig.registers[name]
+        if gates_changed:
+            difference = loaded(new_sig, inst) ^ loaded(old_sig, old_inst)
+            if new_sig.enable(inst) != old_sig.enable(old_inst):
+                enables_changed.add(name)
+        else:
+            difference = new_sig.next_state(inst) ^ old_sig.next_state(old_inst)
         if difference:
             changed[name] = changed.get(name, 0) + bin(difference).count("1")
     for port in new.outputs:
@@ -75,12 +123,42 @@ for round_index in range(args.rounds):
             outputs.add(port)
 if outputs:
     sys.exit(f"patch: outputs {sorted(outputs)} change in the same cycle; only register inputs are patched here")
-if not changed:
-    sys.exit(f"patch: no register differs on {args.rounds * args.width} patterns")
+if not changed and not gates_changed:
+    sys.exit(f"patch: no register or clock gate differs on {args.rounds * args.width} patterns")
 
-for name in changed:
-    if new_sig.enable(new_sig.registers[name]) != old_sig.enable(old_sig.registers[name]):
-        sys.exit(f"patch: the clock enable of {name} changes; only its data input is patched here")
+
+# A register's clock enable may change only through a clock gate whose
+# enable is patched.
+def gates_on_clock(signature, inst):
+    names = set()
+    clock_pin = next((pin for pin in ("CLK", "CK", "clk") if pin in inst.pins), None)
+    net = inst.pins.get(clock_pin)
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        net = signature.netlist.assigns.get(net, net)
+        driver = signature.drivers.get(net)
+        if driver is None:
+            break
+        gate, _ = driver
+        gate_cell = signature.cells[gate.master]
+        if gate_cell.gate is not None:
+            names.add(gate.name)
+            net = gate.pins.get(gate_cell.gate["clock"])
+        elif len(gate_cell.inputs) == 1 and not gate_cell.sequential:
+            net = gate.pins.get(gate_cell.inputs[0])
+        else:
+            break
+    return names
+
+
+for name in sorted(enables_changed):
+    if not gates_on_clock(new_sig, new_sig.registers[name]) & set(gates_changed):
+        sys.exit(f"patch: the clock enable of {name} changes, and no clock gate on its clock path is patched")
+if not gates_changed:
+    for name in changed:
+        if new_sig.enable(new_sig.registers[name]) != old_sig.enable(old_sig.registers[name]):
+            sys.exit(f"patch: the clock enable of {name} changes; only its data input is patched here")
 
 # ------------------------------------------------------------------
 # cones of the changed registers
@@ -105,7 +183,14 @@ def fan_in(signature, start):
     return nets
 
 
-data_pins = {name: new_sig.registers[name].pins["D"] for name in changed}
+# Each patched pin: a register's data input or a clock gate's enable
+endpoints = {name: ("D", new_sig.registers[name].pins["D"], old_sig.registers[name].pins["D"], changed[name])
+             for name in changed}
+for name in gates_changed:
+    inst, pin = new_gates[name]
+    old_inst, old_pin = old_gates[name]
+    endpoints[name] = (pin, inst.pins[pin], old_inst.pins[old_pin], gates_changed[name])
+data_pins = {name: endpoint[1] for name, endpoint in endpoints.items()}
 new_cone = fan_in(new_sig, data_pins.values())
 
 # Each net of the new cone keeps the layout's nets that equal it, or its
@@ -128,7 +213,7 @@ for round_index in range(args.rounds):
 # A net that the layout already has ends the cut. Its own polarity comes
 # first, then a net of the same unit as the changed register, so that
 # the patch's wires stay short.
-units = {name.split(".")[0] for name in changed}
+units = {name.split(".")[0] for name in endpoints}
 patch_cells = {}
 leaves = {}
 
@@ -229,8 +314,8 @@ for index, net in enumerate(sorted(patch_cells)):
     names[net] = f"node_{index}"
 
 ports = [f"  input  wire {port}," for port in inputs.values()]
-ports += [f"  output wire next_{index}" + ("," if index < len(changed) - 1 else "")
-          for index in range(len(changed))]
+ports += [f"  output wire next_{index}" + ("," if index < len(endpoints) - 1 else "")
+          for index in range(len(endpoints))]
 lines = []
 for net in sorted(patch_cells):
     inst, pin = patch_cells[net]
@@ -239,7 +324,7 @@ for net in sorted(patch_cells):
              for input_pin in cell.inputs}
     lines.append(f"  wire {names[net]};")
     lines.append(f"  assign {names[net]} = {cell.verilog(pin, terms)};")
-for index, name in enumerate(sorted(changed)):
+for index, name in enumerate(sorted(endpoints)):
     lines.append(f"  assign next_{index} = {names[data_pins[name]]};")
 
 with open(f"{args.out}/patch.v", "w") as handle:
@@ -250,9 +335,9 @@ record = {
     "old": args.old,
     "new": args.new,
     "patterns": args.rounds * args.width,
-    "registers": [{"name": name, "pin": "D", "port": f"next_{index}", "old_net": old_sig.registers[name].pins["D"],
-                   "differing_patterns": changed[name]}
-                  for index, name in enumerate(sorted(changed))],
+    "registers": [{"name": name, "pin": endpoints[name][0], "port": f"next_{index}", "old_net": endpoints[name][2],
+                   "differing_patterns": endpoints[name][3]}
+                  for index, name in enumerate(sorted(endpoints))],
     "inputs": [{"port": port, "net": net} for net, port in inputs.items()],
     "new_cells": [{"net": net, "instance": patch_cells[net][0].name, "master": patch_cells[net][0].master}
                   for net in sorted(patch_cells)],
@@ -269,8 +354,9 @@ free = sorted({inst.master for inst in old.instances.values()
 with open(f"{args.out}/spare_masters.txt", "w") as handle:
     handle.write("\n".join(free) + "\n")
 
-print(f"patch: {len(changed)} registers change on {args.rounds * args.width} patterns: "
-      + ", ".join(f"{name} ({count})" for name, count in sorted(changed.items())))
+print(f"patch: {len(changed)} register inputs and {len(gates_changed)} clock gate enables change "
+      f"on {args.rounds * args.width} patterns: "
+      + ", ".join(f"{name}/{endpoints[name][0]} ({endpoints[name][3]})" for name in sorted(endpoints)))
 print(f"patch: {len(patch_cells)} cells of the new netlist over {len(leaves)} nets of the layout")
 for net, port in inputs.items():
     print(f"patch:   {port:6s} {net}")

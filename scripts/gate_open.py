@@ -95,12 +95,38 @@ def main():
     parser.add_argument("--from-ns", type=float, required=True)
     parser.add_argument("--to-ns", type=float, required=True)
     parser.add_argument("--blocks", type=int, required=True)
+    parser.add_argument("--max-open", action="append", default=[], metavar="GATE=PERCENT",
+                        help="fail where the gate is open in more of the window's cycles")
     arguments = parser.parse_args()
+    limits = {}
+    for item in arguments.max_open:
+        gate, _, percent = item.partition("=")
+        try:
+            limits[gate] = float(percent)
+        except ValueError:
+            sys.exit(f"gate open: FAIL cannot read the limit {item}")
+        if gate not in [name for name, _, _, _ in GATES]:
+            sys.exit(f"gate open: FAIL no root gate {gate}")
     if arguments.to_ns <= arguments.from_ns or arguments.blocks < 1:
         sys.exit(f"gate open: FAIL empty window, {arguments.from_ns:g} to {arguments.to_ns:g} ns "
                  f"over {arguments.blocks} blocks")
     start_ps = arguments.from_ns * 1000
     end_ps = arguments.to_ns * 1000
+
+    # A search gate that opens for words and for a block's last word
+    # (the derivative's change) has search_drain in place of search_busy.
+    try:
+        with open(arguments.vcd) as handle:
+            header = ""
+            for line in handle:
+                header += line
+                if "$enddefinitions" in line:
+                    break
+    except OSError as error:
+        sys.exit(f"gate open: FAIL cannot read {arguments.vcd}: {error}")
+    if re.search(r"\$var\s+\S+\s+\S+\s+\S+\s+search_drain\b", header):
+        GATES[1] = ("u_gate_search", "search_clk", ["rst", "search_drain", "word_valid", "result_valid"], {})
+    print(f"search gate terms: {' '.join(GATES[1][2])}")
 
     # every signal read, by its name under the DUT
     local = {"clk", "scan_en"} | set(SEARCH_DATA) | set(BUFFER)
@@ -309,6 +335,11 @@ def main():
     print(f"METRIC search_read_cycles {counts['search_reads']}")
     print(f"METRIC search_held_cycles {counts['search_held']}")
     print(f"METRIC cost_write_cycles {counts['cost_writes']}")
+    for gate, percent in sorted(limits.items()):
+        found = 100.0 * open_cycles[gate] / edges
+        if found > percent:
+            sys.exit(f"gate open: FAIL {gate} is open in {found:.1f}% of the window, above {percent:g}%")
+        print(f"gate open: {gate} is open in {found:.1f}% of the window, at most {percent:g}%")
     print("\nGATE OPEN DONE")
 
 

@@ -3,15 +3,45 @@
 # ------------------------------------------------------------------
 
 include = ["signoff/drogue_rdoq_l2.limits.toml", "signoff/drogue_rdoq.shared.toml"]
-design  = "l2/design.json"
+design  = "l2/energy/design.json"
 
 [files]
-synth = "build/l2/synth/drogue_rdoq.v"
-def   = "build/l2/flow/6_final.def"
-gds   = "build/l2/flow/6_final.gds"
+synth = "build/l2/eco/energy/synth/drogue_rdoq.v"
+def   = "build/l2/eco/energy/flow/7_eco.def"
+gds   = "build/l2/eco/energy/flow/7_eco.gds"
 
 # The outline (die at most 25,706 um2) is a locked limit of the
 # derivative, held in the limits file included above.
+
+# ------------------------------------------------------------------
+# frozen layout
+# ------------------------------------------------------------------
+
+# Release L2 1.1 is a change on release L2 1.0, whose routed DEF is
+# rebuilt from the committed files and held to run 24's SHA-256 by make
+# l2-eco-start. Spare cells take the new logic, and flip-flops with slack
+# take the RVT cell of the same footprint, so the threshold implants
+# change but no cell moves.
+[frozen]
+start  = "build/l2/flow/6_final.def"
+keep   = ["pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a change on spare cells and flip-flop thresholds: no cell moves, the new and changed nets are routed on M1 to M3, and every shape on V3 and above stays"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 # ------------------------------------------------------------------
 # modes
