@@ -24,13 +24,15 @@ TIMING_SPEF         := $(SIGNOFF_DIR)/parasitics/SS.spef
 CLOCK_SPEF_DIR      := $(SIGNOFF_DIR)/parasitics
 
 # The widened models take allowances for the gap between the views'
-# extraction and the sign-off command's. Measured on the release layout
-# of the derivative (run 24), the sign-off extraction gave out_data[10]
-# 13.1 ps less earliest slack and out_data[3] 8.2 ps less latest slack
-# at SS than the views' extraction, more than the four-lane allowances
-# of 8 and 5 ps; setup (1.0 ps), hold (4.7 ps) and the rst_n bound stay
-# within theirs. Rounded up, the derivative takes 14 and 9 ps.
-MODEL_EXTRACTION    := --extraction earliest=14 --extraction latest=9
+# extraction and the sign-off command's. Measured arc by arc on the
+# layout of release L2 1.1 (run 25, make extraction-gap), the sign-off
+# extraction gave out_data[10] 12.9 ps less earliest slack and
+# out_data[3] 8.1 ps less latest slack at SS than the views' extraction,
+# more than the four-lane allowances of 8 and 5 ps; setup (0.8 ps), hold
+# (4.5 ps) and the rst_n bound stay within theirs. Rounded up, the
+# derivative takes 13 and 9 ps (14 and 9 ps on run 24's layout, where
+# the gaps were 13.1 and 8.2 ps).
+MODEL_EXTRACTION    := --extraction earliest=13 --extraction latest=9
 
 # ------------------------------------------------------------------
 # RTL
