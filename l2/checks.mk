@@ -224,3 +224,20 @@ search-gate-check: $(ECO_COPY)/applied
 	    || { echo "search-gate-check: FAIL, the run of mutant 108 failed for another reason"; tail -5 $(MUTANT108_COPY)/gate_open.log; exit 1; }
 	@echo "search-gate-check: PASS, the search gate stays within $(SEARCH_GATE_MAX)% and mutant 108 is caught"
 
+
+# ------------------------------------------------------------------
+# pictures of release L2 1.1
+# ------------------------------------------------------------------
+
+# The layout by unit, and the wiring that the change adds to release
+# L2 1.0 with the spare cells that it takes
+.PHONY: release-pictures
+
+release-pictures: $(ECO_FINAL).odb
+	@mkdir -p $(ECO_FLOW)/reports
+	$(KLAYOUT_PYTHON) scripts/layout_units.py $(ECO_FINAL).def $(ECO_FLOW)/reports/7_eco_units.png --lanes $(BENCH_LANES) \
+	    $(call setting,SC_LEF ADDITIONAL_LEFS) > $(ECO_FLOW)/layout_units.log || { cat $(ECO_FLOW)/layout_units.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_START_DEF) $(ECO_FINAL).def \
+	    $(ECO_FLOW)/reports/7_eco_wiring.png --tech-lef $(call setting,TECH_LEF) --lefs $(call setting,SC_LEF ADDITIONAL_LEFS) \
+	    --unit u_search. --unit-name search --windows 260 > $(ECO_FLOW)/eco_wiring.log || { cat $(ECO_FLOW)/eco_wiring.log; exit 1; }
+	cat $(ECO_FLOW)/eco_wiring.log

@@ -64,13 +64,13 @@ drogue_rdoq_l2,core_area_um2,24307.1
 drogue_rdoq_l2,die_area_um2,25705.1
 drogue_rdoq_l2,excepted_endpoints,4
 drogue_rdoq_l2,exceptions,4
-drogue_rdoq_l2,hold_slack_ns,0.007225
+drogue_rdoq_l2,hold_slack_ns,0.011847
 drogue_rdoq_l2,latency_margin_cycles,27
 drogue_rdoq_l2,max_delays_ns,1
 drogue_rdoq_l2,period_ns,1.0416
-drogue_rdoq_l2,power_mw,52.8313
-drogue_rdoq_l2,setup_slack_ns,0.03126
-drogue_rdoq_l2,synth_cells,43575
+drogue_rdoq_l2,power_mw,50.0798
+drogue_rdoq_l2,setup_slack_ns,0.022613
+drogue_rdoq_l2,synth_cells,43224
 drogue_rdoq_l2,throughput_margin_cycles,13
 drogue_rdoq_l2,timed_endpoints,49391
-drogue_rdoq_l2,wire_length_um,371635
+drogue_rdoq_l2,wire_length_um,371779
