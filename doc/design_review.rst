@@ -22,7 +22,10 @@ packet, the metal-only change of release 1.2 that makes release 1.3
 written. F1 to F5 come from a review of the plan of the two-lane
 derivative (Drogue-RDOQ two-lane derivative, section 1), made before
 its work began. L1 to L5 come from the review of the derivative's first
-full pass (run 23). Section numbers refer to the Drogue-RDOQ specification unless
+full pass (run 23). M1 to M3 come from the review of release L2 1.0 for
+its energy, and G1 to G5 from a review of the plan of release L2 1.1
+against the statement of work, the locked limits and the release
+records, made before its work began. Section numbers refer to the Drogue-RDOQ specification unless
 another document is named.
 
 The findings are listed below. The status names the run or commit that
@@ -517,3 +520,119 @@ yet.
      - Passes. SIGNOFF PASS, 29 passed, record 27 of 27; not
        applicable: frozen, antenna, rebuilt, levels and faults, for the
        reasons the command gives (run 24, section 2).
+   * - M1
+     - The integration notes, section 14.3, explained the derivative's
+       search and clock tree energy by units that run for every cycle of
+       a block, though the search reads each block's words once and its
+       root gate follows its busy flag. The explanation was not
+       measured.
+     - major
+     - The open cycles of each root gate in the load window of
+       ``test=workload`` in RTL simulation, by enable term, for the
+       four-lane RTL and the derivative's copy (``make gate-open``,
+       ``scripts/gate_open.py``), and section 14.3 corrected by them.
+     - ``make gate-open`` and ``make l2-gate-open``, seen to fail on a
+       VCD without one of its signals, an unparsed line and an empty
+       window
+     - Done. On L2 1.0 the search gate was open 513 of 515 cycles a
+       block: 251 of its 256 reads a block waited a cycle behind a cost
+       write to the same macro, so a word reached the five-stage
+       pipeline every other cycle and it never emptied within a block.
+       On the four-lane RTL no read waited and the gate was open 261 of
+       262 cycles for 256 words. The decision, control and RAM gates are
+       open in every cycle of the window on both, held by the lanes, the
+       decoder and buffer queues, and the cost writes and reads. Release
+       L2 1.1 opens the search gate in 262 cycles a block (run 25,
+       section 2; integration notes, section 14.3).
+   * - M2
+     - The derivative's clock tree had no plan of its own: 1,386 buffers
+       on the release placement against 842 on a placement 0.2 um
+       different, 3.49 of 13.11 mW.
+     - major
+     - A tree plan in the derivative's settings, judged at the clock tree
+       stage on two placements by buffers, power, skew, insertion at SS
+       and FF, hold buffers and slack, and aimed at L2 1.0's insertion
+       delay.
+     - the clock tree stage on L2 1.0's placement and on a second one,
+       ``scripts/tree_figures.tcl`` and ``make cts-power``
+     - Done for the next full layout (``l2/tree_plan.tcl``): the
+       four-lane skew aim of 25 ps leaves the builder no room for its
+       50 ps reserve, so its leaf count follows the placement. With 60
+       ps, a BUFx12 root and one buffer between the port and the root,
+       the tree had 980 and 1,040 buffers on the two placements against
+       1,391, 0.26 to 0.40 mW less under load, and the mean arrival
+       within 3 ps of L2 1.0's at SS and FF. Release L2 1.1 keeps L2
+       1.0's tree, since it is a change on that layout (run 25,
+       section 3).
+   * - M3
+     - The models' extraction allowance of 14 and 9 ps was set after a
+       failure of the model check.
+     - minor
+     - The gap between the views' and the sign-off extraction measured
+       arc by arc on the new layout, and the allowance set from it.
+     - ``make extraction-gap`` (``scripts/extraction_gap.py``), seen to
+       fail on a missing timing file
+     - Done. 12.9 ps earliest (``out_data[10]``) and 8.1 ps latest
+       (``out_data[3]``); the derivative takes 13 and 9 ps, and the
+       model check passes on both extractions (run 25, section 5).
+   * - G1
+     - RTL changes in the shared sources would move release 1.2's routed
+       DEF, stop the clear-error change and edit the frozen RTL.
+     - major
+     - Every RTL change of the job is a patch in ``l2/``, applied to the
+       derivative's copy after the clear-error patches; ``rtl/``,
+       ``model/`` and the clear-error change stay as they are, and the
+       derivative's own checks follow its patched copy.
+     - ``make signoff`` with the full sums of 1.2 and 1.3; the mutant
+       checks on the patched copy
+     - Passes. The patch is ``l2/energy/search_drain.patch``. Releases
+       1.2 and 1.3 rebuild with their full sums under the changed make
+       rules and scripts (run 25, section 7). The gate checker catches
+       mutants 9 and 92 on the patched copy, and ``make
+       l2-search-gate-check`` catches mutant 108, the third survivor of
+       the sign-off mutant check.
+   * - G2
+     - The drop-in list left out the clock insertion, to which the
+       encoder balances its tree.
+     - major
+     - Drop-in bounds: the same LEF, no model arc worse than L2 1.0's by
+       more than 5 ps, and the mean register arrival at SS and FF within
+       5 ps.
+     - ``make l2-dropin-check``, seen to fail on a model with one arc
+       raised by 6 ps and on a moved pin shape
+     - Passes on release L2 1.1 (run 25, section 4). A full new layout of
+       the changed RTL failed it, with 1,262 findings and the mean
+       arrival 17.9 ps later at SS, which is why L2 1.1 is a change on
+       L2 1.0's layout.
+   * - G3
+     - At placement the power check finds no tree, and a longer block
+       lowers the milliwatts without saving energy.
+     - major
+     - Power is judged at the clock tree stage with propagated clocks and
+       estimated wires, checked once against a routed figure, and the
+       target is held in energy a block with the cycles not above 515.
+     - ``make cts-power`` on L2 1.0 beside its routed figure
+     - Done. L2 1.0 gave 13.234 mW at the clock tree stage against
+       13.109 mW routed (+1.0%). The search change gave 10.655 mW at the
+       clock tree stage of a full layout, before the release layout was
+       made; the block keeps 515 cycles (run 25, section 2).
+   * - G4
+     - Release L2 1.0 had no committed full sums.
+     - major
+     - Rebuild L2 1.0 from its commit in a clean clone and commit the
+       full sums with a make check.
+     - the rebuild; ``make l2-base-check``, seen to fail on a changed
+       layout
+     - Done. The rebuild gave c0073ec5...a550 and 34fb888a...06d9, the
+       sums of run 24 and of the clean-checkout build of 627e509;
+       ``l2/release_1_0.sha256`` holds them in full, and the check fails
+       on another layout's DEF and netlist.
+   * - G5
+     - The three-attempt clause reached the locked limits and the
+       drop-in.
+     - minor
+     - The clause covers the two energy targets alone.
+     - the targets of release L2 1.1
+     - Done. A missed locked limit, drop-in bound or release sum would
+       stop the release.
+

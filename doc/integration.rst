@@ -842,7 +842,10 @@ It has the ports, packets, handshakes and results of release 1.3,
 clear-error packet included, takes two coefficients a cycle and runs at
 960 MHz (1041.6 ps). It has its own outline, floorplan, layout and
 views. Release L2 1.0 is its first release, signed off in run 24 (run
-23 was its first full pass).
+23 was its first full pass). Release L2 1.1, signed off in run 25, is a
+change on L2 1.0's layout with the same outline, LEF, port budgets and
+clock insertion, and 21% less standard-cell energy a block. It drops in
+where L2 1.0 sits and is the release to take.
 
 The releases serve the encoders and clocks listed below. Each is built
 from a clean checkout of its commit with the command given.
@@ -856,9 +859,12 @@ Release       Commit   Lanes      Clock        Encoder     Built by
                                                            the clear-error packet
 1.1 (run 17)  d5f4ae2  4          960 MHz      8K60        ``make signoff`` of that
                                                            commit
-L2 1.0 (run   c1e6bfc  2          960 MHz      8K30, 4K120 ``make l2-signoff``
-24)                                                        (``make signoff`` builds
+L2 1.1 (run   5da85d9  2          960 MHz      8K30, 4K120 ``make l2-signoff``
+25)                                                        (``make signoff`` builds
                                                            it after 1.2 and 1.3)
+L2 1.0 (run   c1e6bfc  2          960 MHz      8K30, 4K120 ``make l2-final`` of that
+24)                                                        commit, held to its sums
+                                                           by ``make l2-base-check``
 ============= ======== ========== ============ =========== =========================
 
 The four-lane releases serve 8K60 (490 cycles a 4:2:0 group, 462 met).
@@ -894,30 +900,39 @@ pins stand on the same edges and in the same order as those of the
 four-lane block, over an edge of its own length, so an encoder that
 places both must route to each by its own LEF. The supply pins are its
 18 VDD and 18 VSS straps on M9, fed at both ends, as section 5.1 gives
-for the four-lane block. The figures of release L2 1.0 are listed below
-(run 24).
+for the four-lane block. The figures of both releases are listed below.
 
-=================================== ===========================
-Figure                              Release L2 1.0 (run 24)
-=================================== ===========================
-Clock                               960 MHz, 1041.6 ps
-Setup and hold slack                +31.3 ps (SS), +7.2 ps (FF)
-Power, workload at TT               52.83 mW with the macros
-Standard cell power, load and idle  13.11 mW and 0.207 mW,
-at TT                               1.58%
-Static drop                         1.96% VDD, 1.95% VSS
-Cycles a 32x32 block, latency       515, 1,045
-Cycles a 4:2:0 group                769
-Clock insertion, registers          233.8 to 321.0 ps (SS),
-                                    137.1 to 195.5 ps (FF)
-=================================== ===========================
+=================================== =========================== ===========================
+Figure                              Release L2 1.0 (run 24)     Release L2 1.1 (run 25)
+=================================== =========================== ===========================
+Clock                               960 MHz, 1041.6 ps          960 MHz, 1041.6 ps
+Setup and hold slack                +31.3 ps (SS), +7.2 ps (FF) +22.6 ps (SS), +11.8 ps (FF)
+Power, workload at TT               52.83 mW with the macros    50.08 mW with the macros
+Standard cell power, load and idle  13.11 mW and 0.207 mW,      10.33 mW and 0.178 mW,
+at TT                               1.58%                       1.72%
+Standard-cell energy                7.03 nJ a 32x32 block       5.54 nJ a 32x32 block
+Static drop                         1.96% VDD, 1.95% VSS        1.93% VDD, 1.93% VSS
+Cycles a 32x32 block, latency       515, 1,045                  515, 1,045
+Cycles a 4:2:0 group                769                         769
+Clock insertion, registers          233.8 to 321.0 ps (SS),     233.7 to 320.8 ps (SS),
+                                    137.1 to 195.5 ps (FF)      136.9 to 195.3 ps (FF)
+Mean register arrival               295.94 ps (SS), 175.00 ps   295.77 ps (SS), 174.88 ps
+(flow's extraction)                 (FF)                        (FF)
+=================================== =========================== ===========================
 
-The idle-to-load ratio, 1.58%, is that of the project's power-ratio
-check: standard cells at TT on the routed netlist of run 24 with the
-flow's extraction of it, clocks propagated through the tree, and
-gate-level activity of the testbench on that netlist with two lanes,
-the idle window of ``test=idle`` (2,203 to 5,225 ns) and the load window
-of ``test=workload`` (4,052 to 20,151 ns, the 30 blocks from the end of
+The encoder balances its tree to the derivative's ``clk`` pin with the
+insertion delay above. Release L2 1.1 keeps L2 1.0's clock tree cell
+for cell, and its mean register arrival lies within 0.2 ps of L2
+1.0's at SS and FF, so a tree balanced to L2 1.0 serves it unchanged.
+Every arc of its models lies within 0.21 ps of L2 1.0's, and its LEF is
+identical (run 25, section 4).
+
+The idle-to-load ratio is that of the project's power-ratio check:
+standard cells at TT on the routed netlist with the flow's extraction
+of it, clocks propagated through the tree, and gate-level activity of
+the testbench on that netlist with two lanes, the idle window of
+``test=idle`` (2,203 to 5,225 ns) and the load window of
+``test=workload`` (4,052 to 20,151 ns, the 30 blocks from the end of
 block 5 to the end of block 35), every pin annotated. The macros are
 not part of it, and the runs have no cell delays, so glitch power is
 left out. As on the four-lane block, the spare flip-flops hang on their
@@ -925,37 +940,43 @@ units' root gates and stop in idle.
 
 The energy of the standard cells per block, measured the same way on
 release 1.1 (the four-lane block at the same 960 MHz, rebuilt from its
-commit, where it gave its 16.87 mW again), is listed below by unit
-(``scripts/energy_by_unit.py`` on the power records by unit of both
-builds). The energy per 4:2:0 group is the workload's power over the
-group's cycles; no 4:2:0 stream was measured.
+commit, where it gave its 16.87 mW again, run 24) and on both
+derivative releases, is listed below by unit (``scripts/energy_by_unit.py``
+on the power records by unit). The energy per 4:2:0 group is the
+workload's power over the group's cycles; no 4:2:0 stream was measured.
 
-======================= =========== =========== =========== ===========
-Unit                    1.1, mW     1.1, nJ a   L2 1.0, mW  L2 1.0, nJ
-                                    block                   a block
-======================= =========== =========== =========== ===========
-lanes                   4.46        1.220       2.16        1.158
-region search           4.95        1.353       4.70        2.524
-clock tree              4.09        1.119       3.49        1.875
-decision, context       0.79        0.217       0.59        0.315
-buffers, readout,       1.18        0.322       0.90        0.483
+======================= ========= ========= ========= ========= ========= =========
+Unit                    1.1, mW   1.1, nJ   L2 1.0,   L2 1.0,   L2 1.1,   L2 1.1,
+                                  a block   mW        nJ        mW        nJ
+======================= ========= ========= ========= ========= ========= =========
+lanes                   4.46      1.220     2.16      1.158     2.12      1.136
+region search           4.95      1.353     4.70      2.524     2.61      1.403
+clock tree              4.09      1.119     3.49      1.875     3.02      1.620
+decision, context       0.79      0.217     0.59      0.315     0.57      0.305
+buffers, readout,       1.18      0.322     0.90      0.483     0.87      0.468
 decoder, config
-RAM wrappers            0.60        0.164       0.47        0.252
-repair, hold, ports,    0.79        0.217       0.80        0.428
+RAM wrappers            0.60      0.164     0.47      0.252     0.45      0.243
+repair, hold, ports,    0.79      0.217     0.80      0.428     0.68      0.366
 gates, top
-all                     16.87       4.612       13.11       7.034
-======================= =========== =========== =========== ===========
+all                     16.87     4.612     13.11     7.034     10.33     5.542
+======================= ========= ========= ========= ========= ========= =========
 
 A 32x32 block takes 4.61 nJ of standard-cell energy on release 1.1
-(262 cycles) and 7.03 nJ on the derivative (515 cycles), 52% more; a
-4:2:0 group 8.12 nJ (462 cycles) and 10.50 nJ (769 cycles). The lanes
-do the same work per coefficient, and two lanes over twice the cycles
-take the energy of four (1.16 against 1.22 nJ). The search, the clock
-tree, the decision and context logic, the buffers and the rest run for
-every cycle of a block whatever the lane count, at about the same power
-per cycle, so their energy per block nearly doubles: the search from
-1.35 to 2.52 nJ and the tree from 1.12 to 1.87 nJ. The macros' energy
-is not in these figures.
+(262 cycles), 7.03 nJ on L2 1.0 and 5.54 nJ on L2 1.1 (515 cycles); a
+4:2:0 group 8.12 nJ (462 cycles), 10.50 nJ and 8.27 nJ (769 cycles).
+The lanes do the same work per coefficient, and two lanes over twice
+the cycles take the energy of four. The region search reads each
+block's 256 cost words once. With two lanes a read of the cost RAMs
+waits behind the next block's cost writes to the same macro, so on L2
+1.0 its words came every other cycle and its root gate stayed open 513
+of 515 cycles. On L2 1.1 the gate opens for the words alone, 262 cycles
+a block, and the search takes 1.40 nJ, near the four-lane 1.35 nJ. The
+decision, RAM and control gates are open in every cycle of a block on
+all three builds (run 25, section 2), so the clock tree and the other
+units still run for the whole block; the tree's part below the search
+gate fell from 1.06 to 0.60 mW. On L2 1.1, 11,239 flip-flops with
+slack use RVT cells, which take less energy a clock edge. The macros'
+energy is not in these figures.
 
 14.4 Name comparison
 --------------------

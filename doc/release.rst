@@ -1068,3 +1068,96 @@ it did so with exit 0 in 90 minutes 34 seconds, and rebuilt the
 derivative's signed-off routed DEF and netlist byte for byte (run 24,
 section 8).
 
+6. Release L2 1.1
+=================
+
+6.1 Content
+-----------
+
+Release L2 1.1 of the two-lane derivative ``drogue_rdoq_l2``, commit
+5da85d9, signed off in run 25, takes 21% less standard-cell energy than
+L2 1.0 and drops in where it sits: the same die, pins and pin shapes, an identical LEF,
+every model arc within 0.21 ps of L2 1.0's, and the same clock tree and
+mean register arrival. Function, ports, packets, handshakes and cycle
+counts are those of L2 1.0 (515 cycles a 32x32 block, 1,045 cycles of
+latency, 769 cycles a 4:2:0 group).
+
+6.2 Changes from release L2 1.0
+-------------------------------
+
+- The region search's root gate opens for a word, for a block's last
+  word in the pipeline and for a result (``l2/energy/search_drain.patch``,
+  on the derivative's copy after the clear-error patches). On L2 1.0 it
+  was open 513 of 515 cycles a block, since with two lanes the search's
+  reads wait behind cost writes and its words come every other cycle;
+  now 262 cycles.
+- The change is wired on L2 1.0's routed layout: four spare cells of
+  the search drive the gate's NAND2, 21 nets are routed again on M1 to
+  M3, and no cell is added, removed or moved.
+- 11,239 flip-flops with 60 ps of setup slack at SS take the RVT cell of
+  the same footprint. Flip-flops next to the ports and at the end of the
+  longest reset paths keep their LVT cells.
+- The models' allowances for the sign-off extraction are 13 ps
+  (earliest) and 9 ps (latest), measured on this layout.
+
+6.3 Views
+---------
+
+The views are written from the routed layout under the module name
+``drogue_rdoq`` into ``build/l2/eco/energy/views`` and under the cell
+name ``drogue_rdoq_l2`` into ``build/l2/eco/energy/views_l2``, and
+compared as for L2 1.0. ``make l2-dropin-check`` compares them with L2
+1.0's views, rebuilt in the same build: the LEF is identical (183 pins,
+217 shapes), the largest change of any arc of the four models is
++0.21 ps (shift-mode setup of ``rst_n`` at SS), and the mean register
+arrival moved by -0.17 ps at SS and -0.12 ps at FF.
+
+6.4 Main figures
+----------------
+
+=================================== ========================== ==========================
+Figure                              Release L2 1.1 (run 25)    Limit or aim
+=================================== ========================== ==========================
+Standard-cell energy, 32x32 block   5.542 nJ (L2 1.0 7.034,    at most 5.63 nJ
+                                    release 1.1 4.612)
+Standard cells, load at TT          10.328 mW (L2 1.0 13.109)  at most 10.5 mW
+Standard cells, idle at TT          0.178 mW (1.72%)           idle at most 12%
+Standard-cell energy, 4:2:0 group   8.272 nJ (L2 1.0 10.500,   no limit
+                                    release 1.1 8.119)
+Setup slack, SS                     +22.6 ps                   0 at 1041.6 ps
+Hold slack, FF                      +11.8 ps                   0
+Cycles a 32x32 block                515                        512 to 515
+Latency                             1,045 cycles               at most 1,072
+Cycles a 4:2:0 group                769                        at most 980
+Static drop                         1.93% VDD, 1.93% VSS       at most 3%
+Power, workload at TT               50.08 mW with the macros   no limit
+Model arcs against L2 1.0           +0.21 ps at most           at most 5 ps worse
+Mean register arrival against L2    -0.17 ps SS, -0.12 ps FF   within 5 ps
+1.0
+=================================== ========================== ==========================
+
+6.5 Open items and known limitations
+------------------------------------
+
+- The clock tree plan of ``l2/tree_plan.tcl`` (0.26 to 0.40 mW less in
+  the tree at the clock tree stage) is for the derivative's next full
+  layout; release L2 1.1 keeps L2 1.0's tree.
+- Mutant 108 of the sign-off mutant check changes only the search
+  gate's opening; ``make l2-search-gate-check`` catches it, as the gate
+  checker catches mutants 9 and 92.
+- The SRAM macros have typical-only views, so paths through them, power
+  and static drop are estimates; power leaves out glitches.
+
+6.6 Building
+------------
+
+``make l2-signoff`` builds release L2 1.0 into ``build/l2`` from its
+copy, holds its routed DEF and netlist to ``l2/release_1_0.sha256``,
+makes the change on it into ``build/l2/eco/energy``, holds that to
+``l2/energy/release.sha256``, signs it off and runs its own checks.
+``make signoff`` signs off release 1.2, release 1.3 and release L2 1.1
+in turn. Release L2 1.0 alone is built by ``make l2-final`` in a
+checkout of commit c1e6bfc, and ``make l2-base-check BASE_BUILD=DIR``
+in a checkout of this release compares its routed DEF and netlist with
+the committed full sums.
+

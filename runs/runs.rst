@@ -46,4 +46,6 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 24  2a76bbd    L2 bands, trial B   -37.9       -141.6     n/a      n/a       n/a    13,321     24_two_lane_release.rst
 24  e29770b    L2 placement        -13.4       -57.9      n/a      n/a       n/a    13,311     24_two_lane_release.rst
 24  b993e6b    L2 release sign-off +31.3       0          +7.2     0         0      13,643     24_two_lane_release.rst
+25  8b26fde    L2 1.1, trial       +22.6       0          +11.8    0         0      13,643     25_l2_energy_release.rst
+25  5da85d9    L2 1.1 sign-off     +22.6       0          +11.8    0         0      13,643     25_l2_energy_release.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================

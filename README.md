@@ -37,8 +37,10 @@ netlist equal to the committed full sums; SIGNOFF PASS, 28 passed),
 release 1.3 (full sums equal; SIGNOFF PASS, 29 passed) and release L2
 1.0 (the signed-off DEF and netlist; SIGNOFF PASS, 28 passed) in turn,
 with every own check passed, and ended with exit 0 in 90 minutes 34
-seconds (run 24, section 8). `signoff/pending` is empty: every locked
-limit of all three configurations is met.
+seconds (run 24, section 8). **Release L2 1.1 of the derivative,
+commit 5da85d9, signed off in run 25,** replaces L2 1.0 as the
+derivative's release (section below). `signoff/pending` is empty: every
+locked limit of all three configurations is met.
 Release 1.3 adds the clear-error packet (type 0x6 with `in_last`), which
 clears `status_error` without a reset. It is a metal-only change of
 release 1.2: nine spare cells were wired in, 30 nets were routed again
@@ -138,43 +140,61 @@ the RTL. The sign-off excerpts of release 1.2 are in
 
 ## Two-lane derivative
 
-**Release L2 1.0, commit c1e6bfc, signed off in run 24.** The
-two-lane derivative `drogue_rdoq_l2` serves the encoder's 8K30 and
-4K120 4:2:0 line with two coefficients a cycle at 960 MHz, on a die of
-198.342 x 129.6 um; the four-lane releases serve 8K60. It is release
-1.3's function, clear-error packet included, built from the same RTL
-with `RDOQ_LANES=2`, with its own floorplan: the five macros in one row
-on the south edge, the level RAMs beside the lanes and the cost RAMs
-under the search, and each lane in a placement band of its own over the
-level RAMs. `make l2-signoff` builds and signs it off; run 24 ended
-SIGNOFF PASS with `--record` (28 passed) and again with `--release`
-(29 passed, nothing open), with every own check passed; the model check
-first failed on the sign-off extraction and passed once the models took
-the derivative's own allowance (run 24, section 5). Its specification is
-`l2/spec.rst`, its release note `doc/release.rst`, section 5, and the
-integration notes, section 14, say which views to take (the set named
-`drogue_rdoq_l2`), which release serves which encoder, and its idle
-ratio and energy per block.
+**Release L2 1.1, commit 5da85d9, signed off in run 25, is the
+derivative's release to take.** The two-lane derivative
+`drogue_rdoq_l2` serves the encoder's 8K30 and 4K120 4:2:0 line with
+two coefficients a cycle at 960 MHz, on a die of 198.342 x 129.6 um;
+the four-lane releases serve 8K60. It is release 1.3's function,
+clear-error packet included, built from the same RTL with
+`RDOQ_LANES=2`, with its own floorplan: the five macros in one row on
+the south edge, the level RAMs beside the lanes and the cost RAMs under
+the search, and each lane in a placement band of its own over the level
+RAMs. Release L2 1.0 (commit c1e6bfc, run 24) was its first release.
+Release L2 1.1 is a change on L2 1.0's routed layout: the region
+search's clock gate now opens only for its words (262 of a block's 515
+cycles, against 513), wired on four spare cells, and 11,239 flip-flops
+with slack take RVT cells of the same footprint. It takes 5.54 nJ of
+standard-cell energy a 32x32 block against 7.03 nJ (10.33 against 13.11
+mW), and drops in where L2 1.0 sits: identical LEF, every model arc
+within 0.21 ps and the mean register arrival within 0.2 ps of L2 1.0's.
+`make l2-signoff` builds L2 1.0, holds it to its committed sums, makes
+the change and signs it off; run 25 ended SIGNOFF PASS with `--record`
+and with `--release`, with every own check passed. Its specification is
+`l2/spec.rst` (section 10 for L2 1.1), its release note
+`doc/release.rst`, section 6, and the integration notes, section 14,
+say which views to take (the set named `drogue_rdoq_l2`), which release
+serves which encoder, and its energy by unit and insertion delay.
+Release L2 1.0 alone is built by `make l2-final` in a checkout of commit
+c1e6bfc; `make l2-base-check BASE_BUILD=DIR` in this checkout compares
+its routed DEF and netlist with the full sums in
+`l2/release_1_0.sha256`.
 
-![Routed layout of release L2 1.0, standard cells coloured by unit, the two lanes in their bands over the level RAMs, drawn by make l2-layout-picture (run 24)](doc/images/l2_layout_units.png)
+![Routed layout of release L2 1.0, standard cells coloured by unit, the two lanes in their bands over the level RAMs, drawn by make l2-layout-picture (run 24); release L2 1.1 keeps every cell of it](doc/images/l2_layout_units.png)
 
-The derivative's locked limits against release L2 1.0 are listed below,
-beside the four-lane block's limits and release 1.3.
+![The wiring that release L2 1.1 adds to L2 1.0 in the search, the four spare cells it takes and the search gate's NAND2 it rewires, drawn by make l2-release-pictures (run 25)](doc/images/l2_energy_wiring.png)
 
-| Target | Four-lane limit | Release 1.3 (run 22) | Derivative limit | Release L2 1.0 (run 24) | Status |
-|---|---|---|---|---|---|
-| Lanes, cycles a 32x32 block | 4 lanes, at most 272 | 263 | 2 lanes, 512 to 528 | 515 (margin 13) | met |
-| Latency | at most 560 cycles | 537 | at most 1,072 cycles | 1,045 | met |
-| 4:2:0 group | at most 490 cycles (8K60) | 462 | at most 980 cycles (8K30, 4K120) | 769 | met |
-| Clock, setup at SS | 952.4 ps | +33.4 ps | 1041.6 ps, 31 ps uncertainty | +31.3 ps on the `rst_n` bound, +36.7 ps clocked (lane 1, stage 7) | met |
-| Hold | 8 ps uncertainty | +9.1 ps at FF | 8 ps uncertainty | +7.2 ps at FF (decision stage into level RAM 2) | met |
-| Static IR drop | at most 3% | 2.21% VDD, 1.74% VSS | at most 3% | 1.96% VDD, 1.95% VSS (estimate) | met |
-| Cells | about 50,000 | 55,809 synthesized | at most 82,000 | 43,575 synthesized, 50,496 placed | met |
-| Outline | at most 31,060 um2 | 31,054 um2 | at most 25,706 um2 | 25,705.1 um2, core 194.022 x 125.28 um, 56.5% routed | met |
-| Idle power | at most 12% of the load | 3.94% | at most 12% of the load | 1.58%, 0.207 mW against 13.11 mW | met |
-| Placed timing | about 5% of the period (aim) | n/a | about 5% (52 ps) (aim) | -13.4 ps at SS before repair (1.3%) | met |
-| Layout rules | no violation | 0; 93.1% of the wiring judged | no violation | 0 violations, router and deck; the deck judged 176 of 260 windows over nine runs, with 90.5% of the signal wiring | met on the windows judged |
-| Standard-cell energy | no limit | 4.61 nJ a 32x32 block (release 1.1, 960 MHz) | no limit | 7.03 nJ a 32x32 block, 10.50 nJ a 4:2:0 group | reported |
+The derivative's locked limits and the targets of release L2 1.1 are
+listed below against both derivative releases; each figure names its
+run.
+
+| Target | Derivative limit | Release L2 1.0 (run 24) | Release L2 1.1 (run 25) | Status of L2 1.1 |
+|---|---|---|---|---|
+| Lanes, cycles a 32x32 block | 2 lanes, 512 to 528 (L2 1.1: at most 515) | 515 | 515 | met |
+| Latency | at most 1,072 cycles | 1,045 | 1,045 | met |
+| 4:2:0 group | at most 980 cycles (8K30, 4K120) | 769 | 769 | met |
+| Clock, setup at SS | 1041.6 ps, 31 ps uncertainty | +31.3 ps on the `rst_n` bound | +22.6 ps (lane 0, stage 2 to 3) | met |
+| Hold | 8 ps uncertainty | +7.2 ps at FF | +11.8 ps at FF (reset synchronizer) | met |
+| Static IR drop | at most 3% | 1.96% VDD, 1.95% VSS | 1.93% VDD, 1.93% VSS (estimate) | met |
+| Cells | at most 82,000 | 43,575 synthesized, 50,496 placed | the same cells, 4 spare cells wired in, 11,239 flip-flops on RVT | met |
+| Outline | at most 25,706 um2 | 25,705.1 um2, 56.5% routed | the same outline, LEF identical | met |
+| Standard-cell energy | at most 5.63 nJ a 32x32 block (L2 1.1 target) | 7.03 nJ | 5.54 nJ (release 1.1: 4.61 nJ) | met |
+| Standard-cell power under load, TT | at most 10.5 mW (L2 1.1 target) | 13.11 mW | 10.33 mW | met |
+| Idle power | at most 12% of the load | 1.58%, 0.207 mW | 1.72%, 0.178 mW | met |
+| Energy a 4:2:0 group | no limit | 10.50 nJ | 8.27 nJ (release 1.1: 8.12 nJ) | reported |
+| Drop-in: model arcs against L2 1.0 | at most 5 ps worse (L2 1.1 target) | n/a | +0.21 ps at most | met |
+| Drop-in: mean register arrival | within 5 ps of L2 1.0 (L2 1.1 target) | 295.94 ps SS, 175.00 ps FF | -0.17 ps SS, -0.12 ps FF | met |
+| Placed timing | about 5% (52 ps) (aim) | -13.4 ps at SS before repair | L2 1.0's placement | met |
+| Layout rules | no violation | 0; 90.5% of the signal wiring judged | 0 violations; the deck judged 176 of 260 windows over nine runs, 90.5% of the signal wiring, and all six windows of the changed wiring | met on the windows judged |
 
 ## Building and testing
 
@@ -224,15 +244,23 @@ release 1.2's, and the spare cells and masks that the change uses.
 
     make l2-signoff
 
-builds the two-lane derivative in `build/l2`, runs the sign-off command
-on `signoff/drogue_rdoq_l2.toml` and the same own checks, and then the
-clear-error testbench on its RTL and both netlists, the check that every
-spare flip-flop hangs on its unit's root gate, the views under the
-cell name `drogue_rdoq_l2` with their comparison, the clock insertion
-at SS and FF and the spare cells by unit (`make l2-layout-figures`),
-where each lane's stages stand (`scripts/lane_stages.py`) and the power
-record by unit (`make l2-record`). `make l2-TARGET` runs any target of
-this file for the derivative.
+builds release L2 1.0 of the two-lane derivative in `build/l2` with
+its views, holds its routed DEF and netlist to their committed sums
+(`make l2-eco-start`), applies the patch in `l2/energy` to a copy of
+the derivative's RTL, wires the change on spare cells of L2 1.0's
+layout and swaps the flip-flops with slack to RVT (`make
+l2-eco-layout`), holds the result to release L2 1.1's sums, runs the
+sign-off command on `signoff/drogue_rdoq_l2.toml` and the same own
+checks on the change, and then the drop-in check against L2 1.0's views
+(`make l2-dropin-check`), the clear-error testbench on its RTL and both
+netlists, the check that every spare flip-flop hangs on its unit's root
+gate, the views under the cell name `drogue_rdoq_l2` with their
+comparison, the clock insertion at SS and FF and the spare cells by
+unit, where each lane's stages stand (`scripts/lane_stages.py`), the
+power record by unit, the search gate's open cycles with its mutant
+(`make l2-search-gate-check`) and the spare cells and masks that the
+change uses. `make l2-TARGET` runs any target of this file for the
+derivative.
 
     make gate-checker
 
