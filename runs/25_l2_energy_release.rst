@@ -33,9 +33,13 @@ Flip-flops to RVT               11,239 flip-flops with slack: 10.33 mW, drop-in 
 Sign-off with ``--record``      ``make l2-signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 29
                                 passed, every own check passed, 34 minutes beside the
                                 layout-rule seeds (section 9)
-Sign-off with ``--release``     SIGNOFF PASS (section 9)
-Layout-rule seeds               seeds 1 to 8 beside the default (section 8)
-Clean checkout                  ``make signoff`` of 1.2, 1.3 and L2 1.1 in turn (section 10)
+Sign-off with ``--release``     SIGNOFF PASS, 30 passed, record 27 of 27, nothing open,
+                                16 minutes (section 9)
+Layout-rule seeds               seeds 1 to 8 beside the default: 0 violations, 176 of 260
+                                windows, 90.5% of the signal wiring (section 8)
+CI                              ``.ci/run`` in a clean clone of 5da85d9 with an empty HOME:
+                                ``make ci`` 732 s, beside the ``--release`` run
+Clean checkout                  ``make signoff`` of 1.2, 1.3 and L2 1.1 in turn (section 11)
 =============================== ==================================================================
 
 2. Search gate
@@ -307,6 +311,31 @@ path of L2 1.0 had +36.7 ps. Hold is worst at FF in the reset
 synchronizer (+11.8 ps). The frozen check held the pins, outline, ports,
 clock tree and every shape on V3 and above to L2 1.0's; the goals admit
 no added, removed or moved cell.
+
+9.1 Own figures
+---------------
+
+The figures below come from the project's scripts on the release
+build, run by ``make l2-signoff`` after the sign-off command.
+
+=================================== ==================================================
+Figure                              Release L2 1.1 (run 25)
+=================================== ==================================================
+Utilization of the core             56.54% (``scripts/metrics.tcl``)
+Register clock arrival, SS          233.7 to 320.8 ps, mean 295.56 ps, spread 87.1 ps
+                                    (``scripts/clock_figures.tcl``, sign-off extraction)
+Register clock arrival, FF          136.9 to 195.3 ps, mean 175.13 ps, spread 58.4 ps
+Port register skew (sign-off)       23.6 ps at SS, 19.0 ps at FF
+Clock tree                          1,391 cells, 3.02 mW under load (record)
+Cells by threshold                  33,153 LVT, 4,842 SLVT (9.83%), 11,239 RVT
+Static drop                         1.93% VDD, 1.93% VSS
+Spare cells by unit                 search 384, context 192, lane 0 and lane 1 144
+                                    each, buffer 138, config 120, readout 48,
+                                    decision 46, decoder 46: 1,262 in 53 groups,
+                                    4 of them used (``scripts/spare_units.py``)
+Lane stage paths                    63.0 and 54.4 um (``scripts/lane_stages.py``,
+                                    the placement of L2 1.0)
+=================================== ==================================================
 
 10. Not checked
 ===============
