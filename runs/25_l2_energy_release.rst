@@ -45,7 +45,33 @@ Clean checkout                  ``make signoff`` of 1.2, 1.3 and L2 1.1 in turn 
 2. Search gate
 ==============
 
-2.1 What held it open
+2.1 Record of L2 1.0
+--------------------
+
+Before any change, L2 1.0's rebuilt routed netlist gave its power-ratio
+figures again (13.1085 mW under load, 0.2072 mW idle), and the record
+split the load power by clock branch and group (section 6). Its tree
+record (``make tree-record``, ``scripts/tree_record.tcl``) gave the
+tree below each root gate as listed below: 1,391 buffers, 1,174 of them
+leaf buffers, for 11,996 flip-flops and 299 register-level gates.
+
+=========== ================== ======== ====== ========= ============ ==============
+Branch      Part               Buffers  Leaves Flip-flops Sinks a leaf Leaf load (fF)
+                                                          mean, max    mean, max
+=========== ================== ======== ====== ========= ============ ==============
+decision    below root gate    97       80     1,163     15.3, 24     13.4, 20.4
+decision    below inner gates  251      213    2,054     9.6, 32      7.4, 22.8
+search      below root gate    86       80     1,159     15.8, 26     14.5, 30.6
+search      below inner gates  263      234    2,065     8.8, 27      7.2, 19.2
+control     below root gate    146      90     415       5.8, 17      6.9, 20.7
+control     below inner gates  209      198    2,445     11.9, 28     8.5, 20.6
+config      both parts         281      235    2,207     about 10     5.7 to 7.6
+ram         below root gate    28       22     376       17.3, 27     16.7, 25.8
+readout     both parts         16       15     109       7.2, 14      4.7 to 10.9
+trunk, free                    14       7      3         1.0 to 1.5   2.3 to 4.6
+=========== ================== ======== ====== ========= ============ ==============
+
+2.2 What held it open
 ---------------------
 
 ``make gate-open`` runs ``test=workload`` on the RTL, dumps the top
@@ -83,7 +109,7 @@ decoder's and buffers' queues hold them. Integration notes, section
 lane count; that held for the decision, RAM and control gates, not for
 the search.
 
-2.2 Change
+2.3 Change
 ----------
 
 ``l2/energy/search_drain.patch`` opens the search gate for a word, for
@@ -344,6 +370,10 @@ Lane stage paths                    63.0 and 54.4 um (``scripts/lane_stages.py``
   setup slack; the sign-off extraction gave +22.6 ps on the worst
   swapped path.
 - The tree plan was judged at the clock tree stage only.
+- The flip-flop swap was made on the routed layout and has no clock
+  tree stage figure; its 0.189 mW were measured on the routed netlist.
+- The glitch power is left out of every power figure, since the
+  gate-level runs have no cell delays.
 - Mutant 108 of the sign-off mutant check (``last3`` held at 1 in the
   drain term) opens the search gate more often and changes no output.
   The testbench cannot see it; ``make l2-search-gate-check`` bounds the
