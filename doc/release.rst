@@ -1156,7 +1156,9 @@ copy, holds its routed DEF and netlist to ``l2/release_1_0.sha256``,
 makes the change on it into ``build/l2/eco/energy``, holds that to
 ``l2/energy/release.sha256``, signs it off and runs its own checks.
 ``make signoff`` signs off release 1.2, release 1.3 and release L2 1.1
-in turn. Release L2 1.0 alone is built by ``make l2-final`` in a
+in turn; in a clean clone of commit b20e124, alone on the machine, it
+did so with exit 0 in 69 minutes, every release at its full sums (run
+25, section 11). Release L2 1.0 alone is built by ``make l2-final`` in a
 checkout of commit c1e6bfc, and ``make l2-base-check BASE_BUILD=DIR``
 in a checkout of this release compares its routed DEF and netlist with
 the committed full sums.

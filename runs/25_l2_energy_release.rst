@@ -39,7 +39,9 @@ Layout-rule seeds               seeds 1 to 8 beside the default: 0 violations, 1
                                 windows, 90.5% of the signal wiring (section 8)
 CI                              ``.ci/run`` in a clean clone of 5da85d9 with an empty HOME:
                                 ``make ci`` 732 s, beside the ``--release`` run
-Clean checkout                  ``make signoff`` of 1.2, 1.3 and L2 1.1 in turn (section 11)
+Clean checkout                  ``make signoff`` in a clean clone of b20e124, alone on the
+                                machine: 1.2, 1.3 and L2 1.1 signed off in turn, exit 0 in
+                                69 minutes 3 seconds (section 11)
 =============================== ==================================================================
 
 2. Search gate
@@ -378,3 +380,37 @@ Lane stage paths                    63.0 and 54.4 um (``scripts/lane_stages.py``
   drain term) opens the search gate more often and changes no output.
   The testbench cannot see it; ``make l2-search-gate-check`` bounds the
   gate at 52% of the load window and fails on it (99.6%).
+
+11. Clean checkout
+==================
+
+``make signoff`` ran in a clean clone of commit b20e124, whose build
+inputs are those of the release commit 5da85d9, with nothing else
+running on the machine, and ended with exit 0 in 69 minutes 3 seconds.
+Release 1.2 rebuilt with its committed full sums (c75d4e28... and
+a0a3a098...) and ended SIGNOFF PASS, 28 passed, record 27 of 27; release
+1.3 rebuilt with its full sums (f6e08341... and 1c233b13...) and ended
+SIGNOFF PASS, 29 passed, record 27 of 27, eco-checks PASS; release L2
+1.0 rebuilt with its full sums (c0073ec5... and 34fb888a...) as the
+start of the change, and release L2 1.1 with its full sums (97e8eb39...
+and acb70e6e...) ended SIGNOFF PASS, 29 passed, record 27 of 27, with
+every own check and ``derivative-checks`` passed (excerpt).
+
+.. code-block:: text
+
+   SIGNOFF PASS drogue_rdoq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   eco-release: PASS, the rebuilt DEF and netlist of the change equal the released ones
+   SIGNOFF PASS drogue_rdoq_clear_error: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   eco-checks: PASS
+   eco-start: build/l2/flow/6_final.def c0073ec57bd4c7411aa630e9193ad6333b53c3df62d9f027b6355ea18239a550
+   SIGNOFF PASS drogue_rdoq_l2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   eco-release: PASS, the rebuilt DEF and netlist of the change equal the released ones
+   DROPIN PASS
+   search-gate-check: PASS, the search gate stays within 52% and mutant 108 is caught
+   derivative-checks: PASS
+   real	69m3.395s
+
+The lock step is not applicable in a clone without the locked folder
+beside it; it passed in the record and release runs, and ``signoff
+lock`` passes.
+

@@ -39,7 +39,12 @@ release 1.3 (full sums equal; SIGNOFF PASS, 29 passed) and release L2
 with every own check passed, and ended with exit 0 in 90 minutes 34
 seconds (run 24, section 8). **Release L2 1.1 of the derivative,
 commit 5da85d9, signed off in run 25,** replaces L2 1.0 as the
-derivative's release (section below). `signoff/pending` is empty: every
+derivative's release (section below). `make signoff` in a clean clone
+of commit b20e124, with nothing else running, signed off releases 1.2
+and 1.3 with their full sums and release L2 1.1, built as a change on
+L2 1.0 rebuilt with its full sums, in turn (SIGNOFF PASS 28, 29 and 29
+passed), with every own check passed, and ended with exit 0 in 69
+minutes (run 25, section 11). `signoff/pending` is empty: every
 locked limit of all three configurations is met.
 Release 1.3 adds the clear-error packet (type 0x6 with `in_last`), which
 clears `status_error` without a reset. It is a metal-only change of
@@ -212,7 +217,8 @@ checks, each into a log that is printed when both have ended. On a
 clean clone of commit c7db5a0 with an empty HOME and nothing else
 running, `make ci` took 728 s (12 minutes), within the aim of 20
 minutes; run one after the other, as up to commit c1e6bfc, it took
-1,290 s (run 24, section 9). It prints the time that `make ci` took.
+1,290 s (run 24, section 9). On a clean clone of commit 5da85d9 it took
+732 s beside a sign-off run (run 25). It prints the time that `make ci` took.
 
     make signoff
 
