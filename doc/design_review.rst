@@ -586,8 +586,9 @@ yet.
      - ``make signoff`` with the full sums of 1.2 and 1.3; the mutant
        checks on the patched copy
      - Passes. The patch is ``l2/energy/search_drain.patch``. Releases
-       1.2 and 1.3 rebuild with their full sums under the changed make
-       rules and scripts (run 25, section 7). The gate checker catches
+       1.2 and 1.3 rebuilt with their full sums under the changed make
+       rules and scripts in the clean-checkout ``make signoff``, which
+       ended with exit 0 (run 25, section 11). The gate checker catches
        mutants 9 and 92 on the patched copy, and ``make
        l2-search-gate-check`` catches mutant 108, the third survivor of
        the sign-off mutant check.
