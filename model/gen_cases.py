@@ -304,6 +304,22 @@ def case_mixed_traffic():
     return [case]
 
 
+def case_latency_mix():
+    """Rounds of a 32x32 luma block, a smaller chroma block and two more
+    32x32 blocks, back to back, the small size going 4x4, 8x8, 16x16 in
+    turn. The small block holds a level buffer alone, so the last 32x32
+    block of a round waits for the buffer of the first after its header
+    and first beats are taken."""
+    rng = random.Random(806)
+    case = Case("latency_mix")
+    for small in (4, 8, 16, 4, 8, 16):
+        case.add(natural_block(rng, 32, 0).beats())
+        case.add(natural_block(rng, small, 1).beats())
+        case.add(natural_block(rng, 32, 0).beats())
+        case.add(natural_block(rng, 32, 0).beats())
+    return [case]
+
+
 def case_idle():
     rng = random.Random(103)
     first = natural_block(rng, 32, 0).beats()
@@ -1320,7 +1336,7 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     groups = [case_workload, case_idle, case_c420, case_c420_stall, case_mixed_traffic,
-              case_random, case_config,
+              case_latency_mix, case_random, case_config,
               case_errors, case_extremes, case_region, case_reset, case_packing,
               case_fine_contexts, case_fine_lambdas, case_fine_tails, case_fine_regions]
     for group in groups:

@@ -471,3 +471,28 @@ gate-open: $(GATE_OPEN_SOURCES) scripts/gate_window.sv scripts/gate_open.py | $(
 	[ $$status -eq 0 ] && grep -q '^GATE OPEN DONE' $(GATE_OPEN_DIR)/gates.txt \
 	    || { echo "gate-open: FAIL, see $(GATE_OPEN_DIR)/gates.txt"; exit 1; }
 	@echo "gate-open: $(GATE_OPEN_DIR)/gates.txt on $(firstword $(GATE_OPEN_SOURCES)) and the rest of its RTL"
+
+# ------------------------------------------------------------------
+# 32x32 latency over random block mixes
+# ------------------------------------------------------------------
+
+# Each random stream takes the place of latency_mix in a copy of the
+# case folder and runs test=mixed, whose latency figure is the worst
+# 32x32 block of its first three cases. LATENCY_RTL names another folder
+# with the same RTL files, such as a snapshot or the derivative's copy.
+LATENCY_DIR     ?= $(CHECKS_DIR)/latency_probe
+LATENCY_SEEDS   ?= 1 2 3 4 5 6 7 8
+LATENCY_RTL     ?=
+LATENCY_SOURCES  = $(if $(LATENCY_RTL),$(addprefix $(LATENCY_RTL)/,$(notdir $(RTL_SOURCES))),$(RTL_SOURCES))
+LATENCY_RUN      = $(call simulate_rtl,{log},$(BENCH_TOP),$(abspath $(LATENCY_SOURCES) $(BENCH_SOURCES)),{arguments} $(SIM_DEFINES) +period_ns=$(PERIOD_NS))
+
+.PHONY: latency-probe
+
+latency-probe: $(LATENCY_SOURCES) scripts/latency_probe.py | $(TOOL_VERSIONS)
+	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
+	@python3 scripts/latency_probe.py --lanes $(BENCH_LANES) --seeds $(LATENCY_SEEDS) \
+	    --work $(LATENCY_DIR) --simulate '$(LATENCY_RUN)' > $(LATENCY_DIR)/probe.txt 2>&1; \
+	status=$$?; \
+	cat $(LATENCY_DIR)/probe.txt; \
+	[ $$status -eq 0 ] && grep -q '^LATENCY PROBE PASS' $(LATENCY_DIR)/probe.txt \
+	    || { echo "latency-probe: FAIL on $(firstword $(LATENCY_SOURCES)) and the rest of its RTL"; exit 1; }
