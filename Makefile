@@ -303,15 +303,16 @@ bench:
 
 model:
 	rm -rf $(BUILD)/model && mkdir -p $(BUILD)/model
-	python3 model/gen_cases.py --out $(BUILD)/model/cases
+	python3 model/gen_cases.py --out $(BUILD)/model/cases --clear-out $(BUILD)/model/clear_cases
 	diff -r $(BUILD)/model/cases tests/cases
+	diff -r $(BUILD)/model/clear_cases $(CLEAR_CASES)
 
 # The own checks run on the routed netlist with its parasitics, after the
 # sign-off command, whose failure stops make only once both have run.
-# The metal-only change follows, with its own sign-off and checks, then
-# the two-lane derivative with its own; a derivative runs only its own
-# further checks. Each follows even where one before it failed.
-SIGNOFF_AFTER ?= eco-signoff l2-signoff
+# The two-lane derivative follows with its own sign-off and checks, and
+# runs only its own further checks. Each follows even where one before it
+# failed.
+SIGNOFF_AFTER ?= l2-signoff
 
 # A derivative that is signed off as a change on its release gives its
 # own rule.
@@ -321,12 +322,13 @@ signoff: final gds views
 	$(MAKE) own-checks scan-enable-timing CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef || status=1; \
 	$(MAKE) model-signoff || status=1; \
 	$(MAKE) equiv-final || status=1; \
+	$(MAKE) clear-bench || status=1; \
 	for target in $(SIGNOFF_AFTER); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 endif
 
-# The four-lane block with its change and the two-lane derivative build
-# in folders of their own, so their checks run side by side; each
+# The four-lane block and the two-lane derivative build in folders of
+# their own, so their checks run side by side; each
 # writes its log, which is printed once both have ended.
 ifeq ($(VARIANT),)
 .PHONY: ci-four
@@ -342,8 +344,6 @@ ci:
 
 ci-four:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-copy
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place equiv early
 	$(MAKE) check-floorplan
 endif
@@ -357,10 +357,10 @@ l2-%:
 	$(MAKE) VARIANT=l2 $*
 
 # ------------------------------------------------------------------
-# metal-only changes
+# clear-error testbench
 # ------------------------------------------------------------------
 
-include eco/eco.mk
+include tests/clear_error/bench.mk
 
 # a derivative's own checks, which need the targets above
 ifneq ($(VARIANT),)

@@ -4,31 +4,12 @@
 
 SIGNOFF_AFTER := derivative-checks
 
-.PHONY: ci clear-bench derivative-checks
+.PHONY: ci derivative-checks
 
-ci: $(L2_COPY)/applied $(ECO_COPY)/applied
+ci: $(L2_COPY)/applied
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place equiv early
 	$(MAKE) check-floorplan
-
-# ------------------------------------------------------------------
-# clear-error testbench
-# ------------------------------------------------------------------
-
-# Every run of the clear-error testbench on the RTL, the synthesized and
-# the routed netlist
-clear-bench: CLEAR_LOGS := $(BUILD)/checks/clear_bench
-
-clear-bench: $(L2_COPY)/applied $(CELL_LIST) $(SYNTH_DIR)/$(TOP).v $(FINAL).odb | $(TOOL_VERSIONS)
-	@rm -rf $(CLEAR_LOGS) && mkdir -p $(CLEAR_LOGS)
-	$(call clear_runs,rtl,simulate_rtl,$(SIM_DEFINES) $(RTL) $(BENCH_MODELS) $(CLEAR_BENCH))
-	$(call clear_runs,synth,simulate_netlist,$(MACRO_MODELS) $(SYNTH_DIR)/$(TOP).v $(CLEAR_BENCH))
-	$(call clear_runs,final,simulate_netlist,$(MACRO_MODELS) $(FINAL).v $(CLEAR_BENCH))
-	@if [ -s $(CLEAR_LOGS)/failed.txt ]; then \
-	    echo "clear-bench: FAIL, $$(wc -l < $(CLEAR_LOGS)/failed.txt) runs failed: $$(paste -sd, $(CLEAR_LOGS)/failed.txt)"; \
-	    exit 1; \
-	fi
-	@echo "clear-bench: PASS, $(words $(CLEAR_RUNS)) runs on the RTL, $(SYNTH_DIR)/$(TOP).v and $(FINAL).v"
 
 # ------------------------------------------------------------------
 # spare flip-flop clocks
@@ -87,79 +68,26 @@ include scripts/rename.mk
 # that make signoff has just run on the routed netlist.
 derivative-checks:
 	@status=0; \
-	$(MAKE) eco-release || status=1; \
-	$(MAKE) dropin-check BASE_BUILD=$(BUILD) NEW_VIEWS=$(ECO_VIEWS) NEW_DEF=$(ECO_FINAL).def NEW_SPEF=$(ECO_FINAL).spef \
-	    CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
-	$(MAKE) eco-clear-bench ECO_NETLIST=$(ECO_SYNTH)/$(TOP).v CLEAR_LOGS=$(ECO_BUILD)/checks/clear_bench_synth || status=1; \
-	$(MAKE) eco-clear-bench ECO_NETLIST=$(ECO_FINAL).v CLEAR_LOGS=$(ECO_BUILD)/checks/clear_bench_final || status=1; \
-	$(MAKE) spare-clocks FINAL=$(ECO_FINAL) || status=1; \
-	{ $(MAKE) rename-views $(RELEASE_VIEWS) && $(MAKE) compare-renamed $(RELEASE_VIEWS) && \
-	  $(MAKE) model-check-renamed $(RELEASE_VIEWS); } || status=1; \
-	$(MAKE) layout-figures CHECKS_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) spare-clocks || status=1; \
+	{ $(MAKE) rename-views && $(MAKE) compare-renamed && $(MAKE) model-check-renamed; } || status=1; \
+	$(MAKE) layout-figures CHECKS_DEF=$(FINAL).def || status=1; \
 	python3 scripts/lane_stages.py $(FLOW_DIR)/4_detail_place.def --lanes $(BENCH_LANES) | grep -E '^lane [0-9]|DONE' || status=1; \
-	$(MAKE) record CHECKS_NETLIST=$(ECO_FINAL).v CHECKS_DEF=$(ECO_FINAL).def CHECKS_SPEF=$(ECO_FINAL).spef \
-	    CHECKS_DIR=$(ECO_BUILD)/checks RTL_COPY=$(ECO_COPY) || status=1; \
+	$(MAKE) record CHECKS_NETLIST=$(FINAL).v CHECKS_DEF=$(FINAL).def CHECKS_SPEF=$(FINAL).spef RTL_COPY=$(L2_COPY) || status=1; \
 	$(MAKE) search-gate-check || status=1; \
-	$(MAKE) eco-spares || status=1; \
-	$(MAKE) eco-masks || status=1; \
 	if [ $$status -eq 0 ]; then echo "derivative-checks: PASS"; else echo "derivative-checks: FAIL"; fi; \
 	exit $$status
 
-# The signed-off views of release L2 1.1 under the derivative's cell name
-RELEASE_VIEWS = SIGNED_VIEWS=$(ECO_VIEWS) RENAMED_VIEWS=$(ECO_BUILD)/views_l2 RENAME_DIR=$(ECO_BUILD)/rename
-
 # ------------------------------------------------------------------
-# sign-off of release L2 1.1
+# drop-in comparison with an earlier release
 # ------------------------------------------------------------------
 
-# Release L2 1.0 is rebuilt and held to its sums, and its views stay
-# beside the change as the drop-in check's reference. The change is laid
-# out on it and signed off with the own checks of the released design.
-signoff: final gds views
-	$(MAKE) eco-start eco-layout eco-gds eco-views
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) own-checks scan-enable-timing $(ECO_CHECKS) || status=1; \
-	$(MAKE) model-signoff FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) || status=1; \
-	$(MAKE) eco-equiv-final || status=1; \
-	for target in $(SIGNOFF_AFTER); do $(MAKE) $$target || status=1; done; \
-	exit $$status
-
-# ------------------------------------------------------------------
-# release L2 1.0
-# ------------------------------------------------------------------
-
-# Release L2 1.0 is rebuilt from its own commit, c1e6bfc, in a clone of
-# its own with make l2-final. BASE_BUILD names that clone's build/l2, and
-# its routed DEF and netlist must give the released sums.
-BASE_SHA256 := l2/release_1_0.sha256
-BASE_BUILD  ?=
-
-.PHONY: base-check
-
-base-check:
-	@test -n "$(BASE_BUILD)" || { echo "base-check: give the rebuilt release's folder as BASE_BUILD=DIR"; exit 1; }
-	@test "$$(grep -c . $(BASE_SHA256))" = 2 || { echo "base-check: FAIL, $(BASE_SHA256) does not give two sums"; exit 1; }
-	@status=0; \
-	while read -r expected path; do \
-	    file=$(BASE_BUILD)/flow/$$(basename $$path); \
-	    test -f $$file || { echo "base-check: FAIL, $$file is missing"; status=1; continue; }; \
-	    found=$$(sha256sum $$file | cut -d' ' -f1); \
-	    echo "base-check: $$file $$found"; \
-	    test "$$found" = "$$expected" || { echo "base-check: FAIL, expected $$expected"; status=1; }; \
-	done < $(BASE_SHA256); \
-	test $$status = 0 && echo "base-check: PASS, the rebuilt DEF and netlist are release L2 1.0's"; \
-	exit $$status
-
-# ------------------------------------------------------------------
-# drop-in check against release L2 1.0
-# ------------------------------------------------------------------
-
-# A new release must drop in where L2 1.0 sits. Its views (NEW_VIEWS,
-# these views unless given) are held to the bounds of dropin_check.py
-# against OLD_VIEWS, and the mean register clock arrival of its routed
-# layout to that of OLD_DEF. Both layouts are timed by the same script
+# The views of a layout (NEW_VIEWS, these views unless given) are held to
+# the bounds of dropin_check.py against those of an earlier release built
+# at its own commit (OLD_VIEWS), and the mean register clock arrival of
+# its routed layout to that of OLD_DEF. Both layouts are timed by the same script
 # at SS and FF on the flow's extraction, unless OLD_SPEF and NEW_SPEF
 # name others. Nothing is built: views and layouts are read as they are.
+BASE_BUILD ?=
 OLD_VIEWS  := $(or $(OLD_VIEWS),$(if $(BASE_BUILD),$(BASE_BUILD)/views))
 OLD_DEF    ?= $(if $(BASE_BUILD),$(BASE_BUILD)/flow/6_final.def)
 OLD_SPEF   ?= $(if $(BASE_BUILD),$(BASE_BUILD)/flow/6_final.spef)
@@ -194,7 +122,7 @@ dropin-check: | $(TOOL_VERSIONS)
 # search gate
 # ------------------------------------------------------------------
 
-# The search gate of release L2 1.1 opens for a word, for a block's last
+# The derivative's search gate opens for a word, for a block's last
 # word in the pipeline and for a result, in at most SEARCH_GATE_MAX
 # percent of the workload's load window. Mutant 108 of the sign-off
 # mutant check holds last3 at 1 in the drain term. It opens the gate in
@@ -203,18 +131,18 @@ dropin-check: | $(TOOL_VERSIONS)
 SEARCH_GATE_MAX  := 52
 MUTANT108_FROM   := (valid3 && last3)
 MUTANT108_TO     := (valid3 && 1'b1)
-MUTANT108_COPY   := $(ECO_BUILD)/checks/mutant108
+MUTANT108_COPY   := $(CHECKS_DIR)/mutant108
 
 .PHONY: search-gate-check
 
-search-gate-check: $(ECO_COPY)/applied
-	$(MAKE) gate-open CHECKS_DIR=$(ECO_BUILD)/checks RTL_COPY=$(ECO_COPY) \
+search-gate-check: $(L2_COPY)/applied
+	$(MAKE) gate-open RTL_COPY=$(L2_COPY) \
 	    GATE_OPEN_FLAGS="--max-open u_gate_search=$(SEARCH_GATE_MAX)"
 	rm -rf $(MUTANT108_COPY) && mkdir -p $(MUTANT108_COPY)/rtl
-	cp $(ECO_COPY)/rtl/*.sv $(MUTANT108_COPY)/rtl/
+	cp $(L2_COPY)/rtl/*.sv $(MUTANT108_COPY)/rtl/
 	python3 -c 'import sys; p = sys.argv[1]; t = open(p).read(); open(p, "w").write(t.replace(sys.argv[2], sys.argv[3], 1))' \
 	    $(MUTANT108_COPY)/rtl/rdoq_region_search.sv "$(MUTANT108_FROM)" "$(MUTANT108_TO)"
-	@test "$$(diff $(ECO_COPY)/rtl/rdoq_region_search.sv $(MUTANT108_COPY)/rtl/rdoq_region_search.sv | grep -c '^>')" = 1 \
+	@test "$$(diff $(L2_COPY)/rtl/rdoq_region_search.sv $(MUTANT108_COPY)/rtl/rdoq_region_search.sv | grep -c '^>')" = 1 \
 	    || { echo "search-gate-check: FAIL, mutant 108 is not applied exactly once"; exit 1; }
 	@if $(MAKE) gate-open CHECKS_DIR=$(MUTANT108_COPY)/checks RTL_COPY=$(MUTANT108_COPY) \
 	        GATE_OPEN_FLAGS="--max-open u_gate_search=$(SEARCH_GATE_MAX)" > $(MUTANT108_COPY)/gate_open.log 2>&1; then \
@@ -223,21 +151,3 @@ search-gate-check: $(ECO_COPY)/applied
 	@grep -h 'gate open: FAIL u_gate_search' $(MUTANT108_COPY)/checks/gate_open/gates.txt \
 	    || { echo "search-gate-check: FAIL, the run of mutant 108 failed for another reason"; tail -5 $(MUTANT108_COPY)/gate_open.log; exit 1; }
 	@echo "search-gate-check: PASS, the search gate stays within $(SEARCH_GATE_MAX)% and mutant 108 is caught"
-
-
-# ------------------------------------------------------------------
-# pictures of release L2 1.1
-# ------------------------------------------------------------------
-
-# The layout by unit, and the wiring that the change adds to release
-# L2 1.0 with the spare cells that it takes
-.PHONY: release-pictures
-
-release-pictures: $(ECO_FINAL).odb
-	@mkdir -p $(ECO_FLOW)/reports
-	$(KLAYOUT_PYTHON) scripts/layout_units.py $(ECO_FINAL).def $(ECO_FLOW)/reports/7_eco_units.png --lanes $(BENCH_LANES) \
-	    $(call setting,SC_LEF ADDITIONAL_LEFS) > $(ECO_FLOW)/layout_units.log || { cat $(ECO_FLOW)/layout_units.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_START_DEF) $(ECO_FINAL).def \
-	    $(ECO_FLOW)/reports/7_eco_wiring.png --tech-lef $(call setting,TECH_LEF) --lefs $(call setting,SC_LEF ADDITIONAL_LEFS) \
-	    --unit u_search. --unit-name search --windows 260 > $(ECO_FLOW)/eco_wiring.log || { cat $(ECO_FLOW)/eco_wiring.log; exit 1; }
-	cat $(ECO_FLOW)/eco_wiring.log

@@ -38,11 +38,11 @@ MODEL_EXTRACTION    := --extraction earliest=13 --extraction latest=9
 # RTL
 # ------------------------------------------------------------------
 
-# The derivative is the shared RTL with the clear-error patches of
-# release 1.3, applied to a copy, and two lanes set by its define. This
-# copy builds release L2 1.0.
+# The derivative is the shared RTL with its own patch applied to a copy,
+# and two lanes set by its define. The patch opens the search gate for
+# the words, not for the whole block (l2/spec.rst, section 10).
 L2_COPY       := $(BUILD)/src
-L2_PATCHES    := $(sort $(wildcard eco/clear_error/*.patch))
+L2_PATCHES    := l2/search_drain.patch
 L2_BASE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 $(BUILD)/copy.sha: FORCE
@@ -60,20 +60,3 @@ $(patsubst rtl/%,$(L2_COPY)/rtl/%,$(L2_BASE_RTL)): $(L2_COPY)/applied
 
 .PHONY: rtl-copy
 rtl-copy: $(L2_COPY)/applied
-
-# ------------------------------------------------------------------
-# release L2 1.1
-# ------------------------------------------------------------------
-
-# Release L2 1.1 is a metal-only change on the layout of release L2 1.0,
-# rebuilt from the copy above and held to its sums. Its own patches in
-# l2/energy follow the clear-error patches in a copy of their own, and
-# the sign-off configuration names that change's files.
-ECO             := energy
-ECO_SOURCE      := l2/energy
-ECO_PATCHES      = $(L2_PATCHES) $(sort $(wildcard l2/energy/*.patch))
-ECO_RTL          = $(patsubst $(L2_COPY)/rtl/%,$(BUILD)/eco/energy/src/rtl/%,$(RTL))
-ECO_BASE_RTL     = $(L2_BASE_RTL)
-ECO_CONFIG      := $(CONFIG)
-ECO_SIGNOFF_DIR := $(SIGNOFF_DIR)
-VARIANT_SIGNOFF := 1

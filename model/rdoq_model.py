@@ -19,6 +19,7 @@ TYPE_BLOCK = 0x1
 TYPE_CONTEXT = 0x2
 TYPE_SCALE = 0x3
 TYPE_LAMBDA = 0x4
+TYPE_CLEAR = 0x6
 PAYLOAD_BEATS = {TYPE_CONTEXT: 3, TYPE_SCALE: 16, TYPE_LAMBDA: 16}
 
 RATE_TABLE = [
@@ -319,6 +320,11 @@ class Rdoq:
                 self.mode = "config"
             return []
 
+        # A clear header without in_last is malformed, as an unknown type is
+        if kind == TYPE_CLEAR and last:
+            self.status_error = False
+            return []
+
         self.status_error = True
         if not last:
             self.mode = "drop"
@@ -338,10 +344,14 @@ def run_stream(beats):
 # Case files
 # ----------------------------------------------------------------------------
 
-# Input word: control kind [87:84], control value [83:68], last [64], data [63:0].
+# Input word: control kind [87:84], control value [83:68], settle flags [66:65],
+# last [64], data [63:0].
 # Expected word: last [80], region y [76:72], region x [68:64], data [63:0].
 # The first word of either file is a count, and status_error is bit 32 of the
-# expected file's count word.
+# expected file's count word. Settle flags, set only at a settle control:
+# bit 65 is the status_error expected once every beat ahead is taken, and
+# bit 66 asks for a single status_error pulse of one cycle up to the next
+# settle control.
 
 CONTROL_GAP = 0
 CONTROL_HOLD = 1
@@ -370,8 +380,10 @@ def read_input(path):
 
 def format_input(beats, title):
     lines = [f"// {title}", f"{len(beats):022x}"]
-    for data, last, kind, value in beats:
-        lines.append(f"{(kind << 84) | (value << 68) | (last << 64) | data:022x}")
+    for entry in beats:
+        data, last, kind, value = entry[:4]
+        settle = entry[4] if len(entry) > 4 else 0
+        lines.append(f"{(kind << 84) | (value << 68) | (settle << 65) | (last << 64) | data:022x}")
     return "\n".join(lines) + "\n"
 
 

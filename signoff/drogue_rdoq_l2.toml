@@ -3,45 +3,15 @@
 # ------------------------------------------------------------------
 
 include = ["signoff/drogue_rdoq_l2.limits.toml", "signoff/drogue_rdoq.shared.toml"]
-design  = "l2/energy/design.json"
+design  = "l2/design.json"
 
 [files]
-synth = "build/l2/eco/energy/synth/drogue_rdoq.v"
-def   = "build/l2/eco/energy/flow/7_eco.def"
-gds   = "build/l2/eco/energy/flow/7_eco.gds"
+synth = "build/l2/synth/drogue_rdoq.v"
+def   = "build/l2/flow/6_final.def"
+gds   = "build/l2/flow/6_final.gds"
 
 # The outline (die at most 25,706 um2) is a locked limit of the
 # derivative, held in the limits file included above.
-
-# ------------------------------------------------------------------
-# frozen layout
-# ------------------------------------------------------------------
-
-# Release L2 1.1 is a change on release L2 1.0, whose routed DEF is
-# rebuilt from the committed files and held to run 24's SHA-256 by make
-# l2-eco-start. Spare cells take the new logic, and flip-flops with slack
-# take the RVT cell of the same footprint, so the threshold implants
-# change but no cell moves.
-[frozen]
-start  = "build/l2/flow/6_final.def"
-keep   = ["pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a change on spare cells and flip-flop thresholds: no cell moves, the new and changed nets are routed on M1 to M3, and every shape on V3 and above stays"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
 
 # ------------------------------------------------------------------
 # modes
@@ -118,7 +88,7 @@ sources.VSS = [
 [[extra_bench]]
 top      = "rdoq_clear_tb"
 files    = ["tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv",
-            "eco/clear_error/rdoq_clear_tb.sv"]
+            "tests/clear_error/rdoq_clear_tb.sv"]
 plusargs = ["+test=errors +seed=1",
             "+test=errors +seed=2 +gap_percent=20 +stall_percent=20 +skew=1",
             "+test=order +seed=3",

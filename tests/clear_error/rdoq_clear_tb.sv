@@ -25,7 +25,7 @@ module rdoq_clear_tb;
   localparam int QueueRefusal   = 8;
   localparam int WatchdogCycles = 150000;
 
-  string case_folder = "eco/clear_error/cases/";
+  string case_folder = "tests/clear_error/cases/";
 
   string error_cases [7] = '{
     "clear_unknown", "clear_illegal_size", "clear_block_short", "clear_block_long",
