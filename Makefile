@@ -98,7 +98,7 @@ inputs_3_scan_stitch     := $(FLOW_DIR)/2_global_place.odb flow/scan_stitch.tcl
 inputs_3_1_spare_cells   := $(FLOW_DIR)/3_scan_stitch.odb flow/spare_cells.tcl
 inputs_4_detail_place    := $(FLOW_DIR)/3_1_spare_cells.odb flow/detail_place.tcl
 inputs_5_1_cts           := $(FLOW_DIR)/4_detail_place.odb flow/cts.tcl flow/scan_restitch.tcl $(TIMED_SETUP)
-inputs_5_2_global_route  := $(FLOW_DIR)/5_1_cts.odb flow/global_route.tcl $(TIMED_SETUP)
+inputs_5_2_global_route  := $(FLOW_DIR)/5_1_cts.odb flow/global_route.tcl flow/flop_vt.tcl $(TIMED_SETUP)
 inputs_5_3_detail_route  := $(FLOW_DIR)/5_2_global_route.odb flow/detail_route.tcl $(TIMED_SETUP)
 inputs_6_final           := $(FLOW_DIR)/5_3_detail_route.odb flow/finish.tcl $(TIMED_SETUP)
 

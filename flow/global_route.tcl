@@ -24,6 +24,11 @@ global_route -congestion_report_file $::env(FLOW_REPORTS)/global_route_congestio
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
+if {[info exists FLOP_VT_SLACK]} {
+    source flow/flop_vt.tcl
+    estimate_parasitics -global_routing
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN

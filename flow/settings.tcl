@@ -37,8 +37,10 @@ set FF_LIB_FILES     [corner_libs FF]
 set MACRO_LIB_FILES  [lmap macro $MACRO_NAMES { subst $LIB_DIR/$macro.lib }]
 
 # Flip-flops are DFFHQN until the scan swap. SLVT is kept off flip-flops
-# and clock gates, and RVT serves only the port drivers of the
-# constraints and the clock gates that the RTL instantiates.
+# and clock gates. RVT is left to the port drivers of the constraints,
+# and the clock gates that the RTL instantiates are the LVT ICGx2 cell.
+# Where FLOP_VT_SLACK is set, flip-flops with slack take the RVT cell of
+# the same footprint after global routing (flow/flop_vt.tcl).
 set DONT_USE_CELLS {
     *x1p*_ASAP7_75t_*  *xp*_ASAP7_75t_*
     DFFHQx4_*  DFFLQ*  DFFASRHQN*  SDF*  DHL*  DLL*

@@ -115,3 +115,43 @@ set SPARE_FLOP_GATES {
     decoder   u_gate_control
     config    u_gate_config
 }
+
+# ------------------------------------------------------------------
+# clock tree
+# ------------------------------------------------------------------
+
+# The tree builder keeps about 50 ps of skew in reserve for legalizing
+# and routing. Under the four-lane bound of 25 ps that reserve does not
+# fit, and the leaf count follows the placement by chance (842 to 1,386
+# buffers on placements 0.2 um apart). At 60 ps the tree comes out alike
+# on different placements, with about 1,000 buffers. With BUFx12 as root
+# buffer the builder uses no BUFx16f anywhere in the tree. The SLVT
+# BUFx10 between the clock port and the root gives back the 10 to 13 ps
+# of insertion delay that the smaller tree saves, so that the encoder's
+# own tree keeps its balance.
+set CTS_MAX_SKEW         60
+set CTS_ROOT_BUFFER      BUFx12_ASAP7_75t_L
+set CTS_ROOT_DELAY       BUFx10_ASAP7_75t_SL
+
+# ------------------------------------------------------------------
+# global route
+# ------------------------------------------------------------------
+
+# Flip-flops with this much setup slack at SS at D and at the output,
+# and this much hold slack at D, take the RVT cell of the same
+# footprint before the repair at global route (ps). Those next to the
+# ports and within the window of the longest reset path keep theirs.
+set FLOP_VT_SLACK         60
+set FLOP_VT_HOLD          20
+set FLOP_VT_RESET_WINDOW  40
+
+# ------------------------------------------------------------------
+# routing and finishing
+# ------------------------------------------------------------------
+
+# The RVT flip-flops need fillers and decaps of their own implant.
+set DECAP_CELLS          [lmap vt {L SL R} { list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+                             DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt }]
+set DECAP_CELLS          [concat {*}$DECAP_CELLS]
+set FILLER_CELLS         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                          FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
