@@ -186,6 +186,7 @@ module drogue_rdoq #(
     .beat_data         (beat_data),
     .alloc_request     (alloc_request),
     .alloc_grant       (alloc_grant),
+    .ring_ready        (ring_ready),
     .busy              (decoder_busy)
   );
 

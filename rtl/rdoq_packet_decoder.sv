@@ -38,6 +38,7 @@ module rdoq_packet_decoder (
   // Buffer space for the next block
   output logic          alloc_request,
   input  logic          alloc_grant,
+  input  logic          ring_ready,
 
   output logic          busy
 );
@@ -59,14 +60,21 @@ module rdoq_packet_decoder (
   logic        port_last;
   logic        ready_q;
   logic        port_reset;
+  logic        port_take;
+  logic        packet_start;
+  logic        block_opened;
+  logic        start_wait;
+  logic        start_wait_next;
+  logic        block_started;
 
   assign port_reset = rst | rst_early;
+  assign port_take  = in_valid & ready_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= in_valid & ready_q;
+      port_valid <= port_take;
     end
   end
 
@@ -122,11 +130,38 @@ module rdoq_packet_decoder (
     end
   end
 
+  // Start wait
+  // A block header with coefficient beats behind it closes the port until
+  // the decision stage has taken the header and the block has its level
+  // buffer space, descriptor and a free cost ring word, so that its first
+  // beat is taken only once the block can run. The header is recognised at
+  // the pins, since in_ready is a flop and must fall in the cycle after the
+  // header is taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_start <= 1'b1;
+    end else if (port_take) begin
+      packet_start <= in_last;
+    end
+  end
+
+  assign block_opened = port_take & packet_start & (in_data[63:60] == TYPE_BLOCK) & ~in_data[59] & ~in_last;
+
+  assign start_wait_next = block_opened | (start_wait & ~block_started);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_wait <= 1'b0;
+    end else begin
+      start_wait <= start_wait_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_reset) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (fifo_count_next + 3'(ready_q)) <= 3'(FIFO_DEPTH - 1);
+      ready_q <= ~start_wait_next & ((fifo_count_next + 3'(ready_q)) <= 3'(FIFO_DEPTH - 1));
     end
   end
 
@@ -161,6 +196,7 @@ module rdoq_packet_decoder (
   logic         take_config_beat;
   logic         final_beat;
   logic         config_pending;
+  logic         alloc_done;
 
   assign head_type   = head_data[63:60];
   assign head_block  = (head_type == TYPE_BLOCK) & ~head_data[59];
@@ -189,12 +225,23 @@ module rdoq_packet_decoder (
     end
   end
 
-  // Beat 0 of a block also needs its buffer space
-  assign alloc_request = (state == PARSE_BLOCK) & (beat_count == 8'd0) & beat_slot_free & header_clear &
-                         (zero_fill | head_valid);
+  // Beat 0 of a block also needs its buffer space, which is asked for
+  // before the beat arrives
+  assign alloc_request = (state == PARSE_BLOCK) & (beat_count == 8'd0) & ~alloc_done & beat_slot_free &
+                         header_clear;
 
   assign load_beat = (state == PARSE_BLOCK) & beat_slot_free & header_clear & (zero_fill | head_valid) &
-                     ((beat_count != 8'd0) | alloc_grant);
+                     ((beat_count != 8'd0) | alloc_done | alloc_grant);
+
+  assign block_started = ((alloc_request & alloc_grant) | alloc_done) & ~zero_fill & ring_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_done <= 1'b0;
+    end else begin
+      alloc_done <= (alloc_done | (alloc_request & alloc_grant)) & ~load_beat;
+    end
+  end
 
   assign take_config_beat = (state == PARSE_CONFIG) & head_valid;
 
