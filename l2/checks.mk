@@ -124,30 +124,31 @@ dropin-check: | $(TOOL_VERSIONS)
 
 # The derivative's search gate opens for a word, for a block's last
 # word in the pipeline and for a result, in at most SEARCH_GATE_MAX
-# percent of the workload's load window. Mutant 108 of the sign-off
-# mutant check holds last3 at 1 in the drain term. It opens the gate in
+# percent of the workload's load window. A mutant of the sign-off
+# mutant check (107 in run 26, 108 in run 25) holds last3 at 1 in the
+# drain term. It opens the gate in
 # more cycles and changes no output, so the testbench cannot see it, and
 # this check must fail on it.
 SEARCH_GATE_MAX  := 52
-MUTANT108_FROM   := (valid3 && last3)
-MUTANT108_TO     := (valid3 && 1'b1)
-MUTANT108_COPY   := $(CHECKS_DIR)/mutant108
+MUTANT_LAST3_FROM   := (valid3 && last3)
+MUTANT_LAST3_TO     := (valid3 && 1'b1)
+MUTANT_LAST3_COPY   := $(CHECKS_DIR)/mutant_last3
 
 .PHONY: search-gate-check
 
 search-gate-check: $(L2_COPY)/applied
 	$(MAKE) gate-open RTL_COPY=$(L2_COPY) \
 	    GATE_OPEN_FLAGS="--max-open u_gate_search=$(SEARCH_GATE_MAX)"
-	rm -rf $(MUTANT108_COPY) && mkdir -p $(MUTANT108_COPY)/rtl
-	cp $(L2_COPY)/rtl/*.sv $(MUTANT108_COPY)/rtl/
+	rm -rf $(MUTANT_LAST3_COPY) && mkdir -p $(MUTANT_LAST3_COPY)/rtl
+	cp $(L2_COPY)/rtl/*.sv $(MUTANT_LAST3_COPY)/rtl/
 	python3 -c 'import sys; p = sys.argv[1]; t = open(p).read(); open(p, "w").write(t.replace(sys.argv[2], sys.argv[3], 1))' \
-	    $(MUTANT108_COPY)/rtl/rdoq_region_search.sv "$(MUTANT108_FROM)" "$(MUTANT108_TO)"
-	@test "$$(diff $(L2_COPY)/rtl/rdoq_region_search.sv $(MUTANT108_COPY)/rtl/rdoq_region_search.sv | grep -c '^>')" = 1 \
-	    || { echo "search-gate-check: FAIL, mutant 108 is not applied exactly once"; exit 1; }
-	@if $(MAKE) gate-open CHECKS_DIR=$(MUTANT108_COPY)/checks RTL_COPY=$(MUTANT108_COPY) \
-	        GATE_OPEN_FLAGS="--max-open u_gate_search=$(SEARCH_GATE_MAX)" > $(MUTANT108_COPY)/gate_open.log 2>&1; then \
-	    echo "search-gate-check: FAIL, mutant 108 keeps the search gate within $(SEARCH_GATE_MAX)%"; exit 1; \
+	    $(MUTANT_LAST3_COPY)/rtl/rdoq_region_search.sv "$(MUTANT_LAST3_FROM)" "$(MUTANT_LAST3_TO)"
+	@test "$$(diff $(L2_COPY)/rtl/rdoq_region_search.sv $(MUTANT_LAST3_COPY)/rtl/rdoq_region_search.sv | grep -c '^>')" = 1 \
+	    || { echo "search-gate-check: FAIL, the last3 mutant is not applied exactly once"; exit 1; }
+	@if $(MAKE) gate-open CHECKS_DIR=$(MUTANT_LAST3_COPY)/checks RTL_COPY=$(MUTANT_LAST3_COPY) \
+	        GATE_OPEN_FLAGS="--max-open u_gate_search=$(SEARCH_GATE_MAX)" > $(MUTANT_LAST3_COPY)/gate_open.log 2>&1; then \
+	    echo "search-gate-check: FAIL, the last3 mutant keeps the search gate within $(SEARCH_GATE_MAX)%"; exit 1; \
 	fi
-	@grep -h 'gate open: FAIL u_gate_search' $(MUTANT108_COPY)/checks/gate_open/gates.txt \
-	    || { echo "search-gate-check: FAIL, the run of mutant 108 failed for another reason"; tail -5 $(MUTANT108_COPY)/gate_open.log; exit 1; }
-	@echo "search-gate-check: PASS, the search gate stays within $(SEARCH_GATE_MAX)% and mutant 108 is caught"
+	@grep -h 'gate open: FAIL u_gate_search' $(MUTANT_LAST3_COPY)/checks/gate_open/gates.txt \
+	    || { echo "search-gate-check: FAIL, the run of the last3 mutant failed for another reason"; tail -5 $(MUTANT_LAST3_COPY)/gate_open.log; exit 1; }
+	@echo "search-gate-check: PASS, the search gate stays within $(SEARCH_GATE_MAX)% and the last3 mutant is caught"

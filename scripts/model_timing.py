@@ -76,7 +76,10 @@ FORMULAS = {
 # (rst_n bound) on the layout of release 1.1, and by up to 7.6 ps
 # (setup, in_valid), 3.9 ps (hold, scan_in), 4.2 ps (latest, scan_out),
 # 7.6 ps (earliest, scan_out) and 0.9 ps (rst_n bound) on the layout of
-# release 1.2. The larger of the two, rounded up, is taken here.
+# release 1.2. The larger of the two, rounded up, is taken here. On
+# the layout of run 26 the output arcs came up to 17.0 ps (latest) and
+# 16.3 ps (earliest) below at FF, and the widened models still time no
+# arc above the block on the sign-off extraction (make model-signoff).
 # A layout of another configuration gives its own allowances with
 # --extraction KIND=PS, measured in the same way.
 GUARD_PS = 1.0
