@@ -18,8 +18,18 @@ the clock, the reset and the test inputs, and each has its own 16 scan
 chains. The function is given in the Drogue-RDOQ specification and the
 ports and handshakes in the Drogue-RDOQ interface.
 
-These notes describe release 1.2 and release 1.3, which is release 1.2
-with the clear-error packet, made as a metal-only change of its layout.
+Release 1.4 (commit 3d6cfa9, run 26) is the release to take. It is a
+full layout of the RTL with the clear-error packet and the input port's
+start wait, on the outline, floorplan and pins of release 1.2, and its
+main figures are given in the release notes, section 7. Every timing
+arc, the clock insertion and the power of release 1.4 are its own, so
+the encoder's top-level timing must be run again with its models, and
+where a figure below names release 1.2 or 1.3, release 1.4's figure is
+that of its release note or of its own views.
+
+The sections below describe release 1.2 and release 1.3, which is
+release 1.2 with the clear-error packet, made as a metal-only change of
+its layout.
 Their figures come from run 20, the ``make signoff`` of a clean checkout
 of release 1.2 (commit 9626948), which ended SIGNOFF PASS at a period of
 952.4 ps, and hold for release 1.3 unless section 12 gives another
@@ -199,24 +209,24 @@ block, and count the block's drop at its full value.
 
 When no valid input arrives and the last block has left, all six root
 clock gates close and the SRAM chip enables are low. Only the root
-gates, the two flops of the reset synchroniser and the 109 spare
-flip-flops stay on the free-running clock. ``in_ready`` stays high, and
-the first beat after an idle period is accepted at once. The
-idle-to-load ratio of the standard cell power must be at most 12%
-(specification, section 10.2). Run 20 measured 3.94%: 0.735 mW with the
-clock running at 1.05 GHz and no valid input, against 18.66 mW under the
-32x32 workload. The spare flip-flops and the part of the tree that
-reaches them take about 0.47 mW of the idle power (run 19), and release
-1.1 measured 0.254 mW idle at 960 MHz. The figures are standard-cell
-powers at the TT corner on the routed netlist with its extracted
-parasitics and the clock propagated through the tree. The activity is
-gate-level, from runs of the testbench on the routed netlist: the idle
-window of ``test=idle`` (1,769 to 4,530 ns) and the load window of
-``test=workload`` (2,016 to 9,508 ns), with every pin annotated. The
-macros' power (0.64 mW idle, and 14.8 mW under load from their typical
-views) is not part of the ratio. The power of section 5.2 and the idle
-ratio both come from simulations without cell delays, so glitch power is
-left out.
+gates, the three flops of the reset synchroniser (its two stages and the
+delay flop) and the 109 spare flip-flops stay on the free-running clock.
+``in_ready`` stays high, and the first beat after an idle period is
+accepted at once. The idle-to-load ratio of the standard cell power must
+be at most 12% (specification, section 10.2). Run 20 measured 3.94%:
+0.735 mW with the clock running at 1.05 GHz and no valid input, against
+18.66 mW under the 32x32 workload. The spare flip-flops and the part of
+the tree that reaches them take about 0.47 mW of the idle power (run
+19), and release 1.1 measured 0.254 mW idle at 960 MHz. The figures are
+standard-cell powers at the TT corner on the routed netlist with its
+extracted parasitics and the clock propagated through the tree. The
+activity is gate-level, from runs of the testbench on the routed
+netlist: the idle window of ``test=idle`` (1,769 to 4,530 ns) and the
+load window of ``test=workload`` (2,016 to 9,508 ns), with every pin
+annotated. The macros' power (0.64 mW idle, and 14.8 mW under load from
+their typical views) is not part of the ratio. The power of section 5.2
+and the idle ratio both come from simulations without cell delays, so
+glitch power is left out.
 
 6. Clock
 ========
@@ -844,32 +854,42 @@ clear-error packet included, takes two coefficients a cycle and runs at
 views. Release L2 1.0 is its first release, signed off in run 24 (run
 23 was its first full pass). Release L2 1.1, signed off in run 25, is a
 change on L2 1.0's layout with the same outline, LEF, port budgets and
-clock insertion, and 21% less standard-cell energy a block. It drops in
-where L2 1.0 sits and is the release to take.
+clock insertion, and 21% less standard-cell energy a block. Release L2
+1.2, signed off in run 26, is the release to take. It is a full layout
+with release 1.4's start wait, on L2 1.0's die and pins, with new
+timing models and clock insertion (section 14.3), and 4% less
+standard-cell energy a block than L2 1.1.
 
 The releases serve the encoders and clocks listed below. Each is built
-from a clean checkout of its commit with the command given.
+from a clean checkout of its commit with the command given. Releases
+1.3 to 1.1, L2 1.1 and L2 1.0 let the first beats of a block in while
+it waited for a level buffer, so a 32x32 block can miss the latency
+limit in mixed traffic (797 and 1,305 cycles, run 26).
 
 ============= ======== ========== ============ =========== =========================
 Release       Commit   Lanes      Clock        Encoder     Built by
 ============= ======== ========== ============ =========== =========================
+1.4 (run 26)  3d6cfa9  4          1.05 GHz     8K60        ``make signoff``
+L2 1.2 (run   3d6cfa9  2          960 MHz      8K30, 4K120 ``make l2-signoff``
+26)                                                        (``make signoff`` builds
+                                                           it after 1.4)
 1.3 (run 22)  91923db  4          1.05 GHz     8K60        ``make signoff`` (release
                                                            1.2, then the change)
 1.2 (run 20)  9626948  4          1.05 GHz     8K60        ``make signoff``, without
                                                            the clear-error packet
 1.1 (run 17)  d5f4ae2  4          960 MHz      8K60        ``make signoff`` of that
                                                            commit
-L2 1.1 (run   5da85d9  2          960 MHz      8K30, 4K120 ``make l2-signoff``
-25)                                                        (``make signoff`` builds
-                                                           it after 1.2 and 1.3)
+L2 1.1 (run   5da85d9  2          960 MHz      8K30, 4K120 ``make l2-signoff`` of that
+25)                                                        commit
 L2 1.0 (run   c1e6bfc  2          960 MHz      8K30, 4K120 ``make l2-final`` of that
 24)                                                        commit, held to its sums
                                                            by ``make l2-base-check``
 ============= ======== ========== ============ =========== =========================
 
-The four-lane releases serve 8K60 (490 cycles a 4:2:0 group, 462 met).
-The derivative takes 769 cycles a 4:2:0 group, within the 980 of 8K30
-and 4K120, and 515 cycles a 32x32 block; it does not serve 8K60.
+The four-lane releases serve 8K60, with 490 cycles a 4:2:0 group. The
+derivative serves 8K30 and 4K120, with 980 cycles a group, and does not
+serve 8K60. The cycle figures of both lane counts are given in the
+Drogue-RDOQ specification, section 9.3.
 
 14.2 Cell name and views
 ------------------------
@@ -902,28 +922,41 @@ places both must route to each by its own LEF. The supply pins are its
 18 VDD and 18 VSS straps on M9, fed at both ends, as section 5.1 gives
 for the four-lane block. The figures of both releases are listed below.
 
-=================================== =========================== ===========================
-Figure                              Release L2 1.0 (run 24)     Release L2 1.1 (run 25)
-=================================== =========================== ===========================
-Clock                               960 MHz, 1041.6 ps          960 MHz, 1041.6 ps
-Setup and hold slack                +31.3 ps (SS), +7.2 ps (FF) +22.6 ps (SS), +11.8 ps (FF)
-Power, workload at TT               52.83 mW with the macros    50.08 mW with the macros
-Standard cell power, load and idle  13.11 mW and 0.207 mW,      10.33 mW and 0.178 mW,
-at TT                               1.58%                       1.72%
-Standard-cell energy                7.03 nJ a 32x32 block       5.54 nJ a 32x32 block
-Static drop                         1.96% VDD, 1.95% VSS        1.93% VDD, 1.93% VSS
-Cycles a 32x32 block, latency       515, 1,045                  515, 1,045
-Cycles a 4:2:0 group                769                         769
-Clock insertion, registers          233.8 to 321.0 ps (SS),     233.7 to 320.8 ps (SS),
-                                    137.1 to 195.5 ps (FF)      136.9 to 195.3 ps (FF)
-Mean register arrival               295.94 ps (SS), 175.00 ps   295.77 ps (SS), 174.88 ps
-(flow's extraction)                 (FF)                        (FF)
-=================================== =========================== ===========================
+=================================== ====================== ====================== ======================
+Figure                              Release L2 1.0 (run    Release L2 1.1 (run    Release L2 1.2 (run
+                                    24)                    25)                    26)
+=================================== ====================== ====================== ======================
+Clock                               960 MHz, 1041.6 ps     960 MHz, 1041.6 ps     960 MHz, 1041.6 ps
+Setup and hold slack                +31.3 ps (SS), +7.2 ps +22.6 ps (SS), +11.8   +19.9 ps (SS), +11.4
+                                    (FF)                   ps (FF)                ps (FF)
+Power, workload at TT               52.83 mW with the      50.08 mW with the      49.63 mW with the
+                                    macros                 macros                 macros
+Standard cell power, load and idle  13.11 mW and 0.207 mW, 10.33 mW and 0.178 mW, 9.88 mW and 0.163 mW,
+at TT                               1.58%                  1.72%                  1.65%
+Standard-cell energy                7.03 nJ a 32x32 block  5.54 nJ a 32x32 block  5.32 nJ a 32x32 block
+Static drop                         1.96% VDD, 1.95% VSS   1.93% VDD, 1.93% VSS   1.85% VDD, 1.77% VSS
+Cycles a 32x32 block, latency       515, 1,045             515, 1,045             517, 1,043
+Cycles a 4:2:0 group                769                    769                    777
+Clock insertion, registers          233.8 to 321.0 ps      233.7 to 320.8 ps      235.5 to 334.1 ps
+                                    (SS), 137.1 to 195.5   (SS), 136.9 to 195.3   (SS), 134.5 to 205.4
+                                    ps (FF)                ps (FF)                ps (FF)
+Mean register arrival               295.94 ps (SS), 175.00 295.77 ps (SS), 174.88 299.58 ps (SS), 176.65
+                                    ps (FF), flow's        ps (FF), flow's        ps (FF), sign-off
+                                    extraction             extraction             extraction
+=================================== ====================== ====================== ======================
+
+The cycle figures in the table are those of each release's own RTL and
+testbench: the latency of L2 1.0 and L2 1.1 is that of the first block
+of test=workload, and their group figure that of the window of groups 4
+to 19. The figures of the current RTL are given in the Drogue-RDOQ
+specification, section 9.3.
 
 The encoder balances its tree to the derivative's ``clk`` pin with the
 insertion delay above. Release L2 1.1 keeps L2 1.0's clock tree cell
 for cell, and its mean register arrival lies within 0.2 ps of L2
 1.0's at SS and FF, so a tree balanced to L2 1.0 serves it unchanged.
+Release L2 1.2 has a tree of its own (949 buffers, skew bound 60 ps),
+and the encoder's tree must be balanced to its insertion delay.
 Every arc of its models lies within 0.21 ps of L2 1.0's, and its LEF is
 identical (run 25, section 4).
 
@@ -940,30 +973,32 @@ units' root gates and stop in idle.
 
 The energy of the standard cells per block, measured the same way on
 release 1.1 (the four-lane block at the same 960 MHz, rebuilt from its
-commit, where it gave its 16.87 mW again, run 24) and on both
+commit, where it gave its 16.87 mW again, run 24) and on the
 derivative releases, is listed below by unit (``scripts/energy_by_unit.py``
 on the power records by unit). The energy per 4:2:0 group is the
 workload's power over the group's cycles; no 4:2:0 stream was measured.
 
-======================= ========= ========= ========= ========= ========= =========
-Unit                    1.1, mW   1.1, nJ   L2 1.0,   L2 1.0,   L2 1.1,   L2 1.1,
-                                  a block   mW        nJ        mW        nJ
-======================= ========= ========= ========= ========= ========= =========
-lanes                   4.46      1.220     2.16      1.158     2.12      1.136
-region search           4.95      1.353     4.70      2.524     2.61      1.403
-clock tree              4.09      1.119     3.49      1.875     3.02      1.620
-decision, context       0.79      0.217     0.59      0.315     0.57      0.305
-buffers, readout,       1.18      0.322     0.90      0.483     0.87      0.468
+======================= ======= ======= ======= ======= ======= ======= ======= =======
+Unit                    1.1,    1.1,    L2 1.0, L2 1.0, L2 1.1, L2 1.1, L2 1.2, L2 1.2,
+                        mW      nJ      mW      nJ      mW      nJ      mW      nJ
+======================= ======= ======= ======= ======= ======= ======= ======= =======
+lanes                   4.46    1.220   2.16    1.158   2.12    1.136   2.10    1.129
+region search           4.95    1.353   4.70    2.524   2.61    1.403   2.58    1.388
+clock tree              4.09    1.119   3.49    1.875   3.02    1.620   2.57    1.382
+decision, context       0.79    0.217   0.59    0.315   0.57    0.305   0.57    0.309
+buffers, readout,       1.18    0.322   0.90    0.483   0.87    0.468   0.89    0.478
 decoder, config
-RAM wrappers            0.60      0.164     0.47      0.252     0.45      0.243
-repair, hold, ports,    0.79      0.217     0.80      0.428     0.68      0.366
+RAM wrappers            0.60    0.164   0.47    0.252   0.45    0.243   0.45    0.243
+repair, hold, ports,    0.79    0.217   0.80    0.428   0.68    0.366   0.72    0.389
 gates, top
-all                     16.87     4.612     13.11     7.034     10.33     5.542
-======================= ========= ========= ========= ========= ========= =========
+all                     16.87   4.612   13.11   7.034   10.33   5.542   9.88    5.318
+======================= ======= ======= ======= ======= ======= ======= ======= =======
 
 A 32x32 block takes 4.61 nJ of standard-cell energy on release 1.1
-(262 cycles), 7.03 nJ on L2 1.0 and 5.54 nJ on L2 1.1 (515 cycles); a
-4:2:0 group 8.12 nJ (462 cycles), 10.50 nJ and 8.27 nJ (769 cycles).
+(262 cycles), 7.03 nJ on L2 1.0 and 5.54 nJ on L2 1.1 (515 cycles) and
+5.32 nJ on L2 1.2 (517 cycles); a 4:2:0 group 8.12 nJ (462 cycles),
+10.50 nJ and 8.27 nJ (769 cycles in the testbench's window of their
+runs) and 8.00 nJ on L2 1.2 (777 cycles).
 The lanes do the same work per coefficient, and two lanes over twice
 the cycles take the energy of four. The region search reads each
 block's 256 cost words once. With two lanes a read of the cost RAMs
@@ -975,7 +1010,8 @@ decision, RAM and control gates are open in every cycle of a block on
 all three builds (run 25, section 2), so the clock tree and the other
 units still run for the whole block; the tree's part below the search
 gate fell from 1.06 to 0.60 mW. On L2 1.1, 11,239 flip-flops with
-slack use RVT cells, which take less energy a clock edge. The macros'
+slack use RVT cells, which take less energy a clock edge, and on L2 1.2
+10,727. The smaller tree of L2 1.2 takes 0.45 mW less than L2 1.1's. The macros'
 energy is not in these figures.
 
 14.4 Name comparison

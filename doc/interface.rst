@@ -13,7 +13,8 @@ Drogue-RDOQ has one input stream and one output stream, each with a
 valid/ready handshake, together with a clock, an active-low reset and the
 scan ports. Coefficients and configuration share the input stream as
 packets, whose formats are defined in the Drogue-RDOQ specification,
-section 3. In release 1.3 the input also carries the clear-error packet
+section 3. In releases 1.3 and later, and in the derivative, the input also
+carries the clear-error packet
 (type 0x6), which clears ``status_error`` (section 6). Levels leave on
 the output stream with the scan-region bounds of their block, as defined
 in the specification, section 7.
@@ -55,7 +56,8 @@ scan_out       out  16    east  520 ps     4.0 ns     scan chain outputs
 
 ``status_error`` is set by a malformed packet (Drogue-RDOQ
 specification, section 8). In releases 1.1 and 1.2 only reset clears
-it. In release 1.3 reset or a clear-error packet clears it (section 6).
+it. In releases 1.3 and later, and in the derivative, reset or a
+clear-error packet clears it (section 6).
 
 The scan ports are connected by scan insertion. In functional mode the
 scan inputs reach no flop because ``scan_en`` is low. In functional mode
@@ -95,53 +97,105 @@ receiver on the input and as the sender on the output.
 Because the flop cannot see ``in_valid`` of the same cycle, it assumes a
 beat in every cycle in which it is high, and it falls when the next beat
 could overfill the FIFO. Outside reset, ``in_ready`` is therefore high
-unless the packet decoder holds beats for one of the reasons below. While
-the block is idle it is high, so the first beat after any idle period is
-accepted at the first edge at which ``in_valid`` is high.
+unless the packet decoder holds beats for one of the holds below. The
+block is idle once every block taken in has left and no beat has been
+transferred on either port for four cycles. While the block is idle
+``in_ready`` is high, so the first beat after any idle period is accepted
+at the first edge at which ``in_valid`` is high.
+
+A block header with coefficient beats behind it (type 0x1, a legal size
+and ``in_last`` low) closes the port until its block can start, which is
+called the start wait. ``in_ready`` falls in the cycle after the header
+is accepted. The block can start once the decision stage has taken the
+header and the buffer control has granted the block its level-buffer
+space and a descriptor while a cost ring word is free. ``in_ready``
+rises in the cycle after that, if the FIFO has room. The decoder asks
+for the buffer space before beat 0 arrives, so ``in_ready`` is low for at
+least two cycles after every such header, and beat 0 is accepted three
+edges after the header at the earliest. A header with ``in_last`` set is
+a block of zero coefficients on its own and does not close the port.
+
+The holds are listed below.
 
 ==================================================== ==============================================
-Reason the decoder holds beats                       Until
+Hold                                                 Until
 ==================================================== ==============================================
-A configuration header waits for the decision stage  no block is in the decision stage (section 6)
-The first beat of a block needs a level buffer       the readout frees one, unless the block fits
-                                                     into the open buffer
-The first beat of a block waits for the block's      2 cycles after its header is taken
-weighted rates
-A coefficient beat needs a free word of the cost     the search ends a block, which releases its
-ring (512 words are taken)                           words
+Start wait after a block header                      the block can start, and ``in_ready`` rises one
+                                                     cycle later
+A block header behind the previous block's rate set  the decision stage has taken the previous
+                                                     block's last beat and formed its rate set, 8
+                                                     cycles after it took that block's header
+A header behind a configuration packet               the packet's last entry is written, one cycle
+                                                     after its last beat is taken
+A configuration header behind blocks                 no block is in the decision stage (section 6)
+A coefficient beat while 512 ring words are taken    the search ends the oldest block in the cost
+                                                     ring, which releases its words
 ==================================================== ==============================================
+
+The rate set hold keeps a block in its start wait, and with it
+``in_ready`` low, until the block before has formed its rate set. It sets
+the input rate of small blocks. A stream of 4x4 blocks sent back to back
+at full rate into an idle block at four lanes takes 9 cycles a block at
+the input, the header and four beats, with ``in_ready`` low for four
+cycles after every header but the first (run 26). Over a stream the
+input never takes blocks faster, and at two lanes it takes at most one
+block in 10 cycles.
+
+The configuration hold costs one cycle a packet, which the FIFO absorbs
+at first. Three context-state packets and a scale-list packet sent back
+to back at full rate into an idle block, 29 beats, see ``in_ready`` low
+for one cycle, after the 16th beat, because the FIFO fills after the
+third packet.
+
+The start wait needs one free cost ring word, not all the words of the
+block, so that a luma block can start while the search still reads the
+luma block ahead of it, as the 4:2:0 group rate requires. Later beats of
+a block can therefore wait for ring words. The ring holds two 32x32
+blocks, and a block that starts with few free words waits for the search
+to release the oldest block.
 
 With four lanes the decision stage takes a coefficient beat in every
 cycle, so ``in_ready`` stays high while a block streams in, apart from
-the reasons above. At two lanes, which is legal only in simulation, it is
-high in every other cycle. The sustained rates that result are given in
-the specification, section 9.3.
+the holds above. At two lanes, the lane count of the two-lane
+derivative, it is high in every other cycle. The sustained rates that
+result are given in the specification, section 9.3.
 
 The 4:2:0 group rate of 490 cycles for 8K60 (specification, section 9.3)
-also depends on the sender. With ``out_ready`` held high, the sender must
-offer a beat in at least 90% of the cycles in which ``in_ready`` is high
-while a group streams in. At a share s the decision stage takes 256/s
-cycles for a luma block, so the group figure of 448 + O/2 cycles becomes
-320 + 128/s + O/2. The gaps also lengthen the overhead O, from 28 cycles
-without gaps to about 41 at s = 0.91 and about 50 at s = 0.87, which puts
-490 cycles near s = 0.88. The figures that support the requirement are
-listed below. They come from test=c420 with ``+gap_percent=N`` at seeds
-1 to 8, where a beat is delayed by 1 to 4 cycles with a chance of N%, so
-that the expected share is 1 / (1 + 0.025 N).
+also depends on the sender. With ``out_ready`` held high, it holds while
+in every group the sender offers a beat in at least 94% of the cycles in
+which ``in_ready`` is high, with no gap longer than 16 cycles. The worst
+figure measured under that condition is 487.1 cycles a group. Cycles
+without a beat while ``in_ready`` is low cost nothing. A gap costs the
+group about half its length, and a gap of odd length costs up to half a
+cycle more. Gaps of one cycle therefore cost the most for their share,
+up to one cycle each where they are bunched into one block.
 
-============== ================ ============================
-Gap setting    Share s          Cycles per 4:2:0 group
-============== ================ ============================
-none           100%             462
-4%             90.9%            478 to 484
-5%             88.9%            485 to 490
-6%             87.0%            489 to 495
-10%            80.0%            509 to 521
-============== ================ ============================
+The figures that support the requirement are listed below. They come
+from test=c420 at four lanes on the committed case with gaps written
+into its beats (run 26). Each figure is the mean over groups 4 to 17,
+and the share is counted over the same window. The regular gaps cover
+the shares from about 88% to 97% at four phases, the random gaps take 40
+seeds at each chance, and the bunched gaps fall in the luma block, the
+chroma blocks or part of one block of every group. The testbench's own
+gaps (``+gap_percent``) were run at seeds 1 to 8.
+
+================================================= ====== =========== =========== ===========
+Gaps                                              Runs   Shares      Worst at    Highest
+                                                                     94% or      share above
+                                                                     more        490 cycles
+================================================= ====== =========== =========== ===========
+None                                              1      100%        462.5
+1 cycle after every n beats                       108    87.6-97.1%  482.2       91.7%
+2 to 16 cycles after every n beats                13,612 87.6-98.3%  479.0       89.4%
+1 to 16 cycles at random                          360    88.2-96.4%  481.8       90.5%
+1 cycle at random                                 280    90.1-95.0%  483.5       92.2%
+1 to 16 cycles bunched in one block or part of it 359    85.1-100%   487.1       93.0%
+1 to 4 cycles at random, ``+gap_percent`` 2 to 6  40     86.2-96.3%  478.8       89.4%
+================================================= ====== =========== =========== ===========
 
 Under output back-pressure ``out_ready`` sets the group rate instead. With
-the gaps of 10% and ``out_ready`` high in 22.1% of the cycles,
-test=c420_stall measures 1,800 cycles a group.
+the gaps of 10% and ``out_ready`` high in 22.0% of the cycles,
+test=c420_stall measures 1,799 cycles a group.
 
 4. Timing budgets
 =================
@@ -207,20 +261,21 @@ R4   released                 ``in_ready`` rises. ``out_valid`` and ``status_err
                               stay low until there is a beat to send or an error.
 ==== ======================== ========================================================
 
-The first beat can therefore be accepted at the first edge after R4.
-Beats accepted on the input from the fall of ``rst_n`` up to and
-including S3, which is three or four edges, are discarded with the other
-packets in flight, and the configuration returns to its reset values. A
-block whose output was in progress is cut off without ``out_last``, so
-the receiver must be reset together with the block. No beat is
-transferred on either port at an edge at which the internal reset is
-asserted.
+The first beat can therefore be accepted at the first edge after R4. If
+``rst_n`` falls again before R4, the table of that fall holds from its
+S1, and ``in_ready`` need not rise at R4. Beats accepted on the input
+from the fall of ``rst_n`` up to and including S3, which is three or four
+edges, are discarded with the other packets in flight, and the
+configuration returns to its reset values. A block whose output was in
+progress is cut off without ``out_last``, so the receiver must be reset
+together with the block. No beat is transferred on either port at an
+edge at which the internal reset is asserted.
 
 ``in_ready`` and ``out_valid`` follow the second synchroniser stage, one
 cycle ahead of the internal reset, which makes them fall at S3 together
 with it. ``status_error`` clears with the internal reset and falls one
 edge later, at S4. Reset is the only way to clear it in releases 1.1 and
-1.2, and release 1.3 adds the clear-error packet of section 6.
+1.2, and releases 1.3 and later add the clear-error packet of section 6.
 
 While ``test_mode`` is high the synchroniser is bypassed and the internal
 reset follows ``rst_n`` directly. The handshake rules above do not apply
@@ -246,10 +301,12 @@ do not depend on it.
        Blocks already in the search or the readout are not affected,
        because each block carries its lambda and size in its descriptor.
    * - Two configuration packets back to back
-     - The second header is accepted as soon as the first packet has
-       ended, since no block can be in the decision stage between them.
-       Entries are written in the order of arrival, and a later write to
-       an entry replaces the earlier one. A block after both uses both.
+     - The second header is taken from the input FIFO once the last
+       entry of the first packet is written, one cycle after its last
+       beat is taken (section 3.2). No block can be in the decision stage
+       between them. Entries are written in the order of arrival, and a
+       later write to an entry replaces the earlier one. A block after
+       both uses both.
    * - The header of the next block against the packing decision
      - The next block shares the open buffer whenever it fits
        (specification, section 9.2), whenever it arrives. A block ahead
@@ -277,11 +334,13 @@ do not depend on it.
      - ``status_error`` rises one cycle after the packet decoder takes
        the beat that shows the error from its input FIFO. While earlier
        beats wait in the FIFO, that can be any number of cycles after the
-       beat was accepted. Further errors leave it high. In releases 1.1
-       and 1.2 only reset clears it, and in release 1.3 reset or a
-       clear-error packet does. An error in a packet that reset cuts off
-       does not set it after R2.
-   * - A clear-error packet (type 0x6 with ``in_last``, release 1.3)
+       beat was accepted. An error shown by a payload beat of a block
+       sets the flag before that block's first level leaves. Further
+       errors leave it high. In releases 1.1 and 1.2 only reset clears
+       it, and in release 1.3 and later and in the derivative's releases
+       reset or a clear-error packet does. An
+       error in a packet that reset cuts off does not set it after R2.
+   * - A clear-error packet (type 0x6 with ``in_last``, releases 1.3 and later)
        against an error of an earlier packet
      - ``status_error`` falls one cycle after the packet decoder takes the
        clear-error header from its input FIFO, the same count as the rise
@@ -315,7 +374,7 @@ Scale lists       128     8 bit  0x3              component and position
 Lambda table      64      16 bit 0x4              ``lambda_index``
 ================= ======= ====== ================ ======================
 
-The clear-error packet of release 1.3 (type 0x6) writes no
-configuration state. The packet types of release 1.3 are 0x1 to 0x4
+The clear-error packet (type 0x6) writes no configuration state.
+The packet types of releases 1.3 and later are 0x1 to 0x4
 and 0x6, and those of releases 1.1 and 1.2 are 0x1 to 0x4. Any other
 type is an unknown type (specification, sections 3.1 and 8).

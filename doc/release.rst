@@ -1,14 +1,16 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : Drogue-RDOQ release notes, 1.3 to 1.0.1 and L2 1.0
+.. release.rst : Drogue-RDOQ release notes
 .. ----------------------------------------------------------------------------
 
 ==========================
 Drogue-RDOQ release notes
 ==========================
 
-Sections 1 to 4 are the releases of the four-lane block, the newest
-first. Section 5 is release L2 1.0 of the two-lane derivative
-``drogue_rdoq_l2``, a block of its own.
+Sections 7 and 8 are the current releases, 1.4 of the four-lane block
+and L2 1.2 of the two-lane derivative ``drogue_rdoq_l2``, a block of its
+own. Sections 1 to 4 are the earlier releases of the four-lane block,
+the newest first, and sections 5 and 6 those of the derivative. The
+build commands of an earlier release are those of its own commit.
 
 1. Release 1.3
 ==============
@@ -1163,3 +1165,205 @@ checkout of commit c1e6bfc, and ``make l2-base-check BASE_BUILD=DIR``
 in a checkout of this release compares its routed DEF and netlist with
 the committed full sums.
 
+
+7. Release 1.4
+==============
+
+7.1 Content
+-----------
+
+Release 1.4 of the four-lane block, commit 3d6cfa9, signed off in run
+26, serves the 1.05 GHz grade (952.4 ps). It carries the clear-error
+packet of release 1.3, and its input port takes the first coefficient
+beat of a block only once the block can start, so that every 32x32
+block meets the latency limit of 560 cycles in any traffic without
+output back-pressure. It is a full layout of the RTL, on the outline,
+floorplan, pin order and flow settings of release 1.2.
+
+7.2 Changes from release 1.3
+----------------------------
+
+- A block header with coefficient beats behind it closes the input
+  port from the next cycle until the block can start: the decision
+  stage has taken the header, and the buffer control grants level
+  buffer space and a descriptor while a cost ring word is free
+  (Drogue-RDOQ interface, section 3.2, the start wait). On release 1.3
+  a block's header and first beats were accepted while the block waited
+  for a level buffer, and a 32x32 block behind a small block and two
+  32x32 blocks left its first level 797 cycles after its first
+  coefficient beat.
+- The decoder asks for a block's buffer space before beat 0 arrives,
+  so in a stream of 32x32 blocks the start wait costs one cycle a block:
+  264 cycles a block (263 on release 1.3) and 463 cycles a 4:2:0 group
+  (462).
+- The clear-error packet is part of the RTL and the model, and the
+  block is laid out in full from them. No cell, placement or wire of
+  release 1.3 is kept.
+
+7.3 Views
+---------
+
+The views are written by ``make views`` into ``build/views`` as for
+release 1.2. The die area and the PINS section of the routed DEF are
+equal to those of release 1.2's floorplan rebuilt at commit 3664e88, so
+every pin stands where it stood on releases 1.2 and 1.3, and the models
+have the same 1,422 arcs. The LEF files were not compared. The encoder's top-level timing must be run again with the
+models of release 1.4, since every arc comes from a new layout. ``make
+model-signoff`` found no arc of the widened models above the block's
+timing on the sign-off extraction.
+
+7.4 Main figures
+----------------
+
+The figures of release 1.4 are listed below with those of release 1.3.
+The power figures are the project's power-ratio check (standard cells
+at TT under the workload and in the idle window) and the sign-off
+command's power check (with the macros). The latency of release 1.3 is
+that of its RTL under the current testbench (run 26).
+
+=================================== ========================== ========================== ==================
+Figure                              Release 1.4 (run 26)       Release 1.3 (run 22)       Limit or aim
+=================================== ========================== ========================== ==================
+Worst 32x32 latency, test=mixed     538 cycles                 797 cycles                 at most 560
+Worst 32x32 latency, all runs       539 cycles (test=c420)     797 cycles                 at most 560
+Cycles a 32x32 block                264                        263                        at most 272
+Cycles a 4:2:0 group                463                        462                        at most 490
+Setup slack, SS                     +13.6 ps                   +33.4 ps                   0 at 952.4 ps
+Hold slack                          +6.6 ps (shift, FF)        +9.1 ps (FF)               0
+Static drop                         2.23% VDD, 1.76% VSS       2.21% VDD, 1.74% VSS       at most 3%
+Standard cells, load at TT          19.10 mW                   18.66 mW                   at most 19.4 mW
+Standard cells, idle at TT          0.683 mW (3.58%)           0.735 mW (3.94%)           at most 12%
+Power, workload at TT               59.82 mW with the macros   59.38 mW                   no limit
+Standard cells, function and spare  61,741 and 1,598           60,482 and 1,598           at most 64,400
+SLVT share                          7.68% of cells             11.80%                     at most 35%
+Mutants caught                      29 of 30, 19 of 20 control 29 of 30                   85%, 70%
+=================================== ========================== ========================== ==================
+
+The two mutants that survive the sign-off mutant check, 9 and 92,
+change only the clock gating, and ``make gate-checker`` catches both.
+``make latency-probe`` runs test=mixed with random legal streams in
+place of its mixed case, and over 48 streams of 30 to 48 blocks the
+worst 32x32 latency was 545 cycles.
+
+7.5 Open items and known limitations
+------------------------------------
+
+- Later coefficient beats of a block can still wait for cost ring
+  words, which a block that starts with few free words does. The
+  4:2:0 group rate needs this, since holding a luma block until all its
+  ring words were free gave 527 cycles a group. The latency of such a
+  block stays within the limit in every run and probe stream.
+- The setup slack at SS is +13.6 ps, against +33.4 ps on release 1.3.
+- The SRAM macros have typical-only views, so paths through them,
+  power and static drop are estimates, and power leaves out glitches.
+- The kit has no LVS deck and no antenna rules.
+
+7.6 Building
+------------
+
+``make signoff`` in a checkout of this release builds release 1.4 and
+release L2 1.2 from the committed files and signs both off. Releases
+1.3, 1.2, 1.1 and L2 1.1 are built by checking out their own commits
+and running ``make signoff`` there. The change flows of releases 1.3
+and L2 1.1 (``eco/``, ``l2/energy``) are kept in the tree and run at
+commit 3664e88.
+
+8. Release L2 1.2
+=================
+
+8.1 Content
+-----------
+
+Release L2 1.2 of the two-lane derivative ``drogue_rdoq_l2``, commit
+3d6cfa9, signed off in run 26, carries the input port's start wait of
+release 1.4, so that every 32x32 block meets the derivative's latency
+limit of 1,072 cycles. It is a full layout of the derivative's RTL on
+the outline and floorplan of release L2 1.0, with the search gate of L2
+1.1 in the RTL, the flip-flops with slack on RVT cells and the clock
+tree plan of the derivative's settings.
+
+8.2 Changes from release L2 1.1
+-------------------------------
+
+- The start wait of release 1.4 (section 7.2). At two lanes a 32x32
+  block takes 517 cycles (515 on L2 1.1) and a 4:2:0 group 777 cycles
+  in the testbench's window of groups 4 to 17.
+- The search gate's change of L2 1.1 is a patch of the derivative's
+  copy of the RTL (``l2/search_drain.patch``) and is laid out with the
+  rest.
+- Flip-flops with 60 ps of setup slack at SS and 20 ps of hold slack
+  take the RVT cell of the same footprint before the repair at global
+  route (10,727 of them), and the clock tree is built with a skew bound
+  of 60 ps, a BUFx12 root and an SLVT BUFx10 ahead of it: 949 tree
+  buffers against 1,391 on L2 1.1.
+- L2 1.2 is not a drop-in for L2 1.1 in timing. Its die area and the
+  PINS section of its routed DEF are equal to those of L2 1.0's
+  floorplan rebuilt at commit 3664e88, which L2 1.1 kept, so every pin
+  stands where it stood. Every cell, wire and model arc is new, and the
+  encoder must run its top-level timing with the new models and balance
+  its tree to the new insertion delay (section 8.4).
+
+8.3 Views
+---------
+
+The views are written into ``build/l2/views`` under the module name
+``drogue_rdoq`` and into ``build/l2/views_l2`` under the cell name
+``drogue_rdoq_l2``, and compared as for L2 1.0 (integration notes,
+section 14). ``make l2-model-signoff`` found no arc of the widened
+models above the block's timing on the sign-off extraction.
+
+8.4 Main figures
+----------------
+
+The figures of release L2 1.2 are listed below with those of L2 1.1.
+The energy figures are the workload's standard-cell power at TT, by the
+power-ratio check, times the cycles of a block or a group. The latency
+and group figures of L2 1.1 are those of its RTL under the current
+testbench (run 26).
+
+=================================== ========================== ========================== ==================
+Figure                              Release L2 1.2 (run 26)    Release L2 1.1 (run 25)    Limit or aim
+=================================== ========================== ========================== ==================
+Worst 32x32 latency, test=mixed     1,043 cycles               1,305 cycles               at most 1,072
+Cycles a 32x32 block                517                        515                        512 to 528
+Cycles a 4:2:0 group                777                        776                        at most 980
+Standard-cell energy, 32x32 block   5.318 nJ                   5.542 nJ                   at most 5.63 nJ
+Standard cells, load at TT          9.882 mW                   10.328 mW                  at most 10.5 mW
+Standard cells, idle at TT          0.163 mW (1.65%)           0.178 mW (1.72%)           at most 12%
+Standard-cell energy, 4:2:0 group   7.997 nJ                   8.272 nJ                   no limit
+Setup slack, SS                     +19.9 ps                   +22.6 ps                   0 at 1041.6 ps
+Hold slack, FF                      +11.4 ps                   +11.8 ps                   0
+Static drop                         1.85% VDD, 1.77% VSS       1.93% VDD, 1.93% VSS       at most 3%
+Power, workload at TT               49.63 mW with the macros   50.08 mW                   no limit
+Clock insertion, registers          235.5 to 334.1 ps (SS),    233.7 to 320.8 ps (SS),
+                                    134.5 to 205.4 ps (FF)     136.9 to 195.3 ps (FF)
+Mean register arrival               299.6 ps (SS), 176.7 ps    295.8 ps (SS), 174.9 ps
+                                    (FF), sign-off extraction  (FF), flow extraction
+Mutants caught                      29 of 30, 18 of 20 control 29 of 30, 18 of 20         85%, 70%
+=================================== ========================== ========================== ==================
+
+The three survivors of the mutant check are 9 and 92, which the gate
+checker catches, and 107, which holds ``last3`` at 1 in the search
+gate's drain term and which ``make l2-search-gate-check`` catches: the
+search gate is open in 50.7% of the load window, against the bound of
+52%, and the mutant keeps it open in 99.2%. ``make l2-latency-probe``
+gave a worst 32x32 latency of 1,044 cycles over 48 random streams.
+
+8.5 Open items and known limitations
+------------------------------------
+
+- The gap between the views' extraction and the sign-off extraction
+  reached 38.9 ps on the earliest arc of ``scan_out[6]`` at SS, above
+  the derivative's allowance of 13 ps. The widened models still time
+  no arc above the block on the sign-off extraction.
+- As for release 1.4, later beats of a block can wait for cost ring
+  words, the macros have typical-only views, and power leaves out
+  glitches.
+
+8.6 Building
+------------
+
+``make l2-signoff`` builds and signs off release L2 1.2 with every own
+check of the derivative, and ``make signoff`` does so after release
+1.4. Release L2 1.1 is built by ``make l2-signoff`` in a checkout of
+commit 5da85d9.

@@ -305,10 +305,12 @@ and ``out_region_y`` = Y are held on every beat of the block.
 8. Errors
 =========
 
-Malformed packets set ``status_error``, which stays set until reset. The
-outcomes are as follows. Release 1.3 replaces this section and section
-3.1 with those of the Drogue-RDOQ clear-error packet document, in which
-a clear-error packet also clears the flag.
+Malformed packets set ``status_error``, which stays set until reset or
+until a clear-error packet (type 0x6 with ``in_last``) is taken. The
+Drogue-RDOQ clear-error packet document defines that packet and its
+place in section 3.1. Releases 1.1 and 1.2 have no clear-error packet
+and take a type 0x6 header as an unknown type. The outcomes are as
+follows.
 
 =============================================== =============================================
 Packet                                          Outcome
@@ -361,6 +363,15 @@ stage and the readout address the same level macro in one cycle, the
 write goes ahead and the readout read waits for one cycle. The output
 skid buffer covers the gap.
 
+A block starts once the decision stage has taken its header and the
+buffer control has granted it space in a level buffer and a descriptor
+while a cost ring word is free. The packet decoder asks for the grant
+from the cycle in which the decision stage takes the header, and the
+input holds the block's first coefficient beat back with ``in_ready``
+low until the block has started (the start wait of the Drogue-RDOQ
+interface, section 3.2). A block therefore waits for its buffer before
+any of its coefficients are accepted.
+
 The decision stage writes the words of every block to consecutive ring
 words in the order they are formed, and the next block continues at the
 following ring word. The search reads a block once all of its words are
@@ -380,11 +391,10 @@ and the read waits for one cycle. The writes step up through the ring
 and the reads of a block step down, so once one read has waited the two
 address different macros in every following cycle in which both go on.
 A read waits again only after a cycle in which one of them paused, and
-the search takes the gap inside a block like any other. At two lanes,
-which is legal only in simulation, a write comes every second cycle, so
-the search reads only between writes while a block streams in. The
-testbench then measures 515 cycles per 32x32 block, a latency of 1,045
-cycles and 762 cycles per 4:2:0 group (commit 9f55910).
+the search takes the gap inside a block like any other. At two lanes a
+write comes every second cycle, so the search reads only between writes
+while a block streams in. The figures of both lane counts are given in
+section 9.3.
 
 9.2 Packing
 -----------
@@ -402,14 +412,15 @@ and its beats are held back. The cost ring is not packed, since every
 block simply continues it.
 
 The buffer control keeps a descriptor for every block from its header
-to its search and a result from its search to its readout, 32 of each. The
-search waits while 32 results are queued, which happens with many small
-blocks under output back-pressure (test=c420_stall). A header also waits
-while 32 blocks are waiting for the search. That limit is a guard only,
-since the search takes a block faster than the decision stage forms it
-and the three level buffers hold at most 48 blocks, 32 of them in the
-result queue when the search waits. Assertions in the buffer control flag
-an allocation into a full write or descriptor queue.
+to its search and a result from its search to its readout, 32 of each.
+The search waits while 32 results are queued, which happens with many
+small blocks under output back-pressure (test=c420_stall). A block also
+stays in its start wait while 32 blocks are waiting for the search. That
+limit is a guard only, since the search takes a block faster than the
+decision stage forms it and the three level buffers hold at most 48
+blocks, 32 of them in the result queue when the search waits. Assertions
+in the buffer control flag an allocation into a full write or descriptor
+queue.
 
 9.3 Throughput and latency
 --------------------------
@@ -417,14 +428,23 @@ an allocation into a full write or descriptor queue.
 Without back-pressure, 32x32 blocks must be taken at one block per
 1024/LANES + 16 cycles at most, and the first level of a 32x32 block must
 leave at most twice that plus 16 cycles after its first coefficient beat
-is accepted. With LANES = 4 the limits are 272 and 560 cycles. The 8K60
-rate of one instance needs a 4:2:0 group of one 32x32 luma block and two
-16x16 chroma blocks in at most 490 cycles (section 10.1).
+is accepted. With LANES = 4 the limits are 272 and 560 cycles, and with
+LANES = 2 they are 528 and 1,072 cycles. The 8K60 rate of one instance
+needs a 4:2:0 group of one 32x32 luma block and two 16x16 chroma blocks
+in at most 490 cycles (section 10.1), and the 8K30 and 4K120 rates of
+the two-lane derivative need one in at most 980 cycles.
+
+The latency limit holds for every 32x32 block in any mix of block sizes,
+with the sender at full rate and without output back-pressure. It is
+counted from the acceptance of the block's first coefficient beat, which
+the start wait (section 9.1) puts after the block has its level buffer
+space, so the wait for a buffer does not count. Gaps in the input while
+a block streams in add to its latency.
 
 At four lanes each stage handles one word a cycle. The cycles that a
 group takes in each stage, without the per-block overhead, are listed
-below. The input row counts the header cycle and the two cycles for
-which the decision stage holds the first beat of each block. The two
+below. The input row counts the header cycle and the two cycles of the
+start wait after each header, in which ``in_ready`` is low. The two
 chroma blocks of a group are packed into one level buffer as a pair.
 
 ================== ================ ================ ================
@@ -435,6 +455,12 @@ Decision           256              128              384
 Search             256              128              384
 Readout            256              128              384
 ================== ================ ================ ================
+
+The decision stage takes a block header only once the rate set of the
+block before is formed, 8 cycles after that block's header. Over a
+stream the input therefore takes at most one block in 9 cycles at four
+lanes and in 10 cycles at two lanes, the rate of a stream of 4x4 blocks
+(run 26).
 
 No single stage reaches 490 cycles. The group is bounded by the level
 buffers instead. Blocks take the three buffers in turn, so luma block
@@ -450,25 +476,42 @@ pair has been read out:
 where O is the overhead on that chain: the decision pipeline from the
 last beat to the last word (9 cycles), the search from its last read to
 the region, the readout from the region to its first read, the cycles
-from a freed buffer to the next first beat, and the search reads that
-wait for a write (two or three a group). The group figure of 490 holds
-while O is at most 84 cycles. The cost ring gives a second bound. A luma
-block holds 256 ring words from its first write until its search ends,
-at least 512 cycles, while the pair holds 128, so one group needs at
-least 384 cycles plus the search latency, which is below the first bound.
-The group figure is thus 448 + O/2 cycles. The measured figures are
-listed below, with the testbench run that gives each, at commit f8e2d25.
-The group figure of 462 cycles puts O at 28 cycles and leaves 28 cycles
-to the goal. The last row was measured later on the same RTL.
+from a freed buffer through the start wait to the next first beat, and
+the search reads that wait for a write (two or three a group). The group
+figure of 490 holds while O is at most 84 cycles. The cost ring gives a
+second bound. A luma block holds 256 ring words from its first write
+until its search ends, at least 512 cycles, while the pair holds 128, so
+one group needs at least 384 cycles plus the search latency, which is
+below the first bound. The group figure is thus 448 + O/2 cycles. The
+figure of 463 cycles puts O at 30 cycles and leaves 27 cycles to the
+goal.
 
-=================================== ========== ========== =======================
-Figure                              Limit      Measured   Testbench run
-=================================== ========== ========== =======================
-Cycles per 32x32 block              272        263        test=workload
-First coefficient to first level    560        537        test=workload
-Cycles per 4:2:0 group              490        462        test=c420
-Cycles per 4:2:0 group under stalls none       1,800      test=c420_stall +seed=2
-=================================== ========== ========== =======================
+The measured figures are listed below, with the testbench run that gives
+each (run 26). The rates are mean intervals between block ends, or group
+ends, in a long stream without back-pressure, away from its first and
+last blocks. ``block_cycles`` is taken over the 30 blocks from the end
+of block 5 to the end of block 35, and ``group_cycles_420`` over the 14
+groups from the end of block 11 to the end of block 53, both rounded up.
+At two lanes the intervals between 32x32 blocks alternate between 511
+and 522 cycles. The latency is the worst over every 32x32 block of a
+run.
+
+=================================== ======== ======== ======== ======== =============================
+Figure                              Limit    Measured Limit    Measured Testbench run
+                                    4 lanes  4 lanes  2 lanes  2 lanes
+=================================== ======== ======== ======== ======== =============================
+Cycles per 32x32 block              272      264      528      517      test=workload
+First coefficient to first level    560      536      1,072    1,043    test=workload
+First coefficient to first level    560      539      1,072    1,039    test=c420
+First coefficient to first level    560      538      1,072    1,043    test=mixed
+Cycles per 4:2:0 group              490      463      980      777      test=c420
+Cycles per 32x32 and two 4x4 blocks none     386      none     605      test=mixed
+Cycles per 4:2:0 group under stalls none     1,799    none     1,691    test=c420_stall +seed=2
+=================================== ======== ======== ======== ======== =============================
+
+In test=mixed the 32x32 blocks come in rounds of a 32x32 block, a
+smaller block and two more 32x32 blocks, so the last 32x32 block of a
+round waits in its start wait for a level buffer.
 
 In test=c420_stall a beat is delayed by 1 to 4 cycles with a chance of
 10% (``gap_percent`` 10). ``out_ready`` is low in bursts of 17 to 1,216
@@ -478,12 +521,12 @@ cycles, which start with a chance of 0.3% in each cycle outside a burst
 ``group_cycles_420_stall`` is taken over the nine groups behind the flood
 of 4x4 blocks, from the end of block 86 to the end of block 113, because
 the flood's stall of 2,000 cycles falls among the outputs of the groups
-ahead of it. Of the 16,198 cycles of that window, ``in_valid`` was high
-in 13,984 (86.3%) and ``out_ready`` in 3,573 (22.1%). The 3,456 level
-beats of the nine groups took 96.7% of the cycles with ``out_ready``
-high, so the receiver sets this figure, and it is not held to 490. The
-input rate that the sender must keep for 490 cycles is given in the
-Drogue-RDOQ interface, section 3.2.
+ahead of it. At four lanes, of the 16,191 cycles of that window,
+``in_valid`` was high in 13,980 (86.3%) and ``out_ready`` in 3,567
+(22.0%). The 3,456 level beats of the nine groups took 96.9% of the
+cycles with ``out_ready`` high, so the receiver sets this figure, and it
+is not held to 490. The input rate that the sender must keep for 490
+cycles is given in the Drogue-RDOQ interface, section 3.2.
 
 10. Clocks, reset and test
 ==========================
@@ -1208,8 +1251,9 @@ less the five macros, and release 1.2 gives 55,626 at 952.4 ps (run
 4,850 cells, the gates of the lane rate copies added about 450, and
 synthesis at high effort with up to 32 flops behind an inferred gate
 took off about 4,960 (run 16). The function is the same at either lane
-count and in releases 1.1 and 1.2, release 1.3 adds the clear-error
-packet on spare cells without a change of cell count, and no function
+count and in every release apart from the clear-error packet, which
+release 1.3 added on spare cells and later releases carry in the RTL,
+and no function
 was added or removed to
 move the count towards the statement of work's figure of about 50,000
 cells, which assumed smaller units than were built. In the four-lane
@@ -1234,20 +1278,19 @@ level buffer and base address.
 
 A 32x32 block has 1024 / LANES cycles of coefficients, and each stage may
 take 16 cycles more, which gives the limits below. LANES was 2 up to
-commit e3e7054 and is 4 since the cost ring was added. The measured
-figures come from the testbench runs of section 15.2.
+commit e3e7054 and is 4 since the cost ring was added. The 4:2:0 group
+limit is the 7,840 cycles of a CTU stage over its 16 groups at 8K60, and
+twice that for the 8K30 and 4K120 rates of the two-lane derivative. The
+measured figures are given in section 9.3.
 
-=========================== ============================= ========== ========== ==========
-Figure for a 32x32 block    Rule                          Limit      Measured   Measured
-                                                                     LANES = 4  LANES = 2
-=========================== ============================= ========== ========== ==========
-Cycles per block            1024 / LANES + 16             272        263        514
-First coefficient to level  2 x (1024 / LANES + 16) + 16  560        537        793
-Cycles per 4:2:0 group      7,840 / 16                    490        462        779
-=========================== ============================= ========== ========== ==========
-
-The two-lane figures are from run 06 with two cost buffers in whole-buffer
-rotation.
+=========================== ============================= ========== ==========
+Figure for a 32x32 block    Rule                          Limit      Limit
+                                                          LANES = 4  LANES = 2
+=========================== ============================= ========== ==========
+Cycles per block            1024 / LANES + 16             272        528
+First coefficient to level  2 x (1024 / LANES + 16) + 16  560        1,072
+Cycles per 4:2:0 group      7,840 / 16, 7,840 / 8         490        980
+=========================== ============================= ========== ==========
 
 14.3 Storage and widths
 -----------------------
@@ -1289,23 +1332,26 @@ handshake rules of the Drogue-RDOQ interface, section 3.
 
 The testbench runs are listed below. Each run is started with
 ``+lanes=4`` and the seed shown. All twelve pass in the design and bench
-groups of the sign-off command at commit f8e2d25. Every run also checks
+groups of the sign-off command in run 26, at four and at two lanes. Every run also checks
 that an offered output beat holds until it is taken, that no port
 changes between clock edges and that ``status_error`` falls only at
-reset. The runs do not check the clock gates, which the gate checker of
+reset, since no locked case sends a clear-error packet. The runs do not check the clock gates, which the gate checker of
 section 15.3 does.
 
 =========================== ================================================== =============================
 Run                         Content                                            Figure or check
 =========================== ================================================== =============================
-test=workload               back-to-back 32x32 blocks without back-pressure    ``FIGURE block_cycles`` 263,
-                                                                               ``FIGURE latency_cycles`` 537,
-                                                                               load window for power
+test=workload               back-to-back 32x32 blocks without back-pressure    ``FIGURE block_cycles``,
+                                                                               ``FIGURE latency_cycles``
+                                                                               (section 9.3), load window
+                                                                               for power
 test=idle                   a block, 3,000 idle cycles after it has left,      results against the model,
                             then a second block                                idle window of 2,900 cycles,
                                                                                ``in_ready`` high in it
 test=c420                   20 groups of one 32x32 luma and two 16x16 chroma   ``FIGURE group_cycles_420``
-                            blocks without back-pressure                       462 over groups 4 to 19
+                            blocks without back-pressure                       over groups 4 to 17,
+                                                                               ``FIGURE latency_cycles``
+                                                                               (section 9.3)
 test=random +seed=1         random packets, sizes, configuration, input gaps   results against the model
                             and ``out_ready`` stalls, at seeds 1 and 2
 test=c420_stall +seed=2     18 groups under random and burst ``out_ready``     every level, input refused
@@ -1317,9 +1363,11 @@ test=c420_stall +seed=2     18 groups under random and burst ``out_ready``     e
 test=config                 block, configuration packet that changes its       results against the model
                             values, block, including lambda changes near a
                             region tie
-test=mixed                  32x32 luma followed by 4x4 chroma, every pair of   results against the model
-                            sizes back to back, and 10 groups with random
-                            input gaps and configuration between two groups
+test=mixed                  32x32 luma followed by 4x4 chroma, rounds of a     results against the model,
+                            32x32 block, a smaller block and two more 32x32    ``FIGURE group_cycles_32_4``,
+                            blocks, every pair of sizes back to back, and 10   ``FIGURE latency_cycles``
+                            groups with random input gaps and configuration    (section 9.3)
+                            between two groups
 test=packing                a block whose beats after the first are held back  the blocks ahead leave
                             behind full and partly full buffers                within 560 cycles
 test=errors                 each malformed packet of section 8, followed by a  results and ``status_error``
