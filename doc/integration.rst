@@ -936,7 +936,7 @@ at TT                               1.58%                  1.72%                
 Standard-cell energy                7.03 nJ a 32x32 block  5.54 nJ a 32x32 block  5.32 nJ a 32x32 block
 Static drop                         1.96% VDD, 1.95% VSS   1.93% VDD, 1.93% VSS   1.85% VDD, 1.77% VSS
 Cycles a 32x32 block, latency       515, 1,045             515, 1,045             517, 1,043
-Cycles a 4:2:0 group                769                    769                    777
+Cycles a 4:2:0 group                776                    776                    777
 Clock insertion, registers          233.8 to 321.0 ps      233.7 to 320.8 ps      235.5 to 334.1 ps
                                     (SS), 137.1 to 195.5   (SS), 136.9 to 195.3   (SS), 134.5 to 205.4
                                     ps (FF)                ps (FF)                ps (FF)
@@ -947,8 +947,9 @@ Mean register arrival               295.94 ps (SS), 175.00 295.77 ps (SS), 174.8
 
 The cycle figures in the table are those of each release's own RTL and
 testbench: the latency of L2 1.0 and L2 1.1 is that of the first block
-of test=workload, and their group figure that of the window of groups 4
-to 19. The figures of the current RTL are given in the Drogue-RDOQ
+of test=workload (their worst block in test=mixed takes 1,305 cycles,
+run 26), and their group figure the mean over groups 4 to 17 (run 26).
+The figures of the current RTL are given in the Drogue-RDOQ
 specification, section 9.3.
 
 The encoder balances its tree to the derivative's ``clk`` pin with the
@@ -997,8 +998,7 @@ all                     16.87   4.612   13.11   7.034   10.33   5.542   9.88    
 A 32x32 block takes 4.61 nJ of standard-cell energy on release 1.1
 (262 cycles), 7.03 nJ on L2 1.0 and 5.54 nJ on L2 1.1 (515 cycles) and
 5.32 nJ on L2 1.2 (517 cycles); a 4:2:0 group 8.12 nJ (462 cycles),
-10.50 nJ and 8.27 nJ (769 cycles in the testbench's window of their
-runs) and 8.00 nJ on L2 1.2 (777 cycles).
+10.60 nJ and 8.35 nJ (776 cycles) and 8.00 nJ on L2 1.2 (777 cycles).
 The lanes do the same work per coefficient, and two lanes over twice
 the cycles take the energy of four. The region search reads each
 block's 256 cost words once. With two lanes a read of the cost RAMs

@@ -12,6 +12,14 @@ own. Sections 1 to 4 are the earlier releases of the four-lane block,
 the newest first, and sections 5 and 6 those of the derivative. The
 build commands of an earlier release are those of its own commit.
 
+The latency figures of sections 1 to 6 are those of the first block of
+test=workload, which the testbench timed before run 26. The testbench
+now takes the worst 32x32 block of every run, and in test=mixed the RTL
+of commit 3664e88 (release 1.2's, which release 1.3 changes only in the
+error flag) gives 797 cycles at four lanes, and with the derivative's
+patches 1,305 at two lanes, above the limits of 560 and 1,072 (run 26).
+Releases 1.4 and L2 1.2 replace them.
+
 1. Release 1.3
 ==============
 
@@ -960,8 +968,8 @@ signed off in run 24. It serves the encoder's 8K30 and
 4K120 4:2:0 line at 960 MHz (1041.6 ps); the four-lane releases serve
 8K60. It has release 1.3's function, ports, packets and handshakes,
 clear-error packet included, and takes two coefficients a cycle: 515
-cycles a 32x32 block, 1,045 cycles of latency and 769 cycles a 4:2:0
-group. Its die is 198.342 x 129.6 um (25,705.1 um2), its five SRAM
+cycles a 32x32 block, 1,045 cycles of latency and 776 cycles a 4:2:0
+group (the mean over groups 4 to 17 of test=c420, run 26). Its die is 198.342 x 129.6 um (25,705.1 um2), its five SRAM
 macros stand in one row on the south edge, and its pins lie on the
 edges of the four-lane block in the same order.
 
@@ -1011,7 +1019,7 @@ Hold slack, FF                      +7.2 ps                    0
 Placed WNS at SS, before repair     -13.4 ps                   about 5% (52 ps)
 Cycles a 32x32 block                515                        512 to 528
 Latency                             1,045 cycles               at most 1,072
-Cycles a 4:2:0 group                769                        at most 980
+Cycles a 4:2:0 group                776 (run 26)               at most 980
 Synthesized cells                   43,575                     at most 82,000
 Placed cells, spare cells           50,496, of them 1,262      about 2% spares
                                     spares (1.96%)
@@ -1023,7 +1031,7 @@ Power, workload at TT               52.83 mW, of it 39.64 mW   no limit
                                     macros
 Standard cells, load and idle, TT   13.11 mW, 0.207 mW (1.58%) idle at most 12%
 Standard-cell energy                7.03 nJ a 32x32 block,     no limit
-                                    10.50 nJ a 4:2:0 group
+                                    10.60 nJ a 4:2:0 group
 Mutants, all and control            29 of 30, 19 of 20         85%, 70%
 Coverage, the design's own bench    99.8% of lines, 99.8% of   90%
                                     branches
@@ -1082,7 +1090,7 @@ L2 1.0 and drops in where it sits: the same die, pins and pin shapes, an identic
 every model arc within 0.21 ps of L2 1.0's, and the same clock tree and
 mean register arrival. Function, ports, packets, handshakes and cycle
 counts are those of L2 1.0 (515 cycles a 32x32 block, 1,045 cycles of
-latency, 769 cycles a 4:2:0 group).
+latency, 776 cycles a 4:2:0 group, run 26).
 
 6.2 Changes from release L2 1.0
 -------------------------------
@@ -1124,13 +1132,13 @@ Standard-cell energy, 32x32 block   5.542 nJ (L2 1.0 7.034,    at most 5.63 nJ
                                     release 1.1 4.612)
 Standard cells, load at TT          10.328 mW (L2 1.0 13.109)  at most 10.5 mW
 Standard cells, idle at TT          0.178 mW (1.72%)           idle at most 12%
-Standard-cell energy, 4:2:0 group   8.272 nJ (L2 1.0 10.500,   no limit
+Standard-cell energy, 4:2:0 group   8.348 nJ (L2 1.0 10.596,   no limit
                                     release 1.1 8.119)
 Setup slack, SS                     +22.6 ps                   0 at 1041.6 ps
 Hold slack, FF                      +11.8 ps                   0
 Cycles a 32x32 block                515                        512 to 515
 Latency                             1,045 cycles               at most 1,072
-Cycles a 4:2:0 group                769                        at most 980
+Cycles a 4:2:0 group                776 (run 26)               at most 980
 Static drop                         1.93% VDD, 1.93% VSS       at most 3%
 Power, workload at TT               50.08 mW with the macros   no limit
 Model arcs against L2 1.0           +0.21 ps at most           at most 5 ps worse
@@ -1330,7 +1338,7 @@ Cycles a 4:2:0 group                777                        776              
 Standard-cell energy, 32x32 block   5.318 nJ                   5.542 nJ                   at most 5.63 nJ
 Standard cells, load at TT          9.882 mW                   10.328 mW                  at most 10.5 mW
 Standard cells, idle at TT          0.163 mW (1.65%)           0.178 mW (1.72%)           at most 12%
-Standard-cell energy, 4:2:0 group   7.997 nJ                   8.272 nJ                   no limit
+Standard-cell energy, 4:2:0 group   7.997 nJ                   8.348 nJ                   no limit
 Setup slack, SS                     +19.9 ps                   +22.6 ps                   0 at 1041.6 ps
 Hold slack, FF                      +11.4 ps                   +11.8 ps                   0
 Static drop                         1.85% VDD, 1.77% VSS       1.93% VDD, 1.93% VSS       at most 3%
