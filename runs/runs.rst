@@ -48,4 +48,6 @@ Run Commit     Stage reached       WNS (ps)    TNS (ps)   Hold     Overflow  DRC
 24  b993e6b    L2 release sign-off +31.3       0          +7.2     0         0      13,643     24_two_lane_release.rst
 25  8b26fde    L2 1.1, trial       +22.6       0          +11.8    0         0      13,643     25_l2_energy_release.rst
 25  5da85d9    L2 1.1 sign-off     +22.6       0          +11.8    0         0      13,643     25_l2_energy_release.rst
+26  3d6cfa9    1.4 sign-off        +13.6       0          +6.6     0         0      15,692     26_latency_mend.rst
+26  3d6cfa9    L2 1.2 sign-off     +19.9       0          +11.4    0         0      13,539     26_latency_mend.rst
 === ========== =================== =========== ========== ======== ========= ====== ========== ==========================
