@@ -784,7 +784,11 @@ Spare cells in use                  none                    9 of 1,598
 A metal-only change keeps every base layer of a released layout and
 makes its logic from the spare cells already placed. The clear-error
 change of release 1.3 was made as below, and a later change follows the
-same steps with its own folder under ``eco/``.
+same steps with its own folder under ``eco/``. The make targets below
+are those of commit 3664e88, whose ``eco/eco.mk`` the Makefile still
+includes. Releases 1.4 and L2 1.2 are full layouts, and a change on
+them must first take that include and its scripts back into the build
+and hold the rebuilt layout to the sums of run 26.
 
 1. The change is written as patches against the frozen RTL and model
    (``eco/NAME/rtl.patch``, ``model.patch``), with new cases and a
