@@ -1397,7 +1397,7 @@ every root gate has had to close again, and gives the idle figure.
 The project's scripts cover the targets below, with the limits of
 the sections named. The sign-off command checks function, equivalence,
 timing, layout, the power grid and static IR drop. The results are those
-of run 20, the ``make signoff`` of a clean checkout of release 1.2 (the
+of run 26, the ``make signoff`` of a clean checkout of release 1.4 (the
 release commit). The power figures come from simulations without cell
 delays, so glitch power is not counted.
 
@@ -1408,12 +1408,12 @@ Scan shift               a pattern shifted through each chain of the   section 1
                          netlist                                                      or 836 flops
 Four-state reset         simulation of the netlist from unknown        no control     passes on the routed
                          state, reset, then no input                   output unknown netlist
-Utilization              placed standard cell and macro area over the  section 11.1   50.3% at the floorplan,
-                         core area                                                    53.3% routed
-SLVT share               SLVT cells over all cells                     section 13.2   11.80%
-Skew and insertion       clock arrival at every clock pin after the    reported       208.5 to 324.4 ps at SS,
+Utilization              placed standard cell and macro area over the  section 11.1   52.1% at the floorplan,
+                         core area                                                    53.6% routed
+SLVT share               SLVT cells over all cells                     section 13.2   7.68%
+Skew and insertion       clock arrival at every clock pin after the    reported       225.3 to 349.4 ps at SS,
                          clock tree                                                   SRAMs included
-Idle-to-load power ratio standard cell power, idle window of           section 10.2   3.94% at TT, routed and
+Idle-to-load power ratio standard cell power, idle window of           section 10.2   3.58% at TT, routed and
                          ``test=idle`` over the load window of                        extracted
                          ``test=workload``
 Root gates closed        ``test=idle`` with a probe on the six root    section 10.2   no gate edge in the idle
@@ -1421,6 +1421,11 @@ Root gates closed        ``test=idle`` with a probe on the six root    section 1
                                                                                       netlist
 Clock gates in every run every run of section 15.2 on the RTL with a   section 10.2   passes on all 45 gates,
                          checker bound into each clock gate cell                      mutant 9 caught
+Clear-error packet       the clear-error testbench, nine runs, on the  section 8      passes on all three
+                         RTL, the synthesized and the routed netlist
+Latency in random mixes  test=mixed with random legal streams of 30    section 9.3    545 cycles at worst over
+                         to 48 blocks in place of ``latency_mix``                     48 streams, run apart
+                         (``make latency-probe``)                                     from make signoff
 ======================== ============================================= ============== ===========================
 
 The gate checker reads only the ports of the block. Once every block
